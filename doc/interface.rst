@@ -155,6 +155,7 @@ The parser sends only IPv4 headers, and on uplink only G-PDUs (message type
 A downlink window holds at most 84 bytes so that the 44 bytes of outer
 headers fit; the traffic manager joins the rest of the packet to the output
 window at the output win_bytes. A downlink header with win_bytes above 84
+breaks this rule. It is looked up, metered and counted as usual, and then
 leaves unchanged with status 5.
 
 Lookup key and inner 5-tuple
