@@ -1,0 +1,137 @@
+Design review
+=============
+
+The implementation plan was reviewed against the requirements by reading
+alone, in three parts: ordinary operation; limits, errors and mode changes;
+and the budgets. A second reading added R-1 to R-6. Each row gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. A covering test that has not yet run, or does not pass,
+is listed with its state in the project's pending list and the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - 3,072 sessions in hashed buckets of four: about 18.5% of buckets get a
+       fifth key and about 327 sessions find no place
+     - high
+     - four-choice cuckoo table, one hash per way; moves write the copy
+       before invalidating the original
+     - reference model test of 3,072 random UE addresses; bench run moving
+       an entry during traffic
+   * - DR-2
+     - one session at the pipe's peak: a header reads the state written two
+       headers earlier and gets twice the refill
+     - high
+     - at issue, forward the youngest in-flight match, its words and its
+       issue time; the product is computed before the dependent stage
+     - context pipeline model; bench run of A-A and A-B-A streams at peak
+   * - DR-3
+     - two headers in consecutive cycles to a slice with one credit; the
+       registered ready could not see the second one's slice
+     - medium
+     - key queue after the hash; ready counts free tags and queue entries
+     - bench run of back-to-back headers to a slice with one credit left
+   * - DR-4
+     - a waiting commit token overtaken by staging for another session, and
+       an AXI reset that could not reach staging inside a slice
+     - high
+     - staging in the top; the token carries both entries with their
+       positions; SLVERR to a busy slice; the AXI reset never clears a token
+     - path switch model; bench runs of a second commit and of an AXI reset
+       with a token in flight
+   * - DR-5
+     - software reuses an endpoint while the old path's packets and end
+       marker still wait at a stalled egress
+     - medium
+     - commit_busy clears, with an interrupt, only when the end marker leaves
+     - bench run of a commit with the egress stalled
+   * - DR-6
+     - clk_axi had no output and an unknown phase; an AXI reset during a core
+       reset met too few clk_axi edges
+     - high
+     - clk_axi_out, divider cleared by the core reset, AXI reset captured
+       asynchronously and held for its minimum length
+     - bench reset runs; four-state reset simulation; sign-off timing of the
+       AXI ports against clk_axi
+   * - DR-7
+     - a table write queued behind a stalled egress, then an AXI reset, and
+       the stale response answers the next read
+     - medium
+     - commands use idle memory slots within a stated bound; epoch bit
+     - bench runs of commands with hdr_out_ready low and of an AXI reset with
+       a request outstanding
+   * - DR-8
+     - result buses on M4 and M6 to a merge in the east region cross layers
+       that belong to the slices and the partition
+     - medium
+     - the merge is the partition's input stage on its west edge; the top
+       uses M6 and M7 over slices
+     - bus plan check on the routed top; floorplan check of routing layers
+   * - DR-9
+     - about 400 station flops at the 144 um2 centre crossing
+     - medium
+     - station regions along the spine arms
+     - bus plan check; placed timing of the station hops
+   * - DR-10
+     - 1,269.6 um of memory height cannot face the logic from the north edge
+     - medium
+     - vertical columns with pin channels of about 20 um
+     - floorplan check (orientation, pin side, keep-outs); routed slice
+   * - DR-11
+     - a fixed three-quarter share overloads a slice with one pipe
+     - low
+     - the workload reads SESSION_PIPES and derives the share
+     - workload run, which prints the share
+   * - DR-12
+     - the header bus counted at 1,090 wires
+     - low
+     - 1,095 wires (1,088 bits, 6-bit tag, valid)
+     - bus plan check
+   * - R-1
+     - a downlink window of 128 packet bytes loses 44 bytes to the outer
+       headers
+     - high
+     - win_bytes in the metadata; at most 84 bytes in a downlink window, the
+       rest joined by the traffic manager; status 5 otherwise
+     - golden vectors with 84-byte and over-long windows
+   * - R-2
+     - a table write moves another session into the row that a waiting token
+       will overwrite
+     - high
+     - table writes to a slice get SLVERR while its commit_busy is set
+     - path switch model; bench path switch run
+   * - R-3
+     - after a deletion, a queued header reads an endpoint entry that
+       software has already given to another peer
+     - medium
+     - DRAIN register and drain_busy; software waits before reusing an
+       endpoint released by deletion
+     - bench drain run
+   * - R-4
+     - an AXI reset asserted asynchronously into synchronous resets clears
+       part of the staging while the commit request still sets
+     - high
+     - the reset is captured by one flop and reaches the logic through two
+       more clk_axi flops
+     - bench run of an AXI reset in each cycle of a commit; four-state reset
+       simulation
+   * - R-5
+     - requiring an unused endpoint index for every switch runs out after
+       about 824 switches
+     - medium
+     - a switch may use any index that already holds the new peer
+     - reference model procedure test
+   * - R-6
+     - an AXI reset clears commit_busy while its token is still in flight,
+       and a second commit's completion is then misread
+     - high
+     - commit_busy lives in the core domain and only the end marker or a
+       core reset clears it
+     - path switch model; bench run of an AXI reset with a token in flight

@@ -1,0 +1,477 @@
+Conesus-GTPU specification
+==========================
+
+Conesus-GTPU is the GTP-U tunnel engine of an edge user-plane gateway. It
+takes parsed packet headers from the parser, looks up each packet's session,
+meters, counts and numbers it, and hands the rewritten header to the egress
+traffic manager. Downlink headers get an outer IPv4, UDP and GTP-U header
+with a PDU session container. Uplink headers lose theirs. One engine holds
+3,072 sessions and takes one header per cycle of a 1.47 GHz clock. The chip
+carries four engines, one per 800 GbE port group.
+
+What is seen at the ports and registers, the field layouts and the rules for
+requests that meet on one resource are in the interface document (Conesus-GTPU
+interface). This document describes how the engine is built and why its sizes
+are what they are.
+
+Levels
+------
+
+The engine is built on ASAP7 as three levels. The slice and the
+encapsulation partition are hardened once and placed as blocks in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Memories
+     - Routing layers
+   * - slice
+     - gtpu_slice
+     - u_slice0 to u_slice3
+     - 12 fakeram_256x128, 4 fakeram_256x64, 2 fakeram7_64x256
+     - M1 to M5
+   * - encapsulation partition
+     - gtpu_encap
+     - u_encap
+     - 17 fakeregfile_64x64, 4 fakeram_256x128
+     - M1 to M6
+   * - top
+     - gtpu_top
+     -
+     - none of its own
+     - M1 to M7, M8 and M9 for power
+
+The 93 memories are 72 in the slices and 21 in the partition. The slice's
+only parameter is SESSION_PIPES (1 or 2). Its default is the value in use,
+because a hardened block is instantiated without overrides, and the window
+register CAP reports it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - clk
+     - port clk
+     - 680 ps
+     - everything but the AXI4-Lite slave and its registers
+   * - clk_axi
+     - clk divided by two in the top
+     - 1,360 ps
+     - AXI4-Lite slave, register file, interrupt
+   * - clk in shift mode
+     - port clk
+     - 10 ns
+     - every scan flop
+
+There are two modes. In func mode test_mode is 0. In shift mode test_mode is
+1, scan_en is 1, a clock mux feeds clk straight into the clk_axi network and
+every flop shifts on clk. The partitions see clk alone.
+
+The divider is a register in the top that toggles every clk cycle. clk_axi
+is defined on the output of a cell after that register, not on the register
+itself, and leaves the block on clk_axi_out so that the management fabric's
+bridge runs on our phase. The AXI4-Lite port delays are written against
+clk_axi. The rising edges of clk_axi fall on rising edges of clk, so every
+transfer between the two domains is timed as an ordinary synchronous path. A
+value that the clk side hands to the clk_axi side is held for two clk cycles.
+
+Resets
+------
+
+Every flop has a synchronous reset, or none, because no ASAP7 scan flop has
+an asynchronous one. The reset synchronizers are the exception and sit in
+their own wrappers. test_mode holds their outputs inactive in shift mode.
+
+The core reset rst_n asserts asynchronously into its synchronizer and
+releases synchronously. It reaches each partition as a registered reset on
+the partition's rst_n port, a few cycles later. It also clears the divider,
+so clk_axi stops while rst_n is asserted and restarts with a known phase.
+After a core reset each slice writes zeros into every row of its tables,
+contexts and QoS rule sets, one row of every memory per cycle for 256 cycles,
+and the partition does the same to its endpoint table. hdr_in_ready stays low
+until both have finished, and the STATUS ready bit then rises.
+
+The AXI reset axi_aresetn is captured asynchronously by a flop that only
+remembers it. Two further clk_axi flops then deliver it to the AXI logic, so
+the reset that this logic sees both asserts and releases on a clk_axi edge.
+An asynchronous assertion straight into synchronous resets could clear some
+staging bits and miss the commit request in the same edge, and send a
+partly cleared entry into live traffic. The captured request is held until
+clk_axi has run for the minimum length, so an AXI reset that arrives during
+a core reset, while clk_axi is stopped, still lasts long enough.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - What it must cover
+   * - rst_n
+     - 16 clk cycles
+     - 3 synchronizer stages, the reset pipeline to the partitions (up to 4
+       stages), one clock edge in every partition, and the credit and tag
+       counters at both ends of every bus, which are cleared in the same
+       window
+   * - axi_aresetn
+     - 8 clk_axi cycles
+     - capture and 2 synchronizer stages, one edge of the AXI logic, and the
+       4-cycle hold-off after release in which no address is accepted
+
+What each reset clears and keeps is listed in the interface document,
+section Resets. The epoch bit that every configuration request carries lives
+in the core domain. It toggles when the AXI reset asserts and is cleared by
+the core reset. A response whose epoch differs from the current one is
+dropped, so a response from before an AXI reset never answers a later
+request.
+
+Data flow
+---------
+
+The top registers each input header, extracts the key (the inner destination
+address for downlink, the TEID for uplink) and the inner 5-tuple at the
+offsets in the metadata, hashes the key to a slice number, and allocates one
+of 64 tags. The key enters a short key queue, whose head leaves when its
+slice has a dispatch credit. The 1,088-bit header, its tag and a valid (1,095
+wires) go over the header bus to the partition's park. The key, with the tag,
+direction, inner length and 5-tuple, goes over the dispatch bus to its slice.
+
+The slice hashes the key again, once for each way, and reads one row of every
+way memory. A hit gives the session index, the QoS rule set, the default QFI
+and, for downlink, the remote TEID and endpoint index. The session pipe
+chosen by the session index reads the context, meters, counts and numbers the
+packet, and writes the context back. In parallel the two filters of the rule
+set are read and matched against the 5-tuple. The result goes over the result
+bus to the partition.
+
+The partition takes the four result buses on its west edge, merges them in
+order within each slice, reads the parked header and the endpoint, builds or
+strips the outer headers, and sends the header to the top's output stage. The
+tag is freed as the header leaves the partition.
+
+Tags and credits
+^^^^^^^^^^^^^^^^
+
+The 64 tags limit the headers in flight, and a header is accepted only with a
+free tag and a free key-queue entry, so the park never overflows and no
+back-pressure signal fans out across a wide datapath in one cycle. Every bus
+between levels uses credits, because a ready cannot cross a station in the
+same cycle. Each receiver's queue holds as many entries as it gives credits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Credits
+     - Round trip
+   * - dispatch, per slice
+     - 8
+     - dispatch register, station, slice input register, queue, credit
+       register, station, counter: 6 cycles at most
+   * - result, per slice
+     - 8
+     - slice output register, station, merge queue, credit register,
+       station, counter: 6 cycles at most
+   * - partition output
+     - 4
+     - partition output register, output queue, credit register, counter: 4
+       cycles
+
+hdr_in_ready comes from a register, so it is computed one cycle before the
+header that it admits. It is high only while at least two tags and two
+key-queue entries are free beyond those already promised, which covers the
+header accepted in the cycle in which ready falls.
+
+Slice
+-----
+
+Lookup tables
+^^^^^^^^^^^^^
+
+Each way of a table has its own hash, so a table is a four-choice cuckoo
+table with one entry in each row of each way. A slice holds 1,024 entries in
+each table. With 3,072 sessions hashed over four slices the fullest slice
+needs about 82% of its entries. One hashed bucket of four would not do: at a
+mean of three keys a bucket, Poisson statistics put a fifth key into 18.5% of
+buckets and leave about 327 sessions without a place.
+
+Configuration slots
+^^^^^^^^^^^^^^^^^^^
+
+The lookup front end takes one key per cycle and reads every way memory for
+it. A table command from the window waits for a cycle in which the front end
+takes no key. If none comes within 16 cycles, the front end holds its next
+key for one cycle. Context commands join the session pipe's issue like a
+header and win the issue slot after 16 cycles of waiting. With the station
+and window registers this keeps every command within the 32 cycles that the
+interface document promises, whatever the traffic. Traffic that is stopped by
+the egress leaves every slot idle, so a command never waits on hdr_out_ready.
+
+Session pipes
+^^^^^^^^^^^^^
+
+Each session pipe takes at most one header every two cycles, because its
+context memories are single-ported and every header needs a read slot and a
+write slot. With two pipes, session index bit 0 chooses the pipe and each
+pipe owns four 256x128 banks (two bank pairs). With one pipe it owns all
+eight. A session's two words sit at one row of a bank pair, so a slice holds
+1,024 sessions and an engine 4,096.
+
+From the context read to its write-back a header spends five cycles, so up to
+two older headers of the same session can still be in flight when a new one
+issues. At issue the pipe compares the session index with every older header
+in flight and takes the youngest match. The match's issue time gives the
+elapsed time for the refill, and its updated words are forwarded into the new
+header's dependent stage. Without this a header would read the state written
+two headers earlier, count four cycles instead of two, and get twice its
+refill. The product of rate and elapsed time is computed before the dependent
+stage, and the dependent part of the update (refill add and clamp, two
+compares, two subtracts, counter and sequence increments) fits in the two
+cycles between headers of one pipe. A counter read from the window goes
+through the same compare.
+
+Rates
+^^^^^
+
+A slice is rated at three quarters of the engine's traffic with two pipes and
+three eighths with one. That is three quarters of its pipes' peak, and the
+rest covers uneven loading of its two pipes by sessions. Each pipe has a
+queue behind the lookup. A full queue stops the lookup front end, which stops
+returning credits.
+
+Encapsulation partition
+-----------------------
+
+The park is 17 two-port 64x64 register files side by side, one 64-bit slice
+of the 1,088-bit header in each, addressed by tag. A header is written as it
+arrives and read when its result is chosen by the merge. The merge takes at
+most one result per cycle and only with an output credit. The endpoint table
+has 1,024 entries of 128 bits in four 256x128 banks, and each header reads one
+bank. Downlink headers move 44 bytes towards the end of the window and get the
+outer headers. Uplink headers move towards the start by l3_offset bytes. The
+shift and the IPv4 checksum take three pipeline stages. An end-marker result
+has no parked header, and the partition builds a GTP-U end marker to the old
+endpoint in its place.
+
+Path switch
+-----------
+
+A path switch replaces both of a session's entries at one commit and sends an
+end marker down the old path. The staging registers are in the top's register
+file. The commit copies both entries with their ways and rows into a commit
+token in the core domain and sets the slice's commit_busy. The top inserts
+the token into the ingress stream as two dispatch beats, taking two ingress
+slots and one tag. At the slice's lookup front end the token reads the old
+downlink entry and then writes both new entries in one cycle, so every packet
+is looked up wholly before or wholly after the switch. The token then follows
+the old entry's session into its pipe and leaves as an end-marker result
+carrying the old remote TEID and endpoint. Every later downlink packet of the
+session takes the same pipe and merge queue behind it.
+
+commit_busy is kept in the core domain, where only the end marker leaving
+hdr_out or a core reset clears it. The register file only reads it, so it
+survives an AXI reset and always stands for the commit that is in flight.
+While it is set, staging, commit and table writes to that slice get SLVERR. A
+table write could otherwise move another session into the row that the
+waiting token is about to read and overwrite.
+
+Software procedures
+-------------------
+
+Insertion. To insert a key, software computes its slice and its row in each
+of the four ways, reads those rows, and writes the entry into the first free
+one. When all four are taken, it looks for an occupant that can move to a
+free row of its own, breadth first up to a bounded depth, and moves it by
+writing the copy before invalidating the original. A lookup between the two
+writes finds the same entry in either place.
+
+Deletion. Software invalidates the entry. Headers already looked up still
+carry the session's endpoint index. Before an endpoint entry released by a
+deletion is rewritten, software writes DRAIN and waits for drain_busy to
+clear, so that every header admitted before the deletion has read its
+endpoint.
+
+Path switch. Software waits for the slice's commit_busy to be clear, writes
+DL_POS, DL_ENTRY, UL_POS and UL_ENTRY of that slice, and writes COMMIT. The
+new downlink entry may name any endpoint index that already holds the new
+peer's address. A free index is needed only when the entry itself must be
+written, and it must be written before the commit. An endpoint entry that the
+switch released is rewritten only after commit_busy has cleared, which the
+interrupt reports.
+
+Software assigns TEIDs so that both directions of a session hash to one
+slice, because the commit writes both entries in that slice.
+
+Latency
+-------
+
+Cycles are counted from the input handshake to the output handshake with no
+contention, for the farthest slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Cycles
+   * - input port register, key extract and hash, key queue and dispatch
+       register
+     - top
+     - 3
+   * - dispatch or result station
+     - top
+     - 1
+   * - slice input, way hashes, bucket read, way compare, session select
+     - slice
+     - 5
+   * - context and rule read, forwarding, refill, meter and match,
+       write-back, slice output
+     - slice
+     - 5
+   * - merge, partition input, park and endpoint read, three rewrite
+       stages, output register
+     - encap
+     - 7
+   * - output port register
+     - top
+     - 1
+   * - total
+     -
+     - 22
+
+The limit is 27. The five spare cycles are for stages that timing closure
+adds, and each one is entered in this table.
+
+Floorplan
+---------
+
+The outline is L-shaped. The egress traffic manager, which needs its buffer
+beside our output, fills a northeast notch of 40% of the width and 45% of the
+height. The header input is on the west edge of the north arm, the header
+output on the north-facing edge beneath the notch, and the AXI4-Lite port and
+the interrupt on the south edge. Partition utilization is 62%, and channels
+between partitions are at most 12 um wide.
+
+.. list-table:: First outline, 765 um by 500 um, notch from x = 459 um and y = 275 um
+   :header-rows: 1
+
+   * - Block
+     - Origin (um)
+     - Size (um)
+     - Orientation
+     - Signal pins
+   * - ingress region
+     - 0, 0
+     - 24 x 500
+     -
+     - header input on x = 0 from y = 275
+   * - u_slice0
+     - 24, 256
+     - 205 x 244
+     - R0
+     - south edge, facing the spine
+   * - u_slice1
+     - 241, 256
+     - 205 x 244
+     - R0
+     - south edge
+   * - u_slice2
+     - 24, 0
+     - 205 x 244
+     - MX
+     - north edge after mirroring
+   * - u_slice3
+     - 241, 0
+     - 205 x 244
+     - MX
+     - north edge
+   * - u_encap
+     - 458, 137
+     - 200 x 128
+     - R0
+     - west edge in, north edge out, south edge configuration
+   * - egress strip
+     - 458, 265
+     - 307 x 10
+     -
+     - header output on y = 275
+
+The 12 um channels are the spine (y = 244 to 256), the centre channel
+(x = 229 to 241) and the east channel (x = 446 to 458).
+
+An SRAM's pins are all on one side edge, so inside a slice the 18 memories,
+1,269.6 um of column height in all, stand in vertical columns: a single
+column on each outer side edge with its pins facing inward, and back-to-back
+pairs between them, with a channel of about 20 um in front of every pin edge.
+Pins on the north edge could only face the neighbouring memory, and the two
+side edges alone give 488 um of height.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Wires
+     - Route
+     - Layers
+     - Stations
+   * - header
+     - 1,095
+     - ingress region, east over u_slice0 and u_slice1, south over the east
+       part of u_slice1 and u_slice3 with repeaters in the spine, east across
+       the east channel into the partition's west edge
+     - M6 east-west, M7 north-south
+     - input port register (ingress), one station in the centre channel
+   * - dispatch
+     - 162 a slice (160 data, valid and credit)
+     - ingress region along the slices' spine edges
+     - M6 over the slices, M2 to M6 in the spine, M5 down to the pins
+     - dispatch register (ingress), a station on the spine for u_slice1 and
+       u_slice3
+   * - result
+     - 87 a slice (85 data, valid and credit)
+     - slice pins along the spine into the partition's west edge where the
+       spine meets it
+     - M6 over the slices, M2 to M6 in the spine
+     - a station on the spine for u_slice0 and u_slice2
+   * - AXI4-Lite and configuration
+     -
+     - south edge pins to the east region, up the east channel and west
+       along the spine
+     - M2 to M5 in the channels
+     - AXI port registers, a configuration station where the spine crosses
+       each channel
+
+The 1,095 header wires are 1,024 window bits, 64 metadata bits, the 6-bit tag
+and the valid. Stations on the spine are placed in regions along its arms,
+about 20 um either side of the centre crossing, whose distance counts in the
+hop lengths. The crossing itself is 144 um2, too small for the roughly 400
+flops of the dispatch, result and configuration stations (146 um2 of flops
+alone, about 235 um2 at 62%). No bus runs through a partition. Each slice
+gets one station on either its dispatch or its result path, so all four
+slices have the same latency and results keep the pipe order.
+
+Power and scan
+--------------
+
+The top's grid is M8 and M9 straps fed from supply bumps on a 50 um grid for
+each rail. The slices bring their supply up to straps on M5 and the partition
+to M6, and the top drops vias onto them. The static drop limit of 3% is shared
+as 2.0% for the top and 1.0% for each partition, at the SS corner, with each
+memory at the power that the requirements give (4 mW for a 256x128 or 64x256,
+2.5 mW for a 256x64, 1.5 mW for a 64x64).
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement, eight chains a level. The top joins each of its chains
+through its own flops and then through each partition's chain of the same
+number, in floorplan order. SLVT cells are at most 25% of each level's cells.
