@@ -1,3 +1,6 @@
+"""Draws the slice and row hash masks, checking that each way's row bits and the
+slice bits are independent. Its output is typed into rtl/common/gtpu_pkg.sv and
+the interface document."""
 import random
 r = random.Random(0x47545055)
 def rank(vs):
