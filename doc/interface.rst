@@ -242,7 +242,10 @@ marker that has no input header.
      - dropped, downlink endpoint entry not valid
      - unchanged
 
-Output bytes past win_bytes are undefined.
+Output bytes past win_bytes are undefined. Status 5 and 6 replace only a
+forwarding outcome, status 5 before 6: a header that missed, was red or was
+gated keeps its own status. The inner length and the output pkt_len wrap at
+16 bits.
 
 Downlink rewrite
 ^^^^^^^^^^^^^^^^
@@ -491,7 +494,8 @@ A session has two 128-bit words. Token counts are in 1/64 byte, rates in
      - CBS exponent: the committed bucket holds 2^(e+7) bytes; 15 turns the
        meter off
    * - 127:124
-     - PBS exponent, likewise for the peak bucket (e at most 14)
+     - PBS exponent, likewise for the peak bucket; 15 gives the largest
+       count, 2^28 - 1 tokens
 
 .. list-table:: Word 1, usage
    :header-rows: 1
@@ -525,7 +529,8 @@ header issues into its session pipe, and all counters modulo their width.
    to its direction's packet and byte counters, and a downlink header takes
    the sequence number and advances it.
 5. A red header leaves with status 2 and a gated one with status 3; neither
-   takes tokens or counts.
+   takes tokens or counts. Every header that finds its session writes the
+   last update time and keeps its refill, whatever its outcome.
 
 Because ``now`` is the issue cycle, the exact refill depends on queueing. The
 bench bounds it by the cycles in which the header entered and left.
@@ -559,8 +564,8 @@ A rule set has filter 0 in the first QoS memory and filter 1 in the second.
    * - 255
      - valid
 
-A filter matches when it is valid, every masked address and protocol field
-equals the packet's, and both ports lie within their ranges, bounds included.
+A filter matches when it is valid, every address and protocol field of the
+packet equals the filter's under the filter's mask (both sides masked), and both ports lie within their ranges, bounds included.
 Filter 0 is tried before filter 1. The first match gives the QFI and the gate.
 With no match the QFI is the entry's default and the gate is open.
 
@@ -590,8 +595,10 @@ Endpoint entry, 128 bits
 Registers
 ---------
 
-Addresses are byte addresses on the AXI4-Lite port. Reserved bits read 0. An
-address that no table lists gets SLVERR.
+Addresses are byte addresses on the AXI4-Lite port, and bits 1:0 are
+ignored. Reserved bits read 0. An address that no table lists gets SLVERR. A
+write to a read-only register gets OKAY and changes nothing, and a read of a
+write-only register returns 0.
 
 .. list-table:: Engine registers
    :header-rows: 1
@@ -625,7 +632,8 @@ address that no table lists gets SLVERR.
      - DRAIN
      - WO
      - any write sets drain_busy until every header admitted before the write
-       has left the encapsulation partition
+       has left the encapsulation partition; with none in flight it stays
+       clear
    * - 0x0100 + 0x40 s
      - DL_POS
      - RW
@@ -717,7 +725,8 @@ irq is high while IRQ_STATUS AND IRQ_ENABLE is not zero.
      - endpoint
      - 128
 
-The write response to CMD comes when the access is done, so a read command's
+RDATA words above the target's width read 0. A rule set index of 64 or more
+is a bad index. The write response to CMD comes when the access is done, so a read command's
 RDATA is valid once its write response has arrived. A command with another
 target sets STATUS bit 0 and does nothing else. A command reaches its memory
 within 32 clk cycles of reaching its partition, whatever the traffic and
@@ -751,7 +760,8 @@ entry, and one that read after uses the new one. The end marker is built from
 the old entry's remote TEID and endpoint and follows the session index of the
 old entry. If the old entry is not valid, the commit still writes both
 entries, and the end marker leaves with status 4 and win_bytes 0, which the
-traffic manager discards.
+traffic manager discards. So does an end marker whose old endpoint entry is
+not valid. Its other fields are those of a valid end marker.
 
 Resets
 ------
@@ -767,7 +777,8 @@ Resets
      - 16 clk cycles
      - every header and token in flight, tags, credits, commit_busy, the
        divider (clk_axi stops while it lasts), and after it every table,
-       context and endpoint entry by a 256-cycle sweep
+       context and endpoint entry by a 256-cycle sweep, and the window
+       registers WDATA, RDATA and STATUS in the partitions
      - AXI registers and staging, IRQ_STATUS and IRQ_ENABLE
    * - axi_aresetn
      - 8 clk_axi cycles
