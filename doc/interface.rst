@@ -876,7 +876,7 @@ comes straight from a register. Credits return one per cycle at most.
    * - hout_credit
      - in
      - 1
-     - output slot freed; the partition starts with 4 credits
+     - output slot freed; the partition starts with 8 credits
    * - tag_valid, tag_id
      - out
      - 1, 6
@@ -956,7 +956,8 @@ Result
    * - 8:6
      - status (0 forward, 1 miss, 2 red, 3 gated, 4 end marker)
    * - 10:9
-     - color
+     - color; on an end-marker result, 3 means the old downlink entry was not
+       valid
    * - 16:11
      - QFI
    * - 26:17

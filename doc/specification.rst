@@ -181,9 +181,9 @@ same cycle. Each receiver's queue holds as many entries as it gives credits.
      - slice output register, station, merge queue, credit register,
        station, counter: 6 cycles at most
    * - partition output
-     - 4
-     - partition output register, output queue, credit register, counter: 4
-       cycles
+     - 8
+     - merge choice, memory read, three rewrite stages, output register,
+       output queue, credit register: 8 cycles
 
 hdr_in_ready comes from a register, so it is computed one cycle before the
 header that it admits. It is high only while at least two tags and two

@@ -52,7 +52,7 @@ package gtpu_pkg;
   localparam int RES_CREDITS = 8;
 
   // partition output credits
-  localparam int HOUT_CREDITS = 4;
+  localparam int HOUT_CREDITS = 8;
 
   // configuration bus
   localparam int CFG_ADDR_BITS = 12;
