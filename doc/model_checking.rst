@@ -1,0 +1,249 @@
+Model checking
+==============
+
+Two Murphi models check the path switch and the context read-modify-write loop
+of the slice before their RTL is written. Both are checked by Rumur at the
+smallest size at which requests collide. ``make model`` builds each model into
+``build/murphi/``, compiles the generated checker with four threads and runs it,
+and fails on any error or on a run over five minutes. ``make model-faults``
+runs each model once for every deliberate fault it carries and fails unless
+every fault is caught. A fault is chosen by the constant ``FAULT`` at the top of
+the model, which the fault target patches in a build copy.
+
+Path switch
+-----------
+
+``formal/murphi/path_switch.m`` holds the messages of one slice's path switch.
+Software stages the new entries of session S, writes COMMIT, writes the entry of
+another session T, moves S's entry between its two cuckoo rows, rewrites an
+endpoint entry once it believes it free, and may reset the AXI domain. The top
+holds the commit token, inserts it into the dispatch stream as two beats with
+one tag, and keeps commit_busy. The lookup front end looks up downlink packets
+of S and T, and the token's second beat reads the old downlink entry and writes
+the new downlink and uplink entries in one step. The end marker follows the old
+entry's session into its pipe. Each session has its own pipe, the result path
+keeps each pipe's order, and the output may hold a header for any number of
+steps. commit_busy clears and the interrupt is raised when the end marker
+leaves the output.
+
+Sizes: sessions S and T, two rows for S's key, endpoints 0 and 1 for S's paths
+(T has a third that is never rewritten), three tags, three packets in a run with
+at most two in flight, three COMMIT writes of which two can be accepted, two
+table writes, one endpoint rewrite, one AXI reset and queues of four entries.
+
+Checks:
+
+* Ownership. A table write or staging write to a busy slice changes nothing.
+  Software rewrites an endpoint only when no header, token beat, end marker or
+  waiting token names it.
+* Data. Every copy of S's downlink entry and its uplink entry hold the path of
+  the last applied commit. A downlink packet of S carries the TEID and endpoint
+  of one path wholly. The end marker carries the old TEID and endpoint.
+* Order. A downlink packet of S leaves after the end markers of every commit
+  applied before its lookup and before the end marker of the next one.
+* Messages. A packet between the two beats of a token, a lone beat, a token
+  inside a token and an end marker at the output while commit_busy is clear are
+  errors.
+* Deadlock freedom. commit_busy is set whenever a token or its end marker is
+  in the engine, and from every state commit_busy can clear (a Rumur liveness
+  property). A state with work left and no rule enabled is an error.
+
+The passing run in ``make model`` explored 178,508 states in 1 s on the
+development machine.
+
+Context pipe
+------------
+
+``formal/murphi/context_pipe.m`` models one session pipe cycle by cycle with
+the context bank pair of two sessions. Each rule is one clock cycle. A command
+is read in its issue cycle, enters its dependent stage two cycles later, which
+lasts two cycles, gives its result four cycles after issue and writes both
+words back five cycles after issue. Commands issue at most every second cycle
+and never in a cycle with a write-back. At issue a command is compared with
+every older command of its session still in flight that will write back, and
+takes the youngest match's updated words and last-update time. The words come
+from the match as its dependent stage ends. The last-update time is known at
+issue. Commands are headers and configuration reads and writes of either
+context word. The reference applies each command to its own copy of the
+contexts in issue order, in the cycle it issues.
+
+The context is kept small. Word 0 holds a token count (0 to 3) and the
+last-update time (modulo 8). Word 1 holds a packet counter and the sequence
+number (both modulo 4). A header refills one token per two cycles of elapsed
+time, is green when it finds two tokens and then takes them and advances the
+counter and the sequence number, and is red otherwise. A configuration write
+of word 0 fills the bucket and sets the last-update time to 0. A write of word
+1 clears the counter and the sequence number.
+
+Sizes: two sessions in one bank pair, three pipeline slots, a one-entry queue
+in front of the pipe, eight command kinds and runs of up to five commands from
+the reset contents.
+
+Checks:
+
+* Data. Each header's color and sequence number, each configuration read and
+  each write-back equal the reference.
+* Order. Write-backs come in issue order.
+* Ownership. Each bank of the pair has at most one access in a cycle.
+* Timing. Forwarded words are present when the dependent stage starts.
+* Deadlock freedom. From every state a waiting command can issue (a liveness
+  property).
+
+The passing run in ``make model`` explored 13,711,144 states in 80 s on the
+development machine.
+
+The model first ran with an unbounded command stream and ran over five minutes
+(84 million states at 300 s with the time modulo 8, and 62 million with the
+time modulo 4, neither finished). The cut bounds a run to five commands.
+Three commands already fill the pipe, so every overlap of commands in flight
+is covered, but context values are only those reachable by five commands from
+reset.
+
+Decisions for the specification
+-------------------------------
+
+The models had to fix the following, and the specification should state each.
+
+Path switch:
+
+#. The refusal of staging, COMMIT and table writes is decided against the
+   core-domain commit_busy, and the write response to an accepted COMMIT
+   comes only after commit_busy is set. The model takes each of these as one
+   step. A copy of the bit that lags in the AXI domain would let a table write
+   right after a COMMIT through.
+#. The token's two beats take consecutive dispatch cycles with nothing between
+   them, and the top reserves both ingress slots and the tag before the first
+   beat. The lookup front end treats a lone beat as an error.
+#. A token waiting in the top for a tag counts as issued. An AXI reset keeps
+   it, and keeps commit_busy.
+#. The new downlink entry keeps the old entry's session index. The end marker
+   follows the old entry's session, so a new-path packet sent to another pipe
+   could overtake it. The model assumes the same session.
+#. Software finishes any cuckoo move of the session's key before staging, and
+   stages the row where the entry then lies. A move between staging and COMMIT
+   leaves the old path in the other row.
+#. Software stages anew before every COMMIT, and after an AXI reset, which
+   clears the staging. A COMMIT of cleared staging would write invalid entries
+   at way 0, row 0. The specification should say whether such a COMMIT is
+   refused.
+#. Software rewrites or reuses an endpoint only after commit_busy of the commit
+   that released it has cleared, and never while staging or a waiting token
+   names it.
+
+Context pipe:
+
+#. A command does not issue in a cycle in which an older command writes back.
+   With issue every second cycle the read and write slots alternate, but after
+   a gap of three cycles a command issued five cycles after another would read
+   in that command's write-back cycle.
+#. The dependent stage starts two cycles after issue and lasts two cycles. The
+   forwarded words are captured as the match's dependent stage ends. The
+   last-update time is taken at issue: the match's issue cycle for a header,
+   the written field for a word 0 write, and the time it inherited for a word
+   1 write.
+#. A configuration write goes through the pipe as a read-modify-write of both
+   words. It takes the youngest match's words, replaces its own word, writes
+   both back and is a match for later commands.
+#. A configuration read takes a read slot and the compare, writes nothing back
+   and is not a match for later commands. Its data are the youngest match's
+   updated words, or the memory's when there is none.
+#. Configuration commands take header issue slots, so they count against the
+   one-in-two-cycles rate.
+
+What the models leave out
+-------------------------
+
+The path switch model leaves out uplink packets (the uplink entry is checked
+only against the applied path), lookups that miss, a commit whose old entry is
+not valid, the epoch bit's effect on configuration responses (table writes
+complete in one step), the timing of commit_busy and irq across the clock
+domains, the core reset, credits, the 32-cycle bound on configuration
+requests, other slices and the merge.
+
+The context pipe model leaves out the second pipe and other bank pairs, the
+peak bucket, the QoS gate, byte counters and uplink counters, the rate product
+(the refill is a fixed one token per two cycles), time beyond modulo 8, runs
+longer than five commands, and the queue behind the lookup beyond a one-entry
+register.
+
+Counterexamples
+---------------
+
+Both models pass without faults. Each fault below was found by its fault run
+(the traces vary between runs because the checker uses four threads) or, where
+marked, by a hand-edited copy of the model that was run once and not kept.
+Each is written as a directed bench case for slice 0. Sessions, endpoints and
+contexts start as in the model: S on endpoint 0, T on its own endpoint, contexts
+of both sessions with a full bucket, last-update time 0 and counters 0.
+
+Path switch
+^^^^^^^^^^^
+
+PS-1, AXI reset clears commit_busy (``FAULT`` 1). Stage S's new path on
+endpoint 1 and write COMMIT. Hold hdr_out_ready low so that the token waits.
+Assert axi_aresetn for its minimum length. After the reset STATUS must still
+show commit_busy of slice 0, a COMMIT must get SLVERR, and once hdr_out_ready
+rises the end marker must leave and commit_busy clear with the interrupt.
+
+PS-2, commit_busy clears when the token passes the lookup (``FAULT`` 2). Stage,
+write COMMIT, hold hdr_out_ready low and let the token pass the lookup front
+end. commit_busy must stay set until the end marker leaves hdr_out.
+
+PS-3, token beats split (``FAULT`` 3). Stage, write COMMIT, and present a
+downlink packet of S on the cycle after the token's first beat would be sent.
+The dispatch bus must carry beat 0 and beat 1 in consecutive cycles and the
+packet after them, and the packet must leave after the end marker on the new
+path.
+
+PS-4, end marker overtakes an old-path packet (``FAULT`` 4, and with no
+endpoint rewrite in a hand-edited copy). Send a downlink packet of S, then stage
+and write COMMIT while hdr_out_ready is low. Release hdr_out_ready. The packet
+must leave on endpoint 0 before the end marker. In the fault run software then
+rewrote endpoint 0 while that packet still waited in the pipe.
+
+PS-5, software rewrites the new endpoint while the token waits (``FAULT`` 5).
+Stage S's new path on endpoint 1, write COMMIT, and rewrite endpoint 1 before
+commit_busy clears. This breaks the software rule rather than the hardware.
+The bench's driver must never do it, and the bench should flag a rewrite of an
+endpoint named by a busy commit.
+
+PS-6, AXI reset drops a waiting token (``FAULT`` 6). Send two downlink packets
+of S and one of T, stage, and write COMMIT while hdr_out_ready is low and the
+tags are held. Assert axi_aresetn while the token waits in the top. Release
+hdr_out_ready. The token must still be dispatched, the end marker must leave
+and commit_busy must clear.
+
+PS-7, end marker with the new TEID (hand-edited copy). Stage, write COMMIT and
+let the end marker leave. It must carry the old remote TEID and endpoint 0.
+
+Context pipe
+^^^^^^^^^^^^
+
+Cycles count from the first command's issue. H is a header, R a configuration
+read, W0 and W1 configuration writes of word 0 and word 1, and A and B the two
+sessions, which share one bank pair of one pipe.
+
+CP-1, oldest match forwarded (``FAULT`` 1). W0 A at cycle 0, H A at 2, H A at 4.
+The header at 4 must be green with sequence number 1, from the header at 2. With
+the oldest match it took the written words and got sequence number 0.
+
+CP-2, stale last-update time (``FAULT`` 2, the case of finding DR-2). H B at
+cycles 0, 2 and 4. The third header must be red: the second left no tokens and
+its elapsed time is two cycles. With the time read from the memory its elapsed
+time was four cycles and it was green.
+
+CP-3, dependent stage of three cycles (``FAULT`` 3). W0 A at cycle 0 and H A at
+2. The header's dependent stage at cycle 4 needs the write's words, which are
+not ready.
+
+CP-4, no write-back stall (``FAULT`` 4). W0 B at cycle 0 and H A offered at 5.
+The header must issue at 6, since the write-back of cycle 5 holds the bank pair.
+
+CP-5, configuration read without the compare (``FAULT`` 5). H B at cycle 0 and
+R B at 2. The read must return the header's update (one token, counter 1,
+sequence number 1), not the memory contents.
+
+CP-6, oldest match for a configuration write (``FAULT`` 1 with the result and
+read checks removed, a hand-edited copy). H A at cycles 0 and 2, W0 A at 4. The
+write-back of the write must carry counter 2 and sequence number 2 from the
+header at 2.
