@@ -745,8 +745,11 @@ Transaction rules
   COMMIT, and a CMD write with bit 4 set and target 0 or 1 in its window, get
   SLVERR and have no effect. Reads and other writes proceed.
 - A COMMIT write copies the staged entries of that slice into a commit token
-  and sets commit_busy. The token and commit_busy are in the core domain: an
-  AXI reset clears neither.
+  and sets commit_busy. Its write response comes after commit_busy is set.
+  The token and commit_busy are in the core domain: an AXI reset clears
+  neither. A COMMIT whose staged downlink entry is not valid (bit 127 clear)
+  gets SLVERR and does nothing, so a commit of staging cleared by an AXI
+  reset never writes way 0, row 0.
 - commit_busy clears when the end marker leaves hdr_out, and IRQ_STATUS bit
   s is then set. A core reset clears commit_busy without an interrupt.
 

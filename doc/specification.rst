@@ -299,13 +299,27 @@ deletion is rewritten, software writes DRAIN and waits for drain_busy to
 clear, so that every header admitted before the deletion has read its
 endpoint.
 
-Path switch. Software waits for the slice's commit_busy to be clear, writes
-DL_POS, DL_ENTRY, UL_POS and UL_ENTRY of that slice, and writes COMMIT. The
+Path switch. Software finishes any cuckoo move of the session, waits for
+the slice's commit_busy to be clear, writes DL_POS, DL_ENTRY, UL_POS and
+UL_ENTRY of that slice, and writes COMMIT. The new entries keep the session
+index of the old ones. The end marker follows the old entry's session through
+its pipe, so a new entry in another pipe would let new-path packets overtake
+it. Software stages again before every commit, also after an AXI reset, which
+clears the staging. The
 new downlink entry may name any endpoint index that already holds the new
 peer's address. A free index is needed only when the entry itself must be
 written, and it must be written before the commit. An endpoint entry that the
 switch released is rewritten only after commit_busy has cleared, which the
 interrupt reports.
+
+The two beats of a token are sent in consecutive cycles with nothing
+between them, and a token still waiting for a tag counts as issued, so an AXI
+reset keeps it. The context pipe issues a window command like a header. A
+context write is a full read-modify-write of both words and counts as a match
+for later headers. A context read writes nothing back and is no match. No
+command issues in a cycle in which an older one writes back. The models and
+what they leave out are described in the model-checking report (Model
+checking, in this documentation).
 
 Software assigns TEIDs so that both directions of a session hash to one
 slice, because the commit writes both entries in that slice.
