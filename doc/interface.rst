@@ -528,8 +528,8 @@ header issues into its session pipe, and all counters modulo their width.
    Tp1, and a green one also from Tc1. It adds 1 and the inner length in bytes
    to its direction's packet and byte counters, and a downlink header takes
    the sequence number and advances it.
-5. A red header leaves with status 2 and a gated one with status 3; neither
-   takes tokens or counts. Every header that finds its session writes the
+5. A red header leaves with status 2 and a gated one with status 3, and one
+   that is both leaves with status 2. Neither takes tokens or counts. Every header that finds its session writes the
    last update time and keeps its refill, whatever its outcome.
 
 Because ``now`` is the issue cycle, the exact refill depends on queueing. The

@@ -225,9 +225,13 @@ pipe owns four 256x128 banks (two bank pairs). With one pipe it owns all
 eight. A session's two words sit at one row of a bank pair, so a slice holds
 1,024 sessions and an engine 4,096.
 
-From the context read to its write-back a header spends five cycles, so up to
-two older headers of the same session can still be in flight when a new one
-issues. At issue the pipe compares the session index with every older header
+From the context read to its write-back a header spends seven cycles, so up
+to three older operations of the same session can still be in flight when a
+new one issues. The distance is odd so that reads and write-backs of one
+pipe fall in alternate cycles at one header every two cycles. The product
+of a 16-bit rate and a 32-bit elapsed time after a registered memory output
+takes two stages, which is why the loop is seven cycles rather than the five
+first planned. At issue the pipe compares the session index with every older header
 in flight and takes the youngest match. The match's issue time gives the
 elapsed time for the refill, and its updated words are forwarded into the new
 header's dependent stage. Without this a header would read the state written
@@ -346,10 +350,10 @@ contention, for the farthest slice.
    * - slice input, way hashes, bucket read, way compare, session select
      - slice
      - 5
-   * - context and rule read, forwarding, refill, meter and match,
-       write-back, slice output
+   * - context and rule read, forwarding, elapsed time, refill product,
+       refill add and clamp, meter and match, slice output
      - slice
-     - 5
+     - 7
    * - merge, partition input, park and endpoint read, three rewrite
        stages, output register
      - encap
@@ -359,10 +363,11 @@ contention, for the farthest slice.
      - 1
    * - total
      -
-     - 22
+     - 24
 
-The limit is 27. The five spare cycles are for stages that timing closure
-adds, and each one is entered in this table.
+The limit is 27. The plan had 22 cycles. The two cycles of the refill
+product are the first entry taken from the five spare cycles, which are kept
+for stages that timing closure adds. Each one is entered in this table.
 
 Floorplan
 ---------
