@@ -1,0 +1,8 @@
+# Commands of synthesis, layout, simulation and equivalence, four threads a run
+
+TOOL_THREADS := 4
+
+SYNTHESIZE := gatesyn tools/synth.tcl $(TOOL_THREADS)
+LAYOUT := laypnr -exit -no_splash -threads $(TOOL_THREADS)
+SIMULATE := poppy sim --threads $(TOOL_THREADS)
+PROVE_EQUAL := eqcheck --threads $(TOOL_THREADS)
