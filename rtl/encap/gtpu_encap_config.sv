@@ -115,12 +115,19 @@ module gtpu_encap_config
     end
   end
 
-  // window registers
+  // window registers, cleared by the core reset
   always_ff @(posedge clk) begin
-    if (request_valid && request_write && at_wdata) begin
+    if (!rst_n) begin
+      write_data <= '0;
+    end else if (request_valid && request_write && at_wdata) begin
       write_data[word] <= request_wdata;
     end
-    if (command_reading) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (command_reading) begin
       read_data <= command_entry;
     end
   end

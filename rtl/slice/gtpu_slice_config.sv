@@ -186,16 +186,20 @@ module gtpu_slice_config
     end
   end
 
-  // write data registers
+  // write data registers, cleared by the core reset
   always_ff @(posedge clk) begin
-    if (serve && req_write && (word_offset[9:3] == 7'h01)) begin
+    if (!reset_n) begin
+      write_word <= '{default: '0};
+    end else if (serve && req_write && (word_offset[9:3] == 7'h01)) begin
       write_word[word_offset[2:0]] <= req_wdata;
     end
   end
 
   // read data of the last read command
   always_ff @(posedge clk) begin
-    if ((state == DONE) && done_seen && !cmd_write) begin
+    if (!reset_n) begin
+      read_data <= '0;
+    end else if ((state == DONE) && done_seen && !cmd_write) begin
       if (context_command) begin
         read_data <= {128'd0, ctx_rdata[context_pipe]};
       end else if (cmd_target[2]) begin

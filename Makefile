@@ -1,0 +1,49 @@
+# Conesus-GTPU: RTL, tests, layout and sign-off of the three levels
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+LEVELS := gtpu_slice gtpu_encap gtpu_top
+ASAP7_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+include tools/tools.mk
+include flow/flow.mk
+include flow/top.mk
+include formal/model.mk
+
+.PHONY: help test lint model-test bench place early check signoff lock
+
+help:
+	@echo "make test      reference model tests, RTL lint and the bench at every level"
+	@echo "make place     every level to a placed database, with the floorplan checks"
+	@echo "make early     early sign-off of every placed level"
+	@echo "make signoff   every level to GDS and the whole sign-off run"
+	@echo "make model     Murphi models of the path switch and the context pipe"
+
+# tests
+test: model-test lint bench
+
+model-test:
+	python3 -m pytest -q tests/model
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-DECLFILENAME -Wno-TIMESCALEMOD --top-module gtpu_top \
+	  rtl/lint.vlt $(common_RTL) $(filter-out rtl/common/%,$(sort $(wildcard rtl/*/*_pkg.sv))) \
+	  $(filter-out %_pkg.sv rtl/common/%,$(sort $(wildcard rtl/*/*.sv))) tb/macros/*.sv \
+	  $(ASAP7_CELL_MODELS)
+
+# bench on the RTL, by the sign-off command's function group
+bench:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	done
+
+# layout to placement
+place: slice-check encap-check top-check
+
+early: place
+	signoff run signoff/gtpu_slice.toml --early build/gtpu_slice/7_place.def
+	signoff run signoff/gtpu_encap.toml --early build/gtpu_encap/7_place.def
+	signoff run signoff/gtpu_top.toml --early build/gtpu_top/7_place.def
+
+lock:
+	signoff lock

@@ -1,0 +1,45 @@
+// Reset synchronizers of both clock domains and the first core reset stage
+module gtpu_top_reset (
+  input  logic clk,
+  input  logic clk_axi,
+  input  logic rst_n,
+  input  logic axi_aresetn,
+  input  logic test_mode,
+  output logic core_sync_n,
+  output logic core_reset_n,
+  output logic axi_request_n,
+  output logic axi_reset_n
+);
+
+  logic core_reset_q;
+
+  // core domain
+  gtpu_rstsync #(
+    .STAGES (3)
+  ) u_core_rstsync (
+    .clk           (clk),
+    .reset_async_n (rst_n),
+    .test_mode     (test_mode),
+    .reset_sync_n  (core_sync_n)
+  );
+
+  // The synchronizer output asserts asynchronously, so everything but the
+  // port handshake flops takes the reset through this register.
+  always_ff @(posedge clk) begin
+    core_reset_q <= core_sync_n;
+  end
+
+  assign core_reset_n = core_reset_q;
+
+  // AXI domain
+  gtpu_rstsync_axi #(
+    .MIN_CYCLES (8)
+  ) u_axi_rstsync (
+    .clk_axi       (clk_axi),
+    .reset_async_n (axi_aresetn),
+    .test_mode     (test_mode),
+    .request_n     (axi_request_n),
+    .reset_n       (axi_reset_n)
+  );
+
+endmodule
