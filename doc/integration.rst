@@ -34,7 +34,7 @@ Resets
 ------
 
 rst_n and axi_aresetn are asynchronous, active low, and may be asserted in
-any order. rst_n must stay low for at least 16 clk cycles and axi_aresetn for
+any order, but both must be asserted together at power-up. rst_n must stay low for at least 16 clk cycles and axi_aresetn for
 at least 8 clk_axi cycles while clk_axi runs. clk_axi_out stops while rst_n
 is low. After rst_n rises the engine clears its tables for about 256 cycles
 and then sets STATUS bit 0, and only then accepts headers and AXI addresses.

@@ -789,8 +789,11 @@ Resets
        toggles
      - traffic, tokens already issued, commit_busy and every table
 
-The AXI reset is seen asynchronously, so an AXI reset that arrives while
-clk_axi is stopped still lasts its minimum length once clk_axi runs.
+Both resets are asserted together at power-up. The AXI reset is seen
+asynchronously, so an AXI reset that arrives while clk_axi is stopped still
+lasts its minimum length once clk_axi runs. awready, wready, arready, bvalid
+and rvalid are low from the moment the AXI reset asserts, without waiting
+for a clk_axi edge.
 hdr_in_ready stays low during the core reset and the sweep that follows it.
 
 A window transaction whose request was sent before an AXI reset completes in

@@ -421,13 +421,16 @@ module gtpu_axi_slave
     end
   end
 
-  // ports
-  assign s_axi_awready = write_ready_q;
-  assign s_axi_wready = write_ready_q;
-  assign s_axi_arready = read_ready_q;
-  assign s_axi_bvalid = bvalid_q;
+  // The handshake outputs are also gated by the recorded reset request, which
+  // clears without a clock edge. clk_axi is stopped while the core reset is
+  // asserted, so at power-up these flops would otherwise show their random
+  // state until the first clk_axi edge.
+  assign s_axi_awready = write_ready_q & request_n;
+  assign s_axi_wready = write_ready_q & request_n;
+  assign s_axi_arready = read_ready_q & request_n;
+  assign s_axi_bvalid = bvalid_q & request_n;
   assign s_axi_bresp = bresp_q;
-  assign s_axi_rvalid = rvalid_q;
+  assign s_axi_rvalid = rvalid_q & request_n;
   assign s_axi_rresp = rresp_q;
   assign s_axi_rdata = rdata_q;
   assign irq = irq_q;

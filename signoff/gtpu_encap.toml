@@ -1,0 +1,36 @@
+include = "signoff/gtpu_encap.limits.toml"
+design = "designs/gtpu_encap.json"
+
+[files]
+synth = "build/gtpu_encap/synth/gtpu_encap.v"
+def = "build/gtpu_encap/place/gtpu_encap.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtpu_encap/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtpu_encap/shift.sdc"]
+
+# Port budgets of the partition, from the specification's section on budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]

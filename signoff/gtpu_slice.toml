@@ -1,0 +1,40 @@
+include = "signoff/gtpu_slice.limits.toml"
+design = "designs/gtpu_slice.json"
+
+[files]
+synth = "build/gtpu_slice/synth/gtpu_slice.v"
+def = "build/gtpu_slice/place/gtpu_slice.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtpu_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtpu_slice/shift.sdc"]
+
+# Port budgets of the partition, from the specification's section on budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]

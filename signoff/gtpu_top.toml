@@ -1,0 +1,51 @@
+include = "signoff/gtpu_top.limits.toml"
+design = "designs/gtpu_top.json"
+
+[files]
+synth = "build/gtpu_top/synth/gtpu_top.v"
+def = "build/gtpu_top/place/gtpu_top.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtpu_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtpu_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+reason = "both resets are asynchronous pins that enter through their own synchronizers"
+
+[[macro]]
+name = "gtpu_slice"
+lef = "build/gtpu_top/abstracts/gtpu_slice.lef"
+lib = { slow = "build/gtpu_top/abstracts/gtpu_slice_slow.lib", fast = "build/gtpu_top/abstracts/gtpu_slice_fast.lib" }
+
+[[macro]]
+name = "gtpu_encap"
+lef = "build/gtpu_top/abstracts/gtpu_encap.lef"
+lib = { slow = "build/gtpu_top/abstracts/gtpu_encap_slow.lib", fast = "build/gtpu_top/abstracts/gtpu_encap_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]

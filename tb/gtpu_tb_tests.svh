@@ -1,0 +1,1684 @@
+// Scenarios of the top-level testbench, included into gtpu_tb
+
+// golden vectors
+localparam int VECTOR_LINES = 4096;
+
+logic [63:0] vector_config [VECTOR_LINES];
+logic [1151:0] vector_input [VECTOR_LINES];
+logic [1151:0] vector_output [VECTOR_LINES];
+int vector_expected [int];
+int vector_markers [$];
+int vector_checked = 0;
+
+function automatic void vector_check(window_t data, meta_t meta);
+  int line;
+  meta_t expected_meta;
+  window_t expected_data;
+  window_t mask;
+  if (meta[3:1] == ST_END_MARKER && meta[63:56] == 0) begin
+    if (vector_markers.size() == 0) begin
+      fail("end marker that the vectors do not expect");
+      return;
+    end
+    line = vector_markers.pop_front();
+  end else begin
+    if (!vector_expected.exists(meta[63:56])) begin
+      fail($sformatf("output handle %0d is not in the expected vectors", meta[63:56]));
+      return;
+    end
+    line = vector_expected[meta[63:56]];
+    vector_expected.delete(meta[63:56]);
+  end
+  expected_meta = vector_output[line][1087:1024];
+  expected_data = vector_output[line][1023:0];
+  mask = reference::window_mask(expected_meta[15:8]);
+  if (meta !== expected_meta) begin
+    fail($sformatf("vector line %0d metadata mismatch", line));
+    $display("  expected %s", meta_text(expected_meta));
+    $display("  got      %s", meta_text(meta));
+  end else if ((data & mask) !== (expected_data & mask)) begin
+    fail($sformatf("vector line %0d window mismatch: %s", line, data_difference(expected_data, data, expected_meta[15:8])));
+  end
+  vector_checked++;
+endfunction
+
+// Test programs and the tasks they share. They are class methods so that
+// each is compiled once rather than at every place it is called.
+class scenario;
+
+  //--------------------------------------------------------------------------
+  // Register and table access
+  //--------------------------------------------------------------------------
+
+  // a write checked against the register model, whose answer is taken for expect -2
+  task automatic write_check(logic [15:0] address, logic [31:0] data, int expect_resp);
+    wait (!access_pending);
+    access_kind = ACCESS_WRITE;
+    access_address = address;
+    access_data = data;
+    access_expect = expect_resp;
+    access_pending = 1;
+    wait (!access_pending);
+  endtask
+
+  task automatic axi_write(logic [15:0] address, logic [31:0] data);
+    write_check(address, data, -2);
+  endtask
+
+  task automatic axi_read(logic [15:0] address, output logic [31:0] data);
+    wait (!access_pending);
+    access_kind = ACCESS_READ;
+    access_address = address;
+    access_pending = 1;
+    wait (!access_pending);
+    data = access_result;
+  endtask
+
+  task automatic axi_read_expect(logic [15:0] address, logic [31:0] expected);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (!last_aborted && data !== expected)
+      fail($sformatf("read of 0x%04h: %08h, expected %08h", address, data, expected));
+  endtask
+
+  task automatic table_access(int kind, int window, int target, int index, logic [255:0] value, int words);
+    wait (!access_pending);
+    access_kind = kind;
+    access_window = window;
+    access_target = target;
+    access_index = index;
+    access_value = value;
+    access_words = words;
+    access_pending = 1;
+    wait (!access_pending);
+  endtask
+
+  task automatic table_write(int window, int target, int index, logic [255:0] value, int words);
+    table_access(ACCESS_TABLE_WRITE, window, target, index, value, words);
+  endtask
+
+  task automatic table_read(int window, int target, int index, int words, output logic [255:0] value);
+    table_access(ACCESS_TABLE_READ, window, target, index, '0, words);
+    value = access_value;
+  endtask
+
+  // WDATA alone, by a table write with no command
+  task automatic set_wdata(int window, logic [255:0] value, int words);
+    for (int k = 0; k < words; k++) begin
+      if (!wdata_known[window][k] || wdata_shadow[window][k] !== value[32 * k +: 32])
+        axi_write(window_base(window) + WIN_WDATA + 16'(4 * k), value[32 * k +: 32]);
+    end
+  endtask
+
+  // a fresh key of a slice that has a free row in some way of its table
+  function automatic logic [31:0] find_key(int slice, int dir, output int way, output int row);
+    for (int attempt = 0; attempt < 10000; attempt++) begin
+      logic [31:0] key = $urandom();
+      if (reference::slice_of(key) != slice || key_known(key) || key == 0) continue;
+      for (int w = 0; w < 4; w++) begin
+        int start = $urandom_range(3, 0);
+        int candidate = (start + w) % 4;
+        int r = dir == 0 ? reference::dl_row(candidate, key) : reference::ul_row(candidate, key);
+        if (dir == 0 ? dl_row_free(slice, candidate, r) : ul_row_free(slice, candidate, r)) begin
+          way = candidate;
+          row = r;
+          return key;
+        end
+      end
+    end
+    fail("no free key");
+    return 0;
+  endfunction
+
+  function automatic int free_endpoint();
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      int e = $urandom_range(1023, 1);
+      if (!endpoint_used[e]) begin
+        endpoint_used[e] = 1;
+        return e;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int free_session(int slice, int pipe);
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      int s = $urandom_range(1023, 0);
+      if (session_pipes == 2 && pipe >= 0 && s[0] != pipe[0]) continue;
+      if (!session_used[slice][s]) begin
+        session_used[slice][s] = 1;
+        return s;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic logic [127:0] random_endpoint();
+    return reference::endpoint_entry({8'd100, 24'($urandom())}, 32'h0a00_0001, 16'($urandom_range(65535, 1024)),
+                          8'($urandom_range(255, 1)), $urandom_range(63, 0), 1);
+  endfunction
+
+  task automatic write_endpoint(int index, logic [127:0] value);
+    table_write(4, TARGET_ENDPOINT, index, {128'h0, value}, 4);
+  endtask
+
+  // meter kinds: 0 off, 1 rated, 2 fixed tokens with no refill
+  function automatic logic [127:0] meter_setting(int kind);
+    case (kind)
+      0: return reference::meter_word(0, 0, 0, 0, 0, 15, 14);
+      1: begin
+        int cbs = $urandom_range(9, 4);
+        int pbs = cbs + $urandom_range(2, 0);
+        return reference::meter_word(reference::bucket_size(cbs), reference::bucket_size(pbs), 0, 16 * $urandom_range(4095, 64),
+                          16 * $urandom_range(4095, 64), cbs, pbs);
+      end
+      default: return reference::meter_word(64 * 1500 * 20, 64 * 1500 * 30, 0, 0, 0, 14, 14);
+    endcase
+  endfunction
+
+  task automatic install_session(int slice, int pipe, int meter_kind, int rule_set, output session_info_t info);
+    info.slice = slice;
+    info.session = free_session(slice, pipe);
+    info.ue = find_key(slice, 0, info.dl_way, info.dl_row);
+    info.local_teid = find_key(slice, 1, info.ul_way, info.ul_row);
+    info.remote_teid = $urandom();
+    info.endpoint = free_endpoint();
+    info.rule_set = rule_set;
+    info.qfi = $urandom_range(63, 1);
+    write_endpoint(info.endpoint, random_endpoint());
+    table_write(slice, TARGET_CTX0, info.session, {128'h0, meter_setting(meter_kind)}, 4);
+    table_write(slice, TARGET_DL, info.dl_way * 256 + info.dl_row,
+                {128'h0, reference::dl_entry(info.ue, info.session, rule_set, info.qfi, info.endpoint, info.remote_teid, 1)}, 4);
+    table_write(slice, TARGET_UL, info.ul_way * 256 + info.ul_row,
+                {192'h0, reference::ul_entry(info.local_teid, info.session, rule_set, info.qfi, 1)}, 2);
+    infos.push_back(info);
+  endtask
+
+  // rule set 1 gives a UDP port range QFI 9 and gates a source prefix, and
+  // rule set 2 gives TCP QFI 5
+  task automatic install_rule_sets(int slice);
+    table_write(slice, TARGET_QOS0, 1, reference::qos_filter(0, 0, 0, 0, 0, 16'hffff, 5000, 5999, 17, 8'hff, 9, 0, 1), 8);
+    table_write(slice, TARGET_QOS1, 1, reference::qos_filter(32'h0a63_0000, 32'hffff_0000, 0, 0, 0, 16'hffff, 0, 16'hffff,
+                                                 0, 0, 3, 1, 1), 8);
+    table_write(slice, TARGET_QOS0, 2, reference::qos_filter(0, 0, 0, 0, 0, 16'hffff, 0, 16'hffff, 6, 8'hff, 5, 0, 1), 8);
+  endtask
+
+  function automatic source_item_t session_header(session_info_t info, int dir, int gap);
+    source_item_t item;
+    item.kind = ITEM_SESSION;
+    item.info = info;
+    item.dir = dir;
+    item.gap = gap;
+    item.fixed_handle = 0;
+    return item;
+  endfunction
+
+  function automatic source_item_t fixed_header(session_info_t info, int dir, int length, int gap);
+    source_item_t item = session_header(info, dir, gap);
+    item.kind = ITEM_FIXED;
+    item.length = length;
+    return item;
+  endfunction
+
+  function automatic source_item_t miss_header(int slice, int gap);
+    source_item_t item;
+    item.kind = ITEM_MISS;
+    item.slice = slice;
+    item.gap = gap;
+    item.fixed_handle = 0;
+    return item;
+  endfunction
+
+  task automatic send(source_item_t item);
+    source_queue.push_back(item);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // every header sent has left
+  task automatic wait_idle(int limit = 20000);
+    longint start = cycle;
+    while (source_queue.size() > 0 || offering || pending.size() > 0) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d headers still in flight after %0d cycles", pending.size() + source_queue.size(), limit));
+        return;
+      end
+    end
+    wait_cycles(4);
+    settle_context_writes();
+  endtask
+
+  task automatic wait_accepted();
+    while (source_queue.size() > 0 || offering) @(negedge clk);
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(length);
+    rst_n = 1;
+  endtask
+
+  // the AXI reset lasts length rising edges of clk_axi once it runs
+  task automatic axi_reset(int length);
+    @(negedge clk);
+    axi_aresetn = 0;
+    repeat (length) @(posedge clk_axi_out);
+    @(negedge clk);
+    axi_aresetn = 1;
+    epoch = !epoch;
+    irq_status = 0;
+    irq_enable = 0;
+    for (int s = 0; s < 4; s++) for (int k = 0; k < 8; k++) staging[s][k] = '0;
+  endtask
+
+  task automatic check_ready_status();
+    logic [31:0] status;
+    axi_read(REG_STATUS, status);
+    if (!status[0]) fail("STATUS ready is low after the sweep");
+  endtask
+
+  // both resets from power-up, then the identity registers
+  task automatic bring_up();
+    logic [31:0] value;
+    rst_n = 0;
+    axi_aresetn = 0;
+    wait_cycles(24);
+    rst_n = 1;
+    axi_aresetn = 1;
+    epoch_known = 0;
+    irq_status = 0;
+    irq_enable = 0;
+    for (int s = 0; s < 4; s++) for (int k = 0; k < 8; k++) staging[s][k] = '0;
+    ready_checks = 1;
+    axi_read(REG_STATUS, value);
+    if (!value[0]) fail("STATUS ready low when the first access is accepted");
+    if (value[8:4] != 0) fail($sformatf("STATUS %08h after reset", value));
+    axi_read_expect(REG_ID, ID_VALUE);
+    axi_read_expect(REG_CAP, CAP_VALUE);
+    axi_read(window_base(0) + WIN_CAP, value);
+    session_pipes = value[1:0];
+    if (value[7:4] != 1 || (session_pipes != 1 && session_pipes != 2)) begin
+      fail($sformatf("slice 0 CAP %08h", value));
+      session_pipes = 2;
+    end
+    for (int w = 1; w < 5; w++) axi_read(window_base(w) + WIN_CAP, value);
+    for (int i = 0; i < 1024; i++) endpoint_used[i] = 0;
+    for (int s = 0; s < 4; s++) for (int i = 0; i < 1024; i++) session_used[s][i] = 0;
+    infos.delete();
+  endtask
+
+  // commit_busy clears once the end marker has left, and sets IRQ_STATUS
+  task automatic wait_commit_clear(int slice, int limit = 400);
+    logic [31:0] status;
+    longint start = cycle;
+    while (busy_state[slice] != 0) begin
+      if (busy_state[slice] == 1) begin
+        @(negedge clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("end marker of slice %0d never left", slice));
+          return;
+        end
+        continue;
+      end
+      axi_read(REG_STATUS, status);
+      if (busy_state[slice] == 2 && cycle - commits[slice].marker_cycle > limit) begin
+        fail($sformatf("commit_busy of slice %0d still set %0d cycles after its end marker left", slice,
+                       cycle - commits[slice].marker_cycle));
+        busy_state[slice] = 0;
+      end
+    end
+  endtask
+
+  // context words against the model, with the session's headers all out
+  task automatic check_context(int slice, int session);
+    logic [255:0] value;
+    longint committed_low;
+    longint committed_high;
+    longint peak_low;
+    longint peak_high;
+    session_model s = sessions[slice][session];
+    table_read(slice, TARGET_CTX1, session, 4, value);
+    if (value[127:0] !== s.usage)
+      fail($sformatf("slice %0d session %0d usage %032h, expected %032h", slice, session, value[127:0], s.usage));
+    table_read(slice, TARGET_CTX0, session, 4, value);
+    s.stored(committed_low, committed_high, peak_low, peak_high);
+    if (value[103:88] != 16'(s.cir) || value[119:104] != 16'(s.pir) || value[123:120] != 4'(s.cbs_exponent) ||
+        value[127:124] != 4'(s.pbs_exponent))
+      fail($sformatf("slice %0d session %0d meter settings %032h", slice, session, value[127:0]));
+    if (longint'(value[27:0]) < committed_low || longint'(value[27:0]) > committed_high)
+      fail($sformatf("slice %0d session %0d committed tokens %0d outside %0d to %0d", slice, session,
+                     value[27:0], committed_low, committed_high));
+    if (longint'(value[55:28]) < peak_low || longint'(value[55:28]) > peak_high)
+      fail($sformatf("slice %0d session %0d peak tokens %0d outside %0d to %0d", slice, session,
+                     value[55:28], peak_low, peak_high));
+  endtask
+
+  // a counter read during traffic sees some prefix of the session's headers
+  task automatic counter_read_in_traffic(int slice, int session);
+    logic [255:0] value;
+    counter_check_t check;
+    check.slice = slice;
+    check.session = session;
+    check.first = sessions[slice][session].history.size() - 1;
+    table_read(slice, TARGET_CTX1, session, 4, value);
+    check.value = value[127:0];
+    check.last = sessions[slice][session].history.size() - 1;
+    foreach (pending[h]) begin
+      if (pending[h].slice == slice && (pending[h].hit0 && pending[h].entry0[41:32] == session ||
+                                        pending[h].hit1 && pending[h].entry1[41:32] == session))
+        check.last++;
+    end
+    counter_checks.push_back(check);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Common pieces
+  //--------------------------------------------------------------------------
+
+  function automatic logic [15:0] stage_address(int slice, logic [15:0] offset);
+    return 16'(STAGE_BASE + 16'h40 * slice + offset);
+  endfunction
+
+  task automatic stage(int slice, int dl_way, int dl_row, logic [127:0] dl, int ul_way, int ul_row, logic [63:0] ul,
+                       int expect_resp = -2);
+    write_check(stage_address(slice, STAGE_DL_POS), {16'h0, 8'(dl_row), 6'h0, 2'(dl_way)}, expect_resp);
+    for (int k = 0; k < 4; k++) write_check(stage_address(slice, STAGE_DL_ENTRY + 16'(4 * k)), dl[32 * k +: 32], expect_resp);
+    write_check(stage_address(slice, STAGE_UL_POS), {16'h0, 8'(ul_row), 6'h0, 2'(ul_way)}, expect_resp);
+    for (int k = 0; k < 2; k++) write_check(stage_address(slice, STAGE_UL_ENTRY + 16'(4 * k)), ul[32 * k +: 32], expect_resp);
+  endtask
+
+  task automatic commit(int slice, int expect_resp = -2);
+    write_check(stage_address(slice, STAGE_COMMIT), 32'h1, expect_resp);
+  endtask
+
+  function automatic logic [127:0] info_dl(session_info_t info);
+    return reference::dl_entry(info.ue, info.session, info.rule_set, info.qfi, info.endpoint, info.remote_teid, 1);
+  endfunction
+
+  function automatic logic [63:0] info_ul(session_info_t info);
+    return reference::ul_entry(info.local_teid, info.session, info.rule_set, info.qfi, 1);
+  endfunction
+
+  // sessions in every slice, with the meter off wherever rule set 1 may gate
+  task automatic install_population(int per_slice, int meter_kind);
+    session_info_t info;
+    for (int s = 0; s < 4; s++) begin
+      install_rule_sets(s);
+      for (int i = 0; i < per_slice; i++) begin
+        int rule_set = i % 3;
+        install_session(s, i % 2, rule_set == 1 ? 0 : meter_kind, rule_set, info);
+      end
+    end
+  endtask
+
+  function automatic int pick_session(int slice, int pipe);
+    int list [$];
+    foreach (infos[i]) begin
+      if (infos[i].slice == slice && (pipe < 0 || session_pipes == 1 || infos[i].session % 2 == pipe)) list.push_back(i);
+    end
+    if (list.size() == 0) return -1;
+    return list[$urandom_range(list.size() - 1, 0)];
+  endfunction
+
+  // one header for a slice and pipe, a miss now and then
+  function automatic source_item_t traffic_header(int slice, int pipe, int gap, int miss_percent = 0);
+    int index = pick_session(slice, pipe);
+    if (index < 0 || $urandom_range(99, 0) < miss_percent) return miss_header(slice, gap);
+    return session_header(infos[index], $urandom_range(9, 0) < 6 ? 0 : 1, gap);
+  endfunction
+
+  task automatic background_traffic(int count, int max_gap, int miss_percent = 5);
+    for (int i = 0; i < count; i++) send(traffic_header($urandom_range(3, 0), -1, $urandom_range(max_gap, 0), miss_percent));
+  endtask
+
+  task automatic reset_population();
+    infos.delete();
+    for (int i = 0; i < 1024; i++) endpoint_used[i] = 0;
+    for (int s = 0; s < 4; s++) for (int i = 0; i < 1024; i++) session_used[s][i] = 0;
+  endtask
+
+  // output rate over the middle of a run, in headers per cycle
+  function automatic real middle_rate();
+    int first = output_cycles.size() / 10;
+    int last = output_cycles.size() - 1 - output_cycles.size() / 10;
+    if (last <= first) return 0.0;
+    return real'(last - first) / real'(output_cycles[last] - output_cycles[first]);
+  endfunction
+
+  // every table reads zero after the sweep
+  task automatic check_tables_clear();
+    logic [255:0] value;
+    for (int s = 0; s < 4; s++) begin
+      int way = $urandom_range(3, 0);
+      int row = $urandom_range(255, 0);
+      int session = $urandom_range(1023, 0);
+      table_read(s, TARGET_DL, way * 256 + row, 4, value);
+      if (value[127:0] != 0) fail($sformatf("slice %0d downlink row %0d way %0d not cleared: %032h", s, row, way, value[127:0]));
+      table_read(s, TARGET_UL, way * 256 + row, 2, value);
+      if (value[63:0] != 0) fail($sformatf("slice %0d uplink row %0d way %0d not cleared", s, row, way));
+      table_read(s, TARGET_CTX0, session, 4, value);
+      if (value[127:0] != 0) fail($sformatf("slice %0d context word 0 of session %0d not cleared", s, session));
+      table_read(s, TARGET_CTX1, session, 4, value);
+      if (value[127:0] != 0) fail($sformatf("slice %0d context word 1 of session %0d not cleared", s, session));
+      table_read(s, TARGET_QOS0 + s % 2, $urandom_range(63, 0), 8, value);
+      if (value != 0) fail($sformatf("slice %0d QoS filter not cleared", s));
+    end
+    table_read(4, TARGET_ENDPOINT, $urandom_range(1023, 0), 4, value);
+    if (value[127:0] != 0) fail("endpoint entry not cleared");
+  endtask
+
+  // register map, reserved bits, command errors and the order of a write and a read
+  task automatic register_checks();
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit aborted;
+    logic [31:0] read_value;
+    logic [1:0] read_resp;
+    bit read_aborted;
+
+    axi_read(16'h0018, value);
+    axi_read(16'h0124, value);
+    axi_read(16'h0200, value);
+    axi_read(16'h6000, value);
+    axi_read(16'h8000, value);
+    axi_read(window_base(1) + 16'h010, value);
+    axi_read(window_base(4) + 16'h060, value);
+    axi_write(16'h0018, 32'h1);
+    axi_write(16'h0200, 32'h1);
+    axi_write(window_base(2) + 16'h00C, 32'h1);
+    axi_write(16'h7000, 32'h1);
+
+    axi_write(REG_IRQ_ENABLE, 32'hffff_ffff);
+    axi_read(REG_IRQ_ENABLE, value);
+    axi_write(REG_IRQ_ENABLE, 32'h5);
+    axi_read(REG_IRQ_ENABLE, value);
+    axi_read(REG_IRQ_STATUS, value);
+    axi_write(REG_IRQ_STATUS, 32'hf);
+
+    // a write and a read presented together: the write is served first
+    fork
+      u_axi.write(REG_IRQ_ENABLE, 32'ha, resp, aborted);
+      u_axi.read(REG_IRQ_ENABLE, read_value, read_resp, read_aborted);
+    join
+    if (resp != OKAY || read_resp != OKAY || read_value != 32'ha)
+      fail($sformatf("write and read together: read %08h, responses %0d %0d", read_value, resp, read_resp));
+    irq_enable = 4'ha;
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+
+    // staging keeps only its defined bits
+    axi_write(stage_address(2, STAGE_DL_POS), 32'hffff_ffff);
+    axi_read(stage_address(2, STAGE_DL_POS), value);
+    axi_write(stage_address(3, STAGE_UL_POS), 32'h1234_5602);
+    axi_read(stage_address(3, STAGE_UL_POS), value);
+    axi_write(stage_address(1, STAGE_DL_ENTRY + 4), 32'hdead_beef);
+    axi_read(stage_address(1, STAGE_DL_ENTRY + 4), value);
+    for (int s = 0; s < 4; s++) stage(s, 0, 0, '0, 0, 0, '0);
+
+    // window registers and command errors
+    for (int w = 0; w < 5; w++) begin
+      axi_write(window_base(w) + WIN_WDATA + 16'(4 * w), $urandom());
+      axi_read(window_base(w) + WIN_WDATA + 16'(4 * w), value);
+    end
+    axi_write(window_base(1) + WIN_CMD, command_word(7, 1, 0));
+    axi_read(window_base(1) + WIN_STATUS, value);
+    axi_write(window_base(1) + WIN_CMD, command_word(TARGET_DL, 0, 5));
+    axi_read(window_base(1) + WIN_STATUS, value);
+    axi_write(window_base(2) + WIN_CMD, command_word(TARGET_QOS1, 0, 64));
+    axi_read(window_base(2) + WIN_STATUS, value);
+    axi_write(window_base(4) + WIN_CMD, command_word(1, 0, 3));
+    axi_read(window_base(4) + WIN_STATUS, value);
+    axi_write(window_base(4) + WIN_CMD, command_word(TARGET_ENDPOINT, 0, 3));
+    axi_read(window_base(4) + WIN_STATUS, value);
+    for (int w = 0; w < 5; w++) axi_read(window_base(w) + WIN_STATUS, value);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Latency
+  //--------------------------------------------------------------------------
+
+  task automatic test_latency();
+    session_info_t info;
+    int first;
+    bring_up();
+    register_checks();
+    check_tables_clear();
+    for (int s = 0; s < 4; s++) begin
+      for (int pipe = 0; pipe < 2; pipe++) install_session(s, pipe, pipe == 0 ? 0 : 2, 0, info);
+    end
+    latency_max = 0;
+    for (int i = 0; i < infos.size(); i++) begin
+      for (int dir = 0; dir < 2; dir++) begin
+        longint path_max = 0;
+        for (int repeat_count = 0; repeat_count < 3; repeat_count++) begin
+          send(fixed_header(infos[i], dir, $urandom_range(1400, 100), 0));
+          wait_idle();
+          if (latency_last > path_max) path_max = latency_last;
+        end
+        $display("bench: latency slice %0d session %0d %s %0d cycles", infos[i].slice, infos[i].session,
+                 dir == 0 ? "downlink" : "uplink", path_max);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      send(miss_header(s, 0));
+      wait_idle();
+      $display("bench: latency slice %0d miss %0d cycles", s, latency_last);
+    end
+    $display("FIGURE latency_cycles %0d", latency_max);
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles is over the limit of %0d", latency_max, LATENCY_LIMIT));
+    foreach (infos[i]) check_context(infos[i].slice, infos[i].session);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Sustained workload and one slice at its pipes' peak
+  //--------------------------------------------------------------------------
+
+  // the hot slice's slots in each group of eight, and the pipe of each
+  function automatic int hot_pipe(int slot, bit peak);
+    if (session_pipes == 2) begin
+      if (peak) return slot % 2;
+      case (slot)
+        0, 2, 5: return 0;
+        1, 4, 6: return 1;
+        default: return -1;
+      endcase
+    end
+    if (peak) return (slot % 2 == 0) ? 0 : -1;
+    return (slot == 0 || slot == 3 || slot == 5) ? 0 : -1;
+  endfunction
+
+  task automatic throughput_run(bit peak, int count, string figure, string share_figure);
+    session_info_t info;
+    int other = 0;
+    real rate;
+    real share;
+    bring_up();
+    for (int s = 0; s < 4; s++) install_rule_sets(s);
+    for (int i = 0; i < 16; i++) begin
+      int rule_set = i % 4 == 3 ? 1 : i % 4 == 2 ? 2 : 0;
+      install_session(0, i % 2, rule_set == 1 ? 0 : 1, rule_set, info);
+    end
+    for (int s = 1; s < 4; s++) begin
+      for (int i = 0; i < 6; i++) install_session(s, i % 2, i % 3 == 1 ? 0 : 1, i % 3, info);
+    end
+    share = 0.0;
+    for (int slot = 0; slot < 8; slot++) if (hot_pipe(slot, peak) >= 0) share += 0.125;
+    wait_cycles(20);
+    ready_mode = 0;
+    record_output_cycles = 1;
+    for (int i = 0; i < count; i++) begin
+      int pipe = hot_pipe(i % 8, peak);
+      if (pipe >= 0) begin
+        send(traffic_header(0, pipe, 0));
+      end else begin
+        other = other % 3 + 1;
+        send(traffic_header(other, -1, 0, 4));
+      end
+    end
+    wait_idle(count * 4 + 2000);
+    record_output_cycles = 0;
+    rate = middle_rate();
+    $display("bench: slice 0 share %0.3f with %0d session pipes, %0.4f headers per cycle", share, session_pipes, rate);
+    $display("FIGURE %s %0.3f", share_figure, share);
+    $display("FIGURE %s %0.4f", figure, rate / period_ns);
+    if (rate < 1.47 * 0.68) fail($sformatf("%0.4f headers per cycle is below one header per cycle", rate));
+    for (int i = 0; i < 6; i++) check_context(infos[i].slice, infos[i].session);
+  endtask
+
+  task automatic test_workload();
+    throughput_run(0, 6000, "throughput_gpps", "hot_slice_share");
+  endtask
+
+  task automatic test_peak();
+    throughput_run(1, 4000, "peak_throughput_gpps", "peak_slice_share");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // DR-3: back-to-back headers to a slice with one credit left
+  //--------------------------------------------------------------------------
+
+  task automatic test_credit();
+    bring_up();
+    install_population(4, 1);
+    for (int depth = 0; depth < 64; depth += (depth < 40 ? 1 : 3)) begin
+      ready_mode = 1;
+      accepted_while_stalled = 0;
+      for (int i = 0; i < depth; i++) send(traffic_header(3, -1, 0, 5));
+      send(traffic_header(3, -1, 0));
+      send(traffic_header(3, -1, 0));
+      for (int i = 0; i < 3; i++) send(traffic_header($urandom_range(2, 0), -1, 0));
+      send(traffic_header(3, -1, 0));
+      wait_cycles(60 + depth);
+      if (pending.size() > 80)
+        fail($sformatf("%0d headers accepted with the output stopped", pending.size()));
+      ready_mode = depth % 3 == 0 ? 2 : 0;
+      ready_percent = 50;
+      wait_idle();
+    end
+
+    // random back-pressure with bursts to one slice
+    for (int round = 0; round < 40; round++) begin
+      int slice = $urandom_range(3, 0);
+      int burst = $urandom_range(40, 1);
+      int scattered = $urandom_range(10, 0);
+      ready_mode = 2;
+      ready_percent = $urandom_range(95, 15);
+      for (int i = 0; i < burst; i++) send(traffic_header(slice, -1, 0, 5));
+      for (int i = 0; i < scattered; i++) send(traffic_header($urandom_range(3, 0), -1, $urandom_range(3, 0), 5));
+      if (round % 8 == 7) wait_idle();
+    end
+    wait_idle();
+    ready_mode = 0;
+    for (int i = 0; i < 8; i++) check_context(infos[i].slice, infos[i].session);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // DR-2: one session at the pipe's peak
+  //--------------------------------------------------------------------------
+
+  function automatic source_item_t filler(session_info_t other, int gap);
+    if ($urandom_range(1, 0) == 0) return session_header(other, $urandom_range(1, 0), gap);
+    return miss_header($urandom_range(3, 1), gap);
+  endfunction
+
+  // streams of A alone and of A and B alternating on one pipe, with a filler
+  // header to the other pipe or slice in every other cycle
+  task automatic session_streams(session_info_t a, session_info_t b, session_info_t other, int count, int length);
+    for (int i = 0; i < count; i++) begin
+      send(fixed_header(a, $urandom_range(3, 0) == 0 ? 1 : 0, length, 0));
+      send(filler(other, 0));
+    end
+    wait_idle();
+    check_context(a.slice, a.session);
+    for (int i = 0; i < count; i++) begin
+      send(fixed_header(i % 2 == 0 ? a : b, $urandom_range(3, 0) == 0 ? 1 : 0, length, 0));
+      send(filler(other, 0));
+    end
+    wait_idle();
+    check_context(a.slice, a.session);
+    check_context(b.slice, b.session);
+
+    // A-A-B, and A back to back with no filler
+    for (int i = 0; i < count; i++) begin
+      send(fixed_header(i % 3 == 2 ? b : a, 0, length, 0));
+      if (i % 4 == 0) send(filler(other, 0));
+    end
+    wait_idle();
+    check_context(a.slice, a.session);
+    check_context(b.slice, b.session);
+  endtask
+
+  task automatic test_session();
+    session_info_t a;
+    session_info_t b;
+    session_info_t c;
+    session_info_t other;
+    bring_up();
+    install_session(0, 0, 2, 0, a);
+    install_session(0, 0, 2, 0, b);
+    install_session(0, 1, 2, 0, c);
+    install_session(1, 0, 0, 0, other);
+
+    // no refill, so every color, counter and sequence number is exact
+    session_streams(a, b, c, 60, 1000);
+
+    // refill at a fixed rate
+    table_write(0, TARGET_CTX0, a.session, {128'h0, reference::meter_word(reference::bucket_size(5), reference::bucket_size(6), 0, 16 * 4000, 16 * 4000, 5, 6)}, 4);
+    table_write(0, TARGET_CTX0, b.session, {128'h0, reference::meter_word(reference::bucket_size(4), reference::bucket_size(7), 0, 16 * 3000, 16 * 4095, 4, 7)}, 4);
+    session_streams(a, b, c, 240, 200);
+
+    // committed rate below the peak rate, larger headers
+    table_write(0, TARGET_CTX0, a.session, {128'h0, reference::meter_word(reference::bucket_size(6), reference::bucket_size(8), 0, 16 * 1000, 16 * 4095, 6, 8)}, 4);
+    session_streams(a, b, other, 200, 600);
+
+    // a counter read while a stream is stopped at the output
+    ready_mode = 1;
+    for (int i = 0; i < 30; i++) send(fixed_header(a, 0, 300, 0));
+    wait_cycles(100);
+    counter_read_in_traffic(0, a.session);
+    ready_mode = 0;
+    wait_idle();
+    check_context(0, a.session);
+    check_context(0, c.session);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Path switch
+  //--------------------------------------------------------------------------
+
+  // the new path of a session: another endpoint, remote TEID and QFI
+  task automatic new_path(ref session_info_t info, input int endpoint);
+    info.endpoint = endpoint;
+    info.remote_teid = $urandom();
+    info.qfi = (info.qfi % 63) + 1;
+  endtask
+
+  task automatic check_irq(bit expected);
+    wait_cycles(8);
+    if (irq !== expected) fail($sformatf("irq is %b, expected %b", irq, expected));
+  endtask
+
+  task automatic switch_stream(session_info_t a, int count, int max_gap);
+    for (int i = 0; i < count; i++) begin
+      int pick = $urandom_range(9, 0);
+      if (pick < 4) send(session_header(a, 0, $urandom_range(max_gap, 0)));
+      else if (pick < 6) send(session_header(a, 1, $urandom_range(max_gap, 0)));
+      else send(traffic_header($urandom_range(3, 0), -1, $urandom_range(max_gap, 0), 5));
+    end
+  endtask
+
+  task automatic test_switch();
+    session_info_t a;
+    session_info_t n;
+    session_info_t info;
+    logic [255:0] value;
+    logic [31:0] status;
+    int slice;
+    int endpoint_first;
+    int endpoint_second;
+    int endpoint_third;
+    int spare_way;
+    int spare_row;
+    logic [31:0] spare_key;
+
+    bring_up();
+    install_population(3, 1);
+    install_session(1, 0, 1, 0, a);
+    slice = a.slice;
+    endpoint_first = a.endpoint;
+    endpoint_second = free_endpoint();
+    endpoint_third = free_endpoint();
+    write_endpoint(endpoint_second, random_endpoint());
+    write_endpoint(endpoint_third, random_endpoint());
+    axi_write(REG_IRQ_ENABLE, 32'hf);
+
+    // a switch in the middle of traffic
+    ready_mode = 2;
+    ready_percent = 80;
+    switch_stream(a, 500, 2);
+    wait (input_count > 150);
+    new_path(a, endpoint_second);
+    stage(slice, a.dl_way, a.dl_row, info_dl(a), a.ul_way, a.ul_row, info_ul(a));
+    commit(slice);
+    wait_idle();
+    ready_mode = 0;
+    wait_commit_clear(slice);
+    axi_read_expect(REG_IRQ_STATUS, 32'h1 << slice);
+    check_irq(1);
+    axi_write(REG_IRQ_STATUS, 32'h1 << slice);
+    check_irq(0);
+    table_read(slice, TARGET_DL, a.dl_way * 256 + a.dl_row, 4, value);
+    table_read(slice, TARGET_UL, a.ul_way * 256 + a.ul_row, 2, value);
+
+    // a commit with the egress stopped and every tag taken, then a second
+    // commit, staging and table writes to the busy slice
+    ready_mode = 1;
+    for (int i = 0; i < 12; i++) send(session_header(a, 0, 0));
+    for (int i = 0; i < 90; i++) send(traffic_header($urandom_range(3, 0), -1, 0, 5));
+    wait_cycles(300);
+    if (in_ready_sample) fail("hdr_in_ready still high with every tag taken");
+    new_path(a, endpoint_third);
+    stage(slice, a.dl_way, a.dl_row, info_dl(a), a.ul_way, a.ul_row, info_ul(a));
+    commit(slice);
+    if (last_write_latency > COMMAND_BOUND_CYCLES)
+      fail($sformatf("COMMIT took %0d cycles with the egress stopped", last_write_latency));
+    axi_read(REG_STATUS, status);
+    if (!status[4 + slice]) fail("commit_busy not set after COMMIT");
+    commit(slice, SLVERR);
+    write_check(stage_address(slice, STAGE_DL_ENTRY), 32'h1234_5678, SLVERR);
+    write_check(stage_address(slice, STAGE_UL_POS), 32'h0000_0101, SLVERR);
+    spare_key = find_key(slice, 0, spare_way, spare_row);
+    table_write(slice, TARGET_DL, spare_way * 256 + spare_row,
+                {128'h0, reference::dl_entry(spare_key, 1023, 0, 1, endpoint_first, 0, 1)}, 4);
+    if (last_resp != SLVERR) fail("downlink table write to a busy slice was not refused");
+    table_write(slice, TARGET_UL, spare_way * 256 + spare_row, {192'h0, reference::ul_entry(spare_key, 1023, 0, 1, 1)}, 2);
+    if (last_resp != SLVERR) fail("uplink table write to a busy slice was not refused");
+    table_write(slice, TARGET_QOS0, 40, reference::qos_filter(0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0, 0), 8);
+    table_read(slice, TARGET_DL, spare_way * 256 + spare_row, 4, value);
+    stage((slice + 1) % 4, 0, 0, '0, 0, 0, '0);
+    wait_cycles(300);
+    axi_read(REG_STATUS, status);
+    if (!status[4 + slice]) fail("commit_busy cleared while the end marker cannot leave");
+    ready_mode = 2;
+    ready_percent = 60;
+    switch_stream(a, 60, 1);
+    wait_idle();
+    ready_mode = 0;
+    wait_commit_clear(slice);
+    axi_read_expect(REG_IRQ_STATUS, 32'h1 << slice);
+    axi_write(REG_IRQ_STATUS, 32'hf);
+
+    // the released endpoint is rewritten for a new peer only now
+    write_endpoint(endpoint_second, random_endpoint());
+    switch_stream(a, 40, 0);
+    wait_idle();
+
+    // an AXI reset with a token in flight keeps commit_busy until the marker leaves
+    ready_mode = 1;
+    for (int i = 0; i < 8; i++) send(session_header(a, 0, 0));
+    wait_cycles(100);
+    new_path(a, endpoint_second);
+    stage(slice, a.dl_way, a.dl_row, info_dl(a), a.ul_way, a.ul_row, info_ul(a));
+    commit(slice);
+    axi_reset(8);
+    axi_read(REG_STATUS, status);
+    if (!status[4 + slice]) fail("commit_busy cleared by the AXI reset");
+    axi_read(REG_IRQ_ENABLE, status);
+    axi_read(stage_address(slice, STAGE_DL_POS), status);
+    axi_read(stage_address(slice, STAGE_DL_ENTRY), status);
+    commit(slice, SLVERR);
+    wait_cycles(200);
+    ready_mode = 0;
+    wait_idle();
+    wait_commit_clear(slice);
+    axi_read_expect(REG_IRQ_STATUS, 32'h1 << slice);
+    check_irq(0);
+    axi_write(REG_IRQ_STATUS, 32'hf);
+
+    // a commit that installs a session over an empty row
+    n.slice = 2;
+    n.session = free_session(2, 1);
+    n.ue = find_key(2, 0, n.dl_way, n.dl_row);
+    n.local_teid = find_key(2, 1, n.ul_way, n.ul_row);
+    n.remote_teid = $urandom();
+    n.endpoint = endpoint_first;
+    n.rule_set = 0;
+    n.qfi = 7;
+    table_write(2, TARGET_CTX0, n.session, {128'h0, meter_setting(0)}, 4);
+    send(session_header(n, 0, 0));
+    wait_idle();
+    stage(2, n.dl_way, n.dl_row, info_dl(n), n.ul_way, n.ul_row, info_ul(n));
+    commit(2);
+    infos.push_back(n);
+    switch_stream(n, 40, 1);
+    wait_idle();
+    wait_commit_clear(2);
+
+    // commits in two slices at once
+    ready_mode = 2;
+    ready_percent = 70;
+    switch_stream(a, 200, 1);
+    switch_stream(n, 200, 1);
+    wait (input_count > output_count + 20);
+    new_path(a, endpoint_third);
+    new_path(n, endpoint_second);
+    stage(slice, a.dl_way, a.dl_row, info_dl(a), a.ul_way, a.ul_row, info_ul(a));
+    stage(2, n.dl_way, n.dl_row, info_dl(n), n.ul_way, n.ul_row, info_ul(n));
+    commit(slice);
+    commit(2);
+    wait_idle();
+    ready_mode = 0;
+    wait_commit_clear(slice);
+    wait_commit_clear(2);
+    check_context(slice, a.session);
+    check_context(2, n.session);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Configuration under back-pressure, drain and moves during traffic
+  //--------------------------------------------------------------------------
+
+  task automatic test_config();
+    session_info_t info;
+    session_info_t d;
+    session_info_t m;
+    logic [255:0] value;
+    logic [31:0] status;
+    logic [1:0] resp;
+    bit aborted;
+    longint drain_limit;
+    longint idle_latency;
+    int way;
+    int row;
+    logic [31:0] key;
+    logic [127:0] entry;
+
+    bring_up();
+    install_population(4, 1);
+
+    // DR-7: commands complete with the egress stopped and the engine full,
+    // within 32 cycles of what an idle engine takes
+    table_read(0, TARGET_DL, 0, 4, value);
+    idle_latency = last_write_latency;
+    ready_mode = 1;
+    background_traffic(150, 0);
+    wait_cycles(400);
+    command_latency_max = 0;
+    for (int s = 0; s < 4; s++) begin
+      key = find_key(s, 0, way, row);
+      entry = reference::dl_entry(key, 1000 + s, 0, 2, 1000, 32'h5555_0000 + s, 1);
+      table_write(s, TARGET_DL, way * 256 + row, {128'h0, entry}, 4);
+      table_read(s, TARGET_DL, way * 256 + row, 4, value);
+      table_write(s, TARGET_QOS1, 50 + s, reference::qos_filter($urandom(), '1, 0, 0, 0, 16'hffff, 0, 16'hffff, 0, 0, 4, 0, 1), 8);
+      table_read(s, TARGET_QOS1, 50 + s, 8, value);
+      begin
+        int index = pick_session(s, -1);
+        counter_read_in_traffic(s, infos[index].session);
+      end
+    end
+    write_endpoint(1000, random_endpoint());
+    table_read(4, TARGET_ENDPOINT, 1000, 4, value);
+    $display("bench: longest command with the egress stopped took %0d cycles, %0d when idle", command_latency_max,
+             idle_latency);
+    if (command_latency_max > idle_latency + 32)
+      fail($sformatf("a command took %0d cycles with the egress stopped, %0d when idle", command_latency_max,
+                     idle_latency));
+
+    // an AXI reset with a command outstanding, whose response must never appear
+    key = find_key(1, 0, way, row);
+    entry = reference::dl_entry(key, 900, 0, 2, 1000, 32'h7777_0000, 1);
+    set_wdata(1, {128'h0, entry}, 4);
+    fork
+      u_axi.write(window_base(1) + WIN_CMD, command_word(TARGET_DL, 1, way * 256 + row), resp, aborted);
+      begin
+        wait (u_axi.write_state == 2);
+        @(posedge clk_axi_out);
+        axi_reset(8);
+      end
+    join
+    access_unchecked = 1;
+    table_read(1, TARGET_DL, way * 256 + row, 4, value);
+    access_unchecked = 0;
+    if (!aborted && resp == OKAY && value[127:0] !== entry) fail("acknowledged command lost across an AXI reset");
+    if (value[127:0] === entry) dl_table[1][way][row] = entry;
+    else if (value[127:0] !== dl_table[1][way][row]) fail("table entry partly written across an AXI reset");
+    axi_read(REG_STATUS, status);
+    fork
+      u_axi.read(window_base(2) + WIN_RDATA, status, resp, aborted);
+      begin
+        wait (u_axi.read_state == 2);
+        axi_reset(8);
+      end
+    join
+    axi_read(window_base(3) + WIN_CAP, status);
+    table_read(3, TARGET_QOS1, 53, 8, value);
+    table_read(2, TARGET_QOS1, 52, 8, value);
+    ready_mode = 0;
+    wait_idle();
+
+    // drain: drain_busy covers every header admitted before the write
+    d = infos[pick_session(2, -1)];
+    ready_mode = 1;
+    for (int i = 0; i < 20; i++) send(session_header(d, 0, 0));
+    background_traffic(10, 0);
+    wait_cycles(150);
+    axi_write(REG_DRAIN, 32'h1);
+    axi_read(REG_STATUS, status);
+    if (!status[8]) fail("drain_busy not set with admitted headers stopped at the egress");
+    ready_mode = 0;
+    drain_limit = cycle + 5000;
+    do begin
+      axi_read(REG_STATUS, status);
+      if (cycle > drain_limit) begin
+        fail("drain_busy never cleared");
+        break;
+      end
+    end while (status[8]);
+    foreach (pending[h]) begin
+      if (pending[h].order < drain_order) fail($sformatf("drain_busy cleared before input %0d left", pending[h].order));
+    end
+    wait_idle();
+
+    // delete a session, drain, and give its endpoint to a new peer
+    ready_mode = 2;
+    ready_percent = 50;
+    for (int i = 0; i < 30; i++) send(session_header(d, 0, 0));
+    wait (input_count > output_count + 10);
+    table_write(2, TARGET_DL, d.dl_way * 256 + d.dl_row, {128'h0, reference::dl_entry(d.ue, d.session, 0, 0, 0, 0, 0)}, 4);
+    axi_write(REG_DRAIN, 32'h1);
+    drain_limit = cycle + 5000;
+    do begin
+      axi_read(REG_STATUS, status);
+      if (cycle > drain_limit) begin
+        fail("drain_busy never cleared");
+        break;
+      end
+    end while (status[8]);
+    foreach (pending[h]) begin
+      if (pending[h].order < drain_order) fail($sformatf("drain_busy cleared before input %0d left", pending[h].order));
+    end
+    write_endpoint(d.endpoint, random_endpoint());
+    install_session(2, 0, 1, 0, info);
+    table_write(2, TARGET_DL, info.dl_way * 256 + info.dl_row,
+                {128'h0, reference::dl_entry(info.ue, info.session, 0, info.qfi, d.endpoint, info.remote_teid, 1)}, 4);
+    info.endpoint = d.endpoint;
+    for (int i = 0; i < 20; i++) send(session_header(info, 0, 0));
+    for (int i = 0; i < 5; i++) send(session_header(d, 0, 0));
+    wait_idle();
+    axi_write(REG_DRAIN, 32'h1);
+    wait_cycles(100);
+    axi_read(REG_STATUS, status);
+    if (status[8]) fail("drain_busy still set with nothing in flight");
+
+    // DR-1: move entries between ways while their session has traffic
+    m = infos[pick_session(3, -1)];
+    ready_mode = 2;
+    ready_percent = 90;
+    for (int i = 0; i < 900; i++) begin
+      int pick = $urandom_range(9, 0);
+      if (pick < 5) send(session_header(m, 0, $urandom_range(1, 0)));
+      else if (pick < 7) send(session_header(m, 1, $urandom_range(1, 0)));
+      else send(traffic_header($urandom_range(3, 0), -1, $urandom_range(1, 0), 5));
+    end
+    for (int move = 0; move < 8; move++) begin
+      int from_way;
+      int from_row;
+      int to_way = -1;
+      int to_row;
+      bit uplink = move % 2;
+      from_way = uplink ? m.ul_way : m.dl_way;
+      from_row = uplink ? m.ul_row : m.dl_row;
+      for (int step = 1; step < 4 && to_way < 0; step++) begin
+        int candidate = (from_way + step) % 4;
+        int r = uplink ? reference::ul_row(candidate, m.local_teid) : reference::dl_row(candidate, m.ue);
+        if (uplink ? ul_row_free(3, candidate, r) : dl_row_free(3, candidate, r)) begin
+          to_way = candidate;
+          to_row = r;
+        end
+      end
+      if (to_way < 0) continue;
+      if (uplink) begin
+        table_write(3, TARGET_UL, to_way * 256 + to_row, {192'h0, info_ul(m)}, 2);
+        wait_cycles($urandom_range(40, 0));
+        table_write(3, TARGET_UL, from_way * 256 + from_row, '0, 2);
+        m.ul_way = to_way;
+        m.ul_row = to_row;
+      end else begin
+        table_write(3, TARGET_DL, to_way * 256 + to_row, {128'h0, info_dl(m)}, 4);
+        wait_cycles($urandom_range(40, 0));
+        table_write(3, TARGET_DL, from_way * 256 + from_row, '0, 4);
+        m.dl_way = to_way;
+        m.dl_row = to_row;
+      end
+      wait_cycles($urandom_range(100, 20));
+    end
+    wait_idle();
+    ready_mode = 0;
+    check_context(3, m.session);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Resets
+  //--------------------------------------------------------------------------
+
+  task automatic check_axi_registers_kept(logic [3:0] enable);
+    logic [31:0] value;
+    for (int k = 0; k < 8; k++) axi_read(window_base(k % 2 == 0 ? 0 : 4) + WIN_WDATA + 16'(4 * k), value);
+    axi_read(window_base(2) + WIN_STATUS, value);
+    axi_read(REG_IRQ_ENABLE, value);
+    axi_read(REG_IRQ_STATUS, value);
+    axi_read(stage_address(1, STAGE_DL_POS), value);
+    axi_read(stage_address(1, STAGE_DL_ENTRY + 8), value);
+    axi_read(stage_address(3, STAGE_UL_ENTRY), value);
+  endtask
+
+  task automatic set_axi_registers();
+    axi_write(REG_IRQ_ENABLE, 32'h5);
+    axi_write(stage_address(1, STAGE_DL_POS), 32'h0000_2a02);
+    axi_write(stage_address(1, STAGE_DL_ENTRY + 8), 32'hcafe_f00d);
+    axi_write(stage_address(3, STAGE_UL_ENTRY), 32'h0bad_cafe);
+  endtask
+
+  // a header and a register read offered in the first cycle after a reset ends
+  task automatic first_access_after_reset();
+    logic [31:0] value;
+    send(traffic_header($urandom_range(3, 0), -1, 0));
+    axi_read(REG_STATUS, value);
+    if (!value[0]) fail("STATUS ready low at the first accepted access after a reset");
+  endtask
+
+  task automatic test_reset();
+    session_info_t info;
+    logic [31:0] value;
+    logic [1:0] resp;
+    bit aborted;
+
+    bring_up();
+    install_population(3, 1);
+    set_axi_registers();
+
+    // core reset alone in mid-traffic, with a commit token waiting
+    ready_mode = 2;
+    ready_percent = 60;
+    background_traffic(400, 2);
+    wait (input_count > 120);
+    info = infos[pick_session(2, -1)];
+    stage(2, info.dl_way, info.dl_row, info_dl(info), info.ul_way, info.ul_row, info_ul(info));
+    ready_mode = 1;
+    commit(2);
+    wait_cycles($urandom_range(30, 0));
+    core_reset(16);
+    first_access_after_reset();
+    check_axi_registers_kept(4'h5);
+    axi_read(REG_STATUS, value);
+    if (value[9] != 0) fail("epoch not cleared by the core reset");
+    ready_mode = 2;
+    wait_idle();
+    check_tables_clear();
+    reset_population();
+    install_population(3, 1);
+
+    // AXI reset alone in mid-traffic, with traffic and tables going on
+    background_traffic(500, 1);
+    wait (input_count > output_count + 20);
+    axi_reset(8);
+    first_access_after_reset();
+    check_axi_registers_kept(4'h0);
+    table_read(infos[0].slice, TARGET_DL, infos[0].dl_way * 256 + infos[0].dl_row, 4, value);
+    table_read(4, TARGET_ENDPOINT, infos[1].endpoint, 4, value);
+    wait_idle();
+
+    // a read offered during the AXI reset is taken only after it
+    set_axi_registers();
+    background_traffic(200, 1);
+    fork
+      axi_reset(8);
+      begin
+        repeat (5) @(posedge clk_axi_out);
+        @(negedge clk);
+        axi_read_expect(REG_ID, ID_VALUE);
+      end
+    join
+    wait_idle();
+
+    // both resets together, at their minimum lengths
+    set_axi_registers();
+    background_traffic(300, 1);
+    wait (input_count > output_count + 20);
+    fork
+      core_reset(16);
+      axi_reset(8);
+    join
+    epoch_known = 0;
+    first_access_after_reset();
+    check_axi_registers_kept(4'h0);
+    wait_idle();
+    reset_population();
+    install_population(2, 1);
+
+    // DR-6: an AXI reset wholly inside a core reset, while clk_axi is stopped
+    set_axi_registers();
+    background_traffic(200, 1);
+    wait (input_count > output_count + 10);
+    fork
+      core_reset(24);
+      begin
+        wait_cycles(6);
+        @(negedge clk);
+        axi_aresetn = 0;
+        wait_cycles(6);
+        axi_aresetn = 1;
+        irq_enable = 0;
+        irq_status = 0;
+        for (int s = 0; s < 4; s++) for (int k = 0; k < 8; k++) staging[s][k] = '0;
+      end
+    join
+    epoch_known = 0;
+    first_access_after_reset();
+    check_axi_registers_kept(4'h0);
+    wait_idle();
+
+    // an AXI reset that outlasts a core reset by less than its length
+    set_axi_registers();
+    fork
+      core_reset(16);
+      begin
+        wait_cycles(4);
+        @(negedge clk);
+        axi_aresetn = 0;
+        wait_cycles(14);
+        repeat (3) @(posedge clk_axi_out);
+        @(negedge clk);
+        axi_aresetn = 1;
+        irq_enable = 0;
+        irq_status = 0;
+        for (int s = 0; s < 4; s++) for (int k = 0; k < 8; k++) staging[s][k] = '0;
+      end
+    join
+    epoch_known = 0;
+    first_access_after_reset();
+    check_axi_registers_kept(4'h0);
+    wait_idle();
+    reset_population();
+    install_population(2, 1);
+
+    // core reset with the output stopped and every tag taken
+    ready_mode = 1;
+    background_traffic(120, 0);
+    wait_cycles(200);
+    core_reset(16);
+    ready_mode = 0;
+    first_access_after_reset();
+    wait_idle();
+    reset_population();
+    install_population(2, 1);
+    background_traffic(300, 1);
+    wait_idle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A reset in each cycle of a transfer between the clocks
+  //--------------------------------------------------------------------------
+
+  task automatic test_crossing();
+    session_info_t q;
+    logic [255:0] value;
+    logic [31:0] word;
+    logic [1:0] resp;
+    bit aborted;
+    int way;
+    int row;
+    logic [31:0] key;
+    logic [127:0] entry;
+    longint span;
+    longint reset_at;
+    logic [127:0] versions [2];
+
+    bring_up();
+    key = find_key(1, 0, way, row);
+
+    // length of one command, in clk cycles
+    entry = reference::dl_entry(key, 10, 0, 1, 3, 32'h1000, 1);
+    table_write(1, TARGET_DL, way * 256 + row, {128'h0, entry}, 4);
+    span = last_write_latency + 12;
+    $display("bench: one command takes %0d cycles", last_write_latency);
+
+    // AXI reset in each cycle of a command write
+    for (int k = 0; k <= span; k++) begin
+      int errors_before = u_axi.errors;
+      entry = reference::dl_entry(key, k, 0, 1, 3, 32'h2000 + k, 1);
+      set_wdata(1, {128'h0, entry}, 4);
+      fork
+        u_axi.write(window_base(1) + WIN_CMD, command_word(TARGET_DL, 1, way * 256 + row), resp, aborted);
+        begin
+          wait (u_axi.write_state != 0);
+          wait_cycles(k);
+          axi_reset(8);
+        end
+      join
+      access_unchecked = 1;
+      table_read(1, TARGET_DL, way * 256 + row, 4, value);
+      access_unchecked = 0;
+      if (!aborted && resp == OKAY) begin
+        if (value[127:0] !== entry) fail($sformatf("command acknowledged before the AXI reset at %0d was lost", k));
+        dl_table[1][way][row] = entry;
+      end else if (value[127:0] === entry) begin
+        dl_table[1][way][row] = entry;
+      end else if (value[127:0] !== dl_table[1][way][row]) begin
+        fail($sformatf("AXI reset %0d cycles into a command left entry %032h", k, value[127:0]));
+        dl_table[1][way][row] = value[127:0];
+      end
+      if (u_axi.errors != errors_before) $display("bench: the AXI reset came %0d cycles into the command write", k);
+    end
+
+    // AXI reset in each cycle of a read
+    table_read(1, TARGET_DL, way * 256 + row, 4, value);
+    for (int k = 0; k <= span; k++) begin
+      int errors_before = u_axi.errors;
+      fork
+        u_axi.read(window_base(1) + WIN_RDATA + 4, word, resp, aborted);
+        begin
+          wait (u_axi.read_state != 0);
+          wait_cycles(k);
+          axi_reset(8);
+        end
+      join
+      if (!aborted && (resp != OKAY || word !== rdata_shadow[1][1]))
+        fail($sformatf("read before the AXI reset at %0d gave %08h", k, word));
+      axi_read(window_base(1) + WIN_RDATA, word);
+      axi_read(window_base(0) + WIN_CAP, word);
+      if (u_axi.errors != errors_before) $display("bench: the AXI reset came %0d cycles into the read", k);
+    end
+
+    // R-4: AXI reset in each cycle of a COMMIT
+    install_session(2, 0, 0, 0, q);
+    versions[0] = info_dl(q);
+    for (int k = 0; k <= span; k++) begin
+      session_info_t next = q;
+      logic [31:0] status;
+      new_path(next, q.endpoint);
+      stage(2, next.dl_way, next.dl_row, info_dl(next), next.ul_way, next.ul_row, info_ul(next));
+      commits[2].active = 1;
+      commits[2].marker_seen = 0;
+      commits[2].dl_way = next.dl_way;
+      commits[2].dl_row = next.dl_row;
+      commits[2].ul_way = next.ul_way;
+      commits[2].ul_row = next.ul_row;
+      commits[2].new_dl = info_dl(next);
+      commits[2].new_ul = info_ul(next);
+      commits[2].old_dl = dl_table[2][next.dl_way][next.dl_row];
+      commits[2].old_ul = ul_table[2][next.ul_way][next.ul_row];
+      commits[2].max_old_order = -1;
+      commits[2].min_new_order = 64'h7fff_ffff_ffff_ffff;
+      busy_state[2] = 2;
+      fork
+        u_axi.write(stage_address(2, STAGE_COMMIT), 32'h1, resp, aborted);
+        begin
+          wait (u_axi.write_state != 0);
+          wait_cycles(k);
+          axi_reset(8);
+        end
+      join
+      wait_cycles(300);
+      if (!aborted && resp == OKAY && !commits[2].marker_seen) fail($sformatf("acknowledged COMMIT at %0d sent no end marker", k));
+      if (commits[2].marker_seen) begin
+        wait_commit_clear(2);
+        q = next;
+      end else begin
+        commits[2].active = 0;
+        busy_state[2] = 0;
+        axi_read(REG_STATUS, status);
+        if (status[6]) fail($sformatf("commit_busy set with no end marker after an AXI reset at %0d", k));
+      end
+      table_read(2, TARGET_DL, q.dl_way * 256 + q.dl_row, 4, value);
+      table_read(2, TARGET_UL, q.ul_way * 256 + q.ul_row, 2, value);
+      send(session_header(q, 0, 0));
+      send(session_header(q, 1, 0));
+      wait_idle();
+    end
+
+    // core reset in each cycle of a command write
+    for (int k = 0; k <= span; k += 1) begin
+      longint response_cycle;
+      key = find_key(1, 0, way, row);
+      entry = reference::dl_entry(key, k, 0, 1, 3, 32'h3000 + k, 1);
+      set_wdata(1, {128'h0, entry}, 4);
+      fork
+        begin
+          u_axi.write(window_base(1) + WIN_CMD, command_word(TARGET_DL, 1, way * 256 + row), resp, aborted);
+          response_cycle = u_axi.write_offered;
+        end
+        begin
+          wait (u_axi.write_state != 0);
+          wait_cycles(k);
+          reset_at = cycle;
+          core_reset(16);
+        end
+      join
+      if (u_axi.write_accept <= reset_at + 1 && response_cycle > reset_at + CLK_AXI_GRACE_CYCLES && resp != SLVERR)
+        fail($sformatf("command cut by a core reset at %0d answered %0d, not SLVERR", k, resp));
+      table_read(1, TARGET_DL, way * 256 + row, 4, value);
+      if (value[127:0] != 0) fail($sformatf("entry written across a core reset at %0d survived the sweep", k));
+    end
+
+    // core reset in each cycle of a read
+    for (int k = 0; k <= span; k++) begin
+      longint response_cycle;
+      fork
+        begin
+          u_axi.read(window_base(3) + WIN_CAP, word, resp, aborted);
+          response_cycle = u_axi.read_offered;
+        end
+        begin
+          wait (u_axi.read_state != 0);
+          wait_cycles(k);
+          reset_at = cycle;
+          core_reset(16);
+        end
+      join
+      if (u_axi.read_accept <= reset_at + 1 && response_cycle > reset_at + CLK_AXI_GRACE_CYCLES && resp != SLVERR)
+        fail($sformatf("read cut by a core reset at %0d answered %0d, not SLVERR", k, resp));
+      if (resp == OKAY && word[7:4] != 1) fail($sformatf("window CAP read across a core reset gave %08h", word));
+    end
+    reset_population();
+    install_population(2, 1);
+    background_traffic(200, 1);
+    wait_idle();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Golden vectors
+  //--------------------------------------------------------------------------
+
+  task automatic test_vectors();
+    int lines = 0;
+    for (int i = 0; i < VECTOR_LINES; i++) begin
+      vector_config[i] = {16'hffff, 48'h0};
+      vector_input[i] = '0;
+      vector_input[i][1151] = 1'b1;
+      vector_output[i] = '0;
+      vector_output[i][1151] = 1'b1;
+    end
+    $readmemh("tests/cases/vectors_cfg.hex", vector_config);
+    $readmemh("tests/cases/vectors_in.hex", vector_input);
+    $readmemh("tests/cases/vectors_out.hex", vector_output);
+    bring_up();
+    for (int i = 0; i < VECTOR_LINES; i++) begin
+      if (vector_output[i][1151]) break;
+      if (vector_output[i][1027:1025] == 3'(ST_END_MARKER) && vector_output[i][1087:1080] == 0)
+        vector_markers.push_back(i);
+      else
+        vector_expected[vector_output[i][1087:1080]] = i;
+    end
+
+    vector_mode = 1;
+    for (int i = 0; i < VECTOR_LINES; i++) begin
+      source_item_t item;
+      if (vector_input[i][1151]) break;
+      item.kind = ITEM_RAW;
+      item.data = vector_input[i][1023:0];
+      item.meta = vector_input[i][1087:1024];
+      item.gap = vector_input[i][1103:1088];
+      item.fixed_handle = 1;
+      send(item);
+      lines++;
+    end
+    for (int i = 0; i < VECTOR_LINES; i++) begin
+      logic [15:0] op = vector_config[i][63:48];
+      logic [15:0] address = vector_config[i][47:32];
+      logic [31:0] data = vector_config[i][31:0];
+      if (op == 16'hffff) break;
+      case (op)
+        16'h0001: write_check(address, data, OKAY);
+        16'h0002: begin
+          logic [31:0] value;
+          axi_read(address, value);
+          if (value !== data) fail($sformatf("vector read of 0x%04h gave %08h, expected %08h", address, value, data));
+        end
+        16'h0003: write_check(address, data, SLVERR);
+        16'h0004: wait_cycles(data);
+        default: fail($sformatf("vector configuration line %0d has op %04h", i, op));
+      endcase
+    end
+
+    wait_idle(100000);
+    vector_mode = 0;
+    if (vector_expected.size() > 0 || vector_markers.size() > 0)
+      fail($sformatf("%0d expected outputs never came", vector_expected.size() + vector_markers.size()));
+    $display("bench: %0d vector inputs, %0d outputs checked against the vectors", lines, vector_checked);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Counterexamples of the protocol models
+  //--------------------------------------------------------------------------
+
+  // the commit of one session's new path, with the egress held
+  task automatic switch_to(ref session_info_t info, input int endpoint);
+    new_path(info, endpoint);
+    stage(info.slice, info.dl_way, info.dl_row, info_dl(info), info.ul_way, info.ul_row, info_ul(info));
+    commit(info.slice);
+  endtask
+
+  task automatic release_and_clear(int slice);
+    ready_mode = 0;
+    wait_idle();
+    wait_commit_clear(slice);
+    axi_read_expect(REG_IRQ_STATUS, 32'h1 << slice);
+    axi_write(REG_IRQ_STATUS, 32'hf);
+  endtask
+
+  // a stream of one session's downlink headers, two cycles apart
+  task automatic peak_stream(session_info_t info, int count, int length);
+    for (int i = 0; i < count; i++) send(fixed_header(info, 0, length, 1));
+  endtask
+
+  task automatic test_counterexamples();
+    session_info_t s;
+    session_info_t t;
+    session_info_t b;
+    session_info_t others [$];
+    logic [31:0] status;
+    logic [1:0] resp;
+    bit aborted;
+    int endpoint_zero;
+    int endpoint_one;
+    logic [127:0] full = reference::meter_word(reference::bucket_size(14), reference::bucket_size(14), 0, 0, 0, 14, 14);
+    logic [127:0] empty = reference::meter_word(0, 0, 0, 0, 0, 14, 14);
+
+    bring_up();
+    install_session(0, 0, 2, 0, s);
+    install_session(0, 1, 2, 0, t);
+    for (int i = 0; i < 4; i++) begin
+      session_info_t other;
+      install_session(i, i % 2, 0, 0, other);
+      others.push_back(other);
+    end
+    table_write(0, TARGET_CTX0, s.session, {128'h0, full}, 4);
+    table_write(0, TARGET_CTX0, t.session, {128'h0, full}, 4);
+    endpoint_zero = s.endpoint;
+    endpoint_one = free_endpoint();
+    write_endpoint(endpoint_one, random_endpoint());
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+
+    // PS-5 and PS-7 are held in every run, by the driver's endpoint rule and
+    // the end marker check
+
+    // PS-1: an AXI reset leaves commit_busy and the waiting token alone
+    ready_mode = 1;
+    send(session_header(s, 0, 0));
+    wait_cycles(50);
+    switch_to(s, endpoint_one);
+    axi_reset(8);
+    axi_read(REG_STATUS, status);
+    if (!status[4]) fail("PS-1: commit_busy cleared by the AXI reset");
+    commit(0, SLVERR);
+    axi_write(REG_IRQ_ENABLE, 32'h1);
+    release_and_clear(0);
+
+    // PS-2: commit_busy holds after the token has passed the lookup
+    ready_mode = 1;
+    switch_to(s, endpoint_zero);
+    send(session_header(s, 0, 0));
+    send(session_header(t, 0, 0));
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(100);
+      axi_read(REG_STATUS, status);
+      if (!status[4]) fail("PS-2: commit_busy cleared before the end marker left");
+    end
+    check_irq(0);
+    release_and_clear(0);
+    check_irq(0);
+
+    // PS-3: packets of S presented in every cycle around the token's beats
+    for (int delay = 0; delay < 12; delay++) begin
+      ready_mode = delay % 3 == 0 ? 0 : 2;
+      ready_percent = 70;
+      fork
+        switch_to(s, delay % 2 == 0 ? endpoint_one : endpoint_zero);
+        begin
+          wait_cycles(delay);
+          for (int i = 0; i < 24; i++) send(session_header(s, i % 5 == 4 ? 1 : 0, 0));
+        end
+      join
+      release_and_clear(0);
+    end
+
+    // PS-4: a packet queued before the commit leaves on the old path first
+    ready_mode = 1;
+    send(session_header(s, 0, 0));
+    send(session_header(s, 0, 0));
+    wait_cycles(60);
+    switch_to(s, endpoint_one);
+    wait_cycles(100);
+    release_and_clear(0);
+
+    // PS-6: an AXI reset while the token waits for a tag
+    ready_mode = 1;
+    send(session_header(s, 0, 0));
+    send(session_header(s, 0, 0));
+    send(session_header(t, 0, 0));
+    for (int i = 0; i < 90; i++) send(session_header(others[i % 4], i % 2, 0));
+    wait_cycles(300);
+    if (in_ready_sample) fail("PS-6: hdr_in_ready high with every tag held");
+    switch_to(s, endpoint_zero);
+    axi_reset(8);
+    axi_read(REG_STATUS, status);
+    if (!status[4]) fail("PS-6: commit_busy cleared by the AXI reset");
+    wait_cycles(100);
+    release_and_clear(0);
+
+    // CP-1 and CP-3: a word 0 write, then S's headers two cycles apart
+    for (int offset = 0; offset < 6; offset++) begin
+      table_write(0, TARGET_CTX0, s.session, {128'h0, empty}, 4);
+      wait_idle();
+      fork
+        table_write(0, TARGET_CTX0, s.session, {128'h0, full}, 4);
+        begin
+          wait_cycles(offset * 3);
+          peak_stream(s, 30, 200);
+        end
+      join
+      wait_idle();
+      check_context(0, s.session);
+    end
+
+    // CP-2: one session at the pipe's peak with a bucket of one header
+    table_write(0, TARGET_CTX0, t.session,
+                {128'h0, reference::meter_word(64 * 200, 64 * 200, 0, 16 * 64, 16 * 64, 0, 0)}, 4);
+    peak_stream(t, 120, 200);
+    wait_idle();
+    check_context(0, t.session);
+
+    // CP-4: writes to sessions of the same pipe among S's headers
+    for (int bit_index = 1; bit_index < 10; bit_index++) begin
+      b = s;
+      b.session = s.session ^ (1 << bit_index);
+      session_used[0][b.session] = 1;
+      fork
+        begin
+          for (int i = 0; i < 20; i++) send(fixed_header(s, 0, 300, $urandom_range(3, 0)));
+        end
+        begin
+          wait_cycles($urandom_range(20, 0));
+          table_write(0, TARGET_CTX0, b.session, {128'h0, reference::meter_word(bit_index * 64, 0, 0, 0, 0, 3, 3)}, 4);
+          table_write(0, TARGET_CTX1, b.session, {bit_index * 64'h1234, 64'h0005_0000_0000_0007}, 4);
+        end
+      join
+      wait_idle();
+      check_context(0, b.session);
+    end
+    check_context(0, s.session);
+
+    // CP-5: counter reads close behind S's headers
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        peak_stream(s, 10, 100);
+        begin
+          wait_cycles(offset * 2);
+          counter_read_in_traffic(0, s.session);
+        end
+      join
+      wait_idle();
+    end
+
+    // CP-6: a word 0 write after S's headers keeps their counts
+    for (int offset = 0; offset < 6; offset++) begin
+      table_write(0, TARGET_CTX0, s.session, {128'h0, full}, 4);
+      wait_idle();
+      fork
+        peak_stream(s, 30, 200);
+        begin
+          wait_cycles(offset * 4);
+          table_write(0, TARGET_CTX0, s.session, {128'h0, empty}, 4);
+        end
+      join
+      wait_idle();
+      check_context(0, s.session);
+    end
+    foreach (others[i]) check_context(others[i].slice, others[i].session);
+  endtask
+
+endclass
