@@ -1,0 +1,98 @@
+# Partition flow to a placed database, one make target a stage
+
+FLOW_BUILD ?= build
+PARTITIONS := slice encap
+
+slice_DESIGN := gtpu_slice
+encap_DESIGN := gtpu_encap
+
+# sources, packages first
+common_RTL := rtl/common/gtpu_pkg.sv $(filter-out rtl/common/gtpu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+partition_rtl = $(common_RTL) $(sort $(wildcard rtl/$(1)/*_pkg.sv)) \
+                $(filter-out %_pkg.sv,$(sort $(wildcard rtl/$(1)/*.sv)))
+
+FLOW_COMMON := flow/platform.tcl flow/load.tcl
+
+FORCE:
+.PHONY: FORCE
+
+# A stage runs again when the content of its inputs changes, not their dates:
+# it depends on build/NAME/stamps/STAGE.sum, a hash of the files $(1) and the
+# words $(2), which is rewritten, and so dated anew, only when the hash moves.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(2) run with its output in log $(1), which ends with time and peak memory
+define logged
+	@mkdir -p $(dir $(1))
+	/usr/bin/time -f 'elapsed %e s, peak memory %M kB' -o $(1).time $(2) > $(1) 2>&1 \
+	  || { tail -30 $(1); exit 1; }
+	@cat $(1).time >> $(1)
+endef
+
+# synthesis of partition $(1)
+define synth_rules
+$(1)_BUILD := $(FLOW_BUILD)/$$($(1)_DESIGN)
+$(1)_RTL := $$(call partition_rtl,$(1))
+$(1)_SDC := $$(wildcard constraints/$$($(1)_DESIGN)/*.sdc)
+$(1)_ENV := DESIGN_NAME=$$($(1)_DESIGN) BUILD_DIR=$$($(1)_BUILD) DESIGN_DIR=flow/$$($(1)_DESIGN) \
+            SDC_FILE=constraints/$$($(1)_DESIGN)/func.sdc
+
+$$($(1)_BUILD)/stamps/synth.sum: FORCE
+	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(FLOW_COMMON),$$(SYNTHESIZE) $$($(1)_PARAMETERS))
+
+$$($(1)_BUILD)/synth/$$($(1)_DESIGN).v: $$($(1)_BUILD)/stamps/synth.sum
+	@mkdir -p $$(@D)
+	$$(call logged,$$($(1)_BUILD)/logs/synth.log,env $$($(1)_ENV) RTL_FILES="$$($(1)_RTL)" \
+	  RTL_INCLUDES=rtl/common REPORTS_DIR=$$($(1)_BUILD)/reports NETLIST=$$@ \
+	  TOP_PARAMETERS="$$($(1)_PARAMETERS)" $$(SYNTHESIZE))
+
+$(1)-synth: $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v
+.PHONY: $(1)-synth
+endef
+
+# Layout stage $(2) of partition $(1), which reads the output of stage $(3)
+# and the design's own settings $(4), and writes build/NAME/$(2)/NAME.odb.
+define stage_rules
+$(1)_$(2)_DB := $$($(1)_BUILD)/$(2)/$$($(1)_DESIGN).odb
+
+$$($(1)_BUILD)/stamps/$(2).sum: $$($(1)_$(3)_DB) FORCE
+	$$(call content_stamp,$$($(1)_$(3)_DB) flow/$(2).tcl $(FLOW_COMMON) $$($(1)_SDC) \
+	  $$(addprefix flow/$$($(1)_DESIGN)/,$(4)),$$(LAYOUT))
+
+$$($(1)_$(2)_DB): $$($(1)_BUILD)/stamps/$(2).sum
+	@mkdir -p $$(@D)
+	$$(call logged,$$($(1)_BUILD)/logs/$(2).log,env $$($(1)_ENV) $$(LAYOUT) flow/$(2).tcl)
+
+$(1)-$(subst _,-,$(2)): $$($(1)_$(2)_DB)
+.PHONY: $(1)-$(subst _,-,$(2))
+endef
+
+# Stages in order. The clock tree, routing and GDS follow the placed database.
+define partition_flow
+$(call synth_rules,$(1))
+$(1)_synth_DB := $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v
+$(call stage_rules,$(1),floorplan,synth,floorplan.tcl floorplan_macros.tcl floorplan_pins.tcl)
+$(call stage_rules,$(1),scan_swap,floorplan,)
+$(call stage_rules,$(1),power,scan_swap,power.tcl)
+$(call stage_rules,$(1),global_place,power,place.tcl)
+$(call stage_rules,$(1),scan_stitch,global_place,floorplan.tcl)
+$(call stage_rules,$(1),place,scan_stitch,place.tcl)
+
+$(1)-check: $$($(1)_place_DB)
+	env DEF_FILE=$$($(1)_BUILD)/place/$$($(1)_DESIGN).def FLOORPLAN_SETTINGS=flow/$$($(1)_DESIGN)/floorplan.tcl \
+	  PLACE_SETTINGS=flow/$$($(1)_DESIGN)/place.tcl openroad -no_splash -exit flow/check_floorplan.tcl
+
+$(1)-picture: $$($(1)_place_DB)
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$$($(1)_BUILD)/place/$$($(1)_DESIGN).def \
+	  IMAGE_FILE=$$($(1)_BUILD)/place/$$($(1)_DESIGN).png openroad -no_splash -exit flow/picture.tcl
+
+$(1)-clean:
+	rm -rf $$($(1)_BUILD)
+.PHONY: $(1)-check $(1)-picture $(1)-clean
+endef
+
+$(foreach p,$(PARTITIONS),$(eval $(call partition_flow,$(p))))

@@ -1,0 +1,35 @@
+# gtpu_encap floorplan settings
+
+# outline
+set utilization 0.62
+set core_margin 2.16
+
+# macros: keep-out, channel in front of each pin edge, park memories a column
+set macro_halo 2.0
+set pin_channel 20.0
+set park_per_column 5
+set macro_orients {fakeregfile_64x64 {R0 MY} fakeram_256x128 {R0 MY}}
+
+set tap_distance 25
+
+# Pins by edge, in order along it (south to north, west to east). The header
+# enters low on the west edge and the results meet it where the spine ends.
+set pin_edges {
+  west  {hin_valid hin_tag* hin_data* res0_* res1_* res2_* res3_* tag_*}
+  north {hout_valid hout_data* hout_credit}
+  south {clk rst_n cfg_req_* cfg_rsp_* ready scan_en test_mode}
+}
+set pin_layers {west {M4 M6} north {M5 M3} south {M5}}
+
+# Each chain's ports stand over its eighth of the south edge, on M3 below the
+# other pins' layer, so that no chain ends far from its output.
+set scan_edge south
+set scan_layer M3
+
+# routing
+set top_layer M6
+
+# Scan chains. A synchronizer's first stage takes its data from another
+# domain, so no chain may end on one.
+set scan_chains 8
+set sync_first_stage {*sync*stage_q?0?*}

@@ -1,0 +1,46 @@
+# gtpu_slice floorplan settings
+
+# outline
+set utilization 0.62
+set core_margin 2.16
+
+# Memory columns from west to east, each a table pattern, its master and the
+# number of memories stacked in one column. The logic they serve lies in the
+# channel that their pins face.
+set memory_columns {
+  {*dl_way*   fakeram_256x128 2}
+  {*ul_way*   fakeram_256x64  4}
+  {*qos*      fakeram7_64x256 2}
+  {*ctx_bank* fakeram_256x128 2}
+}
+set macro_halo 2.0
+set pin_channel 20.0
+set least_band 20.0
+set macro_orients {fakeram_256x128 {R0 MY} fakeram_256x64 {R0 MY} fakeram7_64x256 {R0 MY}}
+
+set tap_distance 25
+
+# Every signal pin is on the south edge, facing the spine: dispatch at the
+# west end, results at the east end, the rest between them.
+set pin_edges {
+  south {key_* clk rst_n cfg_req_* cfg_rsp_* ready scan_en test_mode res_*}
+}
+set pin_layers {south {M5}}
+set pin_spans {
+  {key_*} {0.02 0.34}
+  {clk rst_n cfg_req_* cfg_rsp_* ready scan_en test_mode} {0.38 0.62}
+  {res_*} {0.66 0.98}
+}
+
+# Each chain's ports stand over its eighth of the south edge, on M3 below the
+# other pins' layer, so that no chain ends far from its output.
+set scan_edge south
+set scan_layer M3
+
+# routing
+set top_layer M5
+
+# Scan chains. A synchronizer's first stage takes its data from another
+# domain, so no chain may end on one.
+set scan_chains 8
+set sync_first_stage {*sync*stage_q?0?*}
