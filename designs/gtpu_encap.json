@@ -87,6 +87,8 @@
   "model": "model/gtpu_model.py",
   "macros": [
     "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_64x256",
     "fakeregfile_64x64"
   ],
   "platform": "asap7",

@@ -30,7 +30,7 @@ everything = ordered(["common", "slice", "encap", "top"])
 levels = {
     "gtpu_top": (["common", "slice", "encap", "top"], None, memories + ["gtpu_slice", "gtpu_encap"], {"sync": False}),
     "gtpu_slice": (["common", "slice"], "dut.u_slice0", memories[:3], {"sync": True}),
-    "gtpu_encap": (["common", "encap"], "dut.u_encap", [memories[0], memories[3]], {"sync": True}),
+    "gtpu_encap": (["common", "encap"], "dut.u_encap", memories, {"sync": True}),
 }
 
 for name, (folders, instance, macros, reset) in levels.items():
