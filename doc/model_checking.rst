@@ -2,8 +2,9 @@ Model checking
 ==============
 
 Two Murphi models check the path switch and the context read-modify-write loop
-of the slice before their RTL is written. Both are checked by Rumur at the
-smallest size at which requests collide. ``make model`` builds each model into
+of the slice. Both were written before the RTL, and the context pipe model now
+follows the pipe as built. Both are checked by Rumur at the smallest size at
+which requests collide. ``make model`` builds each model into
 ``build/murphi/``, compiles the generated checker with four threads and runs it,
 and fails on any error or on a run over five minutes. ``make model-faults``
 runs each model once for every deliberate fault it carries and fails unless
@@ -54,30 +55,43 @@ development machine.
 Context pipe
 ------------
 
-``formal/murphi/context_pipe.m`` models one session pipe cycle by cycle with
-the context bank pair of two sessions. Each rule is one clock cycle. A command
-is read in its issue cycle, enters its dependent stage two cycles later, which
-lasts two cycles, gives its result four cycles after issue and writes both
-words back five cycles after issue. Commands issue at most every second cycle
-and never in a cycle with a write-back. At issue a command is compared with
-every older command of its session still in flight that will write back, and
-takes the youngest match's updated words and last-update time. The words come
-from the match as its dependent stage ends. The last-update time is known at
-issue. Commands are headers and configuration reads and writes of either
-context word. The reference applies each command to its own copy of the
-contexts in issue order, in the cycle it issues.
+``formal/murphi/context_pipe.m`` models one session pipe of
+``rtl/slice/gtpu_slice_pipe.sv`` cycle by cycle with the context bank pair of
+two sessions. Each rule is one clock cycle. A command issues in the cycle of
+its session select register and reads both words then. The read data and the
+forwarded word 0 are registered the next cycle, the choice between them and the
+elapsed-time subtract take the cycle after, and the refill product the one
+after that. The dependent stage starts four cycles after issue and lasts two
+cycles, its result and updated words are registered as it ends, and the
+write-back register writes both words seven cycles after the read. Commands
+issue at most every second cycle and never in a cycle with a write-back, so up
+to three older commands of a session are in flight at an issue.
+
+At issue a command is compared with every older command of its session in
+flight, separately for each word. Word 0 comes from the youngest header or
+word 0 write, and word 1 from the youngest header or word 1 write. The words
+come from the match as its dependent stage ends, which for a match two cycles
+ahead is the cycle in which the new command's dependent stage starts. The
+last-update time comes from the word 0 match and is known at issue. Commands
+are headers and configuration reads and writes of either context word. A write
+carries the other word from that word's match and writes both back. The
+reference applies each command to its own copy of the contexts in issue order,
+in the cycle it issues.
 
 The context is kept small. Word 0 holds a token count (0 to 3) and the
 last-update time (modulo 8). Word 1 holds a packet counter and the sequence
 number (both modulo 4). A header refills one token per two cycles of elapsed
 time, is green when it finds two tokens and then takes them and advances the
-counter and the sequence number, and is red otherwise. A configuration write
-of word 0 fills the bucket and sets the last-update time to 0. A write of word
-1 clears the counter and the sequence number.
+counter and the sequence number, and is red otherwise. The model computes the
+whole update in the dependent stage. A configuration write of word 0 fills
+the bucket and sets the last-update time to 0. A write of word 1 clears the
+counter and the sequence number.
 
-Sizes: two sessions in one bank pair, three pipeline slots, a one-entry queue
-in front of the pipe, eight command kinds and runs of up to five commands from
-the reset contents.
+Sizes: two sessions in one bank pair, seven cycles from read to write-back with
+up to four commands in flight, a one-entry queue in front of the pipe, eight
+command kinds and runs of up to five commands from the reset contents. The two
+sessions are a scalarset, so the checker keeps one of every two states that
+differ only by swapping them.
 
 Checks:
 
@@ -89,15 +103,19 @@ Checks:
 * Deadlock freedom. From every state a waiting command can issue (a liveness
   property).
 
-The passing run in ``make model`` explored 13,711,144 states in 80 s on the
-development machine.
+The figures are from the runs of ``make -f formal/model.mk model`` and
+``make -f formal/model.mk model-faults`` made with this version of the model on
+the development machine (15 cores, the checker at four threads). The passing
+run explored 11,471,656 states in 62 s, 33 s of them for the search and the
+rest for the liveness proof, and the whole target took 70 s. Each of the six
+faults was caught within 124,139 states and 1 s. The number of states before a
+fault is caught varies between runs.
 
-The model first ran with an unbounded command stream and ran over five minutes
-(84 million states at 300 s with the time modulo 8, and 62 million with the
-time modulo 4, neither finished). The cut bounds a run to five commands.
-Three commands already fill the pipe, so every overlap of commands in flight
-is covered, but context values are only those reachable by five commands from
-reset.
+A run is bounded to five commands. With six commands the checker searched 58
+million states in 229 s and was still proving the liveness property when it
+was stopped at 300 s. Four commands fill the pipe, so every overlap of
+commands in flight is covered, but context values are only those reachable by
+five commands from reset.
 
 Decisions for the specification
 -------------------------------
@@ -134,19 +152,20 @@ Context pipe:
 
 #. A command does not issue in a cycle in which an older command writes back.
    With issue every second cycle the read and write slots alternate, but after
-   a gap of three cycles a command issued five cycles after another would read
-   in that command's write-back cycle.
-#. The dependent stage starts two cycles after issue and lasts two cycles. The
-   forwarded words are captured as the match's dependent stage ends. The
-   last-update time is taken at issue: the match's issue cycle for a header,
-   the written field for a word 0 write, and the time it inherited for a word
-   1 write.
+   a gap a command issued seven cycles after another would read in that
+   command's write-back cycle.
+#. The dependent stage starts four cycles after issue and lasts two cycles.
+   The forwarded words are captured as the match's dependent stage ends. The
+   last-update time is taken at issue from the word 0 match: its issue cycle
+   for a header and the written field for a word 0 write.
+#. Matching is per word. Word 0 comes from the youngest header or word 0 write
+   in flight, and word 1 from the youngest header or word 1 write.
 #. A configuration write goes through the pipe as a read-modify-write of both
-   words. It takes the youngest match's words, replaces its own word, writes
-   both back and is a match for later commands.
+   words. It takes each word from that word's match, replaces its own word,
+   writes both back and is a match for later commands for the word it writes.
 #. A configuration read takes a read slot and the compare, writes nothing back
-   and is not a match for later commands. Its data are the youngest match's
-   updated words, or the memory's when there is none.
+   and is not a match for later commands. Its data are each word's youngest
+   match's update, or the memory's when there is none.
 #. Configuration commands take header issue slots, so they count against the
    one-in-two-cycles rate.
 
@@ -161,10 +180,30 @@ domains, the core reset, credits, the 32-cycle bound on configuration
 requests, other slices and the merge.
 
 The context pipe model leaves out the second pipe and other bank pairs, the
-peak bucket, the QoS gate, byte counters and uplink counters, the rate product
-(the refill is a fixed one token per two cycles), time beyond modulo 8, runs
-longer than five commands, and the queue behind the lookup beyond a one-entry
-register.
+peak bucket, the QoS gate, byte counters and uplink counters, time beyond
+modulo 8, runs longer than five commands, and the queue behind the lookup
+beyond a one-entry register. It also leaves out the following parts of the
+pipe as built.
+
+* The rate product. The refill is a fixed one token per two cycles of the
+  model's time, which advances every cycle, and the whole update is made in
+  the dependent stage. The pipe counts time in units of 16 cycles and forms
+  the product before the dependent stage. For a header match two or three
+  cycles ahead it adds a sixteenth of the rate when the elapsed time is not 0
+  and takes the match's tokens only in the dependent stage. That this equals
+  the full refill, because such a match is at most one time unit old, is not
+  checked.
+* The split of word 0. The pipe takes a match's meter fields and last-update
+  time earlier than its tokens, through a separate register chain. The model
+  only checks that the whole words are there when the dependent stage starts.
+* The write data of a word 0 write. The pipe forwards the tokens of a word 0
+  write in flight from the window's write data. That these stay put until the
+  response is not checked, and the model lets configuration commands overlap,
+  which the window never does.
+* End markers. They take an issue slot and neither read nor write the
+  context, so idle cycles stand for them.
+* The reset sweep, the result credit and the choice between a waiting header
+  and a waiting command.
 
 Counterexamples
 ---------------
@@ -221,29 +260,41 @@ Context pipe
 
 Cycles count from the first command's issue. H is a header, R a configuration
 read, W0 and W1 configuration writes of word 0 and word 1, and A and B the two
-sessions, which share one bank pair of one pipe.
+sessions, which share one bank pair of one pipe. The fault runs' traces vary
+and are often longer than these cases. Each case was run on a copy of the model
+driven by the case alone, which passes without the fault and fails with it.
 
 CP-1, oldest match forwarded (``FAULT`` 1). W0 A at cycle 0, H A at 2, H A at 4.
-The header at 4 must be green with sequence number 1, from the header at 2. With
-the oldest match it took the written words and got sequence number 0.
+The header at 4 must start from the tokens that the header at 2 left and write
+back an empty bucket. With the oldest match it took the written bucket and
+wrote back one token. Its sequence number is 1 either way, because the header
+at 2 is the only match for word 1.
 
 CP-2, stale last-update time (``FAULT`` 2, the case of finding DR-2). H B at
 cycles 0, 2 and 4. The third header must be red: the second left no tokens and
-its elapsed time is two cycles. With the time read from the memory its elapsed
-time was four cycles and it was green.
+its elapsed time is two cycles. With the time read from the memory, which the
+first header writes back only at cycle 7, its elapsed time was four cycles and
+it was green.
 
-CP-3, dependent stage of three cycles (``FAULT`` 3). W0 A at cycle 0 and H A at
-2. The header's dependent stage at cycle 4 needs the write's words, which are
-not ready.
+CP-3, dependent stage of three cycles (``FAULT`` 3). W0 A at cycle 0, H A at 2
+and H A at 4. Each header's dependent stage starts four cycles after its issue
+and needs the words of the command two cycles ahead, which are registered as
+that command's dependent stage ends. With a dependent stage of three cycles
+they are not ready.
 
-CP-4, no write-back stall (``FAULT`` 4). W0 B at cycle 0 and H A offered at 5.
-The header must issue at 6, since the write-back of cycle 5 holds the bank pair.
+CP-4, no write-back stall (``FAULT`` 4). W0 B at cycle 0 and H A offered at 7.
+The header must issue at 8, since the write-back of cycle 7 holds the bank pair.
 
 CP-5, configuration read without the compare (``FAULT`` 5). H B at cycle 0 and
 R B at 2. The read must return the header's update (one token, counter 1,
 sequence number 1), not the memory contents.
 
-CP-6, oldest match for a configuration write (``FAULT`` 1 with the result and
-read checks removed, a hand-edited copy). H A at cycles 0 and 2, W0 A at 4. The
-write-back of the write must carry counter 2 and sequence number 2 from the
-header at 2.
+CP-6, oldest match for a configuration write (``FAULT`` 1). H A at cycles 0
+and 2, W0 A at 4. The write-back of the write must carry counter 2 and sequence
+number 2 from the header at 2, not counter 1 and sequence number 1 from the
+header at 0.
+
+CP-7, word 1 from the word 0 match (``FAULT`` 6). H A at cycle 0, W1 A at 2, H
+A at 4. The header at 4 takes word 0 from the header at 0 and word 1 from the
+write, and must carry sequence number 0. With word 1 taken from the word 0
+match it got the first header's counters and sequence number 1.

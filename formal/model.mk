@@ -2,7 +2,7 @@
 
 MURPHI_MODELS := path_switch context_pipe
 PATH_SWITCH_FAULTS := 1 2 3 4 5 6
-CONTEXT_PIPE_FAULTS := 1 2 3 4 5
+CONTEXT_PIPE_FAULTS := 1 2 3 4 5 6
 
 .PHONY: model model-faults
 

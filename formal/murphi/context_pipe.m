@@ -1,18 +1,21 @@
 -- One session pipe, cycle by cycle, with the single-ported context banks of two
--- sessions. Each command reads at issue and writes back five cycles later, takes
--- the youngest older match of its session for its words and last-update time,
--- and is checked against a reference that applies commands in issue order.
+-- sessions. Each command reads at issue, has its dependent stage four and five
+-- cycles after issue and writes back seven cycles after issue. Word 0 and word
+-- 1 each come from the youngest older command of the session that updates that
+-- word, and every command is checked against a reference that applies commands
+-- in issue order.
 
 const
   -- 0 correct, 1 forward the oldest match, 2 take the last-update time from
   -- the memory read, 3 dependent stage of three cycles, 4 no stall for a
-  -- write-back slot, 5 configuration commands skip the compare
+  -- write-back slot, 5 configuration commands skip the compare, 6 word 1
+  -- taken from the word 0 match
   FAULT : 0;
 
-  LATENCY : 5;
-  SPACING : 2;
+  LATENCY : 7;
+  DEPENDENT : 4;
   DEPENDENT_CYCLES : 2;
-  DEPTH : 3;
+  RESULT : 6;
   CAP : 3;
   SIZE : 2;
   TIME_MOD : 8;
@@ -22,16 +25,14 @@ const
   COMMANDS : 5;
 
 type
-  session_t : 0..1;
+  session_t : scalarset(2);
   time_t : 0..TIME_MOD-1;
   tokens_t : 0..CAP;
   seq_t : 0..SEQ_MOD-1;
   packets_t : 0..COUNT_MOD-1;
   age_t : 0..LATENCY;
-  index_t : 0..DEPTH-1;
-  match_t : 0..DEPTH;
+  word_t : 0..1;
   serial_t : 0..3;
-  gap_t : 0..SPACING;
   kind_t : enum { HEADER, CONFIG_READ, CONFIG_WRITE0, CONFIG_WRITE1 };
 
   -- word 0 holds tokens and last, word 1 packets and seq
@@ -52,19 +53,17 @@ type
     session : session_t;
   end;
 
-  slot_t : record
+  -- source: distance to the match that still owes the word, 0 once it is here
+  stage_t : record
     valid : boolean;
     kind : kind_t;
     session : session_t;
     issue : time_t;
-    age : age_t;
     serial : serial_t;
-    match : match_t;
     last_in : time_t;
     last_out : time_t;
-    words_valid : boolean;
+    source : array [word_t] of age_t;
     words : context_t;
-    done : boolean;
     out : context_t;
     result : result_t;
     expect : context_t;
@@ -73,9 +72,8 @@ type
 
 var
   now : time_t;
-  gap : gap_t;
   memory : array [session_t] of context_t;
-  slot : array [index_t] of slot_t;
+  stage : array [age_t] of stage_t;
   pending_valid : boolean;
   pending : command_t;
   commands_left : 0..COMMANDS;
@@ -127,26 +125,32 @@ begin
   return kind != CONFIG_READ;
 end;
 
-function free_slot() : match_t;
+function updates(kind : kind_t; w : word_t) : boolean;
 begin
-  for i : index_t do
-    if !slot[i].valid then
-      return i;
-    endif;
-  endfor;
-  return DEPTH;
+  return kind = HEADER | (w = 0 & kind = CONFIG_WRITE0) | (w = 1 & kind = CONFIG_WRITE1);
 end;
 
-procedure clear_slot(i : index_t);
+procedure take(var s : stage_t; w : word_t; context : context_t);
 begin
-  undefine slot[i];
-  slot[i].valid := false;
+  if w = 0 then
+    s.words.tokens := context.tokens;
+    s.words.last := context.last;
+  else
+    s.words.packets := context.packets;
+    s.words.seq := context.seq;
+  endif;
+  s.source[w] := 0;
+end;
+
+procedure clear_stage(a : age_t);
+begin
+  undefine stage[a];
+  stage[a].valid := false;
 end;
 
 startstate
 begin
   now := 0;
-  gap := SPACING;
   for s : session_t do
     memory[s].tokens := CAP;
     memory[s].last := 0;
@@ -154,8 +158,8 @@ begin
     memory[s].seq := 0;
   endfor;
   reference := memory;
-  for i : index_t do
-    clear_slot(i);
+  for a : age_t do
+    clear_stage(a);
   endfor;
   pending_valid := false;
   undefine pending;
@@ -164,194 +168,178 @@ begin
   writeback_serial := 0;
 end;
 
--- One rule is one clock cycle. The environment offers one command or none, and
--- an offered command waits in pending until the pipe may issue it.
+-- One call is one clock cycle. stage[a] holds the command issued a cycles ago.
 
-ruleset offer : 0..8 do
-  rule "cycle"
-    offer = 0 | (!pending_valid & commands_left > 0)
-  ==>
-  var
-    reads : array [0..1] of 0..2;
-    writes : array [0..1] of 0..2;
-    wrote : boolean;
-    new : index_t;
-    found : match_t;
-    result : result_t;
-  begin
-    for b : 0..1 do
-      reads[b] := 0;
-      writes[b] := 0;
+procedure cycle();
+var
+  reads : array [word_t] of 0..2;
+  writes : array [word_t] of 0..2;
+  wrote : boolean;
+  done_age : age_t;
+  found : array [word_t] of age_t;
+  result : result_t;
+begin
+  for w : word_t do
+    reads[w] := 0;
+    writes[w] := 0;
+  endfor;
+  wrote := false;
+  done_age := DEPENDENT + DEPENDENT_CYCLES + (FAULT = 3 ? 1 : 0);
+
+  -- advance
+  for a := LATENCY to 1 by -1 do
+    stage[a] := stage[a - 1];
+  endfor;
+  clear_stage(0);
+
+  -- write-back, both words
+  if stage[LATENCY].valid & writes_back(stage[LATENCY].kind) then
+    assert stage[LATENCY].serial = writeback_serial "write-back out of issue order";
+    assert stage[LATENCY].out = stage[LATENCY].expect "write-back differs from the reference";
+    memory[stage[LATENCY].session] := stage[LATENCY].out;
+    for w : word_t do
+      writes[w] := writes[w] + 1;
     endfor;
-    wrote := false;
+    wrote := true;
+    writeback_serial := (writeback_serial + 1) % 4;
+  endif;
 
-    -- environment
-    if offer != 0 then
-      commands_left := commands_left - 1;
-      pending_valid := true;
-      pending.session := (offer - 1) % 2;
-      switch (offer - 1) / 2
-      case 0: pending.kind := HEADER;
-      case 1: pending.kind := CONFIG_READ;
-      case 2: pending.kind := CONFIG_WRITE0;
-      else    pending.kind := CONFIG_WRITE1;
-      endswitch;
-    endif;
-
-    -- age
-    for i : index_t do
-      if slot[i].valid then
-        slot[i].age := slot[i].age + 1;
-      endif;
-    endfor;
-
-    -- write-back, both words
-    for i : index_t do
-      if slot[i].valid & slot[i].age = LATENCY then
-        if writes_back(slot[i].kind) then
-          assert slot[i].serial = writeback_serial "write-back out of issue order";
-          assert slot[i].out = slot[i].expect "write-back differs from the reference";
-          memory[slot[i].session] := slot[i].out;
-          writes[0] := writes[0] + 1;
-          writes[1] := writes[1] + 1;
-          wrote := true;
-          writeback_serial := (writeback_serial + 1) % 4;
-        endif;
-        clear_slot(i);
-      endif;
-    endfor;
-
-    -- end of the dependent stage: forward to younger matches
-    for i : index_t do
-      if slot[i].valid & slot[i].age = 2 + DEPENDENT_CYCLES + (FAULT = 3 ? 1 : 0) then
-        slot[i].done := true;
-        for j : index_t do
-          if slot[j].valid & !isundefined(slot[j].match) & slot[j].match = i then
-            slot[j].words := slot[i].out;
-            slot[j].words_valid := true;
-            slot[j].match := DEPTH;
+  -- forward as the dependent stage ends
+  if stage[done_age].valid & writes_back(stage[done_age].kind) then
+    for a : age_t do
+      if a <= DEPENDENT & stage[a].valid then
+        for w : word_t do
+          if stage[a].source[w] = done_age - a then
+            take(stage[a], w, stage[done_age].out);
           endif;
         endfor;
       endif;
     endfor;
+  endif;
 
-    -- dependent stage
-    for i : index_t do
-      if slot[i].valid & slot[i].age = 2 then
-        assert slot[i].words_valid "forwarded words not ready at the dependent stage";
-        slot[i].out := slot[i].words;
-        if slot[i].kind = HEADER then
-          update(slot[i].out, slot[i].result, slot[i].issue, slot[i].last_in);
-        else
-          configure(slot[i].out, slot[i].kind);
-        endif;
-        undefine slot[i].words;
-        undefine slot[i].words_valid;
-        undefine slot[i].match;
-        undefine slot[i].issue;
-        undefine slot[i].last_in;
-      endif;
+  -- dependent stage
+  if stage[DEPENDENT].valid then
+    assert stage[DEPENDENT].source[0] = 0 & stage[DEPENDENT].source[1] = 0
+      "forwarded words not ready at the dependent stage";
+    stage[DEPENDENT].out := stage[DEPENDENT].words;
+    if stage[DEPENDENT].kind = HEADER then
+      update(stage[DEPENDENT].out, stage[DEPENDENT].result, stage[DEPENDENT].issue, stage[DEPENDENT].last_in);
+    else
+      configure(stage[DEPENDENT].out, stage[DEPENDENT].kind);
+    endif;
+    undefine stage[DEPENDENT].words;
+    undefine stage[DEPENDENT].source;
+    undefine stage[DEPENDENT].issue;
+    undefine stage[DEPENDENT].last_in;
+  endif;
+
+  -- header result
+  if stage[RESULT].valid & stage[RESULT].kind = HEADER then
+    assert stage[RESULT].result = stage[RESULT].expect_result "header result differs from the reference";
+    undefine stage[RESULT].result;
+    undefine stage[RESULT].expect_result;
+  endif;
+
+  -- configuration read data
+  if stage[LATENCY].valid & stage[LATENCY].kind = CONFIG_READ then
+    assert stage[LATENCY].out = stage[LATENCY].expect "configuration read differs from the reference";
+  endif;
+
+  -- issue: one every second cycle, never on a write-back cycle
+  if pending_valid & !stage[1].valid & (!wrote | FAULT = 4) then
+    for w : word_t do
+      reads[w] := reads[w] + 1;
     endfor;
 
-    -- result
-    for i : index_t do
-      if slot[i].valid & slot[i].age = 4 then
-        if slot[i].kind = HEADER then
-          assert slot[i].result = slot[i].expect_result "header result differs from the reference";
-        elsif slot[i].kind = CONFIG_READ then
-          assert slot[i].out = slot[i].expect "configuration read differs from the reference";
-          undefine slot[i].out;
-          undefine slot[i].expect;
-        endif;
-        undefine slot[i].result;
-        undefine slot[i].expect_result;
-      endif;
-    endfor;
-
-    -- issue: one read slot every second cycle, never on a write-back cycle
-    if pending_valid & gap = SPACING & (!wrote | FAULT = 4) then
-      new := free_slot();
-      assert new != DEPTH "more commands in flight than slots";
-      reads[0] := reads[0] + 1;
-      reads[1] := reads[1] + 1;
-
-      -- compare with every older command of the session still in flight
-      found := DEPTH;
+    -- youngest older command of the session that updates each word
+    for w : word_t do
+      found[w] := 0;
       if !(FAULT = 5 & pending.kind != HEADER) then
-        for i : index_t do
-          if slot[i].valid & slot[i].session = pending.session & writes_back(slot[i].kind) then
-            if found = DEPTH then
-              found := i;
-            elsif (FAULT = 1) = (slot[i].age > slot[found].age) then
-              found := i;
+        for a := 1 to LATENCY - 1 do
+          if stage[a].valid & stage[a].session = pending.session & updates(stage[a].kind, w) then
+            if found[w] = 0 | FAULT = 1 then
+              found[w] := a;
             endif;
           endif;
         endfor;
       endif;
-
-      undefine slot[new];
-      slot[new].valid := true;
-      slot[new].kind := pending.kind;
-      slot[new].session := pending.session;
-      slot[new].issue := now;
-      slot[new].age := 0;
-      slot[new].match := DEPTH;
-      slot[new].done := false;
-      slot[new].words_valid := false;
-
-      if found = DEPTH then
-        slot[new].words := memory[pending.session];
-        slot[new].words_valid := true;
-        slot[new].last_in := memory[pending.session].last;
-      else
-        if slot[found].done then
-          slot[new].words := slot[found].out;
-          slot[new].words_valid := true;
-        else
-          slot[new].match := found;
-        endif;
-        if FAULT = 2 then
-          slot[new].last_in := memory[pending.session].last;
-        else
-          slot[new].last_in := slot[found].last_out;
-        endif;
-      endif;
-
-      switch pending.kind
-      case HEADER:
-        slot[new].last_out := now;
-      case CONFIG_WRITE0:
-        slot[new].last_out := WRITE_LAST;
-      case CONFIG_WRITE1:
-        slot[new].last_out := slot[new].last_in;
-      endswitch;
-
-      -- reference, applied in issue order
-      if pending.kind = HEADER then
-        update(reference[pending.session], result, now, reference[pending.session].last);
-        slot[new].expect_result := result;
-      else
-        configure(reference[pending.session], pending.kind);
-      endif;
-      slot[new].expect := reference[pending.session];
-
-      if writes_back(pending.kind) then
-        slot[new].serial := issue_serial;
-        issue_serial := (issue_serial + 1) % 4;
-      endif;
-
-      pending_valid := false;
-      undefine pending;
-      gap := 1;
-    elsif gap < SPACING then
-      gap := gap + 1;
+    endfor;
+    if FAULT = 6 then
+      found[1] := found[0];
     endif;
 
-    for b : 0..1 do
-      assert reads[b] + writes[b] <= 1 "two accesses to one context bank in a cycle";
+    stage[0].valid := true;
+    stage[0].kind := pending.kind;
+    stage[0].session := pending.session;
+    stage[0].issue := now;
+    for w : word_t do
+      if found[w] = 0 then
+        take(stage[0], w, memory[pending.session]);
+      elsif found[w] >= done_age then
+        take(stage[0], w, stage[found[w]].out);
+      else
+        stage[0].source[w] := found[w];
+      endif;
     endfor;
 
-    now := (now + 1) % TIME_MOD;
+    if found[0] = 0 | FAULT = 2 then
+      stage[0].last_in := memory[pending.session].last;
+    else
+      stage[0].last_in := stage[found[0]].last_out;
+    endif;
+    switch pending.kind
+    case HEADER:
+      stage[0].last_out := now;
+    case CONFIG_WRITE0:
+      stage[0].last_out := WRITE_LAST;
+    endswitch;
+
+    -- reference, applied in issue order
+    if pending.kind = HEADER then
+      update(reference[pending.session], result, now, reference[pending.session].last);
+      stage[0].expect_result := result;
+    else
+      configure(reference[pending.session], pending.kind);
+    endif;
+    stage[0].expect := reference[pending.session];
+
+    if writes_back(pending.kind) then
+      stage[0].serial := issue_serial;
+      issue_serial := (issue_serial + 1) % 4;
+    endif;
+
+    pending_valid := false;
+    undefine pending;
+  endif;
+
+  for w : word_t do
+    assert reads[w] + writes[w] <= 1 "two accesses to one context bank in a cycle";
+  endfor;
+
+  clear_stage(LATENCY);
+  now := (now + 1) % TIME_MOD;
+end;
+
+-- The environment offers one command or none in a cycle, and an offered
+-- command waits in pending until the pipe may issue it.
+
+rule "idle cycle"
+  true
+==>
+begin
+  cycle();
+end;
+
+ruleset s : session_t; k : kind_t do
+  rule "offer"
+    !pending_valid & commands_left > 0
+  ==>
+  begin
+    commands_left := commands_left - 1;
+    pending_valid := true;
+    pending.kind := k;
+    pending.session := s;
+    cycle();
   end;
 end;
 
