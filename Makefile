@@ -10,7 +10,7 @@ include flow/flow.mk
 include flow/top.mk
 include formal/model.mk
 
-.PHONY: help test lint model-test bench place early check signoff lock
+.PHONY: help test lint model-test bench mutants coverage place early check signoff lock
 
 help:
 	@echo "make test      reference model tests, RTL lint and the bench at every level"
@@ -34,16 +34,27 @@ lint:
 # bench on the RTL, by the sign-off command's function group
 bench:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench || exit 1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || exit 1; \
+	done
+
+# mutants at every level, each with its own report folder
+mutants:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only mutants --out build/signoff/$$level.mutants || exit 1; \
+	done
+
+coverage:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only coverage --out build/signoff/$$level.coverage || exit 1; \
 	done
 
 # layout to placement
 place: slice-check encap-check top-check
 
 early: place
-	signoff run signoff/gtpu_slice.toml --early build/gtpu_slice/7_place.def
-	signoff run signoff/gtpu_encap.toml --early build/gtpu_encap/7_place.def
-	signoff run signoff/gtpu_top.toml --early build/gtpu_top/7_place.def
+	signoff run signoff/gtpu_slice.toml --early build/gtpu_slice/place/gtpu_slice.def
+	signoff run signoff/gtpu_encap.toml --early build/gtpu_encap/place/gtpu_encap.def
+	signoff run signoff/gtpu_top.toml --early build/gtpu_top/place/gtpu_top.def
 
 lock:
 	signoff lock

@@ -32,10 +32,11 @@ proc corner_libs {corner} {
 
 # Cells with crowded pins stay out for routability, flops without a scan twin
 # stay out so that every register can be swapped, and scan flops and clock
-# gates come only from the scan and clock steps.
+# gates come only from the scan and clock steps. The set-reset flop stays in
+# for the reset synchronizers, the only registers with an asynchronous clear.
 set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+  DFFHQx4_* DFFLQx4_*
   SDF* ICG*
 }
 

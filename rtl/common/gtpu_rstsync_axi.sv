@@ -19,23 +19,21 @@ module gtpu_rstsync_axi #(
   localparam int COUNT_BITS = $clog2(MIN_CYCLES);
   localparam logic [COUNT_BITS-1:0] COUNT_LAST = COUNT_BITS'(MIN_CYCLES - 1);
 
-  logic                  clear_n;
   logic                  request_n_q;
   logic [1:0]            sync_q;
   logic [COUNT_BITS-1:0] count_q;
   logic                  reset_n_q;
 
-  assign clear_n = reset_async_n | test_mode;
 
-  // Request capture in a kit flop with an asynchronous set, whose QN is low
-  // from the request until the first clk_axi edge after it ends.
-  DFFASRHQNx1_ASAP7_75t_R u_request_flop (
-    .CLK    (clk_axi),
-    .D      (1'b0),
-    .RESETN (1'b1),
-    .SETN   (clear_n),
-    .QN     (request_n_q)
-  );
+  // request capture, the only flop here with an asynchronous clear, taken
+  // straight from the pin
+  always_ff @(posedge clk_axi or negedge reset_async_n) begin
+    if (!reset_async_n) begin
+      request_n_q <= 1'b0;
+    end else begin
+      request_n_q <= 1'b1;
+    end
+  end
 
   // synchronous assertion and release
   always_ff @(posedge clk_axi) begin

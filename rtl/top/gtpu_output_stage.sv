@@ -146,7 +146,9 @@ module gtpu_output_stage
   end
 
   assign hout_credit = hout_credit_q;
-  assign hdr_out_valid = out_valid_q;
+  // The synchronizer output clears without a clock edge, so no header of the
+  // random power-up state leaves before the reset reaches this register.
+  assign hdr_out_valid = out_valid_q & port_reset_n;
   assign hdr_out_data = out_data_q[WINDOW_BITS-1:0];
   assign hdr_out_meta = out_data_q[HEADER_BITS-1:WINDOW_BITS];
   assign end_marker = end_marker_q;
