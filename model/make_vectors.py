@@ -406,10 +406,14 @@ def build(rng):
         out_meta, out_window = engine.process(meta, window, cycle // 16)
         input_lines.append(encode_line(idle, meta, window))
         output_lines.append(encode_line(0, out_meta, out_window))
-    traffic_cycles = cycle
+    # The last header enters first_idle cycles after the start plus the span of
+    # the stream, and the wait starts after the configuration, so it covers the
+    # whole input list with a margin for its stalls and the last results.
+    traffic_span = cycle - 2 * first_idle
+    input_end = first_idle + traffic_span
 
     # Counters after the traffic
-    bus.wait(4 * traffic_cycles + 5000)
+    bus.wait(input_end + 4 * traffic_span + 5000)
     for session in sessions:
         base = slice_window(session.slice)
         window_read(bus, base, TARGET_USAGE, session.index, 128)

@@ -3,7 +3,8 @@ design = "designs/gtpu_encap.json"
 
 [files]
 synth = "build/gtpu_encap/synth/gtpu_encap.v"
-def = "build/gtpu_encap/place/gtpu_encap.def"
+def = "build/gtpu_encap/final/gtpu_encap.def"
+gds = "build/gtpu_encap/final/gtpu_encap.gds"
 
 [[mode]]
 name = "func"

@@ -3,7 +3,8 @@ design = "designs/gtpu_slice.json"
 
 [files]
 synth = "build/gtpu_slice/synth/gtpu_slice.v"
-def = "build/gtpu_slice/place/gtpu_slice.def"
+def = "build/gtpu_slice/final/gtpu_slice.def"
+gds = "build/gtpu_slice/final/gtpu_slice.gds"
 
 [[mode]]
 name = "func"
@@ -45,3 +46,8 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[coverage.exclude]]
+module = "gtpu_slice_lookup"
+text = ["end else if (!sweep) begin"]
+reason = "a table command starts only once the slice is ready after its sweep, and the core reset that starts a sweep also clears the command, so no command waits during a sweep"

@@ -49,3 +49,8 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[coverage.exclude]]
+module = "gtpu_slice_lookup"
+text = ["end else if (!sweep) begin"]
+reason = "a table command starts only once the slice is ready after its sweep, and the core reset that starts a sweep also clears the command, so no command waits during a sweep"

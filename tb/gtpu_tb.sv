@@ -262,7 +262,21 @@ module gtpu_tb;
     logic [127:0] value;
     bit done;
     longint done_order;
+    bit anchored;
+    longint anchor_first;
+    longint anchor_last;
   } context_write_t;
+
+  // The next word 0 write sets a last-update time that the bench knows to lie
+  // within a window of cycles, from the issue of an earlier header.
+  bit anchor_next = 0;
+  longint anchor_first = 0;
+  longint anchor_last = 0;
+
+  function automatic void apply_context_write(session_model s, context_write_t write);
+    s.write_word(write.word, write.value);
+    if (write.anchored) s.anchor_meter(write.anchor_first, write.anchor_last);
+  endfunction
 
   context_write_t context_writes [int];
   longint input_count = 0;
@@ -315,6 +329,7 @@ module gtpu_tb;
   localparam int ITEM_SESSION = 1;
   localparam int ITEM_FIXED = 2;
   localparam int ITEM_MISS = 3;
+  localparam int ITEM_TUPLE = 4;
 
   typedef struct {
     int kind;
@@ -326,6 +341,9 @@ module gtpu_tb;
     window_t data;
     meta_t meta;
     bit fixed_handle;
+    packet_fields_t tuple;
+    int options;
+    int outer_options;
   } source_item_t;
 
   source_item_t source_queue [$];
@@ -445,7 +463,9 @@ module gtpu_tb;
       in_fire = 0;
     end
     if (out_fire) begin
-      model_output(out_data_sample, out_meta_sample, cycle - 1);
+      // the random power-up state is not judged before the reset has had its edges
+      if (core_release_cycle >= 0 || !core_reset_seen || cycle - core_reset_cycle >= CORE_GRACE_EDGES)
+        model_output(out_data_sample, out_meta_sample, cycle - 1);
       last_progress = cycle;
       out_fire = 0;
     end
@@ -656,7 +676,7 @@ module gtpu_tb;
         if (k % 2 == 1) begin
           if (!hit || !context_writes.exists(key)) continue;
           alternative[k] = sessions[p.slice][entry[41:32]].copy();
-          alternative[k].write_word(context_writes[key].word, context_writes[key].value);
+          apply_context_write(alternative[k], context_writes[key]);
         end else if (hit && context_writes.exists(key)) begin
           if (context_writes[key].done && p.order >= context_writes[key].done_order) continue;
         end
@@ -893,7 +913,7 @@ module gtpu_tb;
       context_writes[key].done = 1;
       context_writes[key].done_order = input_count;
     end else begin
-      sessions[slice][session].write_word(context_writes[key].word, context_writes[key].value);
+      apply_context_write(sessions[slice][session], context_writes[key]);
       context_writes.delete(key);
     end
   endfunction
@@ -903,7 +923,7 @@ module gtpu_tb;
     int keys [$];
     foreach (context_writes[key]) if (context_writes[key].done) keys.push_back(key);
     foreach (keys[i]) begin
-      sessions[keys[i] / 1024][keys[i] % 1024].write_word(context_writes[keys[i]].word, context_writes[keys[i]].value);
+      apply_context_write(sessions[keys[i] / 1024][keys[i] % 1024], context_writes[keys[i]]);
       context_writes.delete(keys[i]);
     end
   endfunction
@@ -1059,6 +1079,10 @@ module gtpu_tb;
       write.value = wdata_value(window);
       write.done = 0;
       write.done_order = 0;
+      write.anchored = anchor_next && write.word == 0;
+      write.anchor_first = anchor_first;
+      write.anchor_last = anchor_last;
+      anchor_next = 0;
       context_writes[window * 1024 + access_data[25:16]] = write;
     end
     u_axi.write(access_address, access_data, resp, aborted);
@@ -1252,16 +1276,16 @@ module gtpu_tb;
   // inner IPv4 and transport header at offset
   function automatic window_t inner_packet(window_t w, int offset, logic [31:0] source, logic [31:0] destination,
                                            int length, logic [7:0] protocol, logic [15:0] source_port,
-                                           logic [15:0] destination_port);
-    window_t result = reference::put_byte(w, offset, 8'h45);
+                                           logic [15:0] destination_port, int options = 0);
+    window_t result = reference::put_byte(w, offset, 8'(8'h45 + options));
     result = reference::put_half(result, offset + 2, 16'(length));
     result = reference::put_half(result, offset + 6, 16'h0000);
     result = reference::put_byte(result, offset + 8, 8'd64);
     result = reference::put_byte(result, offset + 9, protocol);
     result = reference::put_word(result, offset + 12, source);
     result = reference::put_word(result, offset + 16, destination);
-    result = reference::put_half(result, offset + 20, source_port);
-    result = reference::put_half(result, offset + 22, destination_port);
+    result = reference::put_half(result, offset + 20 + 4 * options, source_port);
+    result = reference::put_half(result, offset + 22 + 4 * options, destination_port);
     return result;
   endfunction
 
@@ -1315,6 +1339,43 @@ module gtpu_tb;
     item.fixed_handle = 0;
   endfunction
 
+  // A header with the given inner addresses, protocol and ports, the downlink
+  // destination aside, and with IPv4 options inside and, on uplink, outside,
+  // so that the offsets in the metadata take many values. The length is the
+  // inner packet's.
+  function automatic void build_tuple(ref source_item_t item);
+    window_t w = random_window();
+    int gtp = 28 + 4 * item.outer_options;
+    bit extension = $urandom_range(1, 0);
+    int l3 = item.dir == 0 ? 0 : gtp + (extension ? 16 : 8);
+    int l4 = l3 + 20 + 4 * item.options;
+    int length = l3 + item.length;
+    int win = $urandom_range(item.dir == 0 ? 84 : 128, l4 + 4);
+    if (item.dir == 1) begin
+      w = reference::put_byte(w, 0, 8'(8'h45 + item.outer_options));
+      w = reference::put_half(w, 2, 16'(length));
+      w = reference::put_byte(w, 9, 8'd17);
+      w = reference::put_half(w, gtp - 6, 16'd2152);
+      w = reference::put_half(w, gtp - 4, 16'(length - gtp + 8));
+      w = reference::put_byte(w, gtp, extension ? 8'h34 : 8'h30);
+      w = reference::put_byte(w, gtp + 1, 8'hff);
+      w = reference::put_half(w, gtp + 2, 16'(length - gtp - 8));
+      w = reference::put_word(w, gtp + 4, item.info.local_teid);
+      if (extension) begin
+        w = reference::put_byte(w, gtp + 11, 8'h85);
+        w = reference::put_byte(w, gtp + 12, 8'h01);
+        w = reference::put_byte(w, gtp + 13, 8'h10);
+        w = reference::put_byte(w, gtp + 15, 8'h00);
+      end
+    end
+    w = inner_packet(w, l3, item.tuple.source, item.dir == 0 ? item.info.ue : item.tuple.destination, item.length,
+                     item.tuple.protocol, item.tuple.source_port, item.tuple.destination_port, item.options);
+    if (win > length) win = length;
+    item.data = w;
+    item.meta = reference::in_meta(item.dir, win, length, l3, l4, item.dir == 0 ? 0 : gtp, 0);
+    item.fixed_handle = 0;
+  endfunction
+
   // a session header is mostly within the 84-byte downlink window
   function automatic void build_header(ref source_item_t item);
     case (item.kind)
@@ -1332,6 +1393,7 @@ module gtpu_tb;
         if (item.dir == 0) build_downlink(item, item.info.ue, item.length, $urandom_range(84, 24));
         else build_uplink(item, item.info.local_teid, item.info.ue, item.length - 44);
       end
+      ITEM_TUPLE: build_tuple(item);
       default: begin
         logic [31:0] key;
         for (int attempt = 0; attempt < 1000; attempt++) begin

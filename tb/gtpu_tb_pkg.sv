@@ -375,6 +375,15 @@ package gtpu_tb_pkg;
       unbounded.push_back(1);
     endfunction
 
+    // a loaded count whose last-update time is known to lie within a window of cycles
+    function void anchor(longint tokens, longint from_first, longint from_last);
+      load(tokens);
+      open[0] = 0;
+      unbounded[0] = 0;
+      first[0] = from_first;
+      last[0] = from_last;
+    endfunction
+
     // time units between two issue windows, in bounds
     static function void elapsed(longint from_first, longint from_last, longint to_first, longint to_last,
                                  output longint low, output longint high);
@@ -408,6 +417,9 @@ package gtpu_tb_pkg;
           term_low = value[i] + (longint'(rate) * span_low) / 16 - (exact ? 0 : steps[i] + 1);
           term_high = value[i] + (longint'(rate) * span_high) / 16;
           if (unbounded[i] && rate != 0) term_high = size;
+          // a refill of 2^27 tokens or more fills the bucket
+          if ((longint'(rate) * span_high) / 16 >= 64'd134217728) term_high = size;
+          if ((longint'(rate) * span_low) / 16 >= 64'd134217728) term_low = size;
         end
         if (term_low < low) low = term_low;
         if (term_high < high) high = term_high;
@@ -506,6 +518,12 @@ package gtpu_tb_pkg;
       committed.load(word[27:0]);
       peak.load(word[55:28]);
       touched = 0;
+    endfunction
+
+    // a written last-update time known to lie within a window of cycles
+    function void anchor_meter(longint from_first, longint from_last);
+      committed.anchor(committed.value[0], from_first, from_last);
+      peak.anchor(peak.value[0], from_first, from_last);
     endfunction
 
     function void set_usage(logic [127:0] word);

@@ -110,14 +110,14 @@ class scenario;
     end
   endtask
 
-  // a fresh key of a slice that has a free row in some way of its table
-  function automatic logic [31:0] find_key(int slice, int dir, output int way, output int row);
+  // a fresh key of a slice that has a free row in some way of its table, or in the given way
+  function automatic logic [31:0] find_key(int slice, int dir, output int way, output int row, input int only_way = -1);
     for (int attempt = 0; attempt < 10000; attempt++) begin
       logic [31:0] key = $urandom();
       if (reference::slice_of(key) != slice || key_known(key) || key == 0) continue;
       for (int w = 0; w < 4; w++) begin
         int start = $urandom_range(3, 0);
-        int candidate = (start + w) % 4;
+        int candidate = only_way >= 0 ? only_way : (start + w) % 4;
         int r = dir == 0 ? reference::dl_row(candidate, key) : reference::ul_row(candidate, key);
         if (dir == 0 ? dl_row_free(slice, candidate, r) : ul_row_free(slice, candidate, r)) begin
           way = candidate;
@@ -176,13 +176,14 @@ class scenario;
     endcase
   endfunction
 
-  task automatic install_session(int slice, int pipe, int meter_kind, int rule_set, output session_info_t info);
+  task automatic install_session(int slice, int pipe, int meter_kind, int rule_set, output session_info_t info,
+                                 input int endpoint = -1);
     info.slice = slice;
     info.session = free_session(slice, pipe);
     info.ue = find_key(slice, 0, info.dl_way, info.dl_row);
     info.local_teid = find_key(slice, 1, info.ul_way, info.ul_row);
     info.remote_teid = $urandom();
-    info.endpoint = free_endpoint();
+    info.endpoint = endpoint >= 0 ? endpoint : free_endpoint();
     info.rule_set = rule_set;
     info.qfi = $urandom_range(63, 1);
     write_endpoint(info.endpoint, random_endpoint());
@@ -226,6 +227,17 @@ class scenario;
     item.slice = slice;
     item.gap = gap;
     item.fixed_handle = 0;
+    return item;
+  endfunction
+
+  function automatic source_item_t tuple_header(session_info_t info, int dir, packet_fields_t tuple, int gap,
+                                                int options = 0, int outer_options = 0);
+    source_item_t item = session_header(info, dir, gap);
+    item.kind = ITEM_TUPLE;
+    item.length = $urandom_range(600, 20 + 4 * options + 8);
+    item.tuple = tuple;
+    item.options = options;
+    item.outer_options = outer_options;
     return item;
   endfunction
 
@@ -336,15 +348,24 @@ class scenario;
   // context words against the model, with the session's headers all out
   task automatic check_context(int slice, int session);
     logic [255:0] value;
+    logic [127:0] meter;
+    session_model s = sessions[slice][session];
+    table_read(slice, TARGET_CTX1, session, 4, value);
+    if (value[127:0] !== s.usage)
+      fail($sformatf("slice %0d session %0d usage %032h, expected %032h", slice, session, value[127:0], s.usage));
+    check_meter(slice, session, meter);
+  endtask
+
+  // word 0 against the model, returned for its last-update time
+  task automatic check_meter(int slice, int session, output logic [127:0] meter);
+    logic [255:0] value;
     longint committed_low;
     longint committed_high;
     longint peak_low;
     longint peak_high;
     session_model s = sessions[slice][session];
-    table_read(slice, TARGET_CTX1, session, 4, value);
-    if (value[127:0] !== s.usage)
-      fail($sformatf("slice %0d session %0d usage %032h, expected %032h", slice, session, value[127:0], s.usage));
     table_read(slice, TARGET_CTX0, session, 4, value);
+    meter = value[127:0];
     s.stored(committed_low, committed_high, peak_low, peak_high);
     if (value[103:88] != 16'(s.cir) || value[119:104] != 16'(s.pir) || value[123:120] != 4'(s.cbs_exponent) ||
         value[127:124] != 4'(s.pbs_exponent))
@@ -487,6 +508,9 @@ class scenario;
     axi_read(16'h8000, value);
     axi_read(window_base(1) + 16'h010, value);
     axi_read(window_base(4) + 16'h060, value);
+    axi_read_expect(REG_DRAIN, 32'h0);
+    axi_read_expect(stage_address(3, STAGE_COMMIT), 32'h0);
+    axi_write(stage_address(1, STAGE_COMMIT), 32'h0);
     axi_write(16'h0018, 32'h1);
     axi_write(16'h0200, 32'h1);
     axi_write(window_base(2) + 16'h00C, 32'h1);
@@ -536,6 +560,272 @@ class scenario;
     for (int w = 0; w < 5; w++) axi_read(window_base(w) + WIN_STATUS, value);
   endtask
 
+  // Rule set 3 gives the two filters different bounds in every field, and the
+  // inner packets take values on both sides of each bound. Filter 1 matches
+  // the session's own downlink destinations.
+  task automatic qos_bounds(int slice, int pipe, int count);
+    session_info_t info;
+    logic [31:0] sources [4] = '{32'h0a63_0102, 32'h0a63_ff00, 32'h0a01_0203, 32'h0b00_0001};
+    logic [15:0] source_ports [8] = '{16'h3fff, 16'h4000, 16'h7fff, 16'h8000, 16'h9000, 16'hbfff, 16'hc000, 16'hffff};
+    logic [15:0] destination_ports [9] = '{16'h0fff, 16'h1000, 16'h17ff, 16'h1800, 16'h1900, 16'h1fff, 16'h2000,
+                                           16'h2fff, 16'h3000};
+    logic [7:0] protocols [5] = '{8'd6, 8'd7, 8'd17, 8'd17, 8'd1};
+    install_session(slice, pipe, 0, 3, info);
+    table_write(slice, TARGET_QOS0, 3, reference::qos_filter(32'h0a63_0000, 32'hffff_0000, 0, 0, 16'h4000, 16'hbfff,
+                                                             16'h1000, 16'h1fff, 8'd6, 8'hfe, 33, 0, 1), 8);
+    table_write(slice, TARGET_QOS1, 3, reference::qos_filter(32'h0a00_0000, 32'hff00_0000, {info.ue[31:16], 16'h0},
+                                                             32'hffff_0000, 16'h8000, 16'hffff, 16'h1800, 16'h2fff,
+                                                             0, 0, 34, 1, 1), 8);
+    for (int i = 0; i < count; i++) begin
+      packet_fields_t tuple;
+      tuple.source = sources[$urandom_range(3, 0)];
+      tuple.destination = $urandom_range(1, 0) ? info.ue : info.ue ^ 32'h0001_0000;
+      tuple.protocol = protocols[$urandom_range(4, 0)];
+      tuple.source_port = source_ports[$urandom_range(7, 0)];
+      tuple.destination_port = destination_ports[$urandom_range(8, 0)];
+      send(tuple_header(info, $urandom_range(1, 0), tuple, $urandom_range(1, 0), $urandom_range(3, 0),
+                        $urandom_range(2, 0)));
+    end
+    wait_idle();
+  endtask
+
+  // Rule set 4 matches UDP ports of all ones with filter 0 and of all zeros
+  // with filter 1, exactly, and the transport header moves through the window
+  // with the inner and outer IPv4 options.
+  task automatic port_offsets(int slice, int pipe, int count);
+    session_info_t info;
+    install_session(slice, pipe, 0, 4, info);
+    table_write(slice, TARGET_QOS0, 4, reference::qos_filter(0, 0, 0, 0, 16'hffff, 16'hffff, 16'hffff, 16'hffff,
+                                                             8'd17, 8'hff, 50, 0, 1), 8);
+    table_write(slice, TARGET_QOS1, 4, reference::qos_filter(0, 0, 0, 0, 0, 0, 0, 0, 8'd17, 8'hff, 51, 0, 1), 8);
+    for (int i = 0; i < count; i++) begin
+      packet_fields_t tuple;
+      int dir = i % 2;
+      int options = dir == 0 ? i / 2 % 11 : i / 2 % 8;
+      int outer_options = dir == 0 ? 0 : i / 16 % 3;
+      bit ones = $urandom_range(1, 0);
+      tuple.source = $urandom();
+      tuple.destination = $urandom();
+      tuple.protocol = 8'd17;
+      tuple.source_port = ones ? 16'hffff : 16'h0000;
+      tuple.destination_port = $urandom_range(3, 0) == 0 ? 16'h8000 : tuple.source_port;
+      send(tuple_header(info, dir, tuple, 0, options, outer_options));
+    end
+    wait_idle();
+  endtask
+
+  // the next word 0 write of the session holds its last header's issue time less span
+  function automatic void anchor_before_last(session_info_t info, longint span);
+    anchor_first = sessions[info.slice][info.session].last_first - 16 * span;
+    anchor_last = sessions[info.slice][info.session].last_last - 16 * span;
+    anchor_next = 1;
+  endfunction
+
+  // a random value of width bits led by a one, or by three ones
+  function automatic longint led_value(int width, bit three);
+    longint value = ((longint'($urandom()) << 32) | longint'($urandom())) & ((longint'(1) << width) - 1);
+    return value | ((three ? longint'(7) : longint'(1)) << (width - (three ? 3 : 1)));
+  endfunction
+
+  // The last-update time is written back as the previous header's issue time
+  // less a span, so that the refill product reaches every bit of the elapsed
+  // time and of the rates. In the first fourteen rounds both rates have one
+  // width after another from 3 to 16, led by three ones like the span, whose
+  // leading one makes 31 with theirs, and the tokens are near 2^27, so that
+  // each product and its tokens together pass 2^33. The refill fills both
+  // buckets then, which have exponent 14.
+  task automatic refill_spans(session_info_t info, int rounds);
+    logic [127:0] meter;
+    send(fixed_header(info, 0, 100, 0));
+    wait_idle();
+    check_meter(info.slice, info.session, meter);
+    for (int round = 0; round < rounds; round++) begin
+      bit full = round < 14;
+      int committed_width = full ? 3 + round : $urandom_range(16, 1);
+      int peak_width = full ? 3 + round : $urandom_range(16, 1);
+      int widest = committed_width > peak_width ? committed_width : peak_width;
+      int cir = int'(led_value(committed_width, full));
+      int pir = int'(led_value(peak_width, full));
+      longint span = full ? led_value(33 - widest, 1) : longint'($urandom()) % (longint'(1) << (30 - widest));
+      longint tokens_low = full ? (longint'(1) << 27) - (longint'(1) << 22) : 0;
+      longint tokens_high = full ? (longint'(1) << 27) - 1 : longint'(1) << 20;
+      anchor_before_last(info, span);
+      table_write(info.slice, TARGET_CTX0, info.session,
+                  {128'h0, reference::meter_word(tokens_low + longint'($urandom()) % (tokens_high - tokens_low + 1),
+                                                 tokens_low + longint'($urandom()) % (tokens_high - tokens_low + 1),
+                                                 meter[87:56] - 32'(span), cir, pir, 14, full ? 14 : 15)}, 4);
+      send(fixed_header(info, 0, $urandom_range(1400, 40), 0));
+      wait_idle();
+      check_meter(info.slice, info.session, meter);
+    end
+    check_context(info.slice, info.session);
+  endtask
+
+  // A context command gives ready headers the issue slot for 16 cycles, and a
+  // table command waits as long for a cycle in which the lookup takes no key,
+  // so with the pipe or the lookup busy the command takes about 16 cycles more.
+  task automatic command_waits(session_info_t busy, session_info_t quiet);
+    logic [255:0] value;
+    longint idle;
+    table_read(busy.slice, TARGET_CTX1, quiet.session, 4, value);
+    idle = last_write_latency;
+    for (int i = 0; i < 150; i++) send(fixed_header(busy, 0, 200, 0));
+    wait_cycles(100);
+    table_read(busy.slice, TARGET_CTX1, quiet.session, 4, value);
+    $display("bench: context command behind a full pipe took %0d cycles, %0d when idle", last_write_latency, idle);
+    if (last_write_latency < idle + 8)
+      fail($sformatf("context command took %0d cycles behind a full pipe, %0d when idle: it did not wait for the headers",
+                     last_write_latency, idle));
+    wait_idle();
+    table_read(busy.slice, TARGET_DL, quiet.dl_way * 256 + quiet.dl_row, 4, value);
+    idle = last_write_latency;
+    for (int i = 0; i < 150; i++) send(miss_header(busy.slice, 0));
+    wait_cycles(100);
+    table_read(busy.slice, TARGET_DL, quiet.dl_way * 256 + quiet.dl_row, 4, value);
+    $display("bench: table command behind a full lookup took %0d cycles, %0d when idle", last_write_latency, idle);
+    if (last_write_latency < idle + 8)
+      fail($sformatf("table command took %0d cycles behind a full lookup, %0d when idle: it did not wait for the keys",
+                     last_write_latency, idle));
+    wait_idle();
+  endtask
+
+  // DR-7 with the egress open: endpoint commands to the bank that every
+  // forwarded downlink header reads, while a header leaves in nearly every cycle
+  task automatic bank_commands(int bank);
+    session_info_t list [$];
+    logic [255:0] value;
+    longint idle;
+    longint longest = 0;
+    int spare = 256 * bank + 255;
+    endpoint_used[spare] = 1;
+    for (int i = 0; i < 8; i++) begin
+      session_info_t info;
+      int endpoint = 256 * bank;
+      while (endpoint_used[endpoint]) endpoint++;
+      endpoint_used[endpoint] = 1;
+      install_session(i / 2, i % 2, 0, 0, info, endpoint);
+      list.push_back(info);
+    end
+    write_endpoint(spare, random_endpoint());
+    idle = last_write_latency;
+    table_read(4, TARGET_ENDPOINT, spare, 4, value);
+    if (last_write_latency > idle) idle = last_write_latency;
+    for (int i = 0; i < 1500; i++) send(fixed_header(list[i % 8], 0, $urandom_range(1400, 40), 0));
+    wait_cycles(100);
+    for (int k = 0; k < 6; k++) begin
+      if (k % 2 == 0) write_endpoint(spare, random_endpoint());
+      else table_read(4, TARGET_ENDPOINT, spare, 4, value);
+      if (last_write_latency > longest) longest = last_write_latency;
+    end
+    $display("bench: longest endpoint command in traffic to its bank took %0d cycles, %0d when idle", longest, idle);
+    if (longest > idle + 32)
+      fail($sformatf("an endpoint command took %0d cycles in traffic to its bank, %0d when idle", longest, idle));
+    wait_idle();
+  endtask
+
+  // a key of a slice whose row in one way of a table is the given one
+  function automatic logic [31:0] key_at_row(int slice, int dir, int way, int row);
+    for (int attempt = 0; attempt < 200000; attempt++) begin
+      logic [31:0] key = $urandom();
+      if (reference::slice_of(key) != slice || key_known(key) || key == 0) continue;
+      if ((dir == 0 ? reference::dl_row(way, key) : reference::ul_row(way, key)) == row) return key;
+    end
+    fail($sformatf("no key of slice %0d at row %0d of way %0d", slice, row, way));
+    return 0;
+  endfunction
+
+  // In every way of both tables of every slice, a session at row 0 and one at
+  // row 255, so that each row bit of each way's hash is seen at 0 and at 1.
+  // Their contexts are still cleared, so the headers find their sessions red.
+  task automatic hash_rows();
+    int endpoint = free_endpoint();
+    write_endpoint(endpoint, random_endpoint());
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int way = 0; way < 4; way++) begin
+        for (int row = 0; row < 256; row += 255) begin
+          session_info_t info;
+          info.slice = slice;
+          info.session = free_session(slice, -1);
+          info.ue = key_at_row(slice, 0, way, row);
+          info.local_teid = key_at_row(slice, 1, way, row);
+          info.dl_way = way;
+          info.dl_row = row;
+          info.ul_way = way;
+          info.ul_row = row;
+          info.remote_teid = $urandom();
+          info.endpoint = endpoint;
+          info.rule_set = 0;
+          info.qfi = $urandom_range(63, 1);
+          table_write(slice, TARGET_DL, way * 256 + row, {128'h0, info_dl(info)}, 4);
+          table_write(slice, TARGET_UL, way * 256 + row, {192'h0, info_ul(info)}, 2);
+          infos.push_back(info);
+          send(session_header(info, 0, 0));
+          send(session_header(info, 1, 0));
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Every defined bit of every window target written and read back at 0 and
+  // at 1, with a random value and its complement
+  task automatic window_patterns();
+    logic [255:0] value;
+    logic [255:0] masks [6] = '{{128'h0, 1'b1, 31'h0, 96'hffff_ffff_ffff_ffff_ffff_ffff},
+                                {192'h0, 1'b1, 9'h0, 54'h3f_ffff_ffff_ffff},
+                                {128'h0, {128{1'b1}}}, {128'h0, {128{1'b1}}},
+                                {1'b1, 40'h0, {215{1'b1}}}, {1'b1, 40'h0, {215{1'b1}}}};
+    int words [6] = '{4, 2, 4, 4, 8, 8};
+    for (int slice = 0; slice < 5; slice++) begin
+      int session = free_session(slice % 4, -1);
+      for (int target = 0; target < (slice < 4 ? 6 : 1); target++) begin
+        logic [255:0] mask = slice < 4 ? masks[target] : {128'h0, 1'b1, 33'h0, 94'h3fff_ffff_ffff_ffff_ffff_ffff};
+        logic [255:0] pattern;
+        int index;
+        for (int k = 0; k < 8; k++) pattern[32 * k +: 32] = $urandom();
+        case (target)
+          TARGET_DL, TARGET_UL: index = (3 - slice % 4) * 256 + $urandom_range(255, 0);
+          TARGET_CTX0, TARGET_CTX1: index = session;
+          default: index = 60 + slice;
+        endcase
+        if (slice == 4) index = 1023 - $urandom_range(15, 0);
+        if (slice < 4 && target == TARGET_DL && !dl_row_free(slice, index / 256, index % 256)) continue;
+        if (slice < 4 && target == TARGET_UL && !ul_row_free(slice, index / 256, index % 256)) continue;
+        if (slice == 4 && endpoint_used[index]) continue;
+        for (int round = 0; round < 3; round++) begin
+          logic [255:0] written = round == 2 ? '0 : (round == 0 ? pattern : ~pattern) & mask;
+          table_write(slice, target, index, written, words[target]);
+          table_read(slice, target, index, words[target], value);
+          if ((target == TARGET_CTX0 || target == TARGET_CTX1) && value !== written)
+            fail($sformatf("slice %0d context word %0d of session %0d read %032h, written %032h", slice,
+                           target - TARGET_CTX0, session, value[127:0], written[127:0]));
+        end
+      end
+    end
+  endtask
+
+  // An endpoint whose outer IPv4 header words for a packet of the given length
+  // add up to 0xffff and a carry, so that folding the carry carries again
+  function automatic logic [127:0] carry_endpoint(int length);
+    logic [127:0] endpoint = random_endpoint();
+    window_t outer = reference::outer_ipv4_udp('0, endpoint, length + 44);
+    logic [31:0] sum = 0;
+    for (int i = 0; i < 10; i++) if (i != 5) sum += reference::get_half(outer, 2 * i);
+    endpoint[15:0] = endpoint[15:0] + 16'(16'hffff - sum[15:0]);
+    return endpoint;
+  endfunction
+
+  task automatic checksum_carry();
+    for (int i = 0; i < 4; i++) begin
+      session_info_t info;
+      int length = $urandom_range(1400, 40);
+      install_session(i, i % 2, 0, 0, info);
+      write_endpoint(info.endpoint, carry_endpoint(length));
+      send(fixed_header(info, 0, length, 0));
+      wait_idle();
+    end
+  endtask
+
   //--------------------------------------------------------------------------
   // Latency
   //--------------------------------------------------------------------------
@@ -570,6 +860,9 @@ class scenario;
     $display("FIGURE latency_cycles %0d", latency_max);
     if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles is over the limit of %0d", latency_max, LATENCY_LIMIT));
     foreach (infos[i]) check_context(infos[i].slice, infos[i].session);
+    window_patterns();
+    hash_rows();
+    checksum_carry();
   endtask
 
   //--------------------------------------------------------------------------
@@ -715,12 +1008,14 @@ class scenario;
     session_info_t a;
     session_info_t b;
     session_info_t c;
+    session_info_t d;
     session_info_t other;
     bring_up();
     install_session(0, 0, 2, 0, a);
     install_session(0, 0, 2, 0, b);
     install_session(0, 1, 2, 0, c);
     install_session(1, 0, 0, 0, other);
+    install_session(0, 1, 0, 0, d);
 
     // no refill, so every color, counter and sequence number is exact
     session_streams(a, b, c, 60, 1000);
@@ -743,6 +1038,18 @@ class scenario;
     wait_idle();
     check_context(0, a.session);
     check_context(0, c.session);
+
+    command_waits(a, b);
+    command_waits(c, d);
+    refill_spans(a, 22);
+    refill_spans(c, 22);
+    for (int slice = 1; slice < 4; slice++) begin
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        session_info_t spanned;
+        install_session(slice, pipe, 1, 0, spanned);
+        refill_spans(spanned, 18);
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -783,6 +1090,7 @@ class scenario;
     int spare_way;
     int spare_row;
     logic [31:0] spare_key;
+    session_info_t placed [$];
 
     bring_up();
     install_population(3, 1);
@@ -915,6 +1223,46 @@ class scenario;
     wait_commit_clear(2);
     check_context(slice, a.session);
     check_context(2, n.session);
+
+    // commits that install a session over empty rows, in each way of both tables
+    for (int way = 0; way < 4; way++) begin
+      session_info_t fresh;
+      fresh.slice = way;
+      fresh.session = free_session(way, way % 2);
+      fresh.ue = find_key(way, 0, fresh.dl_way, fresh.dl_row, way);
+      fresh.local_teid = find_key(way, 1, fresh.ul_way, fresh.ul_row, 3 - way);
+      fresh.remote_teid = $urandom();
+      fresh.endpoint = endpoint_third;
+      fresh.rule_set = 0;
+      fresh.qfi = 40 + way;
+      table_write(way, TARGET_CTX0, fresh.session, {128'h0, meter_setting(0)}, 4);
+      stage(way, fresh.dl_way, fresh.dl_row, info_dl(fresh), fresh.ul_way, fresh.ul_row, info_ul(fresh));
+      commit(way);
+      infos.push_back(fresh);
+      placed.push_back(fresh);
+      for (int i = 0; i < 6; i++) send(session_header(fresh, i % 2, 1));
+      wait_idle();
+      wait_commit_clear(way);
+      axi_write(REG_IRQ_STATUS, 32'hf);
+      table_read(way, TARGET_DL, fresh.dl_way * 256 + fresh.dl_row, 4, value);
+      table_read(way, TARGET_UL, fresh.ul_way * 256 + fresh.ul_row, 2, value);
+      for (int i = 0; i < 4; i++) send(session_header(fresh, i % 2, 0));
+      wait_idle();
+    end
+
+    // commits whose new uplink entry is cleared, in the slices where a key of
+    // zero does not hash: the token still goes to the slice of its COMMIT
+    for (int slice = 1; slice < 4; slice++) begin
+      new_path(placed[slice], endpoint_third);
+      stage(slice, placed[slice].dl_way, placed[slice].dl_row, info_dl(placed[slice]), placed[slice].ul_way,
+            placed[slice].ul_row, '0);
+      commit(slice);
+      for (int i = 0; i < 6; i++) send(session_header(placed[slice], i % 2, 1));
+      wait_idle();
+      wait_commit_clear(slice);
+      axi_write(REG_IRQ_STATUS, 32'hf);
+      table_read(slice, TARGET_UL, placed[slice].ul_way * 256 + placed[slice].ul_row, 2, value);
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -938,6 +1286,11 @@ class scenario;
 
     bring_up();
     install_population(4, 1);
+    qos_bounds(0, 0, 300);
+    qos_bounds(3, 1, 300);
+    port_offsets(1, 0, 120);
+    port_offsets(2, 1, 120);
+    bank_commands(2);
 
     // DR-7: commands complete with the egress stopped and the engine full,
     // within 32 cycles of what an idle engine takes
@@ -1610,19 +1963,43 @@ class scenario;
     wait_cycles(100);
     release_and_clear(0);
 
-    // CP-1 and CP-3: a word 0 write, then S's headers two cycles apart
-    for (int offset = 0; offset < 6; offset++) begin
-      table_write(0, TARGET_CTX0, s.session, {128'h0, empty}, 4);
+    // CP-1 and CP-3: a word 0 write, then the headers of S, and of T in the
+    // other pipe, two cycles apart
+    for (int round = 0; round < 12; round++) begin
+      session_info_t subject = round < 6 ? s : t;
+      table_write(0, TARGET_CTX0, subject.session, {128'h0, empty}, 4);
       wait_idle();
       fork
-        table_write(0, TARGET_CTX0, s.session, {128'h0, full}, 4);
+        table_write(0, TARGET_CTX0, subject.session, {128'h0, full}, 4);
         begin
-          wait_cycles(offset * 3);
-          peak_stream(s, 30, 200);
+          wait_cycles((round % 6) * 3);
+          peak_stream(subject, 30, 200);
         end
       join
       wait_idle();
-      check_context(0, s.session);
+      check_context(0, subject.session);
+    end
+
+    // CP-3 with a rated word 0 write whose last-update time lies far back, so
+    // that the headers right behind it refill from that time
+    for (int round = 0; round < 8; round++) begin
+      session_info_t subject = round % 2 == 0 ? s : t;
+      logic [255:0] value;
+      longint span = $urandom_range(3000, 200);
+      send(fixed_header(subject, 0, 200, 0));
+      wait_idle();
+      table_read(0, TARGET_CTX0, subject.session, 4, value);
+      anchor_before_last(subject, span);
+      fork
+        table_write(0, TARGET_CTX0, subject.session,
+                    {128'h0, reference::meter_word(0, 0, value[87:56] - 32'(span), 16 * 50, 16 * 80, 9, 10)}, 4);
+        begin
+          wait_cycles(round * 2);
+          peak_stream(subject, 24, 200);
+        end
+      join
+      wait_idle();
+      check_context(0, subject.session);
     end
 
     // CP-2: one session at the pipe's peak with a bucket of one header
@@ -1651,6 +2028,32 @@ class scenario;
       check_context(0, b.session);
     end
     check_context(0, s.session);
+
+    // CP-4 with a full stream of S or T, which a waiting write interrupts, and
+    // with their headers four cycles apart, so that the write lands between two
+    for (int round = 0; round < 8; round++) begin
+      session_info_t subject = round % 2 == 0 ? s : t;
+      b = subject;
+      b.session = subject.session ^ (2 << (round / 2));
+      session_used[0][b.session] = 1;
+      table_write(0, TARGET_CTX0, subject.session, {128'h0, full}, 4);
+      fork
+        // both phases of the stream against clk_axi, on which commands arrive
+        begin
+          @(posedge clk_axi_out);
+          wait_cycles(1 + round / 2 % 2);
+          for (int i = 0; i < (round < 4 ? 240 : 120); i++) send(fixed_header(subject, 0, 300, round < 4 ? 0 : 3));
+        end
+        for (int k = 0; k < 3; k++) begin
+          wait_cycles($urandom_range(20, 0));
+          if (k == 1) table_write(0, TARGET_CTX1, b.session, {round * 64'h10001, 64'h0003_0000_0000_0002}, 4);
+          else table_write(0, TARGET_CTX0, b.session, {128'h0, reference::meter_word(64 * (round + k), 0, 0, 0, 0, 2, 2)}, 4);
+        end
+      join
+      wait_idle();
+      check_context(0, b.session);
+      check_context(0, subject.session);
+    end
 
     // CP-5: counter reads close behind S's headers
     for (int offset = 0; offset < 8; offset++) begin
