@@ -1,4 +1,4 @@
-# Synthesis of one partition at the SS corner
+# Synthesis of one level at the SS corner
 
 source flow/platform.tcl
 set_thread_count [lindex $argv 0]
@@ -26,6 +26,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The top's units keep their names, so that placement can hold each one in
+# its region.
+if {[info exists ::env(KEEP_MODULES)]} { set_keep_hierarchy {*}$::env(KEEP_MODULES) }
+
 set_tie_cells -high $tie_high -low $tie_low -per_port
 
 # Five percent more late derate than layout uses leaves room for its wires.
@@ -48,4 +52,8 @@ report_estimate > $::env(REPORTS_DIR)/synth_estimate.txt
 report_checks -path_count 20 > $::env(REPORTS_DIR)/synth_paths.txt
 report_memories > $::env(REPORTS_DIR)/synth_memories.txt
 write_register_record -flat $::env(REPORTS_DIR)/synth_registers.tsv
-write_netlist -flat $::env(NETLIST)
+if {[info exists ::env(KEEP_MODULES)]} {
+  write_netlist -flat -paths $::env(NETLIST)
+} else {
+  write_netlist -flat $::env(NETLIST)
+}

@@ -1,0 +1,22 @@
+# laypnr's own options and settings, added to OpenROAD's commands by the layout scripts
+
+proc tool_options {command} {
+  switch $command {
+    clock_tree_synthesis {
+      # The tree builder spends skew on timing unless -max_skew bounds it.
+      return [list -max_skew $::clock_skew_limit]
+    }
+  }
+  return {}
+}
+
+proc apply_tool_settings {stage} {
+  switch $stage {
+    place - clock_tree - global_route {
+      # By default setup repair stops once a percent of the period would cost
+      # more than 1.2 percent of cell area, which left the slice's session pipe
+      # 15 ps short with a third of the core free.
+      set_opt_config -area_per_period 10
+    }
+  }
+}
