@@ -60,6 +60,8 @@ module gtpu_ingress
 
   logic                    reset_q;
   logic                    port_reset_n;
+  logic                    freed_valid_q;
+  logic [TAG_BITS-1:0]     freed_tag_q;
   logic                    clk_input;
   logic                    engine_ready_q;
   logic                    ready_q;
@@ -290,6 +292,20 @@ module gtpu_ingress
     .released   (released)
   );
 
+  // Freed tags arrive from the centre channel, about 400 um away, so they are
+  // registered here before the pool's count logic.
+  always_ff @(posedge clk) begin
+    if (!reset_q) begin
+      freed_valid_q <= 1'b0;
+    end else begin
+      freed_valid_q <= tag_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_tag_q <= tag_id;
+  end
+
   // tags
   gtpu_tag_pool u_tag_pool (
     .clk             (clk),
@@ -298,8 +314,8 @@ module gtpu_ingress
     .candidate       (tag_candidate),
     .candidate_valid (tag_candidate_valid),
     .second_valid    (tag_second_valid),
-    .free_valid      (tag_valid),
-    .free_tag        (tag_id),
+    .free_valid      (freed_valid_q),
+    .free_tag        (freed_tag_q),
     .drain_request   (drain_request),
     .drain_busy      (drain_busy)
   );
