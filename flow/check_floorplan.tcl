@@ -200,15 +200,16 @@ check [expr {$misplaced == 0}] "every pin on its edge and layer, none above $top
 # Routing layers: the settings stay within the level, and so does every wire.
 lassign [split $signal_layers -] lowest highest
 check [expr {[routing_level $highest] <= $top_level}] "signal layers $signal_layers end at or below $top_layer"
+# Signal wires are read from the DEF's routing statements, since the
+# database's wire objects give no shapes in Tcl.
 set high_wires 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+set channel [open $::env(DEF_FILE)]
+while {[gets $channel line] >= 0} {
+  foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW)\s+(M\d+)} $line] {
+    if {[routing_level $layer] > $top_level} { incr high_wires }
   }
 }
+close $channel
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {

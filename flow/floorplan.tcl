@@ -53,16 +53,28 @@ proc macro_size {inst} {
   list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
 }
 
-# The memories' pins are on M4, so a macro's y must fall on the M4 track
-# grid. This rounds y down or up to it.
-proc on_pin_tracks {y direction} {
+# The memories' pins are on M4, and the router reaches a pin only where its
+# centre lies on an M4 track. This rounds a memory's y down or up so that its
+# pins' centres do, in R0 and MY alike.
+proc on_pin_tracks {inst y direction} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-  lassign [$grid getGridPatternY 0] origin count step
-  set steps [expr {($y * $dbu - $origin) / double($step)}]
+  set layer [[ord::get_db_tech] findLayer M4]
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set offset 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+      if {[$box getTechLayer] eq $layer} {
+        set offset [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+    break
+  }
+  set steps [expr {($y * $dbu + $offset - $origin) / double($step)}]
   set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
-  return [expr {($origin + $steps * $step) / double($dbu)}]
+  return [expr {($origin + $steps * $step - $offset) / double($dbu)}]
 }
 
 # core edges in microns: left bottom right top

@@ -1,4 +1,4 @@
-# Partition flow to a placed database, one make target a stage
+# Partition flow to GDS and the top's views, one make target a stage
 
 FLOW_BUILD ?= build
 PARTITIONS := slice encap
@@ -39,7 +39,7 @@ $(1)_BUILD := $(FLOW_BUILD)/$$($(1)_DESIGN)
 $(1)_RTL := $$(call partition_rtl,$(1))
 $(1)_SDC := $$(wildcard constraints/$$($(1)_DESIGN)/*.sdc)
 $(1)_ENV := DESIGN_NAME=$$($(1)_DESIGN) BUILD_DIR=$$($(1)_BUILD) DESIGN_DIR=flow/$$($(1)_DESIGN) \
-            SDC_FILE=constraints/$$($(1)_DESIGN)/func.sdc
+            SDC_FILE=constraints/$$($(1)_DESIGN)/func.sdc LAYOUT_OPTIONS=$$(LAYOUT_OPTIONS)
 
 $$($(1)_BUILD)/stamps/synth.sum: FORCE
 	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(FLOW_COMMON),$$(SYNTHESIZE) $$($(1)_PARAMETERS))
@@ -55,13 +55,14 @@ $(1)-synth: $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v
 endef
 
 # Layout stage $(2) of partition $(1), which reads the output of stage $(3)
-# and the design's own settings $(4), and writes build/NAME/$(2)/NAME.odb.
+# and the design's own settings $(4), with any further inputs $(5), and
+# writes build/NAME/$(2)/NAME.odb.
 define stage_rules
 $(1)_$(2)_DB := $$($(1)_BUILD)/$(2)/$$($(1)_DESIGN).odb
 
 $$($(1)_BUILD)/stamps/$(2).sum: $$($(1)_$(3)_DB) FORCE
 	$$(call content_stamp,$$($(1)_$(3)_DB) flow/$(2).tcl $(FLOW_COMMON) $$($(1)_SDC) \
-	  $$(addprefix flow/$$($(1)_DESIGN)/,$(4)),$$(LAYOUT))
+	  $$(addprefix flow/$$($(1)_DESIGN)/,$(4)) $(5),$$(LAYOUT))
 
 $$($(1)_$(2)_DB): $$($(1)_BUILD)/stamps/$(2).sum
 	@mkdir -p $$(@D)
@@ -71,7 +72,35 @@ $(1)-$(subst _,-,$(2)): $$($(1)_$(2)_DB)
 .PHONY: $(1)-$(subst _,-,$(2))
 endef
 
-# Stages in order. The clock tree, routing and GDS follow the placed database.
+# GDS of partition $(1) from its final DEF, merged by KLayout.
+define gds_rules
+$(1)_GDS := $$($(1)_BUILD)/final/$$($(1)_DESIGN).gds
+
+$$($(1)_BUILD)/stamps/gds.sum: $$($(1)_final_DB) FORCE
+	$$(call content_stamp,$$($(1)_BUILD)/final/$$($(1)_DESIGN).def flow/gds.tcl flow/gds_merge.py \
+	  flow/platform.tcl,klayout)
+
+$$($(1)_GDS): $$($(1)_BUILD)/stamps/gds.sum
+	$$(call logged,$$($(1)_BUILD)/logs/gds.log,env $$($(1)_ENV) tclsh flow/gds.tcl)
+
+$(1)-gds: $$($(1)_GDS)
+.PHONY: $(1)-gds
+endef
+
+# View $(2) of partition $(1) for the top, written to build/NAME/views/NAME$(3)
+# in a session of its own: the LEF, or the timing at one corner.
+define view_rules
+$(1)_VIEWS += $$($(1)_BUILD)/views/$$($(1)_DESIGN)$(3)
+
+$$($(1)_BUILD)/stamps/view_$(2).sum: $$($(1)_final_DB) FORCE
+	$$(call content_stamp,$$($(1)_final_DB) flow/views.tcl $(FLOW_COMMON) $$($(1)_SDC),$$(LAYOUT))
+
+$$($(1)_BUILD)/views/$$($(1)_DESIGN)$(3): $$($(1)_BUILD)/stamps/view_$(2).sum
+	@mkdir -p $$(@D)
+	$$(call logged,$$($(1)_BUILD)/logs/view_$(2).log,env $$($(1)_ENV) VIEW=$(2) $$(LAYOUT) flow/views.tcl)
+endef
+
+# Stages in order, from synthesis to the final database.
 define partition_flow
 $(call synth_rules,$(1))
 $(1)_synth_DB := $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v
@@ -80,7 +109,19 @@ $(call stage_rules,$(1),scan_swap,floorplan,)
 $(call stage_rules,$(1),power,scan_swap,power.tcl)
 $(call stage_rules,$(1),global_place,power,place.tcl)
 $(call stage_rules,$(1),scan_stitch,global_place,floorplan.tcl)
-$(call stage_rules,$(1),place,scan_stitch,place.tcl)
+$(call stage_rules,$(1),place,scan_stitch,place.tcl,$(LAYOUT_OPTIONS))
+$(call stage_rules,$(1),clock_tree,place,place.tcl clock_tree.tcl,$(LAYOUT_OPTIONS))
+$(call stage_rules,$(1),global_route,clock_tree,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS))
+$(call stage_rules,$(1),detailed_route,global_route,place.tcl,$(LAYOUT_OPTIONS))
+$(call stage_rules,$(1),antenna,detailed_route,place.tcl,$(LAYOUT_OPTIONS))
+$(call stage_rules,$(1),fill,antenna,,$(LAYOUT_OPTIONS))
+$(call stage_rules,$(1),final,fill,,$(LAYOUT_OPTIONS))
+$(call gds_rules,$(1))
+$(call view_rules,$(1),layout,.lef)
+$(call view_rules,$(1),SS,_ss.lib)
+$(call view_rules,$(1),FF,_ff.lib)
+
+$(1)-views: $$($(1)_VIEWS)
 
 $(1)-check: $$($(1)_place_DB)
 	env DEF_FILE=$$($(1)_BUILD)/place/$$($(1)_DESIGN).def FLOORPLAN_SETTINGS=flow/$$($(1)_DESIGN)/floorplan.tcl \
@@ -90,9 +131,17 @@ $(1)-picture: $$($(1)_place_DB)
 	env QT_QPA_PLATFORM=offscreen DEF_FILE=$$($(1)_BUILD)/place/$$($(1)_DESIGN).def \
 	  IMAGE_FILE=$$($(1)_BUILD)/place/$$($(1)_DESIGN).png openroad -no_splash -exit flow/picture.tcl
 
+$(1)-final-check: $$($(1)_final_DB)
+	env DEF_FILE=$$($(1)_BUILD)/final/$$($(1)_DESIGN).def FLOORPLAN_SETTINGS=flow/$$($(1)_DESIGN)/floorplan.tcl \
+	  PLACE_SETTINGS=flow/$$($(1)_DESIGN)/place.tcl openroad -no_splash -exit flow/check_floorplan.tcl
+
+$(1)-final-picture: $$($(1)_final_DB)
+	env QT_QPA_PLATFORM=offscreen DEF_FILE=$$($(1)_BUILD)/final/$$($(1)_DESIGN).def \
+	  IMAGE_FILE=$$($(1)_BUILD)/final/$$($(1)_DESIGN).png openroad -no_splash -exit flow/picture.tcl
+
 $(1)-clean:
 	rm -rf $$($(1)_BUILD)
-.PHONY: $(1)-check $(1)-picture $(1)-clean
+.PHONY: $(1)-check $(1)-picture $(1)-final-check $(1)-final-picture $(1)-views $(1)-clean
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call partition_flow,$(p))))

@@ -21,6 +21,73 @@ proc read_timing {} {
   set_dont_use $::dont_use_cells
 }
 
+# Timing at both corners, from the clock tree on. The memories' typical views
+# stand at both. Once the tree is built, the port budgets in the SDC count
+# from the registers' mean clock arrival.
+proc read_corner_timing {} {
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    foreach file [corner_libs $corner] { read_liberty -corner $corner $file }
+    foreach file $::macro_libs { read_liberty -corner $corner $file }
+  }
+  read_sdc $::env(SDC_FILE)
+  source $::rc_file
+  set_dont_use $::dont_use_cells
+}
+
+# Options that the installed router takes beyond OpenROAD's own, by command,
+# and its settings by stage, from the tools' file where one is named.
+proc tool_options {command} { return {} }
+proc apply_tool_settings {stage} {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+  source $::env(LAYOUT_OPTIONS)
+}
+
+# Slack of the endpoints of one corner: the worst, the total of the failing
+# ones and their count.
+proc corner_slack {corner delay} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -scenes $corner -format end -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0
+  }
+  set total 0.0
+  set count 0
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) \(VIOLATED\)\s*$} $line -> slack]} {
+      set total [expr {$total + $slack}]
+      incr count
+    }
+  }
+  set worst ""
+  with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -format end }
+  foreach line [split $text \n] {
+    if {[regexp {(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+  }
+  list $worst $total $count
+}
+
+proc report_corner_timing {file} {
+  set channel [open $file w]
+  puts $channel [format "%-7s %-6s %10s %12s %8s" corner check worst total failing]
+  foreach corner $::timing_corners {
+    foreach {check delay} {setup max hold min} {
+      lassign [corner_slack $corner $delay] worst total count
+      puts $channel [format "%-7s %-6s %10s %12.1f %8d" $corner $check $worst $total $count]
+    }
+  }
+  close $channel
+}
+
+# worst setup paths at the slow corner and hold paths at the fast one
+proc report_worst_paths {prefix} {
+  report_checks -path_delay max -scenes [lindex $::timing_corners 0] -group_path_count 10 \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_setup.txt
+  report_checks -path_delay min -scenes [lindex $::timing_corners end] -group_path_count 10 \
+    -fields {slew cap fanout} -digits 1 > ${prefix}_hold.txt
+}
+
 # Cell counts by kind and the share of each threshold flavour, taps and
 # fillers left out.
 proc report_cell_mix {file} {

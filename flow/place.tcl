@@ -20,6 +20,7 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 
+apply_tool_settings place
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

@@ -47,3 +47,20 @@ set tie_low {TIELOx1_ASAP7_75t_R L}
 set port_driver BUFx4_ASAP7_75t_R
 set rc_file $platform_dir/setRC.tcl
 set tracks_file $platform_dir/openRoad/make_tracks.tcl
+
+# corners of repair and sign-off, and the kit's one set of extraction rules
+set timing_corners {SS FF}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Fill goes in after routing, so it takes plain fillers alone: the decaps'
+# M1 blockages could meet wires already drawn. A gap takes the threshold
+# flavour of its neighbours.
+set filler_cells {}
+foreach vt {R L SL} { lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# The kit has no antenna rules and no diode cell.
+set antenna_diode ""
+
+# layout views for the GDS: layer map and cells; the memories have none
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap vt $vt_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_[string trimright $vt VT]_220121a.gds }]

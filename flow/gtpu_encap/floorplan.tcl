@@ -1,13 +1,17 @@
 # gtpu_encap floorplan settings
 
-# outline
-set utilization 0.62
+# Outline. The park beside the endpoint banks makes the core 213 um wide, and
+# the park's height with a band of logic under it leaves it at 56%.
+set utilization 0.56
 set core_margin 2.16
 
-# macros: keep-out, channel in front of each pin edge, park memories a column
+# macros: keep-out, gap in a stack, channel in front of each pin edge, park
+# memories a column, and the band of logic under the park
 set macro_halo 2.0
+set stack_gap 0.5
 set pin_channel 20.0
-set park_per_column 5
+set park_per_column 4
+set least_band 20.0
 set macro_orients {fakeregfile_64x64 {R0 MY} fakeram_256x128 {R0 MY}}
 
 set tap_distance 25
@@ -19,7 +23,7 @@ set pin_edges {
   north {hout_valid hout_data* hout_credit}
   south {clk rst_n cfg_req_* cfg_rsp_* ready scan_en test_mode}
 }
-set pin_layers {west {M4 M6} north {M5 M3} south {M5}}
+set pin_layers {west {M2 M4 M6} north {M5 M3} south {M5}}
 
 # Each chain's ports stand over its eighth of the south edge, on M3 below the
 # other pins' layer, so that no chain ends far from its output.

@@ -1,35 +1,34 @@
 # gtpu_encap outline and macros
 
-# The park's register files stand in columns in the north-west, near the west
-# edge where the header arrives, each with its pins on a channel. The first
-# channel runs along the west edge and holds the input registers. The endpoint
-# banks stand in two facing pairs along the south edge, next to the
-# configuration pins, and the rewrite logic fills the rest towards the north
-# edge, where the header leaves.
+# The park's register files stand in columns along the west edge, where the
+# header arrives, in back-to-back pairs with a channel before every pair. The
+# first channel runs along the west edge and holds the input registers. The
+# endpoint banks stand in two facing pairs in the south-east corner, and the
+# rewrite logic fills the channels and the area over the banks, under the
+# north edge where the header leaves. Wires cross the park on M6.
 set park [macros_named fakeregfile_64x64 *park*]
 set endpoints [macros_named fakeram_256x128 *endpoint*]
 lassign [macro_size [lindex $park 0]] park_width park_height
 lassign [macro_size [lindex $endpoints 0]] bank_width bank_height
 set park_columns [expr {int(ceil(double([llength $park]) / $park_per_column))}]
 
-# The core is as tall as a park column over the endpoint banks, with a keep-out
-# between them, and as wide as 62% asks, but no narrower than the park with
-# its channels or the banks with theirs. A stack loses up to one M4 track a
-# memory to the pin grid.
+# The core is as tall as a park column and a band of logic under it, and as
+# wide as the utilization asks, but no narrower than the park with its
+# channels beside the banks with theirs. Stacked register files stand a gap
+# apart, and each loses up to one M4 track to the pin grid.
 set row_height 0.27
 set site_width 0.054
-set park_stack [expr {$park_per_column * ($park_height + 0.048)}]
-set core_height [expr {$park_stack + 2 * $macro_halo + $bank_height + 0.048}]
+set park_stack [expr {$park_per_column * ($park_height + $stack_gap + 0.048)}]
+set core_height [expr {max($park_stack, $bank_height) + $least_band}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set needed [expr {([placed_cell_area] + [macro_area]) / $utilization}]
 set core_width [expr {$needed / $core_height}]
 set tap_area [expr {$rows * ($core_width / $tap_distance + 4) * 0.108 * $row_height}]
 set core_width [expr {($needed + $tap_area / $utilization) / $core_height}]
-set park_block [expr {(ceil($park_columns / 2.0) + $park_columns % 2 + 1) * $pin_channel
-  + $park_columns * $park_width}]
+set park_block [expr {($park_columns + 1) / 2 * $pin_channel + $park_columns * $park_width}]
 set bank_block [expr {4 * $bank_width + 2 * $pin_channel}]
-set least_width [expr {max($park_block, $bank_block)}]
+set least_width [expr {$park_block + 2 * $macro_halo + $bank_block}]
 if {$core_width < $least_width} {
   puts [format "outline: %.1f um wide at %.0f%%, widened to %.1f um for the macros" \
     $core_width [expr {$utilization * 100}] $least_width]
@@ -44,26 +43,27 @@ source $tracks_file
 lassign [core_edges] core_left core_bottom core_right core_top
 
 # Park columns come in pairs, back to back: the west one of a pair faces the
-# channel before it, the east one the channel or logic after it.
+# channel before it, the east one the next channel.
 set x $core_left
 set position 0
 for {set column 0} {$column < $park_columns} {incr column} {
   if {$column % 2 == 0} { set x [expr {$x + $pin_channel}] }
-  set members [expr {([llength $park] - $column + $park_columns - 1) / $park_columns}]
+  set members [expr {min($park_per_column, [llength $park] - $position)}]
   set y $core_top
   for {set level 1} {$level <= $members} {incr level} {
-    set y [on_pin_tracks [expr {$y - $park_height}] down]
+    set y [on_pin_tracks [lindex $park $position] [expr {$y - $park_height}] down]
     place_macro -macro_name [[lindex $park $position] getName] \
       -orientation [expr {$column % 2 ? "MY" : "R0"}] -location [list $x $y] -exact
+    set y [expr {$y - $stack_gap}]
     incr position
   }
   set x [expr {$x + $park_width}]
 }
 
-# endpoint banks: two facing pairs along the south edge, in the middle
-set x [expr {($core_left + $core_right - $bank_block) / 2}]
+# endpoint banks: two facing pairs in the south-east corner
+set x [expr {$core_right - $bank_block}]
 foreach inst $endpoints orient {MY R0 MY R0} gap [list $pin_channel 0 $pin_channel 0] {
   place_macro -macro_name [$inst getName] -orientation $orient \
-    -location [list $x [on_pin_tracks $core_bottom up]] -exact
+    -location [list $x [on_pin_tracks $inst $core_bottom up]] -exact
   set x [expr {$x + $bank_width + $gap}]
 }

@@ -2,20 +2,23 @@
 
 lassign [core_edges] core_left core_bottom core_right core_top
 
-# west edge, beside the park: header bus from the bottom, then the four
-# result buses and the freed tags at the top, where the spine meets the
-# partition
+# West edge, over its whole height on three layers, since the first route
+# of 1,450 pins beside the park alone on M4 and M6 left thousands of shorts
+# there: header bus from the bottom, then the four result buses and the freed
+# tags at the top, where the spine meets the partition.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set park_bottom $core_top
-foreach inst [macros_named fakeregfile_64x64 *park*] {
-  set park_bottom [expr {min($park_bottom, double([[$inst getBBox] yMin]) / $dbu)}]
-}
 place_edge_pins west [dict get $pin_layers west] [ports_matching [dict get $pin_edges west]] \
-  $park_bottom [expr {$core_top - 2}]
+  [expr {$core_bottom + 2}] [expr {$core_top - 2}]
 
-# north edge: rewritten header to the output stage, over the whole width
+# North edge: rewritten header to the output stage, over the rewrite logic
+# east of the park, since wires from pins over the park could only leave on
+# M5.
+set park_right $core_left
+foreach inst [macros_named fakeregfile_64x64 *park*] {
+  set park_right [expr {max($park_right, double([[$inst getBBox] xMax]) / $dbu)}]
+}
 place_edge_pins north [dict get $pin_layers north] [ports_matching [dict get $pin_edges north]] \
-  [expr {$core_left + 2}] [expr {$core_right - 2}]
+  [expr {$park_right + 2}] [expr {$core_right - 2}]
 
 # south edge: clock, reset, configuration and test, under the endpoint banks
 set south [ports_matching [dict get $pin_edges south]]

@@ -1,7 +1,9 @@
 # gtpu_slice floorplan settings
 
-# outline
-set utilization 0.62
+# Outline. At 62% of the core, global routing overflowed in the channels of
+# the context banks in every column arrangement tried, so the slice is sized
+# at 58%.
+set utilization 0.58
 set core_margin 2.16
 
 # Memory columns from west to east, each a table pattern, its master and the
@@ -14,8 +16,21 @@ set memory_columns {
   {*ctx_bank* fakeram_256x128 2}
 }
 set macro_halo 2.0
-set pin_channel 20.0
+set pin_channel 22.0
 set least_band 20.0
+
+# Stacked memories stand a street apart, wide enough to carry wires across a
+# column and to keep the wire to a pin at the end of one memory clear of the
+# next one's blockage.
+set stack_gap 2.0
+
+# A channel's wires leave it at both ends, through a band of logic under the
+# north edge as well as the one along the south edge, on the vertical layers
+# M3 and M5 (48.6 tracks a micron), of which the memories' escapes may take
+# a little over half. Channels whose two columns have more pins than that
+# carries in 22 um are widened.
+set north_band 15.0
+set escape_tracks 26.0
 set macro_orients {fakeram_256x128 {R0 MY} fakeram_256x64 {R0 MY} fakeram7_64x256 {R0 MY}}
 
 set tap_distance 25

@@ -1,0 +1,76 @@
+# Pins of gtpu_top, sourced by the floorplan after the outline
+
+proc bus_ports {names} {
+  set ports {}
+  foreach name $names {
+    lappend ports {*}[lsort -unique -dictionary [lmap port [get_ports $name] { get_name $port }]]
+  }
+  return $ports
+}
+
+# Header pins stand one by one on every few tracks, north to south or west to
+# east in the order given, because place_pins leaves the notch edge alone.
+proc place_in_row {ports layer edge from to fixed} {
+  set tracks [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge eq "west"} {
+    lassign [$tracks getGridPatternY 0] offset count pitch
+  } else {
+    lassign [$tracks getGridPatternX 0] offset count pitch
+  }
+  set offset [micron $offset]
+  set pitch [micron $pitch]
+  set tracks [expr {int(abs($to - $from) / $pitch / [llength $ports])}]
+  if {$tracks < 2} { error "[llength $ports] pins do not fit $edge from $from to $to on $layer" }
+  set step [expr {$tracks * $pitch * ($to > $from ? 1 : -1)}]
+  set position [expr {$offset + round(($from - $offset) / $pitch) * $pitch}]
+  foreach port $ports {
+    if {$edge eq "west"} {
+      place_pin -pin_name $port -layer $layer -location [list $::pin_reach $position] \
+        -pin_size [list [expr {2 * $::pin_reach}] $::pin_width]
+    } else {
+      place_pin -pin_name $port -layer $layer -location [list $position [expr {$fixed - $::pin_reach}]] \
+        -pin_size [list $::pin_width [expr {2 * $::pin_reach}]]
+    }
+    set position [expr {$position + $step}]
+  }
+}
+
+# Header pins are 24 nm wide and reach 84 nm into the die, each inside its edge.
+set pin_width 0.024
+set pin_reach 0.042
+
+# Header input on the west edge of the north arm, with the handshake at its
+# south end, nearest the ingress control logic.
+set header_in [bus_ports {hdr_in_data hdr_in_meta hdr_in_valid hdr_in_ready}]
+place_in_row $header_in M4 west [expr {$die_height - 2}] [expr {$notch_y + 2}] 0
+
+# Header output on the north-facing edge beneath the notch, over the
+# partition's north edge and in the order of its hout_data pins, so that each
+# bit runs straight north through the output stage.
+set header_out [bus_ports {hdr_out_data hdr_out_meta hdr_out_valid hdr_out_ready}]
+place_in_row $header_out M5 notch [expr {$encap_x + 2}] [expr {$encap_x + $encap_width - 2}] $notch_y
+
+# AXI4-Lite, interrupt, its clock and reset on the south edge of the east
+# region, where the slave stands, with the scan outputs
+set axi_pins [bus_ports {scan_out axi_aresetn clk_axi_out irq s_axi_awvalid s_axi_awready
+  s_axi_awaddr s_axi_awprot s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
+  s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
+  s_axi_arprot s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp}]
+set_io_pin_constraint -pin_names $axi_pins \
+  -region bottom:[expr {$encap_x + $encap_width + 5}]-[expr {$die_width - 5}]
+
+# Core clock, reset and test under the centre channel, where the clock trunk
+# rises, between the ingress's port synchronizer and the core reset's loads.
+set centre_pins [bus_ports {clk rst_n test_mode scan_en}]
+set_io_pin_constraint -pin_names $centre_pins \
+  -region bottom:[expr {$centre_x - 40}]-[expr {$east_x + 40}]
+
+# Scan chains are cut from the top's flops in strips west to east, and each
+# scan input stands under its strip's share of the south edge.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set middle [expr {$margin + ($chain + 0.5) * ($die_width - 2 * $margin) / $scan_chains}]
+  set_io_pin_constraint -pin_names "scan_in\[$chain\]" \
+    -region bottom:[expr {$middle - 5}]-[expr {$middle + 5}]
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks

@@ -1,0 +1,31 @@
+# gtpu_top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Top cells: rails on M1 and M2, M5 and M6 straps in the channels and arms,
+# and the M8 and M9 mesh fed from the bumps, each rail every 50 um.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M5 M8}
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Slices bring their supply up to M5 straps, which cross the M8 straps.
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells gtpu_slice
+add_pdn_connect -grid slice -layers {M5 M8}
+
+# The partition brings its supply up to M6 straps, which cross the M9 straps.
+define_pdn_grid -name encap -voltage_domains CORE -macro -cells gtpu_encap
+add_pdn_connect -grid encap -layers {M6 M9} -cut_pitch 0.078
+

@@ -1,0 +1,132 @@
+# Scan stitching of the top's own flops, ahead of the partitions' chains
+
+source flow/load.tcl
+read_db $build/global_place/$design.odb
+source $design_dir/floorplan.tcl
+
+set block [ord::get_db_block]
+
+# The netlist already runs each chain from scan_in through u_slice0 to u_slice3
+# and u_encap to scan_out. The top's flops of chain i go between scan_in[i] and
+# u_slice0's scan_in[i], so that its chain ends inside the partitions.
+set first_partition [$block findInst u_slice0]
+
+# Reset synchronizers take their first stage from another domain, so none
+# may end a segment.
+set sync_first_stage {*rstsync*sync_q?0?*}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The net that feeds u_slice0 may run through repeaters from the port.
+proc fed_from_port {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [llength [$driver getITerms]] > 4} { return 0 }
+    set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]} }]
+    if {[llength $inputs] != 1} { return 0 }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
+proc is_sync_first_stage {inst} {
+  foreach pattern $::sync_first_stage {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+# scan flops with their places, west to east
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  lappend flops [list {*}[centre $inst] $inst]
+}
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+puts "scan join: $count top flops in $scan_chains chains"
+
+proc pin_centre {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# A chain runs through its strip in rows of a few flops, each row the other
+# way along x, from one end of the strip to the other.
+proc snake {strip direction} {
+  set rows {}
+  set row {}
+  set reverse 0
+  foreach item [lsort -integer $direction -index 1 $strip] {
+    lappend row $item
+    if {[llength $row] == 16} {
+      lappend rows {*}[lsort -integer [expr {$reverse ? "-decreasing" : "-increasing"}] -index 0 $row]
+      set row {}
+      set reverse [expr {!$reverse}]
+    }
+  }
+  concat $rows [lsort -integer [expr {$reverse ? "-decreasing" : "-increasing"}] -index 0 $row]
+}
+
+# Each chain takes an equal share of the flops by x. It runs along one half
+# of its strip and back along the other, or snakes from one end of the strip
+# to the other, whichever starts nearest its scan input and ends nearest
+# u_slice0's.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $count / $scan_chains}] \
+    [expr {($chain + 1) * $count / $scan_chains - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set west [lrange $strip 0 [expr {$half - 1}]]
+  set east [lrange $strip $half end]
+  set port [pin_centre [$block findBTerm "scan_in\[$chain\]"]]
+  set entry_pin [[$first_partition findITerm "scan_in\[$chain\]"] getBBox]
+  set target [list [expr {([$entry_pin xMin] + [$entry_pin xMax]) / 2}] [$entry_pin yMin]]
+  set best {}
+  set orders [list [snake $strip -increasing] [snake $strip -decreasing]]
+  foreach {first second} [list $west $east $east $west] {
+    foreach {out back} {-increasing -decreasing -decreasing -increasing} {
+      lappend orders [concat [lsort -integer $out -index 1 $first] [lsort -integer $back -index 1 $second]]
+    }
+  }
+  foreach order $orders {
+    set cost [expr {[distance [lrange [lindex $order 0] 0 1] $port]
+      + [distance [lrange [lindex $order end] 0 1] $target]}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $order] }
+  }
+  set order [lmap item [lindex $best 1] { lindex $item 2 }]
+
+  while {[is_sync_first_stage [lindex $order end]]} {
+    set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+  }
+
+  set entry [$first_partition findITerm "scan_in\[$chain\]"]
+  set previous [$entry getNet]
+  if {![fed_from_port $previous "scan_in\[$chain\]"]} {
+    error "u_slice0 scan_in\[$chain\] is not fed from its port"
+  }
+  $entry disconnect
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm QN]
+    if {[$output getNet] eq "NULL"} {
+      $output connect [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    }
+    set previous [$output getNet]
+  }
+  $entry connect $previous
+  puts "scan join: chain $chain has [llength $order] top flops before u_slice0"
+}
+
+file mkdir $build/scan_stitch
+write_db $build/scan_stitch/$design.odb

@@ -1,0 +1,173 @@
+# Detailed placement of gtpu_top with timing repair
+
+source flow/load.tcl
+read_db $build/scan_stitch/$design.odb
+read_timing
+source $design_dir/place.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+source constraints/gtpu_top/bus_plan.tcl
+set repeater_limit [subst $repeater_um]
+set block [ord::get_db_block]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# The inputs that a hop's end takes the bus on: a station's data inputs or
+# a partition's pins.
+proc hop_loads {stations end} {
+  set loads {}
+  if {[dict exists $stations $end]} {
+    foreach inst [$::block getInsts] {
+      if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+      foreach pattern [dict get $stations $end cells] {
+        if {[string match $pattern [$inst getName]]} {
+          lappend loads [$inst findITerm D]
+          break
+        }
+      }
+    }
+    return $loads
+  }
+  lassign [split $end /] partition pattern
+  foreach iterm [[$::block findInst $partition] getITerms] {
+    if {[$iterm isInputSignal] && [string match $pattern [[$iterm getMTerm] getName]]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+# Where a hop turns into a channel, each bit gets a repeater there, level
+# with the register that sends it, so that it crosses the slice straight, and
+# more along the channel to its sink. Placement leaves them where they are,
+# but for legalizing, and timing repair leaves them and their wires.
+set bus_repeater BUFx6f_ASAP7_75t_R
+set channel_step 150.0
+set turns {}
+set turn_nets {}
+
+# The register behind a load, back through buffers and inverters.
+proc source_register {load} {
+  set net [$load getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc add_repeater {load x y name} {
+  global block dbu bus_repeater turns turn_nets
+  set net [$load getNet]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $bus_repeater] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $load disconnect
+  $load connect $branch
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $branch
+  $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $repeater setPlacementStatus LOCKED
+  lappend turns $name
+  lappend turn_nets ${name}_net
+  return [$repeater findITerm A]
+}
+
+dict for {bus plan} $bus_plan {
+  foreach hop [dict get $plan hops] {
+    if {![dict exists $hop turn]} continue
+    lassign [subst [dict get $places [dict get $hop turn]]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    foreach load [hop_loads [dict get $plan stations] [dict get $hop to]] {
+      set driver [source_register $load]
+      if {$driver eq ""} continue
+      set turn_y [expr {min(max([lindex [centre $driver] 1], $y0), $y1)}]
+      set sink_y [lindex [centre [$load getInst]] 1]
+      if {[[$load getInst] isBlock]} { set sink_y [expr {([[$load getBBox] yMin] + [[$load getBBox] yMax]) / 2.0 / $dbu}] }
+
+      # repeaters from the sink back to the turn, each feeding the one after it
+      set stops [expr {int(ceil(abs($sink_y - $turn_y) / $channel_step))}]
+      set input $load
+      for {set stop [expr {$stops - 1}]} {$stop >= 0} {incr stop -1} {
+        set y [expr {$turn_y + ($sink_y - $turn_y) * $stop / max($stops, 1)}]
+        set input [add_repeater $input $x $y ${bus}_turn_[llength $turns]]
+      }
+      if {$stops == 0} { add_repeater $input $x $turn_y ${bus}_turn_[llength $turns] }
+    }
+  }
+}
+puts "bus plan: [llength $turns] repeaters where hops turn and along their channels"
+if {[llength $turns]} {
+  set_dont_touch [get_cells $turns]
+  set_dont_touch [get_nets $turn_nets]
+}
+
+# The scan enable and test mode are constant in mission mode, which would
+# leave their ports unbuffered and the enable's loads on one net. They are
+# freed while ports and design rules are repaired. Every port that switches
+# gets a buffer of its own at the pin.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+repair_design -max_wire_length $repeater_limit
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# New buffers find room by a short global placement, since the nearest row to
+# one that stands over a slice can be far along its net. Regions guide it and
+# the first legalizing. The stations' registers and the bus repeaters then
+# stay where they are, and the regions end, since the legalizer keeps every
+# cell that is no member out of a region and repairs add buffers that belong
+# to none.
+global_placement -incremental -timing_driven -density $place_density
+
+# A bus repeater that stands in a station's region joins it, or the
+# legalizer would carry it out of the channel.
+foreach name $turns {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus PLACED
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      [lindex [$region getGroups] 0] addInst $inst
+      break
+    }
+  }
+}
+detailed_placement
+set held [lmap name $turns { $block findInst $name }]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} { lappend held $inst }
+  }
+  odb::dbGroup_destroy $group
+}
+foreach inst $held { $inst setPlacementStatus LOCKED }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+apply_tool_settings place
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+file mkdir $build/reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $build/reports/place_setup.txt
+report_worst_slack -max -digits 1 > $build/reports/place_summary.txt
+report_tns -digits 1 >> $build/reports/place_summary.txt
+report_design_area >> $build/reports/place_summary.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/place_electrical.txt
+report_cell_mix $build/reports/place_cells.txt
+
+file mkdir $build/place
+write_db $build/place/$design.odb
+write_def $build/place/$design.def
