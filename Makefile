@@ -49,7 +49,7 @@ coverage:
 	done
 
 # layout to placement
-place: slice-check encap-check top-check
+place: slice-check encap-check top-place top-check-bus-plan
 
 early: place
 	signoff run signoff/gtpu_slice.toml --early build/gtpu_slice/place/gtpu_slice.def

@@ -27,12 +27,12 @@ reason = "both resets are asynchronous pins that enter through their own synchro
 [[macro]]
 name = "gtpu_slice"
 lef = "build/gtpu_top/abstracts/gtpu_slice.lef"
-lib = { slow = "build/gtpu_top/abstracts/gtpu_slice_slow.lib", fast = "build/gtpu_top/abstracts/gtpu_slice_fast.lib" }
+lib = { slow = "build/gtpu_top/abstracts/gtpu_slice_ss.lib", fast = "build/gtpu_top/abstracts/gtpu_slice_ff.lib" }
 
 [[macro]]
 name = "gtpu_encap"
 lef = "build/gtpu_top/abstracts/gtpu_encap.lef"
-lib = { slow = "build/gtpu_top/abstracts/gtpu_encap_slow.lib", fast = "build/gtpu_top/abstracts/gtpu_encap_fast.lib" }
+lib = { slow = "build/gtpu_top/abstracts/gtpu_encap_ss.lib", fast = "build/gtpu_top/abstracts/gtpu_encap_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
