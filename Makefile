@@ -10,11 +10,12 @@ include flow/flow.mk
 include flow/top.mk
 include formal/model.mk
 
-.PHONY: help test lint model-test bench mutants coverage place early check signoff lock
+.PHONY: help test lint model-test bench mutants coverage place bus-plan early check signoff lock
 
 help:
 	@echo "make test      reference model tests, RTL lint and the bench at every level"
 	@echo "make place     every level to a placed database, with the floorplan checks"
+	@echo "make bus-plan  the bus plan check on the placed top"
 	@echo "make early     early sign-off of every placed level"
 	@echo "make signoff   every level to GDS and the whole sign-off run"
 	@echo "make model     Murphi models of the path switch and the context pipe"
@@ -49,7 +50,10 @@ coverage:
 	done
 
 # layout to placement
-place: slice-check encap-check top-place top-check-bus-plan
+place: slice-check encap-check top-place
+
+# the bus plan's hops and stations against the placed top
+bus-plan: top-check-bus-plan
 
 early: place
 	signoff run signoff/gtpu_slice.toml --early build/gtpu_slice/place/gtpu_slice.def

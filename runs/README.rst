@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one run of a level's flow or of the sign-off command that
+decided something. Slack is at SS in ps, hold at FF where the run reached a
+clock tree. A dash means the run did not reach that figure. Records of the
+runs are the other files in this folder, and excerpts of reports stand in
+``excerpts/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - gtpu_slice
+     - d9752ff
+     - placed, ideal clock
+     - -67 (first netlist), +8.2
+     - 0
+     - \-
+     - \-
+     - \-
+     - 32,082 in 230 x 220 core (63%)
+   * - P2
+     - gtpu_encap
+     - d9752ff
+     - placed, ideal clock
+     - +28.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - 16,124 in 111 x 228 core (64%)
+   * - P3
+     - gtpu_top
+     - 16b0b1e
+     - placed on placed partition views
+     - -132.6
+     - -11,369
+     - \-
+     - \-
+     - \-
+     - 247,930 (63% with partitions)
+   * - P4
+     - gtpu_top
+     - f8314bd
+     - placed, units kept by name
+     - -112.1
+     - -6,662
+     - \-
+     - \-
+     - \-
+     - 266,959 (63%)
+   * - P5
+     - gtpu_top
+     - 32d62c8
+     - placed, freed tags registered, east header station
+     - -130.7
+     - -4,380
+     - \-
+     - \-
+     - \-
+     - 267,409 (63%)
+   * - P6
+     - gtpu_slice
+     - ec0f17e
+     - placed, ideal clock, core at 58%
+     - +1.4
+     - 0
+     - +16.7
+     - \-
+     - \-
+     - 32,031 (58.9%)
+   * - P7
+     - gtpu_encap
+     - ec0f17e
+     - placed, ideal clock, core at 56%
+     - +27.1
+     - 0
+     - +20.9
+     - \-
+     - \-
+     - 16,082 (56.2%)
