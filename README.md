@@ -11,27 +11,31 @@ partition and the top, with 93 SRAM macros.
 ![Placed top](runs/pictures/gtpu_top_place.png)
 
 The design is **not signed off**. Every level is synthesized at full size and
-placed on its designed floorplan. Clock trees, routing, GDS and the whole
-sign-off run are the next work; the open items are in `signoff/pending` and
-below.
+placed on its designed floorplan, and the bench passes at every level. The
+top misses its placed timing target, the partitions sit below 62%
+utilization, and clock trees, routing, GDS and the whole sign-off run are the
+next work. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 680 ps (1.47 GHz) at SS | placed setup slack: slice +8.2 ps, partition +28.3 ps, top see runs/ | runs/2026-12-23-placement.rst |
-| Latency, input to output | at most 27 cycles | 24 cycles | bench, test=latency |
-| Throughput with one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench, test=workload |
-| One slice at its pipes' peak | 1.47 headers per ns | 1.4706 | bench, test=peak |
-| Slice size | about 60,000 cells | 46,337 synthesized, 55,116 placed (SESSION_PIPES 2) | runs/2026-12-23-placement.rst |
-| Partition size | about 45,000 cells | 32,231 synthesized, 39,395 placed | runs/2026-12-23-placement.rst |
-| Partition utilization | 62% | slice 63.0%, partition 63.6% (placed) | runs/2026-12-23-placement.rst |
-| SLVT share | at most 25% of cells | slice 16.4%, partition 4.6% (placed) | runs/2026-12-23-placement.rst |
-| Mutants | 26 of 30 and 14 of 20 | partition 26 and 16; slice 25 and 17; top 21 and 19 | signoff mutants |
-| Setup, hold, IR drop, DRC, LVS | sign-off | not yet run | |
+| Latency, input to output | at most 27 cycles | 24 cycles | bench test=latency, e698408 |
+| Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload, e698408 |
+| One slice at its pipes' peak | 1.47 headers per ns | 1.4706 | bench test=peak, e698408 |
+| Placed setup slack at SS, ideal clocks | -34 ps (5% of 680 ps) | slice +1.4, partition +27.1, top -130.7 | runs P5 to P7 |
+| Slice size | about 60,000 cells | 56,602 placed (53,329 without buffers), SESSION_PIPES 2 | run P6 |
+| Partition size | about 45,000 cells | 38,983 placed (35,242 without buffers) | run P7 |
+| Top's own size | about 30,000 cells | 65,549 placed (44,043 without buffers) | run P5 |
+| Partition utilization | 62% | slice 58.9%, partition 56.2% | runs P6, P7 |
+| SLVT share | at most 25% of cells | slice 15.8%, partition 2.4%, top 15.8% | runs P5 to P7 |
+| Mutants | 26 of 30 and 14 of 20 | slice 29 and 19, partition 26 and 18, top 26 and 20 | e698408 |
+| Coverage | 90% of lines and branches | 100% of lines at every level, 99.66 to 100% of branches | e698408 |
+| Setup and hold after the tree, IR drop, DRC, LVS | sign-off | not yet run at the top | |
 
-Figures come from the runs recorded in `runs/`. The testbench figures are
-from the sign-off command's bench check on the RTL.
+Run names refer to the table in `runs/README.rst`, and commits to this
+repository's history. The bench figures come from the sign-off command's
+bench check on the RTL.
 
 ## Layout of the repository
 
@@ -71,6 +75,6 @@ mutants, the layout to placement and the early sign-off at every level.
 
 ## Open items
 
-The pending list `signoff/pending` holds each miss of the sign-off command
-with its figure. The slice and the top do not yet reach the mutant bar of 26
-of 30.
+The pending list `signoff/pending` holds each miss with its figure: those of
+the sign-off command under `LEVEL:CHECK`, and those of the project's own
+checks (utilization, placed timing, bus plan) under keys without a colon.
