@@ -33,6 +33,7 @@
       "rtl/common/gtpu_clkmux.sv",
       "rtl/common/gtpu_rstsync.sv",
       "rtl/common/gtpu_rstsync_axi.sv",
+      "rtl/common/gtpu_rstsync_axi_core.sv",
       "rtl/slice/gtpu_slice.sv",
       "rtl/slice/gtpu_slice_config.sv",
       "rtl/slice/gtpu_slice_fifo.sv",

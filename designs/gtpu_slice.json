@@ -38,6 +38,7 @@
       "rtl/common/gtpu_rf_2p.sv",
       "rtl/common/gtpu_rstsync.sv",
       "rtl/common/gtpu_rstsync_axi.sv",
+      "rtl/common/gtpu_rstsync_axi_core.sv",
       "rtl/encap/gtpu_encap.sv",
       "rtl/encap/gtpu_encap_config.sv",
       "rtl/encap/gtpu_encap_merge.sv",

@@ -10,6 +10,7 @@
     "rtl/common/gtpu_rf_2p.sv",
     "rtl/common/gtpu_rstsync.sv",
     "rtl/common/gtpu_rstsync_axi.sv",
+    "rtl/common/gtpu_rstsync_axi_core.sv",
     "rtl/common/gtpu_sram_sp.sv",
     "rtl/slice/gtpu_slice.sv",
     "rtl/slice/gtpu_slice_config.sv",

@@ -15,7 +15,7 @@ TOP_PLAN := constraints/gtpu_top/bus_plan.tcl
 TOP_ENV := DESIGN_NAME=gtpu_top BUILD_DIR=$(TOP_BUILD) DESIGN_DIR=flow/gtpu_top \
            SDC_FILE=constraints/gtpu_top/func.sdc ABSTRACT_DIR=$(TOP_ABSTRACTS) \
            LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
-TOP_VIEWS := $(foreach name,gtpu_slice gtpu_encap,$(addprefix $(TOP_ABSTRACTS)/$(name),.lef _ss.lib _ff.lib))
+TOP_VIEWS := $(foreach name,gtpu_slice gtpu_encap,$(addprefix $(TOP_ABSTRACTS)/$(name),.lef _ss.lib _tt.lib _ff.lib))
 
 # Partition abstracts, from each partition's placed database until it is
 # routed: the LEF, then each corner's timing view in a session of its own.
@@ -26,7 +26,8 @@ $(TOP_ABSTRACTS)/$(1)$(3): $(FLOW_BUILD)/$(1)/place/$(1).odb flow/gtpu_top/abstr
 endef
 
 $(foreach name,gtpu_slice gtpu_encap,$(eval $(call abstract_rules,$(name),layout,.lef)) \
-  $(eval $(call abstract_rules,$(name),SS,_ss.lib)) $(eval $(call abstract_rules,$(name),FF,_ff.lib)))
+  $(eval $(call abstract_rules,$(name),SS,_ss.lib)) $(eval $(call abstract_rules,$(name),TT,_tt.lib)) \
+  $(eval $(call abstract_rules,$(name),FF,_ff.lib)))
 
 # synthesis, with the partitions as black boxes of their SS views and the
 # units that have placement regions kept by name

@@ -24,15 +24,20 @@ scheme = "reset"
 from = ["rst_n", "axi_aresetn"]
 reason = "both resets are asynchronous pins that enter through their own synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_axi_rstsync.request_n_q"]
+reason = "the recorded AXI reset request reaches the core domain's epoch logic through its own two-flop synchronizer"
+
 [[macro]]
 name = "gtpu_slice"
 lef = "build/gtpu_top/abstracts/gtpu_slice.lef"
-lib = { slow = "build/gtpu_top/abstracts/gtpu_slice_ss.lib", fast = "build/gtpu_top/abstracts/gtpu_slice_ff.lib" }
+lib = { slow = "build/gtpu_top/abstracts/gtpu_slice_ss.lib", typical = "build/gtpu_top/abstracts/gtpu_slice_tt.lib", fast = "build/gtpu_top/abstracts/gtpu_slice_ff.lib" }
 
 [[macro]]
 name = "gtpu_encap"
 lef = "build/gtpu_top/abstracts/gtpu_encap.lef"
-lib = { slow = "build/gtpu_top/abstracts/gtpu_encap_ss.lib", fast = "build/gtpu_top/abstracts/gtpu_encap_ff.lib" }
+lib = { slow = "build/gtpu_top/abstracts/gtpu_encap_ss.lib", typical = "build/gtpu_top/abstracts/gtpu_encap_tt.lib", fast = "build/gtpu_top/abstracts/gtpu_encap_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

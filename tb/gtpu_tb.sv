@@ -265,6 +265,7 @@ module gtpu_tb;
     bit anchored;
     longint anchor_first;
     longint anchor_last;
+    longint serial;
   } context_write_t;
 
   // The next word 0 write sets a last-update time that the bench knows to lie
@@ -274,11 +275,21 @@ module gtpu_tb;
   longint anchor_last = 0;
 
   function automatic void apply_context_write(session_model s, context_write_t write);
+    s.write_serial = write.serial;
     s.write_word(write.word, write.value);
     if (write.anchored) s.anchor_meter(write.anchor_first, write.anchor_last);
   endfunction
 
   context_write_t context_writes [int];
+  longint context_write_count = 0;
+
+  // Other states that a session may be in, each with its context write
+  // landed before a header whose output was the same either way. They stay
+  // until an output or a context check rules them out.
+  session_model other_states [int][$];
+  localparam int OPTION_OWN = 0;
+  localparam int OPTION_WRITE = 1;
+  localparam int OPTION_OTHER = 2;
   longint input_count = 0;
   longint output_count = 0;
   longint marker_count = 0;
@@ -659,39 +670,69 @@ module gtpu_tb;
     begin
       pending_t p = pending[handle];
       int color = meta[5:4];
-      meta_t expected_meta [4];
-      window_t expected_data [4];
-      bit forwarded [4];
-      string why [4];
-      bit possible [4];
-      session_model alternative [4];
+      // One option per state that the session may be in on each lookup
+      // side: the model's own state, the pending context write landing just
+      // before this header, and each earlier landing that no output has ruled
+      // out. Every option that explains the output is kept.
+      meta_t expected_meta [$];
+      window_t expected_data [$];
+      bit forwarded [$];
+      string why [$];
+      bit possible [$];
+      bit matched [$];
+      session_model option_model [$];
+      int option_side [$];
+      int option_kind [$];
       int chosen = -1;
-      for (int k = 0; k < 2 * p.candidates; k++) begin
-        int c = k / 2;
+      for (int c = 0; c < p.candidates; c++) begin
         bit hit = c == 0 ? p.hit0 : p.hit1;
         logic [127:0] entry = c == 0 ? p.entry0 : p.entry1;
         int key = p.slice * 1024 + entry[41:32];
-        alternative[k] = null;
-        possible[k] = 0;
-        if (k % 2 == 1) begin
-          if (!hit || !context_writes.exists(key)) continue;
-          alternative[k] = sessions[p.slice][entry[41:32]].copy();
-          apply_context_write(alternative[k], context_writes[key]);
-        end else if (hit && context_writes.exists(key)) begin
-          if (context_writes[key].done && p.order >= context_writes[key].done_order) continue;
-        end
-        possible[k] = expected_output(p, hit, entry, color, at, alternative[k], expected_meta[k], expected_data[k],
-                                      forwarded[k], why[k]);
-        if (chosen < 0 && possible[k] && expected_meta[k] == meta) begin
-          int count = meta[15:8];
-          window_t mask = reference::window_mask(count);
-          if ((expected_data[k] & mask) === (data & mask)) chosen = k;
+        int count = 1;
+        if (hit && context_writes.exists(key)) count++;
+        if (hit && other_states.exists(key)) count += other_states[key].size();
+        for (int k = 0; k < count; k++) begin
+          session_model model = null;
+          int kind = k == 0 ? OPTION_OWN : (hit && context_writes.exists(key) && k == 1) ? OPTION_WRITE : OPTION_OTHER;
+          meta_t option_meta = '0;
+          window_t option_data = '0;
+          bit option_forwarded = 0;
+          string option_why = "";
+          bit option_possible = 0;
+          bit option_matched = 0;
+          bit allowed = 1;
+          if (kind == OPTION_WRITE) begin
+            model = sessions[p.slice][entry[41:32]].copy();
+            apply_context_write(model, context_writes[key]);
+          end else if (kind == OPTION_OTHER) begin
+            model = other_states[key][k - (context_writes.exists(key) ? 2 : 1)];
+          end else if (hit && context_writes.exists(key)) begin
+            allowed = !(context_writes[key].done && p.order >= context_writes[key].done_order);
+          end
+          if (allowed) begin
+            option_possible = expected_output(p, hit, entry, color, at, model, option_meta, option_data,
+                                              option_forwarded, option_why);
+            if (option_possible && option_meta == meta) begin
+              window_t mask = reference::window_mask(meta[15:8]);
+              option_matched = (option_data & mask) === (data & mask);
+            end
+          end
+          if (chosen < 0 && option_matched) chosen = option_model.size();
+          expected_meta.push_back(option_meta);
+          expected_data.push_back(option_data);
+          forwarded.push_back(option_forwarded);
+          why.push_back(option_why);
+          possible.push_back(option_possible);
+          matched.push_back(option_matched);
+          option_model.push_back(model);
+          option_side.push_back(c);
+          option_kind.push_back(kind);
         end
       end
       if (chosen < 0) begin
         int shown = 0;
         int count;
-        for (int k = 2 * p.candidates - 1; k >= 0; k--) if (possible[k] || why[k] != "") shown = k;
+        for (int k = option_model.size() - 1; k >= 0; k--) if (possible[k] || why[k] != "") shown = k;
         count = expected_meta[shown][15:8];
         fail($sformatf("header %0d (input %0d, slice %0d, key %08h) mismatch%s", handle, p.order, p.slice,
                        p.fields.key, p.candidates > 1 ? " against both sides of a commit" : ""));
@@ -702,13 +743,32 @@ module gtpu_tb;
           if (expected_meta[shown] == meta) $display("  %s", data_difference(expected_data[shown], data, count));
         end
         chosen = shown;
+        matched[chosen] = 1;
       end
-      if (alternative[chosen] != null) begin
-        logic [127:0] entry = chosen / 2 == 0 ? p.entry0 : p.entry1;
-        sessions[p.slice][entry[41:32]] = alternative[chosen];
-        context_writes.delete(p.slice * 1024 + entry[41:32]);
+      begin
+        int side = option_side[chosen];
+        bit hit = side == 0 ? p.hit0 : p.hit1;
+        logic [127:0] entry = side == 0 ? p.entry0 : p.entry1;
+        int key = p.slice * 1024 + entry[41:32];
+        bit own = 0;
+        session_model kept [$];
+        if (hit) begin
+          foreach (option_model[k]) begin
+            if (option_side[k] != side || !matched[k]) continue;
+            if (option_kind[k] == OPTION_OWN) own = 1;
+            else kept.push_back(option_model[k]);
+          end
+          if (!own) begin
+            sessions[p.slice][entry[41:32]] = kept.pop_front();
+            context_writes.delete(key);
+          end
+          foreach (kept[k]) kept[k].update(p.meta[0], color, forwarded[chosen], longint'(p.fields.inner_length) * 64,
+                                           p.fields.inner_length, p.in_cycle, at);
+          if (kept.size() > 0) other_states[key] = kept;
+          else other_states.delete(key);
+        end
       end
-      settle_output(p, chosen / 2, meta, forwarded[chosen], at);
+      settle_output(p, option_side[chosen], meta, forwarded[chosen], at);
       pending.delete(handle);
     end
   endfunction
@@ -787,6 +847,7 @@ module gtpu_tb;
   function automatic void flush_model();
     pending.delete();
     context_writes.delete();
+    other_states.delete();
     for (int s = 0; s < 4; s++) begin
       commits[s].active = 0;
       busy_state[s] = 0;
@@ -913,19 +974,55 @@ module gtpu_tb;
       context_writes[key].done = 1;
       context_writes[key].done_order = input_count;
     end else begin
-      apply_context_write(sessions[slice][session], context_writes[key]);
-      context_writes.delete(key);
+      land_context_write(key);
     end
+  endfunction
+
+  // a context write that has landed in every state of its session
+  function automatic void land_context_write(int key);
+    apply_context_write(sessions[key / 1024][key % 1024], context_writes[key]);
+    if (other_states.exists(key)) begin
+      foreach (other_states[key][j]) begin
+        if (other_states[key][j].write_serial != context_writes[key].serial)
+          apply_context_write(other_states[key][j], context_writes[key]);
+      end
+    end
+    context_writes.delete(key);
+  endfunction
+
+  // a context word as read back, against one state of the session
+  function automatic bit state_explains(session_model s, int word, logic [127:0] value);
+    longint committed_low;
+    longint committed_high;
+    longint peak_low;
+    longint peak_high;
+    if (word == 1) return value === s.usage;
+    s.stored(committed_low, committed_high, peak_low, peak_high);
+    return value[103:88] == 16'(s.cir) && value[119:104] == 16'(s.pir) && value[123:120] == 4'(s.cbs_exponent) &&
+           value[127:124] == 4'(s.pbs_exponent) && longint'(value[27:0]) >= committed_low &&
+           longint'(value[27:0]) <= committed_high && longint'(value[55:28]) >= peak_low &&
+           longint'(value[55:28]) <= peak_high;
+  endfunction
+
+  // keep the states of a session that a context word read back explains
+  function automatic void keep_explained(int slice, int session, int word, logic [127:0] value);
+    int key = slice * 1024 + session;
+    session_model kept [$];
+    if (!other_states.exists(key)) return;
+    if (state_explains(sessions[slice][session], word, value)) kept.push_back(sessions[slice][session]);
+    foreach (other_states[key][j]) if (state_explains(other_states[key][j], word, value)) kept.push_back(other_states[key][j]);
+    if (kept.size() == 0) return;
+    if (kept[0] != sessions[slice][session]) context_writes.delete(key);
+    sessions[slice][session] = kept.pop_front();
+    if (kept.size() > 0) other_states[key] = kept;
+    else other_states.delete(key);
   endfunction
 
   // acknowledged context writes that no header has shown, once their sessions are idle
   function automatic void settle_context_writes();
     int keys [$];
     foreach (context_writes[key]) if (context_writes[key].done) keys.push_back(key);
-    foreach (keys[i]) begin
-      apply_context_write(sessions[keys[i] / 1024][keys[i] % 1024], context_writes[keys[i]]);
-      context_writes.delete(keys[i]);
-    end
+    foreach (keys[i]) land_context_write(keys[i]);
   endfunction
 
   // the effect of a command, as the model sees it
@@ -1082,6 +1179,7 @@ module gtpu_tb;
       write.anchored = anchor_next && write.word == 0;
       write.anchor_first = anchor_first;
       write.anchor_last = anchor_last;
+      write.serial = ++context_write_count;
       anchor_next = 0;
       context_writes[window * 1024 + access_data[25:16]] = write;
     end
@@ -1409,8 +1507,17 @@ module gtpu_tb;
     foreach (counter_checks[i]) begin
       counter_check_t c = counter_checks[i];
       session_model s = sessions[c.slice][c.session];
+      int key = c.slice * 1024 + c.session;
       bit found = 0;
       for (int k = c.first; k <= c.last && k < s.history.size(); k++) if (s.history[k] === c.value) found = 1;
+      // a state with a landed word 1 write has that write's entry in its history too
+      if (other_states.exists(key)) begin
+        foreach (other_states[key][j]) begin
+          session_model o = other_states[key][j];
+          int shift = o.history.size() - s.history.size();
+          for (int k = c.first; k <= c.last + shift && k < o.history.size(); k++) if (o.history[k] === c.value) found = 1;
+        end
+      end
       if (!found)
         fail($sformatf("counter read of slice %0d session %0d gave %032h, which no prefix of its headers explains",
                        c.slice, c.session, c.value));

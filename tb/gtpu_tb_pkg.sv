@@ -471,6 +471,7 @@ package gtpu_tb_pkg;
     longint last_first;
     longint last_last;
     bit touched;
+    longint write_serial;
 
     function new();
       committed = new();
@@ -491,6 +492,7 @@ package gtpu_tb_pkg;
       result.last_first = last_first;
       result.last_last = last_last;
       result.touched = touched;
+      result.write_serial = write_serial;
       return result;
     endfunction
 

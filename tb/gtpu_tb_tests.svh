@@ -301,7 +301,10 @@ class scenario;
     wait_cycles(24);
     rst_n = 1;
     axi_aresetn = 1;
-    epoch_known = 0;
+    // the core reset clears the epoch, and the AXI reset asserted with it
+    // does not toggle it
+    epoch = 0;
+    epoch_known = 1;
     irq_status = 0;
     irq_enable = 0;
     for (int s = 0; s < 4; s++) for (int k = 0; k < 8; k++) staging[s][k] = '0;
@@ -349,8 +352,10 @@ class scenario;
   task automatic check_context(int slice, int session);
     logic [255:0] value;
     logic [127:0] meter;
-    session_model s = sessions[slice][session];
+    session_model s;
     table_read(slice, TARGET_CTX1, session, 4, value);
+    keep_explained(slice, session, 1, value[127:0]);
+    s = sessions[slice][session];
     if (value[127:0] !== s.usage)
       fail($sformatf("slice %0d session %0d usage %032h, expected %032h", slice, session, value[127:0], s.usage));
     check_meter(slice, session, meter);
@@ -363,9 +368,11 @@ class scenario;
     longint committed_high;
     longint peak_low;
     longint peak_high;
-    session_model s = sessions[slice][session];
+    session_model s;
     table_read(slice, TARGET_CTX0, session, 4, value);
     meter = value[127:0];
+    keep_explained(slice, session, 0, meter);
+    s = sessions[slice][session];
     s.stored(committed_low, committed_high, peak_low, peak_high);
     if (value[103:88] != 16'(s.cir) || value[119:104] != 16'(s.pir) || value[123:120] != 4'(s.cbs_exponent) ||
         value[127:124] != 4'(s.pbs_exponent))

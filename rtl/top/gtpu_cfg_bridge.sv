@@ -21,6 +21,7 @@ module gtpu_cfg_bridge
 
   // from the AXI domain
   input  logic                     axi_reset_n,
+  input  logic                     axi_request_n,
   input  logic                     request_toggle,
   input  logic [1:0]               request_kind,
   input  logic [2:0]               request_target,
@@ -117,7 +118,9 @@ module gtpu_cfg_bridge
   logic                     rsp_current;
   logic                     drain_done;
 
-  assign axi_reset_active = !axi_reset_n;
+  // the request too, so that no request is taken with the new epoch before
+  // the AXI logic is reset
+  assign axi_reset_active = !axi_reset_n || !axi_request_n;
   assign request_slice = request_target[1:0];
 
   // request pickup; a window access waits while an older one is outstanding
@@ -136,16 +139,18 @@ module gtpu_cfg_bridge
     end
   end
 
-  // Epoch, toggled when the AXI reset asserts. The core reset clears it and
-  // marks the AXI reset as seen, so an AXI reset that overlaps the core reset
-  // leaves it clear.
+  // Epoch, toggled when the recorded AXI reset request asserts. The core
+  // reset clears it and marks the request as seen. The request is recorded
+  // from the pin while clk_axi is stopped, so an AXI reset that overlaps the
+  // core reset leaves the epoch clear even though the AXI logic sees it only
+  // after clk_axi restarts.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       axi_reset_seen_q <= 1'b1;
       epoch_q <= 1'b0;
     end else begin
-      axi_reset_seen_q <= axi_reset_active;
-      if (axi_reset_active && !axi_reset_seen_q) begin
+      axi_reset_seen_q <= !axi_request_n;
+      if (!axi_request_n && !axi_reset_seen_q) begin
         epoch_q <= !epoch_q;
       end
     end

@@ -58,6 +58,7 @@ module gtpu_top
   logic                     core_reset_n;
   logic                     axi_request_n;
   logic                     axi_reset_n;
+  logic                     axi_request_core_n;
   logic                     reset_east_n;
   logic                     reset_centre_n;
 
@@ -200,15 +201,16 @@ module gtpu_top
 
   // clocks and resets
   gtpu_top_reset u_reset (
-    .clk           (clk),
-    .clk_axi       (clk_axi),
-    .rst_n         (rst_n),
-    .axi_aresetn   (axi_aresetn),
-    .test_mode     (test_mode),
-    .core_sync_n   (core_sync_n),
-    .core_reset_n  (core_reset_n),
-    .axi_request_n (axi_request_n),
-    .axi_reset_n   (axi_reset_n)
+    .clk                (clk),
+    .clk_axi            (clk_axi),
+    .rst_n              (rst_n),
+    .axi_aresetn        (axi_aresetn),
+    .test_mode          (test_mode),
+    .core_sync_n        (core_sync_n),
+    .core_reset_n       (core_reset_n),
+    .axi_request_n      (axi_request_n),
+    .axi_reset_n        (axi_reset_n),
+    .axi_request_core_n (axi_request_core_n)
   );
 
   gtpu_clkdiv u_clkdiv (
@@ -658,6 +660,7 @@ module gtpu_top
     .core_sync_n       (core_sync_n),
     .axi_quiet         (axi_quiet),
     .axi_reset_n       (axi_reset_n),
+    .axi_request_n     (axi_request_core_n),
     .request_toggle    (request_toggle),
     .request_kind      (request_kind),
     .request_target    (request_target),

@@ -8,7 +8,8 @@ module gtpu_top_reset (
   output logic core_sync_n,
   output logic core_reset_n,
   output logic axi_request_n,
-  output logic axi_reset_n
+  output logic axi_reset_n,
+  output logic axi_request_core_n
 );
 
   logic core_reset_q;
@@ -40,6 +41,13 @@ module gtpu_top_reset (
     .test_mode     (test_mode),
     .request_n     (axi_request_n),
     .reset_n       (axi_reset_n)
+  );
+
+  // AXI reset request seen in the core domain
+  gtpu_rstsync_axi_core u_axi_request_sync (
+    .clk            (clk),
+    .request_n      (axi_request_n),
+    .request_sync_n (axi_request_core_n)
   );
 
 endmodule
