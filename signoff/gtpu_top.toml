@@ -13,6 +13,24 @@ sdc = ["constraints/gtpu_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/gtpu_top/shift.sdc"]
 
+# Scan pins in the functional mode, and every port in shift mode, with the
+# budgets that the constraints give them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.136]
+output_ns = [0.0, 0.136]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -32,3 +32,11 @@ set_input_delay {*}$shift_outside -max 2000 $data_inputs
 set_input_delay {*}$shift_outside -min 0 $data_inputs
 set_output_delay {*}$shift_outside -max 2000 $data_outputs
 set_output_delay {*}$shift_outside -min 0 $data_outputs
+
+# asynchronous resets
+# In shift mode test_mode holds the synchronizers' outputs inactive, so the
+# reset pins reach only the synchronizers' clears. They keep the bound of the
+# functional mode, counted in shift clock periods.
+set reset_inputs [get_ports {rst_n axi_aresetn}]
+set_max_delay 10000 -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
