@@ -90,3 +90,23 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - \-
      - 16,082 (56.2%)
+   * - R1
+     - gtpu_slice
+     - ec0f17e
+     - routed, GDS, whole sign-off: FAIL
+     - -265
+     - -72,510 (flow)
+     - -34 (FF)
+     - 0
+     - 1
+     - 59.7% utilization, 60,063 cells
+   * - R2
+     - gtpu_encap
+     - ec0f17e
+     - routed, GDS, whole sign-off: FAIL
+     - -98
+     - -16,786 (flow)
+     - +7 (FF)
+     - 0
+     - 0
+     - 58.0% utilization, 44,509 cells

@@ -51,3 +51,8 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 module = "gtpu_slice_lookup"
 text = ["end else if (!sweep) begin"]
 reason = "a table command starts only once the slice is ready after its sweep, and the core reset that starts a sweep also clears the command, so no command waits during a sweep"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_addr[0]", "cfg_req_addr[1]"]
+reason = "window offsets are word aligned, so the two byte-address bits carry no information"

@@ -12,9 +12,10 @@ partition and the top, with 93 SRAM macros.
 
 The design is **not signed off**. Every level is synthesized at full size and
 placed on its designed floorplan, and the bench passes at every level. The
-top misses its placed timing target, the partitions sit below 62%
-utilization, and clock trees, routing, GDS and the whole sign-off run are the
-next work. Each miss stands in `signoff/pending` with its figure.
+slice and the partition are routed to GDS and have had a whole sign-off run,
+which fails on setup, slew and IR drop. The top is placed but not yet
+routed and misses its placed timing target, and the partitions sit below 62%
+utilization. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -31,7 +32,10 @@ next work. Each miss stands in `signoff/pending` with its figure.
 | SLVT share | at most 25% of cells | slice 15.8%, partition 2.4%, top 15.8% | runs P5 to P7 |
 | Mutants | 26 of 30 and 14 of 20 | slice 29 and 19, partition 26 and 18, top 26 and 20 | e698408 |
 | Coverage | 90% of lines and branches | 100% of lines at every level, 99.66 to 100% of branches | e698408 |
-| Setup and hold after the tree, IR drop, DRC, LVS | sign-off | not yet run at the top | |
+| Setup at SS after routing | 0 ps | slice -265, partition -98, top not routed | runs R1, R2 |
+| Hold at FF after routing | 0 ps | slice -34, partition +7 | runs R1, R2 |
+| Static drop per partition | 1.0% | slice 1.09%, partition 1.03% | runs R1, R2 |
+| DRC and LVS | clean | slice and partition pass, top not routed | runs R1, R2 |
 
 Run names refer to the table in `runs/README.rst`, and commits to this
 repository's history. The bench figures come from the sign-off command's
