@@ -426,6 +426,14 @@ between partitions are at most 12 um wide.
 The 12 um channels are the spine (y = 244 to 256), the centre channel
 (x = 229 to 241) and the east channel (x = 446 to 458).
 
+The outline follows the partitions' real sizes. The last placed top (run P5
+of the runs table) has a die of 862.1 um by 460.6 um with the notch from
+x = 517.3 um and y = 253.5 um, and channels of 11.9 um. The slice was then
+234.6 um by 223.8 um and the partition 115.1 um by 232.7 um. The routed
+partitions (runs R1 and R2) are 247 um by 220 um and 213 um by 134 um, below
+62% utilization because 62% did not route; the top has not yet been placed
+on those views.
+
 An SRAM's pins are all on one side edge, so inside a slice the 18 memories,
 1,269.6 um of column height in all, stand in vertical columns: a single
 column on each outer side edge with its pins facing inward, and back-to-back
@@ -450,7 +458,8 @@ Bus plan
        part of u_slice1 and u_slice3 with repeaters in the spine, east across
        the east channel into the partition's west edge
      - M6 east-west, M7 north-south
-     - input port register (ingress), one station in the centre channel
+     - input port register (ingress), one station in the centre channel and
+       one where the bus turns into the east channel
    * - dispatch
      - 162 a slice (160 data, valid and credit)
      - ingress region along the slices' spine edges
@@ -472,13 +481,31 @@ Bus plan
        each channel
 
 The 1,095 header wires are 1,024 window bits, 64 metadata bits, the 6-bit tag
-and the valid. Stations on the spine are placed in regions along its arms,
+and the valid. The header runs about 600 um from the centre channel to the
+park, more than one cycle carries within the partition's input budget, so a
+second station stands at the east channel. The header waits in the park for
+its result, so neither header station adds latency. Freed tags return through
+both stations and are registered again at the ingress before the tag pool. Stations on the spine are placed in regions along its arms,
 about 20 um either side of the centre crossing, whose distance counts in the
 hop lengths. The crossing itself is 144 um2, too small for the roughly 400
 flops of the dispatch, result and configuration stations (146 um2 of flops
 alone, about 235 um2 at 62%). No bus runs through a partition. Each slice
 gets one station on either its dispatch or its result path, so all four
 slices have the same latency and results keep the pipe order.
+
+Port budgets
+------------
+
+Every partition input goes into a register and every output comes straight
+from one, so each hop between partitions is a register, a top wire with any
+station, and a register, sharing 660 ps (680 ps less 20 ps of uncertainty).
+A partition takes 200 ps from an input pin to its register and 230 ps from a
+register to an output pin, so its ports are budgeted at 460 ps of input delay
+and 430 ps of output delay against the mean clock arrival, in both modes.
+Repeated M6 or M7 wire costs about 0.53 ps a micron at SS with derates, and
+unrepeated M6 over a partition about 106 ps for 200 um. The farthest hops
+over the four slice placements are about 285 ps for the header from its
+station and 290 ps for the freed tags, within the budgets.
 
 Power and scan
 --------------
