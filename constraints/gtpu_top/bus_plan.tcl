@@ -9,15 +9,20 @@
 # stage between repeaters longer than the repeater spacing, which spans a
 # slice with the ingress strip and a channel beside it. A hop that turns
 # into a channel gets a repeater there for each bit, level with the bit's
-# driver, so that it crosses the slice straight.
+# driver, so that it crosses the slice straight, and more along the channel.
+# With "level sink" the last of them stands level with the bit's sink, so
+# that the bit leaves the channel straight too, and with "step spacing" they
+# stand the repeater spacing apart. With "align sink" the sending registers
+# stand in the order of the partition pins that they feed.
 
 set station_reach 20.0
 set detour_share 0.2
 set repeater_um {[expr {$ingress_width + $slice_width + $channel}]}
 
 set places {
-  ingress          {$margin [expr {$spine_y - 2 * $station_reach}] $west_x [expr {$die_height - $margin}]}
-  header_channel   {$centre_x $north_y $east_x [expr {$north_y + 6 * $station_reach}]}
+  ingress          {$margin [expr {$spine_y - 2 * $station_reach}] [expr {$west_x - $header_descent_width}] [expr {$die_height - $margin}]}
+  header_channel   {$centre_x [expr {$encap_y - $station_reach}] $east_x [expr {$spine_y - $station_reach}]}
+  ingress_turn     {[expr {$west_x - $header_descent_width}] $encap_y $west_x [expr {$die_height - $margin}]}
   spine_west_arm   {[expr {$centre_x - $station_reach}] $spine_y $centre_x $north_y}
   spine_east_arm   {$east_x $spine_y [expr {$east_x + $station_reach}] $north_y}
   centre_crossing  {$centre_x [expr {$spine_y - $station_reach}] $east_x $north_y}
@@ -38,10 +43,11 @@ set bus_plan [dict create]
 # header bus, 1,095 wires
 dict set bus_plan header {
   wires 1095
-  route {ingress, east over u_slice0 to the centre channel, east over u_slice1
-         and south over its east part and u_slice3, east across the east
-         channel into the west edge of u_encap}
-  layers {over_slice {M6 M7} over_encap {M7} channel {M2 M7}}
+  route {ingress, south along the ingress strip to the level of the
+         partition's header pins, east over u_slice2 to the centre channel,
+         east over u_slice3 and across the east channel into the west edge of
+         u_encap}
+  layers {over_slice {M6} ingress {M3 M7} channel {M2 M7}}
   stations {
     input_register {
       cells {u_ingress.in_data_q* u_ingress.in_meta_q* u_ingress.in_tag_q* u_ingress.in_valid_q*}
@@ -53,8 +59,8 @@ dict set bus_plan header {
     }
   }
   hops {
-    {from input_register to header_station}
-    {from header_station to u_encap/hin_* to_place encap_west}
+    {from input_register to header_station turn ingress_turn level sink step spacing}
+    {from header_station to u_encap/hin_* to_place encap_west turn header_channel align sink}
   }
 }
 

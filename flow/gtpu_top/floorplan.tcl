@@ -1,11 +1,13 @@
 # gtpu_top floorplan settings
 
 # Channels between partitions are 12 um, the ingress strip on the west edge
-# 40 um and the strip under the notch 10 um. At 24 um the ingress strip, with
-# the header's input registers and the key extraction, overflowed in global
-# routing. The traffic manager's notch takes 40% of the width and 45% of the
-# height.
-set ingress_width 40.0
+# 64 um and the strip under the notch 10 um. The ingress logic takes the west
+# 40 um of the strip, since at 24 um it overflowed in global routing with the
+# header's input registers and the key extraction. The header falls from its
+# pins to the partition's level in the east 24 um. The traffic manager's
+# notch takes 40% of the width and 45% of the height.
+set ingress_width 64.0
+set header_descent_width 24.0
 set channel 12.0
 set egress_height 10.0
 set notch_width_share 0.40

@@ -40,8 +40,11 @@ set pin_width 0.024
 set pin_reach 0.042
 
 # Header input on the west edge of the north arm, with the handshake at its
-# south end, nearest the ingress control logic.
-set header_in [bus_ports {hdr_in_data hdr_in_meta hdr_in_valid hdr_in_ready}]
+# south end, nearest the ingress control logic. The bits run upwards from
+# bit 0 in the order of the partition's header pins, so that every bit falls
+# about as far on its way down to them.
+set header_in [concat [lreverse [bus_ports hdr_in_meta]] [lreverse [bus_ports hdr_in_data]] \
+  [bus_ports {hdr_in_valid hdr_in_ready}]]
 place_in_row $header_in M4 west [expr {$die_height - 2}] [expr {$notch_y + 2}] 0
 
 # Header output on the north-facing edge beneath the notch, over the east

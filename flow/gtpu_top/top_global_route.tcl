@@ -17,6 +17,7 @@ set repeater_limit [subst $repeater_um]
 # Global routing stops here with an error where it ends with overflow.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set_global_routing_layer_adjustment $upper_layers $upper_adjustment
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/global_route_congestion.rpt -verbose
 

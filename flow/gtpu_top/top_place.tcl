@@ -68,6 +68,35 @@ proc source_register {load} {
   return ""
 }
 
+# Buffers and inverters between a load and the register behind it
+proc chain_cells {load} {
+  set cells {}
+  set net [$load getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} { return $cells }
+    lappend cells $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $cells
+}
+
+# A register and the buffers or inverters behind it stand together, so that
+# the bus doesn't run out to an inverter that placement left at the far end.
+proc move_with_chain {cells x y} {
+  set moved {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "LOCKED"} continue
+    lappend moved $inst
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus LOCKED
+  }
+  return $moved
+}
+
 proc add_repeater {load x y name} {
   global block dbu bus_repeater turns turn_nets
   set net [$load getNet]
@@ -84,6 +113,32 @@ proc add_repeater {load x y name} {
   return [$repeater findITerm A]
 }
 
+# Registers that send a bus into a partition stand in the order of its pins,
+# so that the bits cross the slice between them side by side. They stay
+# there until legalizing.
+set aligned {}
+dict for {bus plan} $bus_plan {
+  foreach hop [dict get $plan hops] {
+    if {![dict exists $hop align]} continue
+    set stations [dict get $plan stations]
+    lassign [subst [dict get $places [dict get $stations [dict get $hop from] place]]] x0 y0 x1 y1
+    set loads [hop_loads $stations [dict get $hop to]]
+    set pin_ys [lmap load $loads { expr {([[$load getBBox] yMin] + [[$load getBBox] yMax]) / 2.0 / $dbu} }]
+    set low [tcl::mathfunc::min {*}$pin_ys]
+    set high [tcl::mathfunc::max {*}$pin_ys]
+
+    # The registers spread over the whole height of their place, in the
+    # pins' order.
+    foreach load $loads pin_y $pin_ys {
+      set driver [source_register $load]
+      if {$driver eq ""} continue
+      set y [expr {$y0 + ($pin_y - $low) / max($high - $low, 1.0) * ($y1 - $y0 - 1.0)}]
+      lappend aligned {*}[move_with_chain [concat [list $driver] [chain_cells $load]] [expr {($x0 + $x1) / 2}] $y]
+    }
+  }
+}
+puts "bus plan: [llength $aligned] registers and their inverters in the order of their partition pins"
+
 dict for {bus plan} $bus_plan {
   foreach hop [dict get $plan hops] {
     if {![dict exists $hop turn]} continue
@@ -92,18 +147,22 @@ dict for {bus plan} $bus_plan {
     foreach load [hop_loads [dict get $plan stations] [dict get $hop to]] {
       set driver [source_register $load]
       if {$driver eq ""} continue
-      set turn_y [expr {min(max([lindex [centre $driver] 1], $y0), $y1)}]
+      lassign [centre $driver] driver_x driver_y
+      lappend aligned {*}[move_with_chain [chain_cells $load] $driver_x $driver_y]
+      set turn_y [expr {min(max($driver_y, $y0), $y1)}]
       set sink_y [lindex [centre [$load getInst]] 1]
       if {[[$load getInst] isBlock]} { set sink_y [expr {([[$load getBBox] yMin] + [[$load getBBox] yMax]) / 2.0 / $dbu}] }
 
       # repeaters from the sink back to the turn, each feeding the one after it
-      set stops [expr {int(ceil(abs($sink_y - $turn_y) / $channel_step))}]
+      set step [expr {[dict exists $hop step] ? $repeater_limit : $channel_step}]
+      set stops [expr {int(ceil(abs($sink_y - $turn_y) / $step))}]
+      set last [expr {[dict exists $hop level] ? $stops : $stops - 1}]
       set input $load
-      for {set stop [expr {$stops - 1}]} {$stop >= 0} {incr stop -1} {
+      for {set stop $last} {$stop >= 0} {incr stop -1} {
         set y [expr {$turn_y + ($sink_y - $turn_y) * $stop / max($stops, 1)}]
         set input [add_repeater $input $x $y ${bus}_turn_[llength $turns]]
       }
-      if {$stops == 0} { add_repeater $input $x $turn_y ${bus}_turn_[llength $turns] }
+      if {$last < 0} { add_repeater $input $x $turn_y ${bus}_turn_[llength $turns] }
     }
   }
 }
@@ -130,11 +189,11 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 # to none.
 global_placement -incremental -timing_driven -density $place_density
 
-# A bus repeater that stands in a station's region joins it, or the
-# legalizer would carry it out of the channel.
-foreach name $turns {
-  set inst [$block findInst $name]
+# A bus repeater, buffer or inverter that stands in a station's region
+# joins it, or the legalizer would carry it out of the channel.
+foreach inst [concat [lmap name $turns { $block findInst $name }] $aligned] {
   $inst setPlacementStatus PLACED
+  if {[$inst getGroup] ne "NULL"} continue
   lassign [$inst getLocation] x y
   foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]
