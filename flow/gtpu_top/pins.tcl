@@ -28,7 +28,8 @@ proc place_in_row {ports layer edge from to fixed} {
       place_pin -pin_name $port -layer $layer -location [list $::pin_reach $position] \
         -pin_size [list [expr {2 * $::pin_reach}] $::pin_width]
     } else {
-      place_pin -pin_name $port -layer $layer -location [list $position [expr {$fixed - $::pin_reach}]] \
+      place_pin -pin_name $port -layer $layer \
+        -location [list $position [expr {$fixed - $::pin_reach - $::notch_clearance}]] \
         -pin_size [list $::pin_width [expr {2 * $::pin_reach}]]
     }
     set position [expr {$position + $step}]
@@ -36,8 +37,11 @@ proc place_in_row {ports layer edge from to fixed} {
 }
 
 # Header pins are 24 nm wide and reach 84 nm into the die, each inside its edge.
+# The router counts the notch as an obstruction, so the output pins stand
+# 100 nm back from it; the traffic manager's wires reach them across that gap.
 set pin_width 0.024
 set pin_reach 0.042
+set notch_clearance 0.1
 
 # Header input on the west edge of the north arm, with the handshake at its
 # south end, nearest the ingress control logic. The bits run upwards from
@@ -78,4 +82,5 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     -region bottom:[expr {$middle - 5}]-[expr {$middle + 5}]
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+# The south pins go on M3, since the grid's M5 straps reach the die's edge.
+place_pins -hor_layers M4 -ver_layers M3 -min_distance 4 -min_distance_in_tracks
