@@ -57,9 +57,8 @@ coverage:
 place: slice-check encap-check top-place
 
 # Layout through routing, the ECO and the final database, held to
-# signoff/pending. The top goes as far as it routes: its global routing still
-# overflows, so it stops after the clock tree (see signoff/pending).
-route: slice-route-check encap-route-check top-clock-tree
+# signoff/pending
+route: slice-route-check encap-route-check top-route-check
 
 # the bus plan's hops and stations against the placed top
 bus-plan: top-check-bus-plan

@@ -450,9 +450,10 @@ the built outline gives the row 128 um or more.
 The outline follows the partitions' real sizes. The routed slice is 239 um
 by 227 um and the routed partition 213 um by 134 um, both at 60%
 utilization, below 62% because 62% did not route (section RTL freeze gives
-the areas). With the ingress strip at 40 um the placed top (run P8 of the
-runs table) is 919.0 um by 476.3 um with the notch from x = 551.4 um and
-y = 262.2 um.
+the areas). With the ingress strip at 64 um the placed top (run P11 of the
+runs table) is 959.0 um by 476.3 um with the notch from x = 575.4 um and
+y = 262.2 um. The ingress logic takes the strip's west 40 um, and the
+header falls through its east 24 um (section Bus plan).
 
 An SRAM's pins are all on one side edge, so inside a slice the 18 memories,
 1,269.6 um of column height in all, stand in vertical columns: a single
@@ -474,11 +475,13 @@ Bus plan
      - Stations
    * - header
      - 1,095
-     - ingress region, east over u_slice0 and u_slice1, south over the east
-       part of u_slice1 and u_slice3 with repeaters in the spine, east across
-       the east channel into the partition's west edge
-     - M6 east-west, M7 north-south
+     - south through the east part of the ingress strip to the level of the
+       partition's header pins, east over u_slice2 to the centre channel,
+       east over u_slice3 and across the east channel into the partition's
+       west edge
+     - M3 to M7 in the ingress strip, M6 over the slices
      - input port register (ingress), one station in the centre channel
+       south of the spine
    * - dispatch
      - 162 a slice (160 data, valid and credit)
      - ingress region along the slices' spine edges
@@ -500,11 +503,23 @@ Bus plan
        each channel
 
 The 1,095 header wires are 1,024 window bits, 64 metadata bits, the 6-bit tag
-and the valid. The partition registers the header at its west pins, so
-the hop from the centre station to those pins, about 420 um with its turns,
-takes about 250 ps of repeated wire within the top's 460 ps, and no second
-station is needed. A second station in the east channel was tried, and its
-2,190 wires in and out overflowed the 12 um channel in global routing. The
+and the valid. The header pins lie on the north arm's west edge (y = 264 to
+474 um) and the partition's header pins on its west edge below the spine
+(y = 118 to 216 um), so the header must cross the spine's level somewhere.
+It does so in the ingress strip and then runs straight. Each bit gets a
+repeater beside its input register and a second one level with its station
+register, and the station registers stand in the order of the partition's
+pins over the height of their channel region. The input pins run upwards
+from bit 0 in the same order, so every bit falls between 146 and 258 um.
+Every header wire then crosses u_slice2 and u_slice3 on its own M6 track,
+and the repeaters and station hold each stage within the repeater spacing.
+An earlier arrangement left the repeaters to timing repair, which put them
+in the spine, and the header, dispatch, result and configuration buses
+then met there: about 2,000 wires at every cut of a spine that holds about
+580 tracks. The partition registers the header at its west pins, so the
+hop from the station to those pins, about 290 um, needs no second station.
+A second station in the east channel was tried, and its 2,190 wires in and
+out overflowed the 12 um channel in global routing. The
 header waits in the park for its result, so the station adds no latency.
 Freed tags return through the same station and are registered again at the
 ingress before the tag pool. Stations on the spine are placed in regions along its arms,

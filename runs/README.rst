@@ -171,3 +171,23 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 7.3% of the die
      - \-
      - \-
+   * - P11
+     - gtpu_top
+     - 291c80b
+     - placed with the planned header route, 64 um ingress (trial d)
+     - -50.2
+     - -54.4
+     - \-
+     - 92 tracks (global route at placement)
+     - \-
+     - 267,145 (59%), die 959.0 x 476.3 um
+   * - T2
+     - gtpu_top
+     - ecff91b
+     - routed, GDS (built by hand at 8 threads from the clock tree on)
+     - -63.7 (flow, 88 ends: hdr_out_ready and header inputs into their registers)
+     - -2,980
+     - +12.9 (SS), +5.5 (FF)
+     - 239 tracks (2.2% of the die)
+     - 0
+     - 267,152 (59%) placed

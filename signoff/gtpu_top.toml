@@ -1,11 +1,10 @@
 include = "signoff/gtpu_top.limits.toml"
 design = "designs/gtpu_top.json"
 
-# The top's global routing still overflows, so its layout is the database
-# after the clock tree, and it has no GDS yet.
 [files]
 synth = "build/gtpu_top/synth/gtpu_top.v"
-def = "build/gtpu_top/clock_tree/gtpu_top.def"
+def = "build/gtpu_top/final/gtpu_top.def"
+gds = "build/gtpu_top/final/gtpu_top.gds"
 
 [[mode]]
 name = "func"

@@ -14,11 +14,11 @@ The design is **not signed off**. The slice is routed to GDS and its last
 whole sign-off run failed only on pending rows that nothing failed under
 any more (now removed): setup +2.1 ps at SS, hold +6.7 ps at FF. The
 encapsulation partition is routed to GDS and misses setup by 14.9 ps, hold
-by 1.0 ps and IR drop by 0.03 points. The top is placed and has its clock
-tree, but its global routing overflows along the spine and at the
-partition's west pins, so it has no routed layout, GDS or flat timing on
-extracted top wires yet. Each miss stands in `signoff/pending` with its
-figure. The RTL is frozen at the commit named in the specification, section
+by 1.0 ps and IR drop by 0.03 points. The top is routed to GDS with no
+router marker (run T2), and misses setup by 63.7 ps at SS in the flow's own
+timing, on its header ports, whose registers are clocked up to 111 ps from
+the mean arrival that the port budgets count from. Each miss stands in
+`signoff/pending` with its figure. The RTL is frozen at the commit named in the specification, section
 RTL freeze.
 
 ## Targets and results
@@ -29,19 +29,20 @@ RTL freeze.
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload, ddb937c |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706 | bench test=peak, ddb937c |
 | Placed setup slack at SS | -34 ps (5% of 680 ps) | slice +8.9, partition -6.5, top +19.1 | runs P8 to P10 |
-| Setup at SS, sign-off | 0 ps | slice +2.1, partition -14.9, top not routed | runs R3, R4 |
-| Hold at FF, sign-off | 0 ps | slice +6.7, partition -1.0 | runs R3, R4 |
+| Setup at SS, sign-off | 0 ps | slice +2.1, partition -14.9, top -63.7 (flow) | runs R3, R4, T2 |
+| Hold at FF, sign-off | 0 ps | slice +6.7, partition -1.0, top +5.5 (flow) | runs R3, R4, T2 |
 | Slice size | about 60,000 cells | 45,920 synthesized, 59,637 routed, SESSION_PIPES 2 | run R3 |
 | Partition size | about 45,000 cells | 49,076 routed | run R4 |
 | Partition utilization | 62% | slice 60.0%, partition 60.0% | runs R3, R4 |
-| SLVT share | at most 25% of cells | slice 28.5%, partition 6.4% | runs R3, R4 |
+| SLVT share | at most 25% of cells | slice 28.5%, partition 6.4%, top 20.9% | runs R3, R4, T2 |
 | Static drop per partition | 1.0% | slice passes, partition 1.03% | runs R3, R4 |
-| DRC, LVS, router markers | clean | slice and partition pass, 0 markers | runs R3, R4 |
+| DRC, LVS, router markers | clean | slice and partition pass, 0 markers at every level | runs R3, R4, T2 |
 | Mutants | 26 of 30 and 14 of 20 | pass at every level; top 26 of 30 | runs R3, R4, 35e4298 |
 | Coverage | 90% of lines and branches | passes at every level | runs R3, R4 |
 | Equivalence of the last netlists | proved | slice and partition proved, top proved at its clock tree | `make equiv` |
+| Flat timing, extracted, SS and FF | met | SS func setup -110.1 ps, FF func hold -20.7 ps, FF shift hold -20.3 ps; the rest met | run T2, `make flat-timing` |
 | Scan shift through every chain | every chain | passes at every level | `make scan-sim` |
-| Bus plan against the routed top | lengths and stations | top not routed | |
+| Bus plan against the routed top | lengths and stations | every hop and station matches; u_encap 0.14 um and 0.23 um off its planned origin | run T2, `make top-check-bus-plan TOP_STAGE=final` |
 
 Run names refer to the table in `runs/README.rst`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -78,7 +79,7 @@ Python 3 with pytest, and Rumur (`make model` only) are also used.
     make mutants       # mutants at every level
     make coverage      # coverage at every level
     make place         # every level to a placed database, with the floorplan checks
-    make route         # the partitions through routing and ECO, the top to its clock tree
+    make route         # every level through routing (the partitions with their ECO), held to the pending list
     make early         # early sign-off of every placed level
     make equiv         # the last netlist of every level against its RTL
     make scan-sim      # scan shift through every chain
@@ -89,9 +90,9 @@ Python 3 with pytest, and Rumur (`make model` only) are also used.
     make model         # Murphi models (outside CI)
 
 `make test` is the test command that CI runs. CI (`.ci/run`) also runs the
-mutants, coverage, the layout through the partitions' routing and the top's
-clock tree with the floorplan and route checks, early sign-off, equivalence
-and the scan shift simulation.
+mutants, coverage, the layout of every level through routing with the
+floorplan and route checks, early sign-off, equivalence and the scan shift
+simulation.
 
 ## Open items
 
@@ -103,12 +104,13 @@ checks count those eight macro inputs as differences. They stand in
 partition's scan inputs to 0 in both designs and proves the top equal to
 its RTL.
 
-The top's floorplan, with the header output above the east arm, is in
-`runs/pictures/gtpu_top_clock_tree.png`.
+The routed top, with the header falling through the ingress strip and
+crossing the southern slices straight, is in
+`runs/pictures/gtpu_top_routed.png`.
 
 The pending list `signoff/pending` holds each miss with its figure: those of
 the sign-off command under `LEVEL:CHECK`, and those of the project's own
-checks (utilization, SLVT share, the top's routing, the bus plan) under keys
-without a colon. The top's routing is the main open item: the buses that
-meet at the spine and at the partition's west pins need more room than the
-12 um channels and the two layers over the slices give.
+checks (utilization, SLVT share, the bus plan, flat timing) under keys
+without a colon. The top's port timing is the main open item: its port
+registers' clock arrivals spread over 124 ps at SS, and its bus repeaters
+leave 768 pins over the slew limit.
