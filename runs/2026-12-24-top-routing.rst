@@ -130,5 +130,41 @@ that the port budgets count from, and hold buffers for the 0 ps minimum
 input delay at FF lengthen the same paths at SS. 768 pins break the 320 ps
 slew limit, most of them the partition's header pins at the end of a 290 um
 wire from one BUFx6f repeater, and the repeaters at the foot of the fall
-through the ingress strip (up to 457 ps). A stronger bus repeater and the
-port registers' clock arrival are the next changes.
+through the ingress strip (up to 457 ps). A trial with BUFx16f as the bus
+repeater stopped in legalizing, 11,136 sites short, since the station region
+in the 12 um centre channel can't hold 1,095 of them beside the registers.
+A repeater between the two sizes, or the station region spread over more
+of the channel, and the port registers' clock arrival are the next changes.
+
+Whole sign-off of T2
+--------------------
+
+The command's whole run of the routed top (signoff 1.6d, excerpt in
+``excerpts/gtpu_top_signoff.txt``) took 1 h 53 min at 12 cores. LVS,
+clocks, crossings, placement, grid, macros, the constraint checks, gatesim,
+mutants and coverage pass. The open items, each in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - setup, func, SS
+     - -104.1 ps, 631 ends
+     - the header's fall through the ingress strip, with up to 457 ps of slew
+   * - hold, FF
+     - -1.0 ps, 1 end
+     - hdr_in_data[917] into its input register
+   * - slew
+     - 1,589 pins at SS, worst 654.5 ps
+     - the header's last stage into the partition's M2 and M4 pins
+   * - DRC
+     - V6.S.1-2-3 24,966, M7.W.2 387, M6.W.2 306 on 922 windows
+     - the top grid's via stacks and merged strap shapes
+   * - power, IR drop
+     - not run
+     - the memory powers name memories inside the partitions
+   * - rtl, equiv
+     - 8 macro inputs, 3 registers undecided
+     - the scan join into u_slice0 (make equiv proves the routed top)
