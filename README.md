@@ -15,9 +15,11 @@ whole sign-off run failed only on pending rows that nothing failed under
 any more (now removed): setup +2.1 ps at SS, hold +6.7 ps at FF. The
 encapsulation partition is routed to GDS and misses setup by 14.9 ps, hold
 by 1.0 ps and IR drop by 0.03 points. The top is routed to GDS with no
-router marker (run T2), and misses setup by 63.7 ps at SS in the flow's own
-timing, on its header ports, whose registers are clocked up to 111 ps from
-the mean arrival that the port budgets count from. Each miss stands in
+router marker (run T2). Its whole sign-off passes LVS, clocks, crossings and
+the constraint checks, and misses setup by 104.1 ps at SS on the header's
+fall through the ingress strip, hold by 1.0 ps at FF, the slew limit at
+1,589 pins and three DRC rules of its power grid, and its power and drop
+checks can't take the memories inside the partitions. Each miss stands in
 `signoff/pending` with its figure. The RTL is frozen at the commit named in the specification, section
 RTL freeze.
 
@@ -29,14 +31,14 @@ RTL freeze.
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload, ddb937c |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706 | bench test=peak, ddb937c |
 | Placed setup slack at SS | -34 ps (5% of 680 ps) | slice +8.9, partition -6.5, top +19.1 | runs P8 to P10 |
-| Setup at SS, sign-off | 0 ps | slice +2.1, partition -14.9, top -63.7 (flow) | runs R3, R4, T2 |
-| Hold at FF, sign-off | 0 ps | slice +6.7, partition -1.0, top +5.5 (flow) | runs R3, R4, T2 |
+| Setup at SS, sign-off | 0 ps | slice +2.1, partition -14.9, top -104.1 | runs R3, R4, T2 |
+| Hold at FF, sign-off | 0 ps | slice +6.7, partition -1.0, top -1.0 | runs R3, R4, T2 |
 | Slice size | about 60,000 cells | 45,920 synthesized, 59,637 routed, SESSION_PIPES 2 | run R3 |
 | Partition size | about 45,000 cells | 49,076 routed | run R4 |
 | Partition utilization | 62% | slice 60.0%, partition 60.0% | runs R3, R4 |
 | SLVT share | at most 25% of cells | slice 28.5%, partition 6.4%, top 20.9% | runs R3, R4, T2 |
 | Static drop per partition | 1.0% | slice passes, partition 1.03% | runs R3, R4 |
-| DRC, LVS, router markers | clean | slice and partition pass, 0 markers at every level | runs R3, R4, T2 |
+| DRC, LVS, router markers | clean | slice and partition pass; top LVS passes, DRC misses 3 grid rules; 0 router markers at every level | runs R3, R4, T2 |
 | Mutants | 26 of 30 and 14 of 20 | pass at every level; top 26 of 30 | runs R3, R4, 35e4298 |
 | Coverage | 90% of lines and branches | passes at every level | runs R3, R4 |
 | Equivalence of the last netlists | proved | slice and partition proved, top proved at its clock tree | `make equiv` |
