@@ -140,7 +140,7 @@ Whole sign-off of T2
 --------------------
 
 The command's whole run of the routed top (signoff 1.6d, excerpt in
-``excerpts/gtpu_top_signoff.txt``) took 1 h 53 min at 12 cores. LVS,
+``excerpts/gtpu_top_signoff.txt``) took 2 h 16 min at 12 cores. Routing, LVS,
 clocks, crossings, placement, grid, macros, the constraint checks, gatesim,
 mutants and coverage pass. The open items, each in ``signoff/pending``:
 
