@@ -11,7 +11,7 @@ against the model with headers still in flight.
 
 import struct
 from collections import deque
-from dataclasses import dataclass
+from dataclasses import dataclass, fields as dataclass_fields
 
 from packets import (
     DOWNLINK_WINDOW_LIMIT,
@@ -104,10 +104,30 @@ def field_set(word, low, width, value):
     return (word & ~mask) | ((value << low) & mask)
 
 
+# Packed words
+
+# A record held in one table or context word. LAYOUT gives each field as
+# (name, low bit, width).
+class PackedRecord:
+    LAYOUT = ()
+
+    def encode(self):
+        word = 0
+        for name, low, width in self.LAYOUT:
+            word = field_set(word, low, width, int(getattr(self, name)))
+        return word
+
+    @classmethod
+    def decode(cls, word):
+        # Each field's declared type converts it, so flags come back as bool.
+        types = {field.name: field.type for field in dataclass_fields(cls)}
+        return cls(**{name: types[name](field_get(word, low, width)) for name, low, width in cls.LAYOUT})
+
+
 # Table entries
 
 @dataclass(frozen=True)
-class DownlinkEntry:
+class DownlinkEntry(PackedRecord):
     ue_address: int
     session: int
     rule_set: int
@@ -116,60 +136,36 @@ class DownlinkEntry:
     remote_teid: int
     valid: bool = True
 
-    def encode(self):
-        return (
-            (self.ue_address & 0xFFFFFFFF)
-            | (self.session & 0x3FF) << 32
-            | (self.rule_set & 0x3F) << 42
-            | (self.default_qfi & 0x3F) << 48
-            | (self.endpoint & 0x3FF) << 54
-            | (self.remote_teid & 0xFFFFFFFF) << 64
-            | int(self.valid) << 127
-        )
-
-    @classmethod
-    def decode(cls, word):
-        return cls(
-            ue_address=field_get(word, 0, 32),
-            session=field_get(word, 32, 10),
-            rule_set=field_get(word, 42, 6),
-            default_qfi=field_get(word, 48, 6),
-            endpoint=field_get(word, 54, 10),
-            remote_teid=field_get(word, 64, 32),
-            valid=bool(field_get(word, 127, 1)),
-        )
+    LAYOUT = (
+        ("ue_address", 0, 32),
+        ("session", 32, 10),
+        ("rule_set", 42, 6),
+        ("default_qfi", 48, 6),
+        ("endpoint", 54, 10),
+        ("remote_teid", 64, 32),
+        ("valid", 127, 1),
+    )
 
 
 @dataclass(frozen=True)
-class UplinkEntry:
+class UplinkEntry(PackedRecord):
     teid: int
     session: int
     rule_set: int
     default_qfi: int
     valid: bool = True
 
-    def encode(self):
-        return (
-            (self.teid & 0xFFFFFFFF)
-            | (self.session & 0x3FF) << 32
-            | (self.rule_set & 0x3F) << 42
-            | (self.default_qfi & 0x3F) << 48
-            | int(self.valid) << 63
-        )
-
-    @classmethod
-    def decode(cls, word):
-        return cls(
-            teid=field_get(word, 0, 32),
-            session=field_get(word, 32, 10),
-            rule_set=field_get(word, 42, 6),
-            default_qfi=field_get(word, 48, 6),
-            valid=bool(field_get(word, 63, 1)),
-        )
+    LAYOUT = (
+        ("teid", 0, 32),
+        ("session", 32, 10),
+        ("rule_set", 42, 6),
+        ("default_qfi", 48, 6),
+        ("valid", 63, 1),
+    )
 
 
 @dataclass(frozen=True)
-class Endpoint:
+class Endpoint(PackedRecord):
     remote_address: int
     local_address: int
     source_port: int
@@ -177,30 +173,18 @@ class Endpoint:
     dscp: int = 0
     valid: bool = True
 
-    def encode(self):
-        return (
-            (self.remote_address & 0xFFFFFFFF)
-            | (self.local_address & 0xFFFFFFFF) << 32
-            | (self.source_port & 0xFFFF) << 64
-            | (self.ttl & 0xFF) << 80
-            | (self.dscp & 0x3F) << 88
-            | int(self.valid) << 127
-        )
-
-    @classmethod
-    def decode(cls, word):
-        return cls(
-            remote_address=field_get(word, 0, 32),
-            local_address=field_get(word, 32, 32),
-            source_port=field_get(word, 64, 16),
-            ttl=field_get(word, 80, 8),
-            dscp=field_get(word, 88, 6),
-            valid=bool(field_get(word, 127, 1)),
-        )
+    LAYOUT = (
+        ("remote_address", 0, 32),
+        ("local_address", 32, 32),
+        ("source_port", 64, 16),
+        ("ttl", 80, 8),
+        ("dscp", 88, 6),
+        ("valid", 127, 1),
+    )
 
 
 @dataclass(frozen=True)
-class QosFilter:
+class QosFilter(PackedRecord):
     source: int = 0
     source_mask: int = 0
     destination: int = 0
@@ -215,40 +199,21 @@ class QosFilter:
     gate_closed: bool = False
     valid: bool = True
 
-    def encode(self):
-        return (
-            (self.source & 0xFFFFFFFF)
-            | (self.source_mask & 0xFFFFFFFF) << 32
-            | (self.destination & 0xFFFFFFFF) << 64
-            | (self.destination_mask & 0xFFFFFFFF) << 96
-            | (self.source_port_low & 0xFFFF) << 128
-            | (self.source_port_high & 0xFFFF) << 144
-            | (self.destination_port_low & 0xFFFF) << 160
-            | (self.destination_port_high & 0xFFFF) << 176
-            | (self.protocol & 0xFF) << 192
-            | (self.protocol_mask & 0xFF) << 200
-            | (self.qfi & 0x3F) << 208
-            | int(self.gate_closed) << 214
-            | int(self.valid) << 255
-        )
-
-    @classmethod
-    def decode(cls, word):
-        return cls(
-            source=field_get(word, 0, 32),
-            source_mask=field_get(word, 32, 32),
-            destination=field_get(word, 64, 32),
-            destination_mask=field_get(word, 96, 32),
-            source_port_low=field_get(word, 128, 16),
-            source_port_high=field_get(word, 144, 16),
-            destination_port_low=field_get(word, 160, 16),
-            destination_port_high=field_get(word, 176, 16),
-            protocol=field_get(word, 192, 8),
-            protocol_mask=field_get(word, 200, 8),
-            qfi=field_get(word, 208, 6),
-            gate_closed=bool(field_get(word, 214, 1)),
-            valid=bool(field_get(word, 255, 1)),
-        )
+    LAYOUT = (
+        ("source", 0, 32),
+        ("source_mask", 32, 32),
+        ("destination", 64, 32),
+        ("destination_mask", 96, 32),
+        ("source_port_low", 128, 16),
+        ("source_port_high", 144, 16),
+        ("destination_port_low", 160, 16),
+        ("destination_port_high", 176, 16),
+        ("protocol", 192, 8),
+        ("protocol_mask", 200, 8),
+        ("qfi", 208, 6),
+        ("gate_closed", 214, 1),
+        ("valid", 255, 1),
+    )
 
 
 # Session context
@@ -258,7 +223,7 @@ TOKEN_MAX = (1 << 28) - 1
 
 
 @dataclass(frozen=True)
-class Meter:
+class Meter(PackedRecord):
     committed_tokens: int = 0
     peak_tokens: int = 0
     last_update: int = 0
@@ -267,56 +232,32 @@ class Meter:
     cbs_exponent: int = METER_OFF
     pbs_exponent: int = 0
 
-    def encode(self):
-        return (
-            (self.committed_tokens & 0xFFFFFFF)
-            | (self.peak_tokens & 0xFFFFFFF) << 28
-            | (self.last_update & 0xFFFFFFFF) << 56
-            | (self.cir & 0xFFFF) << 88
-            | (self.pir & 0xFFFF) << 104
-            | (self.cbs_exponent & 0xF) << 120
-            | (self.pbs_exponent & 0xF) << 124
-        )
-
-    @classmethod
-    def decode(cls, word):
-        return cls(
-            committed_tokens=field_get(word, 0, 28),
-            peak_tokens=field_get(word, 28, 28),
-            last_update=field_get(word, 56, 32),
-            cir=field_get(word, 88, 16),
-            pir=field_get(word, 104, 16),
-            cbs_exponent=field_get(word, 120, 4),
-            pbs_exponent=field_get(word, 124, 4),
-        )
+    LAYOUT = (
+        ("committed_tokens", 0, 28),
+        ("peak_tokens", 28, 28),
+        ("last_update", 56, 32),
+        ("cir", 88, 16),
+        ("pir", 104, 16),
+        ("cbs_exponent", 120, 4),
+        ("pbs_exponent", 124, 4),
+    )
 
 
 @dataclass(frozen=True)
-class Usage:
+class Usage(PackedRecord):
     sequence: int = 0
     downlink_packets: int = 0
     downlink_bytes: int = 0
     uplink_packets: int = 0
     uplink_bytes: int = 0
 
-    def encode(self):
-        return (
-            (self.sequence & 0xFFFF)
-            | (self.downlink_packets & 0xFFFFFF) << 16
-            | (self.downlink_bytes & 0xFFFFFFFF) << 40
-            | (self.uplink_packets & 0xFFFFFF) << 72
-            | (self.uplink_bytes & 0xFFFFFFFF) << 96
-        )
-
-    @classmethod
-    def decode(cls, word):
-        return cls(
-            sequence=field_get(word, 0, 16),
-            downlink_packets=field_get(word, 16, 24),
-            downlink_bytes=field_get(word, 40, 32),
-            uplink_packets=field_get(word, 72, 24),
-            uplink_bytes=field_get(word, 96, 32),
-        )
+    LAYOUT = (
+        ("sequence", 0, 16),
+        ("downlink_packets", 16, 24),
+        ("downlink_bytes", 40, 32),
+        ("uplink_packets", 72, 24),
+        ("uplink_bytes", 96, 32),
+    )
 
 
 def bucket_size(exponent):

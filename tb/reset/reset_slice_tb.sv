@@ -3,6 +3,7 @@
 
 module reset_slice_tb;
 
+  localparam string LEVEL = "gtpu_slice";
   localparam realtime PERIOD = 680ps;
   // rst_n is the top's core reset after its synchronizer and registers, so it
   // lasts at least as long.
@@ -47,27 +48,9 @@ module reset_slice_tb;
   `WATCH(3, ready)
 
   // ready must rise once the sweep after the reset is done.
-  int ready_late = 0;
-  task automatic settle(string phase);
-    int ready_cycle = -1;
-    int release_cycle = cycle;
-    for (int count = 1; count <= SETTLE_CYCLES; count++) begin
-      @(negedge clk);
-      if (ready_cycle < 0 && ready === 1'b1) ready_cycle = count;
-    end
-    if (ready_cycle < 0) begin
-      ready_late++;
-      $display("reset-sim gtpu_slice %s: %s released in cycle %0d, ready not high within %0d cycles", view, phase,
-               release_cycle, SETTLE_CYCLES);
-    end else begin
-      $display("reset-sim gtpu_slice %s: %s released in cycle %0d, ready high %0d cycles later", view, phase,
-               release_cycle, ready_cycle);
-    end
-  endtask
+  `SETTLE_ON(ready)
 
   initial begin
-    automatic int failures;
-
     key_valid = 1'b0;
     key_data = '0;
     res_credit = 1'b0;
@@ -80,23 +63,8 @@ module reset_slice_tb;
     test_mode = 1'b0;
     scan_in = '0;
 
-    for (int round = 0; round < 2; round++) begin
-      rst_n = 1'b0;
-      repeat (RESET_CYCLES) @(posedge clk);
-      @(negedge clk);
-      rst_n = 1'b1;
-      @(posedge clk);
-      checking = 1'b1;
-      settle(round == 0 ? "first reset" : "second reset");
-      @(negedge clk);
-    end
-
-    failures = report_watched("gtpu_slice");
-    $display("reset-sim gtpu_slice %s ready after each reset: %s", view, ready_late == 0 ? "PASS" : "FAIL");
-    failures += ready_late;
-    if (failures != 0) $error("reset-sim gtpu_slice %s: %0d checks failed", view, failures);
-    $display("reset-sim gtpu_slice %s simulation: %s", view, failures == 0 ? "PASS" : "FAIL");
-    $finish;
+    reset_twice(RESET_CYCLES);
+    finish_run(report_watched());
   end
 
 endmodule

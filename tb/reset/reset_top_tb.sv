@@ -3,6 +3,7 @@
 
 module reset_top_tb;
 
+  localparam string LEVEL = "gtpu_top";
   localparam realtime PERIOD = 680ps;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
@@ -79,22 +80,23 @@ module reset_top_tb;
 
   // hdr_in_ready must be high after each reset, once the sweep after a core
   // reset is done.
-  int ready_late = 0;
-  task automatic settle(string phase);
-    int ready_cycle = -1;
-    int release_cycle = cycle;
-    for (int count = 1; count <= SETTLE_CYCLES; count++) begin
-      @(negedge clk);
-      if (ready_cycle < 0 && hdr_in_ready === 1'b1) ready_cycle = count;
-    end
-    if (ready_cycle < 0) begin
-      ready_late++;
-      $display("reset-sim gtpu_top %s: %s released in cycle %0d, hdr_in_ready not high within %0d cycles", view, phase,
-               release_cycle, SETTLE_CYCLES);
+  `SETTLE_ON(hdr_in_ready)
+
+  // Drop the chosen resets on a falling edge and raise them on a later one. A
+  // core reset is counted in clk cycles, the AXI reset alone in clk_axi cycles.
+  task automatic pulse_resets(string phase, bit core, bit axi);
+    @(negedge clk);
+    if (core) rst_n = 1'b0;
+    if (axi) axi_aresetn = 1'b0;
+    if (core) begin
+      repeat (CORE_RESET_CYCLES) @(posedge clk);
     end else begin
-      $display("reset-sim gtpu_top %s: %s released in cycle %0d, hdr_in_ready high %0d cycles later", view, phase,
-               release_cycle, ready_cycle);
+      repeat (AXI_RESET_CYCLES) @(posedge clk_axi_out);
     end
+    @(negedge clk);
+    if (core) rst_n = 1'b1;
+    if (axi) axi_aresetn = 1'b1;
+    settle(phase);
   endtask
 
   initial begin
@@ -132,31 +134,12 @@ module reset_top_tb;
     checking = 1'b1;
     settle("both resets");
 
-    // AXI reset alone, counted in clk_axi cycles
-    @(negedge clk);
-    axi_aresetn = 1'b0;
-    repeat (AXI_RESET_CYCLES) @(posedge clk_axi_out);
-    @(negedge clk);
-    axi_aresetn = 1'b1;
-    settle("AXI reset alone");
-
-    // core reset alone
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    settle("core reset alone");
+    // each reset alone
+    pulse_resets("AXI reset alone", 1'b0, 1'b1);
+    pulse_resets("core reset alone", 1'b1, 1'b0);
 
     // both resets again together, at the core reset's minimum length
-    @(negedge clk);
-    rst_n = 1'b0;
-    axi_aresetn = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    axi_aresetn = 1'b1;
-    settle("both resets together");
+    pulse_resets("both resets together", 1'b1, 1'b1);
 
     // an AXI reset wholly inside a core reset, while clk_axi is stopped
     @(negedge clk);
@@ -172,15 +155,10 @@ module reset_top_tb;
     rst_n = 1'b1;
     settle("AXI reset inside the core reset");
 
-    failures = report_watched("gtpu_top");
+    failures = report_watched();
     $display("reset-sim gtpu_top %s AXI handshakes low in reset: %s, high in %0d cycles", view,
              handshakes_high == 0 ? "PASS" : "FAIL", handshakes_high);
-    $display("reset-sim gtpu_top %s hdr_in_ready after each reset: %s", view,
-             ready_late == 0 ? "PASS" : "FAIL");
-    failures += (handshakes_high != 0) + ready_late;
-    if (failures != 0) $error("reset-sim gtpu_top %s: %0d checks failed", view, failures);
-    $display("reset-sim gtpu_top %s simulation: %s", view, failures == 0 ? "PASS" : "FAIL");
-    $finish;
+    finish_run(failures + (handshakes_high != 0));
   end
 
 endmodule
