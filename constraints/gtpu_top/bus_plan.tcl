@@ -21,7 +21,7 @@ set detour_share 0.2
 set repeater_um {[expr {$ingress_width + $slice_width + $channel}]}
 
 set places {
-  ingress          {$margin [expr {$spine_y - 2 * $station_reach}] [expr {$west_x - $header_descent_width}] [expr {$die_height - $margin}]}
+  ingress          {[expr {$margin + $ingress_inset}] [expr {$spine_y - 2 * $station_reach}] [expr {$west_x - $header_descent_width}] [expr {$die_height - $margin}]}
   header_channel   {$centre_x [expr {$encap_y - $station_reach}] $east_x [expr {$spine_y - $station_reach}]}
   ingress_turn     {[expr {$west_x - $header_descent_width}] $encap_y $west_x [expr {$die_height - $margin}]}
   spine_west_arm   {[expr {$centre_x - $station_reach}] $spine_y $centre_x $north_y}

@@ -8,6 +8,11 @@
 # notch takes 40% of the width and 45% of the height.
 set ingress_width 64.0
 set header_descent_width 24.0
+
+# The ingress logic draws half of the top's power. It keeps 10 um off the
+# west edge, so that none of it is fed over more than about 25 um of M6
+# from the nearest VDD and VSS straps on M9.
+set ingress_inset 10.0
 set channel 12.0
 set egress_height 10.0
 set notch_width_share 0.40

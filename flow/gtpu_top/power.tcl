@@ -11,9 +11,15 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5 -extend_to_boundary
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 12.5
+
+# The top's cells are fed sideways on M6 from the M9 straps, since M8 runs
+# only every 50 um. At 288 nm the M6 straps dropped 4.2% of VDD at the
+# ingress strip's west edge, 37 um from the first VDD strap, so they are
+# twice as wide. The mesh starts 6.5 um in, which puts the first VSS strap
+# over the ingress logic and the first VDD strap 25 um further east.
+add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.5 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 6.5
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 6.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
