@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F5; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F6; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F5 (ps)
+.. list-table:: gtpu_slice, flat timing of run F6 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,50 +11,50 @@
    * - key_valid, key_data
      - in
      - 460
-     - 136.0, 127.7, 134.5, 132.5
-     - 45.6
+     - 119.0, 140.1, 116.7, 140.6
+     - 65.1
    * - key_credit
      - out
      - 430
-     - 101.4, 100.8, 124.6, 240.6
-     - 98.0
+     - 352.6, 324.4, 348.1, 225.3
+     - 62.3
    * - res_valid, res_data
      - out
      - 430
-     - 65.0, 118.6, 72.0, 123.0
-     - 59.6
+     - 308.9, 123.6, 295.0, 122.4
+     - 36.1
    * - res_credit
      - in
      - 460
-     - 225.9, 148.9, 200.3, 169.2
-     - 95.4
+     - 183.3, 134.3, 212.5, 154.7
+     - 108.1
    * - cfg_req\_
      - in
      - 460
-     - 137.3, 108.6, 122.4, 114.0
-     - 99.7
+     - 116.1, 131.5, 118.0, 132.1
+     - 118.2
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 29.4, 118.2, 22.6, 112.8
-     - 71.2
+     - 159.1, 87.6, 146.3, 95.9
+     - 57.3
    * - rst_n
      - in
      - 460
-     - 250.3, 121.8, 239.2, 128.5
-     - 110.6
+     - 243.2, 185.4, 245.2, 187.6
+     - 119.7
    * - scan_in
      - in
      - 460
-     - 116.3, 66.9, 97.4, 56.6
-     - 34.9
+     - 105.5, 82.8, 98.1, 95.4
+     - 44.5
    * - scan_out
      - out
      - 430
-     - 66.9, 97.4, 56.6, 52.6
-     - 147.0
+     - 82.8, 98.1, 95.4, 66.7
+     - 152.4
 
-.. list-table:: gtpu_encap, flat timing of run F5 (ps)
+.. list-table:: gtpu_encap, flat timing of run F6 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,57 +65,57 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 67.8
-     - 129.4
+     - 38.2
+     - 136.8
    * - res0\_ to res3\_ valid and data
      - in
      - 460
-     - 81.9, 118.6, 85.9, 123.0
-     - 59.6
+     - 85.6, 123.6, 95.5, 122.4
+     - 50.4
    * - res0_credit to res3_credit
      - out
      - 430
-     - 116.2, 148.9, 123.4, 169.2
-     - 125.5
+     - 119.3, 134.3, 148.3, 154.7
+     - 134.0
    * - hout_valid, hout_data
      - out
      - 430
-     - 68.2
-     - 44.5
+     - 127.0
+     - 40.0
    * - hout_credit
      - in
      - 460
-     - 354.6
-     - 37.5
+     - 348.8
+     - 57.0
    * - tag_valid, tag_id
      - out
      - 430
-     - 96.3
-     - 134.1
+     - 109.1
+     - 145.6
    * - cfg_req\_
      - in
      - 460
-     - 165.8
-     - 60.3
+     - 172.9
+     - 84.4
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 121.1
-     - 89.2
+     - 83.8
+     - 80.0
    * - rst_n
      - in
      - 460
-     - 265.0
-     - 95.2
+     - 232.2
+     - 130.5
    * - scan_in
      - in
      - 460
-     - 52.6
-     - 179.4
+     - 66.7
+     - 186.5
    * - scan_out
      - out
      - 430
-     - 184.9
-     - 83.3
+     - 232.3
+     - 80.8
 
-In shift mode every path through these pins meets setup by at least 7572.3 ps and hold by at least 91.2 ps at SS and 35.1 ps at FF.
+In shift mode every path through these pins meets setup by at least 7561.7 ps and hold by at least 86.0 ps at SS and 36.1 ps at FF.

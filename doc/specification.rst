@@ -590,7 +590,7 @@ is the farthest corners of the two places apart plus a fifth for detours,
 and every stage is held to 320 um (a slice with the ingress strip and a
 channel), not yet to the derived spacing below.
 
-.. list-table:: Hops of the routed top, run F5 (um)
+.. list-table:: Hops of the routed top, run F6 (um)
    :header-rows: 1
 
    * - Bus
@@ -603,99 +603,99 @@ channel), not yet to the derived spacing below.
    * - header
      - input\_register
      - header\_station
-     - 514
-     - 465
-     - 842
-     - 273
+     - 592
+     - 499
+     - 830
+     - 276
    * - header
      - header\_station
      - u\_encap/hin\_*
-     - 304
-     - 283
+     - 309
+     - 286
      - 512
-     - 288
+     - 289
    * - header out
      - u\_encap/hout\_*
      - output\_stage
-     - 241
-     - 102
+     - 228
+     - 99
      - 553
-     - 116
+     - 103
    * - tag return
      - u\_encap/tag\_*
      - tag\_station
-     - 375
-     - 323
+     - 354
+     - 329
      - 512
-     - 126
+     - 101
    * - dispatch
      - dispatch\_register
      - u\_slice0/key\_*
-     - 179
-     - 107
-     - 647
-     - 126
+     - 161
+     - 99
+     - 635
+     - 104
    * - dispatch
      - dispatch\_register
      - u\_slice2/key\_*
-     - 188
-     - 107
-     - 661
-     - 126
+     - 171
+     - 105
+     - 649
+     - 104
    * - dispatch
      - dispatch\_register
      - dispatch\_station
-     - 369
-     - 320
-     - 699
-     - 126
+     - 361
+     - 315
+     - 687
+     - 112
    * - dispatch
      - dispatch\_station
      - u\_slice1/key\_*
-     - 104
+     - 85
      - 50
      - 307
-     - 67
+     - 63
    * - dispatch
      - dispatch\_station
      - u\_slice3/key\_*
-     - 107
-     - 52
+     - 93
+     - 51
      - 307
-     - 73
+     - 75
    * - result
      - u\_slice0/res\_*
      - result\_station
-     - 88
-     - 50
+     - 84
+     - 42
      - 307
      - 84
    * - result
      - u\_slice2/res\_*
      - result\_station
-     - 81
-     - 44
+     - 79
+     - 39
      - 307
-     - 74
+     - 79
    * - result
      - result\_station
      - u\_encap/res0\_*
      - 312
-     - 294
+     - 295
      - 502
-     - 136
+     - 120
    * - result
      - result\_station
      - u\_encap/res2\_*
-     - 293
-     - 281
+     - 301
+     - 280
      - 502
-     - 132
+     - 106
    * - result
      - u\_slice1/res\_*
      - u\_encap/res1\_*
      - 114
-     - 73
+     - 74
      - 464
      - 102
    * - result
@@ -704,56 +704,56 @@ channel), not yet to the derived spacing below.
      - 101
      - 68
      - 450
-     - 96
+     - 100
    * - configuration
      - cfg\_bridge
      - cfg\_station\_east
-     - 415
-     - 356
+     - 396
+     - 351
      - 790
-     - 149
+     - 123
    * - configuration
      - cfg\_station\_east
      - cfg\_station\_centre
-     - 294
+     - 297
      - 272
      - 383
-     - 171
+     - 147
    * - configuration
      - cfg\_station\_east
      - u\_slice1/cfg\_req\_*
      - 182
-     - 159
+     - 160
      - 345
-     - 102
+     - 120
    * - configuration
      - cfg\_station\_east
      - u\_slice3/cfg\_req\_*
-     - 173
-     - 151
+     - 174
+     - 152
      - 345
-     - 102
+     - 120
    * - configuration
      - cfg\_station\_centre
      - u\_slice0/cfg\_req\_*
-     - 169
-     - 150
+     - 167
+     - 151
      - 345
-     - 108
+     - 94
    * - configuration
      - cfg\_station\_centre
      - u\_slice2/cfg\_req\_*
-     - 169
-     - 148
+     - 167
+     - 145
      - 331
-     - 108
+     - 94
    * - configuration
      - cfg\_bridge
      - u\_encap/cfg\_req\_*
-     - 144
+     - 143
      - 125
      - 595
-     - 107
+     - 106
 
 Repeater spacing
 ^^^^^^^^^^^^^^^^
@@ -956,12 +956,16 @@ at the M3 or M7 spacing. The integrated runs with that rule have not yet
 closed detailed routing (run record of the header rework). The dispatch, result, configuration and freed-tag
 hops already meet the spacing, the configuration bus by 1 um on M2.
 
-A row of slices holds 3,619 M6 tracks. The top grid's stacks from M8 down to
-the slices' M5 straps take about 240 of them, which is an estimate from the
-strap pitch and was not counted in the layout. The header in 2W2S takes
-2,190, and the result, dispatch, configuration and tag wires of one row
-take at most 734 if every one of them crosses the slice rather than the
-spine, which leaves about 450 tracks. A third header station over a slice
+A row of slices holds 3,619 M6 tracks. The top's M6 supply straps, 576 nm
+for each rail every 5.4 um since commit c1842e9 (section Power and scan),
+take about 860 of them, and the grid's stacks from M8 down to the slices'
+M5 straps about 240. Both are estimates from the strap pitch and were not
+counted in the layout. The header at minimum width takes 1,095, and the
+result, dispatch, configuration and tag wires of one row take at most 734
+if every one of them crosses the slice rather than the spine, which leaves
+about 690 tracks. In 2W2S the header would take 2,190, which does not
+fit. An earlier count gave about 450 spare tracks for it, but left the
+supply straps out, which took about 470 even at 288 nm. A third header station over a slice
 is not possible because no bus runs through a partition, and a station in
 the east channel overflowed that channel. A feedthrough repeater in the
 middle of each slice would allow minimum-width wire but adds 2,190 ports to
@@ -1099,6 +1103,19 @@ cuts keep 45 nm apart (a 78 nm pitch), and its landing on M6 or M7 is at most
 therefore has one column of seven cuts and lands 522 nm of M6. A stack onto
 an M6 strap has four rows of up to eight square cuts and lands 578 nm of M7,
 where the kit's wide V6 bars would need M7 as wide as the 1.6 um M9 strap.
+
+The top's own cells are fed sideways on M6, whose straps stand every 5.4 um
+for each rail, from the M9 straps, since M8 comes down only every 50 um.
+Half of the top's power (17.6 of 35.4 mW on run F5) is drawn in the ingress
+strip, and at 288 nm the M6 straps there dropped 4.2% of VDD at the west
+edge, 37 um from the first VDD strap. The M6 straps are therefore 576 nm
+wide, the mesh starts 6.5 um in, so that the first VSS strap stands over
+the ingress logic and the first VDD strap 25 um east of it, and the ingress
+logic keeps 10 um off the west edge with two free sites beside every cell,
+which spreads it over about 240 um of height rather than 150. Trial tx17
+estimated 1.9% (VDD) and 1.7% (VSS) for this arrangement (run record of the
+top's drop). The wider straps take about a quarter of M6 over the slices,
+against an eighth before.
 
 The static drop limit of 3% is shared as 2.0% for the top and 1.0% for each
 partition, at the SS corner, with each memory at the power that the

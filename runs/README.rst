@@ -381,3 +381,24 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - 267,434 (71.6% of the L core), SLVT 17.4%, engine 12.8%, drop 4.16%
+   * - tx8 to tx18
+     - gtpu_top
+     - trials on F5's scripts for the static drop (run record of the top's
+       drop)
+     - routed
+     - +3.8 to -27.9 (flow)
+     - \-
+     - \-
+     - \-
+     - 0
+     - VDD drop estimates 4.50% (tx13) to 1.89% (tx17) against 4.53% for F5
+   * - F6
+     - gtpu_top
+     - c1842e9
+     - routed by make (identical to tx17), GDS
+     - -22.3 (flow, 6 ends)
+     - -68
+     - +38.9 (SS), +11.1 (FF)
+     - 40 tracks
+     - 0
+     - 267,937 (71.8% of the L core), SLVT 19.6%, engine 13.3%

@@ -1,0 +1,131 @@
+The top's static drop, and the release runs
+===========================================
+
+The drop on run F5
+------------------
+
+The whole sign-off of run F5 read 4.16% of drop on VDD against the top's
+2.0%, at a leaf clock buffer of the ingress strip (1.1, 317.8 um). VSS read
+1.73%. The drop stayed under 1% over most of the die and rose only in the
+ingress strip and the centre channel:
+
+::
+
+  VDD, worst drop per 40 um square (%), x = 0 to 80 um, y = 160 to 400 um
+  y 360   0.2  0.2
+  y 320   3.7  1.2
+  y 280   4.2  2.1
+  y 240   3.0  1.1
+  y 200   1.8  1.3
+
+Half of the top's own power, 17.6 of 35.4 mW in the sign-off's power check,
+is drawn in the ingress strip, and most of that between y = 205 and 354 um
+and x < 43 um, where the header's input registers (1,024 flops), the key
+queue (960) and the dispatch tokens (848) stand with the ingress clock
+leaves, at up to 4.3 W/mm2. The cells there are fed over their M6 straps
+from the first VDD strap on M9 at x = 37.2 um. The M8 VDD straps end at
+that M9 strap, so west of it only M6 (288 nm wide, 1.32 ohm/um) carries the
+current, and the drop grows towards the west edge. VSS has its first M9
+strap at x = 12.2 um and passed.
+
+Trials
+------
+
+Each trial ran the top from its floorplan or its grid to the final database
+on F5's netlist, and was then solved for static drop in the router's own
+analyzer with the M9 pins as the only sources and each cell at the power
+that F5's sign-off gave it. That estimate read 4.53% (VDD) and 1.86% (VSS)
+on F5's database against the sign-off's 4.16% and 1.73%, so it runs about
+8% high. Cells that a trial named differently from F5 (repair and clock
+buffers) were first left at no power (marked *), and from tx14 on took the
+mean power of F5's cells of the same master.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from F5
+     - VDD, VSS estimate (%)
+     - Flow SS setup after the ECO (ps)
+   * - F5
+     - none
+     - 4.53, 1.86
+     - +1.6
+   * - tx8
+     - three more VDD straps on M9 over the ingress strip
+     - 1.89*
+     - +1.1
+   * - tx9
+     - ingress logic 10 um off the west edge
+     - 3.57*
+     - -27.9
+   * - tx10
+     - tx9 and two free sites beside each ingress cell
+     - 2.05*
+     - -17.6
+   * - tx11
+     - M8 every 25 um for each rail
+     - 3.98, 2.05*
+     - +3.8
+   * - tx12
+     - M6 straps 576 nm wide
+     - 2.74, 1.94*
+     - +0.0
+   * - tx13
+     - M8 straps run out to the die's edge
+     - 4.50, 1.86*
+     - +0.2
+   * - tx14
+     - tx10 and tx12
+     - 2.39, 1.75
+     - +1.5
+   * - tx15
+     - tx14 with three free sites, and the ingress region down to the
+       south edge
+     - 2.06, 1.83
+     - -23.5
+   * - tx16
+     - tx14 with the M8 and M9 mesh from 0.5 um (VSS on the west edge,
+       VDD at 25.5 um)
+     - 2.04, 1.57
+     - -12.9
+   * - tx17
+     - tx14 with the mesh from 6.5 um (VSS at 6.5 um, VDD at 31.5 um)
+     - 1.89, 1.72
+     - -22.3
+   * - tx18
+     - tx14 with the ingress logic 15 um off the edge and down to the
+       south edge
+     - 2.11, 1.95
+     - -25.0
+
+tx8 fed the strip best, but its straps are pins where the specification's
+bumps stand only every 50 um for each rail, so it claims supply points that
+the chip does not have, and it was not kept. Extending M8 (tx13) did
+nothing, because the current needs a way in every 5.4 um of height and M8
+runs only every 50 um. Wider M6 (tx12) and less current per micron (tx9,
+tx10) each took off about a third, and together (tx14) more than half. The
+rest of the strip's drop then sat at its west edge, 27 um from the first
+VDD strap, and in the centre channel, where the header station stands.
+Moving the mesh 6 um west (tx17) brought the first VDD strap over the
+ingress logic and kept a VSS strap 1.4 um from the centre channel, and left
+no square above 1.9% of either rail. The mesh keeps its pitch and its pins,
+so it still matches bumps every 50 um for each rail. The flow's setup
+after the ECO varies by about 25 ps between these trials, on the header's
+fall into its station, whose miss stays open in any case.
+
+The change went in at commit c1842e9: M6 straps 576 nm wide, the M8 and M9
+mesh from 6.5 um, the ingress logic 10 um off the west edge, and two free
+sites beside every ingress cell. It spreads the ingress over about 240 um
+of height rather than 150. The M6 straps now take about 24% of M6 over the
+slices, against 13%; global routing ended at 40 tracks of overflow (225 on
+F5), and the router at no marker.
+
+Note that the top's drop counts the partitions at no power. Their
+configuration entries carry the LEF and the timing views but no GDS, so
+the sign-off takes only what the views state, which is nothing. The same
+analyzer, with each slice at 174.0 mW and the partition at 227.5 mW,
+injects each partition's current at one node and reads 24.75% there, which
+says nothing about the grid, while the top's own cells stay at 1.9%. The
+partitions' current through the top's M8 and M9 straps to their pins is
+therefore not judged.
