@@ -16,7 +16,7 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.6 -pitch 10.8 -offset 
 # only every 50 um. At 288 nm the M6 straps dropped 4.2% of VDD at the
 # ingress strip's west edge, 37 um from the first VDD strap, so they are
 # twice as wide. The mesh starts 6.5 um in, which puts the first VSS strap
-# over the ingress logic and the first VDD strap 25 um further east.
+# just west of the ingress logic and the first VDD strap over it.
 add_pdn_stripe -grid top -layer M6 -width 0.576 -spacing 0.096 -pitch 5.4 -offset 0.5 -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50 -offset 6.5
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50 -offset 6.5
