@@ -1109,8 +1109,9 @@ for each rail, from the M9 straps, since M8 comes down only every 50 um.
 Half of the top's power (17.6 of 35.4 mW on run F5) is drawn in the ingress
 strip, and at 288 nm the M6 straps there dropped 4.2% of VDD at the west
 edge, 37 um from the first VDD strap. The M6 straps are therefore 576 nm
-wide, the mesh starts 6.5 um in, so that the first VSS strap stands over
-the ingress logic and the first VDD strap 25 um east of it, and the ingress
+wide, the mesh starts 6.5 um in, so that the first VSS strap (x = 6.2 um)
+stands just west of the ingress logic and the first VDD strap (31.2 um)
+over it, and the ingress
 logic keeps 10 um off the west edge with two free sites beside every cell,
 which spreads it over about 240 um of height rather than 150. Trial tx17
 estimated 1.9% (VDD) and 1.7% (VSS) for this arrangement (run record of the

@@ -85,12 +85,12 @@ mean power of F5's cells of the same master.
      - 2.06, 1.83
      - -23.5
    * - tx16
-     - tx14 with the M8 and M9 mesh from 0.5 um (VSS on the west edge,
+     - tx14 with the M8 and M9 mesh from 0.5 um (VSS at the west edge,
        VDD at 25.5 um)
      - 2.04, 1.57
      - -12.9
    * - tx17
-     - tx14 with the mesh from 6.5 um (VSS at 6.5 um, VDD at 31.5 um)
+     - tx14 with the mesh from 6.5 um (VSS strap at 6.2 um, VDD at 31.2 um)
      - 1.89, 1.72
      - -22.3
    * - tx18
@@ -108,7 +108,7 @@ tx10) each took off about a third, and together (tx14) more than half. The
 rest of the strip's drop then sat at its west edge, 27 um from the first
 VDD strap, and in the centre channel, where the header station stands.
 Moving the mesh 6 um west (tx17) brought the first VDD strap over the
-ingress logic and kept a VSS strap 1.4 um from the centre channel, and left
+ingress logic and a VSS strap to the centre channel's west edge, and left
 no square above 1.9% of either rail. The mesh keeps its pitch and its pins,
 so it still matches bumps every 50 um for each rail. The flow's setup
 after the ECO varies by about 25 ps between these trials, on the header's
@@ -129,3 +129,74 @@ injects each partition's current at one node and reads 24.75% there, which
 says nothing about the grid, while the top's own cells stay at 1.9%. The
 partitions' current through the top's M8 and M9 straps to their pins is
 therefore not judged.
+
+Sign-off of run F6
+------------------
+
+Run F6 is the top that make builds at commit c1842e9. Its final DEF,
+netlist and SPEF are identical to tx17's. Its whole sign-off ran with
+``--record`` (11 cores, 2 h 25 min) and gave SIGNOFF FAIL only because the
+drop row of the pending list had nothing left under it, which is removed
+since. The static drop now passes on both rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - F5
+     - F6
+   * - Static drop, VDD
+     - 4.16% (26.2 mV)
+     - 1.78% (11.2 mV), at the header station in the centre channel
+   * - Static drop, VSS
+     - 1.73%
+     - 1.60%
+   * - Setup, SS functional
+     - -64.7 ps, 228 ends
+     - -103.8 ps, 368 ends
+   * - Setup, TT and FF functional
+     - +92.6, +146.8 ps
+     - +47.1, +129.6 ps
+   * - Hold, SS, TT and FF functional
+     - +13.1, +15.5, +9.5 ps
+     - +38.2, +26.7, +12.4 ps
+   * - Slew over the limit at SS
+     - 1,447 pins, worst 623.6 ps
+     - 1,386 pins, worst 637.8 ps
+   * - Power of the top's own cells
+     - 35.4 mW
+     - 36.2 mW
+   * - SLVT share, top and engine
+     - 17.4%, 12.8%
+     - 19.6%, 13.3%
+   * - DRC, LVS, router markers
+     - pass, pass, 0
+     - pass, pass, 0
+
+The setup miss stays on the header's fall into its station, and grew. On
+the worst bit the fall stage from the repeater beside the input register
+to the one level with the station takes 233 ps against 163 ps on F5,
+because the input registers now stand with the spread ingress logic
+further from the fall. The input registers also sit behind the ingress
+clock gate, whose branch shares only the top of the tree with the
+station's, and they launch 89 ps after the station captures, with derates.
+Keeping the input registers out of the padding, and hanging the ingress
+gate higher on the tree, are the next steps for this path; neither was run.
+
+The own checks on F6 (``make`` targets on the make build): the route check,
+the bus plan check, the scan shift simulation, the four-state reset
+simulation, equivalence of the final netlist (EQUIVALENT) and the hand-off
+check pass. Flat timing misses setup at SS by 22.3 ps on 388 ends of the
+top (header station, hdr_out_ready into the output gate, header inputs)
+and meets hold at FF in both modes (+1.4 and +2.3 ps), where F5 missed it
+by 3.6 and 5.5 ps. The layout targets fail only on the port registers at FF
+(-7.8 to +18.3 ps against -12 to +13 ps); every partition's registers now
+lie within 15 ps of the top's mean (worst +14.7 ps, F5 up to +38.9 ps).
+
+Release runs
+------------
+
+The release run of the top on F5 stopped about 1 h 45 min in, with DRC,
+LVS, the grid, power, timing and electrical done, when the trials of this
+record filled the build disk. It wrote no verdict. The trials' folders went,
+and the release run of the top was made again on run F6.

@@ -392,13 +392,25 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - VDD drop estimates 4.50% (tx13) to 1.89% (tx17) against 4.53% for F5
+   * - F5 release
+     - gtpu_top
+     - 24bc295
+     - release run of F5, stopped when the disk filled, no verdict
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - F6
      - gtpu_top
      - c1842e9
-     - routed by make (identical to tx17), GDS
-     - -22.3 (flow, 6 ends)
-     - -68
-     - +38.9 (SS), +11.1 (FF)
+     - routed by make (identical to tx17), GDS; whole sign-off SIGNOFF FAIL
+       (failed: the stale drop row; open: setup, slew, die goal)
+     - -103.8 (sign-off, 368 ends; -22.3 in the flow)
+     - -9,523 (sign-off)
+     - +38.2 (SS), +12.4 (FF)
      - 40 tracks
      - 0
-     - 267,937 (71.8% of the L core), SLVT 19.6%, engine 13.3%
+     - 267,937 (71.8% of the L core), SLVT 19.6%, engine 13.3%, drop
+       1.78%

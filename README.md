@@ -8,39 +8,39 @@ One engine holds 3,072 sessions and takes one header per cycle at 1.47 GHz.
 It is built on ASAP7 as four hardened slices, one hardened encapsulation
 partition and the top, with 93 SRAM macros.
 
-![Routed top, run F5](runs/pictures/gtpu_top_routed.png)
+![Routed top, run F6](runs/pictures/gtpu_top_routed.png)
 
-The design is **not signed off**. Release 1.0 is not yet named, because the
-slice and the top still fail checks. Every level is routed to GDS by `make`
-with no router marker, and the figures below come from one build: the
-slice of run F1 and the encapsulation partition of run F2 from commit
-7904986, and the top of run F5 from commit 073f29b on their views. Later
-commits change no layout script.
+The design is **not signed off**. Release 1.0 is the commit that brings
+the release runs of this section (see the runs table), built by `make`
+from commit c1842e9: the slice of run F1 and the encapsulation partition
+of run F2, unchanged since commit 7904986, and the top of run F6. Every
+level is routed to GDS with no router marker, and the figures below come
+from those databases.
 
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run and in its release
   run (`signoff run --release`), at 62.6% utilization and a 29,017 um2 die
   against the 29,400 um2 goal.
 - gtpu_slice: SIGNOFF OPEN. Every check passes but its die area goal
   (56,456 um2 against 54,700), because the slice stays at 60.0%
-  utilization: the 62% layouts routed but missed setup by 132 ps.
-- gtpu_top: not signed off. Its whole sign-off run (F5) passes rtl, equiv,
-  the bench and gatesim, DRC, LVS, the grid, power, crossings and hold in
-  every mode and corner, and misses setup at SS by 64.7 ps on the header's
-  fall into its station, the slew limit at 1,447 header pins, the static
-  drop (4.16%) and its die area goal (456,772 um2 against 445,000). The
-  run's verdict was SIGNOFF FAIL only because two pending rows (the top's
-  hold and DRC) had nothing left under them; they are removed, and every
-  other miss is open in `signoff/pending`.
+  utilization: the 62% layouts routed but missed setup by 132 ps. Its
+  release run gives SIGNOFF FAIL on that goal.
+- gtpu_top: not signed off. Its whole sign-off run (F6) passes rtl, equiv,
+  the bench and gatesim, DRC, LVS, the grid, power, the static drop (VDD
+  1.78% against 2.0%), crossings and hold in every mode and corner, and
+  misses setup at SS by 103.8 ps on the header's fall into its station,
+  the slew limit at 1,386 header pins and its die area goal (456,772 um2
+  against 445,000). RELEASE_TOP
 
-The top's scan inputs now stand on the west edge by the spine, and its
-chains end where they start, which took the placed top from -319.7 to
--55.9 ps. An ECO on the routed database takes back the hold padding that
-the extracted clock tree does not need at the header inputs, and brought
-the flow's setup at SS from -76.4 to +1.6 ps. The header's two slice
-crossings still exceed the repeater spacing that the specification derives,
-and the wide-wire rule alone overflowed global routing (trial tx2). Each
-miss stands in `signoff/pending` with its figure. The RTL is frozen at the
-commit named in the specification, section RTL freeze.
+Run F6 widens the top's M6 supply straps, moves its M8 and M9 mesh 6 um
+west and spreads the ingress logic away from the west edge, which took the
+static drop from 4.16% to 1.78% (run record of the top's drop). The
+spread ingress also slowed the header's fall, and the setup miss on it
+grew from 64.7 to 103.8 ps. The header's two slice crossings exceed the
+repeater spacing that the specification derives, no double-width rule fits
+the M6 tracks over a slice, and a repeater over a slice needs a
+feedthrough port in every slice, an architecture change that is not made.
+Each miss stands in `signoff/pending` with its figure. The RTL is frozen
+at the commit named in the specification, section RTL freeze.
 
 ## Targets and results
 
@@ -50,24 +50,24 @@ commit named in the specification, section RTL freeze.
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn | bench test=peak |
 | Path switch order | end marker first, no half switch | 0 order faults, 0 half-switch faults | bench test=switch, test=counterexamples |
-| Setup at SS, sign-off | 0 ps | slice +2.1, partition +17.0, top -64.7 (228 ends on the header fall; +1.6 in the flow) | runs F1, F2, F5 |
-| Hold at FF, sign-off | 0 ps | slice +8.8, partition +9.3, top +9.5 | runs F1, F2, F5 |
+| Setup at SS, sign-off | 0 ps | slice +2.1, partition +17.0, top -103.8 (368 ends on the header fall; -22.3 in the flow) | runs F1, F2, F6 |
+| Hold at FF, sign-off | 0 ps | slice +8.8, partition +9.3, top +12.4 | runs F1, F2, F6 |
 | Slice size | about 60,000 cells | 59,637 routed, SESSION_PIPES 2 | run F1 |
 | Partition size | about 45,000 cells | 48,640 routed | run F2 |
 | Partition utilization | 62% | slice 60.0%, partition 62.6% | runs F1, F2 |
-| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 56,456, partition 29,017, top 456,772 | runs F1, F2, F5 |
-| SLVT share | at most 25% of cells | slice 13.4%, partition 2.5%, top 17.4%, engine 12.8% | `make layout-targets` on F1, F2, F5 |
-| Static drop at SS | partition 1.0%, top 2.0% | slice 0.75%, partition 0.83%; top 4.16% (VDD, ingress strip), so the sum misses 3% | runs F1, F2, F5 |
-| Power at SS | | slice 174.0 mW, partition 227.5 mW, top 35.4 mW of its own cells; engine about 959 mW with four slices (estimate: memories at their Liberty powers) | runs F1, F2, F5 |
-| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass at every level (the top's grid rules at zero) | runs F1, F2, F5 |
+| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 56,456, partition 29,017, top 456,772 | runs F1, F2, F6 |
+| SLVT share | at most 25% of cells | slice 13.4%, partition 2.5%, top 19.6%, engine 13.3% | `make layout-targets` on F1, F2, F6 |
+| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.75%, partition 0.83%; top 1.78% (VDD) and 1.60% (VSS), so at most 2.61% in all (the top counts the partitions at no power) | runs F1, F2, F6 |
+| Power at SS | | slice 174.0 mW, partition 227.5 mW, top 36.2 mW of its own cells; engine about 960 mW with four slices (estimate: memories at their Liberty powers) | runs F1, F2, F6 |
+| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass at every level (the top's grid rules at zero) | runs F1, F2, F6 |
 | Mutants | 26 of 30 and 14 of 20 | slice 29/30 and 19/20, partition 26/30 and 18/20, top 27/30 and 20/20 | sign-off mutants groups |
-| Equivalence of the last netlists | proved | `make equiv` proves all three levels; rtl and equiv of the sign-off pass at every level | runs F1, F2, F5 |
-| Flat timing, extracted, SS and FF | met | SS func setup -30.3 ps, FF func hold -3.6 ps, FF shift hold -5.5 ps; SS shift met; every partition interface met | run F5, `make flat-timing` |
-| Port registers' clock window | -12 to +13 ps of the mean at FF | -11.9 to +18.6 ps; partitions' registers +13 to +39 ps late | run F5, `make layout-targets` |
-| Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F5, `make scan-sim` |
+| Equivalence of the last netlists | proved | `make equiv` proves all three levels; rtl and equiv of the sign-off pass at every level | runs F1, F2, F6 |
+| Flat timing, extracted, SS and FF | met | SS func setup -22.3 ps (388 ends in the top); FF hold +1.4 ps (func) and +2.3 ps (shift); SS shift met; every partition interface met | run F6, `make flat-timing` |
+| Port registers' clock window | -12 to +13 ps of the mean at FF | -7.8 to +18.3 ps (header input registers late); partitions' registers within 15 ps of the top's mean | run F6, `make layout-targets` |
+| Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F6, `make scan-sim` |
 | Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` |
-| Bus plan against the routed top | lengths and stations | passes, partition origins exact and every partition pin on a track; stages held to 320 um, not yet to the derived spacing | run F5, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases, `make handoff-check` passes | run F5 |
+| Bus plan against the routed top | lengths and stations | passes, partition origins exact and every partition pin on a track; stages held to 320 um, not yet to the derived spacing | run F6, `make top-check-bus-plan TOP_STAGE=final` |
+| Hand-off views from one database | every view | 27 views from the three final databases, `make handoff-check` passes | run F6 |
 
 Run names refer to the table in `runs/README.rst`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -128,25 +128,23 @@ the sign-off command under `LEVEL:CHECK`, and those of the project's own
 checks (utilization, flat timing, layout targets) under keys without a
 colon. The main open items are:
 
-- the header's two slice crossings (273 and 288 um), which no
-  minimum-width stage can span at the slew limit; the double-width rule
-  alone needs about 140 um of M6 where the route has 107 um, and overflowed
-  global routing (trial tx2, record
-  `runs/2026-12-25-top-scan-and-rebuild.rst`); the bus plan check still
-  holds stages to 320 um and not to the derived spacing, which those two
-  hops and the configuration hop between the stations (171 um) would break;
-- the top's clock balance after routing: the partitions' registers come
-  out 13 to 39 ps after the top's mean, and the input port registers up to
-  18.6 ps late at FF, which flat timing turns into the header input and
-  output misses;
-- the top's static drop (4.16% at a leaf clock buffer of the ingress strip against 2.0%);
+- the header's two slice crossings (276 and 289 um), which no
+  minimum-width stage can span at the slew limit; no double-width rule
+  fits the M6 tracks over a slice (trial tx2, and the track count in the
+  specification, section Bus plan), and the bus plan check still holds
+  stages to 320 um and not to the derived spacing, which those two hops
+  and the configuration hop between the stations would break;
+- the header's fall into its station, which misses setup by 103.8 ps at SS
+  with the input registers behind the ingress clock gate launching late;
+- the header input registers' clock at FF (+18.3 ps against +13 ps);
 - the slice's 62% outline and with it both die area goals.
 
 Weaknesses known from the work: mutants that still survive are slice 28
 and 95, partition 3, 12, 15, 21, 90 and 98, and top 4, 24 and 26
-(`runs/2026-12-24-bench.rst` names what each changes); no run asserts the
+(the run record on the bench names what each changes); no run asserts the
 core reset in each cycle of a COMMIT, for which the interface gives no
 outcome; no scan chain has a lockup element, and chains 3 and 4 step
-between clk_axi and clk flops (review R-24); the top's release run was not
-made, because its whole run takes about two hours and it cannot pass while
-checks fail.
+between clk_axi and clk flops (review R-24); the top's drop counts the partitions at
+no power, because their configuration entries give no GDS, so their
+current through the top's straps is not judged (run record of the top's
+drop).
