@@ -10,12 +10,12 @@ partition and the top, with 93 SRAM macros.
 
 ![Routed top, run F6](runs/pictures/gtpu_top_routed.png)
 
-The design is **not signed off**. Release 1.0 is the commit that brings
-the release runs of this section (see the runs table), built by `make`
-from commit c1842e9: the slice of run F1 and the encapsulation partition
-of run F2, unchanged since commit 7904986, and the top of run F6. Every
-level is routed to GDS with no router marker, and the figures below come
-from those databases.
+The design is **not signed off**. The figures below come from the
+databases that `make` builds from commit c1842e9: the slice of run F1 and
+the encapsulation partition of run F2, unchanged since commit 7904986, and
+the top of run F6. Every level is routed to GDS with no router marker.
+Release 1.0 is named here once the top's release run on F6 has its
+verdict; the partitions' release runs are in the runs table.
 
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run and in its release
   run (`signoff run --release`), at 62.6% utilization and a 29,017 um2 die
@@ -29,7 +29,9 @@ from those databases.
   1.78% against 2.0%), crossings and hold in every mode and corner, and
   misses setup at SS by 103.8 ps on the header's fall into its station,
   the slew limit at 1,386 header pins and its die area goal (456,772 um2
-  against 445,000). RELEASE_TOP
+  against 445,000). The run's verdict was SIGNOFF FAIL only because the
+  drop row of the pending list had nothing left under it; the row is
+  removed.
 
 Run F6 widens the top's M6 supply straps, moves its M8 and M9 mesh 6 um
 west and spreads the ingress logic away from the west edge, which took the
