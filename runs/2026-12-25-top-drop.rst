@@ -200,3 +200,17 @@ The release run of the top on F5 stopped about 1 h 45 min in, with DRC,
 LVS, the grid, power, timing and electrical done, when the trials of this
 record filled the build disk. It wrote no verdict. The trials' folders went,
 and the release run of the top was made again on run F6.
+
+The release run of the top on F6 (``signoff run --release``, 14 cores, at
+commit 5d18bcb on the database of commit c1842e9) ended with:
+
+::
+
+  SIGNOFF FAIL gtpu_top (not signed off): 26 passed; failed: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars an open item fails, so the top's misses that the
+pending list holds (setup at SS, slew, the die goal) fail here. The
+partitions' release runs stand as they were made on runs F1 and F2, whose
+databases are unchanged: the encapsulation partition SIGNOFF PASS, the
+slice SIGNOFF FAIL on its die goal.
+

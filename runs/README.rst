@@ -414,3 +414,13 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 0
      - 267,937 (71.8% of the L core), SLVT 19.6%, engine 13.3%, drop
        1.78%
+   * - F6 release
+     - gtpu_top
+     - 5d18bcb
+     - release run of F6 (``--release``, 14 cores): SIGNOFF FAIL: 26 passed; failed: slack, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+     - -103.8 (sign-off)
+     - \-
+     - +12.4 (FF)
+     - \-
+     - 0
+     - drop 1.78%

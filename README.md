@@ -14,8 +14,10 @@ The design is **not signed off**. The figures below come from the
 databases that `make` builds from commit c1842e9: the slice of run F1 and
 the encapsulation partition of run F2, unchanged since commit 7904986, and
 the top of run F6. Every level is routed to GDS with no router marker.
-Release 1.0 is named here once the top's release run on F6 has its
-verdict; the partitions' release runs are in the runs table.
+Release 1.0 is the commit that records the top's release run on F6 (runs
+table, row F6 release), which ran the release bars at every level: the
+encapsulation partition passes them, and the slice and the top fail on
+the items that `signoff/pending` lists.
 
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run and in its release
   run (`signoff run --release`), at 62.6% utilization and a 29,017 um2 die
@@ -31,7 +33,8 @@ verdict; the partitions' release runs are in the runs table.
   the slew limit at 1,386 header pins and its die area goal (456,772 um2
   against 445,000). The run's verdict was SIGNOFF FAIL only because the
   drop row of the pending list had nothing left under it; the row is
-  removed.
+  removed. Its release run gives SIGNOFF FAIL on setup, slew and the die
+  goal, and passes the record check against the recorded figures.
 
 Run F6 widens the top's M6 supply straps, moves its M8 and M9 mesh 6 um
 west and spreads the ingress logic away from the west edge, which took the
