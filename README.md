@@ -14,8 +14,8 @@ The design is **not signed off**. The figures below come from the
 databases that `make` builds from commit c1842e9: the slice of run F1 and
 the encapsulation partition of run F2, unchanged since commit 7904986, and
 the top of run F6. Every level is routed to GDS with no router marker.
-Release 1.0 is the commit that records the top's release run on F6 (runs
-table, row F6 release), which ran the release bars at every level: the
+Release 1.0 is commit 5b8abb8, which records the top's release run on F6
+(runs table, row F6 release), which ran the release bars at every level: the
 encapsulation partition passes them, and the slice and the top fail on
 the items that `signoff/pending` lists.
 
