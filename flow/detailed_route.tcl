@@ -4,6 +4,13 @@ source flow/load.tcl
 read_db $build/global_route/$design.odb
 set ::clock_tree_built 1
 read_corner_timing
+
+# The top's buses route by their slack into the partitions, so it reads
+# their views.
+if {[file exists $design_dir/partitions.tcl]} {
+  source $design_dir/partitions.tcl
+  read_partition_corner_timing
+}
 source $design_dir/place.tcl
 
 lassign [split $signal_layers -] bottom_layer top_layer

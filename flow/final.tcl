@@ -5,6 +5,13 @@ read_db $build/eco/$design.odb
 set ::clock_tree_built 1
 read_corner_timing
 
+# hardened partitions by their views
+set partitioned [file exists $design_dir/partitions.tcl]
+if {$partitioned} {
+  source $design_dir/partitions.tcl
+  read_partition_corner_timing
+}
+
 # Extraction drops the router's patches from the database, so every file of
 # the layout is written before it.
 file mkdir $build/final
@@ -21,7 +28,12 @@ file mkdir $build/reports
 report_corner_timing $build/reports/final_timing.txt
 report_worst_paths $build/reports/final
 report_clock_skew > $build/reports/final_skew.txt
-report_clock_latency >> $build/reports/final_skew.txt
+if {$partitioned} {
+  report_clock_latency -include_internal_latency >> $build/reports/final_skew.txt
+  report_partition_clocks $build/reports/final_partitions.txt
+} else {
+  report_clock_latency >> $build/reports/final_skew.txt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_electrical.txt
 report_wire_length -summary -detailed_route > $build/reports/final_wires.txt
 report_design_area

@@ -13,6 +13,9 @@ partition_rtl = $(common_RTL) $(sort $(wildcard rtl/$(1)/*_pkg.sv)) \
 
 FLOW_COMMON := flow/platform.tcl flow/load.tcl
 
+# clock tree and route settings that both partitions source
+PARTITION_SETTINGS := flow/partition/clock_tree.tcl flow/partition/route.tcl
+
 FORCE:
 .PHONY: FORCE
 
@@ -114,12 +117,12 @@ $(call stage_rules,$(1),power,scan_swap,power.tcl)
 $(call stage_rules,$(1),global_place,power,place.tcl)
 $(call stage_rules,$(1),scan_stitch,global_place,floorplan.tcl)
 $(call stage_rules,$(1),place,scan_stitch,place.tcl,$(LAYOUT_OPTIONS))
-$(call stage_rules,$(1),clock_tree,place,place.tcl clock_tree.tcl,$(LAYOUT_OPTIONS))
-$(call stage_rules,$(1),global_route,clock_tree,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS))
+$(call stage_rules,$(1),clock_tree,place,place.tcl clock_tree.tcl,$(LAYOUT_OPTIONS) flow/partition/clock_tree.tcl)
+$(call stage_rules,$(1),global_route,clock_tree,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS))
 $(call stage_rules,$(1),detailed_route,global_route,place.tcl,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),antenna,detailed_route,place.tcl,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),fill,antenna,,$(LAYOUT_OPTIONS))
-$(call stage_rules,$(1),eco,fill,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) flow/slvt_recovery.tcl)
+$(call stage_rules,$(1),eco,fill,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS) flow/slvt_recovery.tcl)
 $(call stage_rules,$(1),final,eco,,$(LAYOUT_OPTIONS))
 $(call gds_rules,$(1))
 $(call view_rules,$(1),layout,.lef)

@@ -3,7 +3,19 @@
 source flow/load.tcl
 read_db $build/power/$design.odb
 read_timing
+if {[file exists $design_dir/partitions.tcl]} {
+  source $design_dir/partitions.tcl
+  read_partition_timing SS
+}
 source $design_dir/place.tcl
+
+# The scan swap makes every flop anew, outside its station's region, so the
+# top's regions take their cells again.
+if {[file exists $design_dir/regions.tcl]} {
+  source $design_dir/floorplan.tcl
+  source $design_dir/outline.tcl
+  source $design_dir/regions.tcl
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_placement -timing_driven -density $place_density

@@ -71,16 +71,16 @@ TOP_TREE := place.tcl partitions.tcl clock_tree.tcl stations.tcl floorplan.tcl o
 $(eval $(call top_stage,floorplan,flow/gtpu_top/top_floorplan.tcl,synth,$(TOP_FLOORPLAN)))
 $(eval $(call top_stage,scan_swap,flow/scan_swap.tcl,floorplan,))
 $(eval $(call top_stage,power,flow/power.tcl,scan_swap,power.tcl))
-$(eval $(call top_stage,global_place,flow/gtpu_top/top_global_place.tcl,power,$(TOP_PLACE)))
+$(eval $(call top_stage,global_place,flow/global_place.tcl,power,$(TOP_PLACE)))
 $(eval $(call top_stage,scan_stitch,flow/gtpu_top/scan_join.tcl,global_place,floorplan.tcl outline.tcl))
 $(eval $(call top_stage,place,flow/gtpu_top/top_place.tcl,scan_stitch,$(TOP_PLACE)))
 $(eval $(call top_stage,clock_tree,flow/gtpu_top/top_clock_tree.tcl,place,$(TOP_TREE)))
 $(eval $(call top_stage,global_route,flow/gtpu_top/top_global_route.tcl,clock_tree,$(TOP_TREE) route.tcl))
-$(eval $(call top_stage,detailed_route,flow/gtpu_top/top_detailed_route.tcl,global_route,place.tcl partitions.tcl))
+$(eval $(call top_stage,detailed_route,flow/detailed_route.tcl,global_route,place.tcl partitions.tcl))
 $(eval $(call top_stage,antenna,flow/antenna.tcl,detailed_route,place.tcl))
 $(eval $(call top_stage,fill,flow/fill.tcl,antenna,))
 $(eval $(call top_stage,eco,flow/gtpu_top/top_eco.tcl,fill,place.tcl partitions.tcl clock_tree.tcl route.tcl))
-$(eval $(call top_stage,final,flow/gtpu_top/top_final.tcl,eco,partitions.tcl))
+$(eval $(call top_stage,final,flow/final.tcl,eco,partitions.tcl))
 
 # GDS from the final DEF, with each partition's own GDS in its cell and the
 # memories inside the partitions left empty

@@ -54,22 +54,9 @@ set channel_step 150.0
 set turns {}
 set turn_nets {}
 
-# The register behind a load, back through buffers and inverters.
-proc source_register {load} {
-  set net [$load getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} { return $driver }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# Buffers and inverters between a load and the register behind it
-proc chain_cells {load} {
+# The register behind a load and the buffers and inverters between them,
+# walked back from the load
+proc trace_back {load} {
   set cells {}
   set net [$load getNet]
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -77,11 +64,11 @@ proc chain_cells {load} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} { return $cells }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} { return [list $driver $cells] }
     lappend cells $driver
     set net [[$driver findITerm A] getNet]
   }
-  return $cells
+  return [list "" $cells]
 }
 
 # A register and the buffers or inverters behind it stand together, so that
@@ -130,10 +117,10 @@ dict for {bus plan} $bus_plan {
     # The registers spread over the whole height of their place, in the
     # pins' order.
     foreach load $loads pin_y $pin_ys {
-      set driver [source_register $load]
+      lassign [trace_back $load] driver chain
       if {$driver eq ""} continue
       set y [expr {$y0 + ($pin_y - $low) / max($high - $low, 1.0) * ($y1 - $y0 - 1.0)}]
-      lappend aligned {*}[move_with_chain [concat [list $driver] [chain_cells $load]] [expr {($x0 + $x1) / 2}] $y]
+      lappend aligned {*}[move_with_chain [concat [list $driver] $chain] [expr {($x0 + $x1) / 2}] $y]
     }
   }
 }
@@ -145,10 +132,10 @@ dict for {bus plan} $bus_plan {
     lassign [subst [dict get $places [dict get $hop turn]]] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
     foreach load [hop_loads [dict get $plan stations] [dict get $hop to]] {
-      set driver [source_register $load]
+      lassign [trace_back $load] driver chain
       if {$driver eq ""} continue
       lassign [centre $driver] driver_x driver_y
-      lappend aligned {*}[move_with_chain [chain_cells $load] $driver_x $driver_y]
+      lappend aligned {*}[move_with_chain $chain $driver_x $driver_y]
       set turn_y [expr {min(max($driver_y, $y0), $y1)}]
       set sink_y [lindex [centre [$load getInst]] 1]
       if {[[$load getInst] isBlock]} { set sink_y [expr {([[$load getBBox] yMin] + [[$load getBBox] yMax]) / 2.0 / $dbu}] }
