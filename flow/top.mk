@@ -67,7 +67,7 @@ endef
 
 TOP_FLOORPLAN := floorplan.tcl outline.tcl pins.tcl regions.tcl partitions.tcl
 TOP_PLACE := place.tcl partitions.tcl floorplan.tcl outline.tcl regions.tcl
-TOP_TREE := place.tcl partitions.tcl clock_tree.tcl stations.tcl floorplan.tcl outline.tcl
+TOP_TREE := place.tcl partitions.tcl clock_tree.tcl branches.tcl stations.tcl floorplan.tcl outline.tcl
 $(eval $(call top_stage,floorplan,flow/gtpu_top/top_floorplan.tcl,synth,$(TOP_FLOORPLAN)))
 $(eval $(call top_stage,scan_swap,flow/scan_swap.tcl,floorplan,))
 $(eval $(call top_stage,power,flow/power.tcl,scan_swap,power.tcl))
@@ -79,7 +79,7 @@ $(eval $(call top_stage,global_route,flow/gtpu_top/top_global_route.tcl,clock_tr
 $(eval $(call top_stage,detailed_route,flow/detailed_route.tcl,global_route,place.tcl partitions.tcl))
 $(eval $(call top_stage,antenna,flow/antenna.tcl,detailed_route,place.tcl))
 $(eval $(call top_stage,fill,flow/fill.tcl,antenna,))
-$(eval $(call top_stage,eco,flow/gtpu_top/top_eco.tcl,fill,place.tcl partitions.tcl clock_tree.tcl route.tcl))
+$(eval $(call top_stage,eco,flow/gtpu_top/top_eco.tcl,fill,place.tcl partitions.tcl clock_tree.tcl branches.tcl route.tcl))
 $(eval $(call top_stage,final,flow/final.tcl,eco,partitions.tcl))
 
 # GDS from the final DEF, with each partition's own GDS in its cell and the

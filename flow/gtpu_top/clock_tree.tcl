@@ -41,3 +41,13 @@ set partition_branch_reach 400
 set partition_branch_spacing 100
 set partition_branch_delay 0.35
 set partition_branch_guard 30
+
+# A routed branch came out 4 to 16 ps later than the tree stage estimated
+# it at SS, and up to 35 ps where routing moved the trunks, so every branch
+# is aimed early and ends on delay buffers, which the ECO counts again on
+# the extracted clock.
+set partition_branch_aim {SS -12 FF -8}
+
+# The ingress clock gate's branch may start farther off, since the tree's
+# early levels can lie away from the west edge.
+set gate_branch_reach 700

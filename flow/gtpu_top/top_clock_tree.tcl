@@ -9,6 +9,7 @@ read_partition_corner_timing
 source $design_dir/place.tcl
 source $design_dir/clock_tree.tcl
 source $design_dir/stations.tcl
+source $design_dir/branches.tcl
 source $design_dir/floorplan.tcl
 source $design_dir/outline.tcl
 set repeater_limit [subst $repeater_um]
@@ -74,13 +75,6 @@ estimate_parasitics -placement
 # partition's registers are clocked on average with the top's. A branch
 # starts at the latest tree buffer within reach that is still early enough,
 # and delay buffers at the pin make up the rest.
-proc clock_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner $pin }
-  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-    error "clock tree: no clk arrival at [get_full_name $pin] at $corner"
-  }
-  expr {($early + $late) / 2.0}
-}
 
 set tree_buffers {}
 set nets [list $clock_net]
@@ -108,10 +102,11 @@ foreach entry $tree_buffers {
 
 # The first repeater stands beside the start, so that the tree above sees
 # one more input and no wire.
-foreach iterm $partition_pins {
+proc start_branch {iterm target name reach_limit} {
+  global tree_buffers node_arrival partition_branch_delay partition_branch_guard \
+    partition_branch_spacing partition_branch_buffer dbu
   set inst [$iterm getInst]
   set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-  set target [expr {$top_mean - [dict get $partition_insertion [[$inst getMaster] getName] $slow_corner]}]
   lassign [$iterm getAvgXY] found pin_x pin_y
   set pin_x [expr {double($pin_x) / $dbu}]
   set pin_y [expr {double($pin_y) / $dbu}]
@@ -121,7 +116,7 @@ foreach iterm $partition_pins {
     lassign $entry node output
     lassign [$node getLocation] node_x node_y
     set reach [expr {abs($node_x / $dbu - $pin_x) + abs($node_y / $dbu - $pin_y)}]
-    if {$reach > $partition_branch_reach} continue
+    if {$reach > $reach_limit} continue
     set estimate [expr {[dict get $node_arrival [$node getName]] + $partition_branch_delay * $reach + $partition_branch_guard}]
     if {$estimate > $target} continue
     if {$start eq "" || $estimate > $best} {
@@ -130,7 +125,7 @@ foreach iterm $partition_pins {
     }
   }
   if {$start eq ""} {
-    error "clock tree: no tree buffer within $partition_branch_reach um of $pin_name early enough for [format %.1f $target] ps"
+    error "clock tree: no tree buffer within $reach_limit um of $pin_name early enough for [format %.1f $target] ps"
   }
   lassign $start node output
   $iterm connect [$output getNet]
@@ -144,21 +139,64 @@ foreach iterm $partition_pins {
     set share [expr {double($stage) / $stages}]
     insert_buffer -buffer_cell $partition_branch_buffer -load_pins [get_pins $pin_name] \
       -location [list [expr {$node_x + $share * ($pin_x - $node_x)}] [expr {$node_y + $share * ($pin_y - $node_y)}]] \
-      -buffer_name partition_clock -net_name partition_clock
+      -buffer_name $name -net_name $name
   }
   puts [format "clock tree: %s from %s (%.1f ps) over %.0f um with %d repeaters" \
     $pin_name [$node getName] [dict get $node_arrival [$node getName]] $reach $stages]
 }
+
+set branch_insertion {}
+set branch_aim {}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  dict set branch_insertion [$inst getName] [dict get $partition_insertion [[$inst getMaster] getName]]
+  dict set branch_aim [$inst getName] $partition_branch_aim
+  start_branch $iterm [expr {$top_mean - [dict get $partition_insertion [[$inst getMaster] getName] $slow_corner] \
+    + [dict get $partition_branch_aim $slow_corner]}] partition_clock $partition_branch_reach
+}
+
+# The header's input registers stand behind the ingress clock gate, which
+# the tree builder hangs on a leaf like a register. Its own subtree then comes
+# on top, and on run F6 those registers were clocked 18 ps after the mean at
+# FF, so hold repair padded every header input and the fall into the header
+# station started late. The gate gets a branch of its own like a partition
+# pin, aimed at the mean less the subtree's own insertion.
+set input_gate [$block findInst u_ingress.u_input_gate.u_gate]
+set gate_pins [gated_clock_pins $input_gate]
+foreach corner $timing_corners {
+  dict set branch_insertion [$input_gate getName] $corner [gate_insertion $input_gate $gate_pins $corner]
+  dict set branch_aim [$input_gate getName] $corner [dict get $partition_branch_aim $corner]
+}
+set gate_clock [$input_gate findITerm CLK]
+set old_leaf ""
+foreach other [[$gate_clock getNet] getITerms] {
+  if {[$other isOutputSignal]} { set old_leaf [$other getInst] }
+}
+$gate_clock disconnect
+start_branch $gate_clock [expr {$top_mean - [dict get $branch_insertion [$input_gate getName] $slow_corner]}] gate_clock \
+  $gate_branch_reach
+puts [format "clock tree: %d registers behind [$input_gate getName], %.1f ps inside at %s" [llength $gate_pins] \
+  [dict get $branch_insertion [$input_gate getName] $slow_corner] $slow_corner]
+
+# The leaf that fed only the gate goes.
+if {$old_leaf ne "" && [llength [[[$old_leaf findITerm Y] getNet] getITerms]] == 1} {
+  set old_net [[$old_leaf findITerm Y] getNet]
+  odb::dbInst_destroy $old_leaf
+  odb::dbNet_destroy $old_net
+}
+lappend partition_pins $gate_clock
+set tree_buffers [lsearch -all -inline -not -index 0 $tree_buffers $old_leaf]
 
 # Delay buffers at the pins, against the mean of the top's registers as it
 # stands. A buffer is added or taken away while that brings the partition's
 # registers nearer the mean at the worse of the two corners.
 proc partition_offset {iterm} {
   set inst [$iterm getInst]
-  set insertion [dict get $::partition_insertion [[$inst getMaster] getName]]
+  set insertion [dict get $::branch_insertion [$inst getName]]
   set worst 0.0
   foreach corner $::timing_corners {
-    set offset [expr {[clock_arrival [get_pins [$inst getName]/clk] $corner] + [dict get $insertion $corner] - $::mean($corner)}]
+    set offset [expr {[clock_arrival [branch_pin $iterm] $corner] + [dict get $insertion $corner] - $::mean($corner) \
+      - [dict get $::branch_aim [$inst getName] $corner]}]
     dict set ::offsets $corner $offset
     if {abs($offset) > abs($worst)} { set worst $offset }
   }
@@ -167,7 +205,7 @@ proc partition_offset {iterm} {
 
 proc add_delay_buffer {iterm} {
   lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell $::partition_pad_buffer -load_pins [get_pins [[$iterm getInst] getName]/clk] \
+  insert_buffer -buffer_cell $::partition_pad_buffer -load_pins [branch_pin $iterm] \
     -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
     -buffer_name partition_clock_delay -net_name partition_clock_delay
   estimate_parasitics -placement
@@ -217,7 +255,7 @@ proc trim_partition_pins {} {
       set worst $next
     }
     partition_offset $iterm
-    puts [format "clock tree: %s/clk, registers %s from the mean" [[$iterm getInst] getName] \
+    puts [format "clock tree: %s, registers %s from the mean" [get_full_name [branch_pin $iterm]] \
       [join [lmap {corner offset} $::offsets { format "%+.1f ps at %s" $offset $corner }] ", "]]
   }
 }
@@ -237,7 +275,7 @@ report_corner_timing $build/reports/clock_tree_before_repair.txt
 # trimmed again before timing repair, which then sees them as they stay.
 # Repair leaves the branches alone.
 proc hold_partition_branches {} {
-  set ::branch_cells [get_cells {partition_clock*}]
+  set ::branch_cells [get_cells {partition_clock* gate_clock*}]
   set ::branch_nets [get_nets -of_objects [get_pins -of_objects $::branch_cells -filter "direction == output"]]
   set_dont_touch $::branch_cells
   set_dont_touch $::branch_nets
@@ -277,9 +315,9 @@ foreach corner $timing_corners {
   puts $channel [format "%-7s %-14s %9s %10s %9.1f %9s" $corner "top registers" - - $register_mean -]
   foreach iterm $partition_pins {
     set inst [$iterm getInst]
-    set arrival [clock_arrival [get_pins [$inst getName]/clk] $corner]
-    set insertion [dict get $partition_insertion [[$inst getMaster] getName] $corner]
-    puts $channel [format "%-7s %-14s %9.1f %10.1f %9.1f %9.1f" $corner [$inst getName]/clk $arrival $insertion \
+    set arrival [clock_arrival [branch_pin $iterm] $corner]
+    set insertion [dict get $branch_insertion [$inst getName] $corner]
+    puts $channel [format "%-7s %-14s %9.1f %10.1f %9.1f %9.1f" $corner [get_full_name [branch_pin $iterm]] $arrival $insertion \
       [expr {$arrival + $insertion}] [expr {$arrival + $insertion - $register_mean}]]
   }
 }

@@ -9,8 +9,10 @@ read_partition_corner_timing
 source $design_dir/place.tcl
 source $design_dir/clock_tree.tcl
 source $design_dir/route.tcl
+source $design_dir/branches.tcl
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing on the extracted wires of every corner
@@ -72,6 +74,71 @@ foreach line [split $text \n] {
 set removed [dict keys $removed]
 puts "eco: [llength $removed] hold buffers out at $ends ends that miss setup"
 
+# Clock branches on the extracted tree. The tree stage trims the delay
+# buffers at each partition's clock pin and at the ingress gate on estimated
+# wires, and the routed branches came out up to 43 ps off the top's mean
+# (run record of the ingress gate's branch). Here each pin gets the number of
+# delay buffers that brings its registers nearest the mean at the worse
+# corner, each buffer counted at the delay of one already in the tree.
+set input_gate [$block findInst u_ingress.u_input_gate.u_gate]
+set gate_pins [gated_clock_pins $input_gate]
+set branch_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partition_names} {
+    lappend branch_pins [$inst findITerm clk]
+    foreach corner $timing_corners {
+      dict set branch_insertion [$inst getName] $corner [dict get $partition_insertion [[$inst getMaster] getName] $corner]
+    }
+  }
+}
+lappend branch_pins [$input_gate findITerm CLK]
+foreach corner $timing_corners {
+  dict set branch_insertion [$input_gate getName] $corner [gate_insertion $input_gate $gate_pins $corner]
+  set mean($corner) [register_clock_mean clk $corner]
+}
+
+set pad_cells [get_cells -quiet partition_clock_delay*]
+if {![llength $pad_cells]} { error "eco: no delay buffer in the clock tree to measure" }
+set pad_sample [get_full_name [lindex $pad_cells 0]]
+foreach corner $timing_corners {
+  set pad_delay($corner) [expr {[clock_arrival [get_pins $pad_sample/Y] $corner] - [clock_arrival [get_pins $pad_sample/A] $corner]}]
+}
+
+# delay buffers in a row in front of a pin, the nearest first
+proc pad_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match partition_clock_delay* [$driver getName]]} { return $chain }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+set branch_steps {}
+foreach iterm $branch_pins {
+  set name [[$iterm getInst] getName]
+  foreach corner $timing_corners {
+    set offset($corner) [expr {[clock_arrival [branch_pin $iterm] $corner] + [dict get $branch_insertion $name $corner] - $mean($corner)}]
+  }
+  set best 0
+  set best_worst 1e9
+  for {set step [expr {-[llength [pad_chain $iterm]]}]} {$step <= 3} {incr step} {
+    set worst [tcl::mathfunc::max {*}[lmap corner $timing_corners { expr {abs($offset($corner) + $step * $pad_delay($corner))} }]]
+    if {$worst < $best_worst - 0.5} {
+      set best $step
+      set best_worst $worst
+    }
+  }
+  lappend branch_steps $iterm $best
+  puts [format "eco: %s, registers %s from the mean, %+d delay buffers" [get_full_name [branch_pin $iterm]] \
+    [join [lmap corner $timing_corners { format "%+.1f ps at %s" $offset($corner) $corner }] ", "] $best]
+}
+
 set touched {}
 foreach name $removed {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -80,6 +147,30 @@ foreach name $removed {
 }
 global_route -start_incremental
 if {[llength $removed]} { remove_buffers {*}$removed }
+foreach {iterm step} $branch_steps {
+  for {} {$step > 0} {incr step -1} {
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $partition_pad_buffer -load_pins [branch_pin $iterm] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name partition_clock_delay -net_name partition_clock_delay
+  }
+  for {} {$step < 0} {incr step} {
+    set buffer [lindex [pad_chain $iterm] 0]
+    set feed [[$buffer findITerm A] getNet]
+    set net [$iterm getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $iterm connect $feed
+  }
+  set net [$iterm getNet]
+  lappend touched [$net getName]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [[$other getInst] findITerm A] ne "NULL"} {
+      lappend touched [[[[$other getInst] findITerm A] getNet] getName]
+    }
+  }
+}
 foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

@@ -227,6 +227,19 @@ apply_tool_settings place
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
+
+# The bus repeaters become LVT, the repeater that the repeater spacing is
+# derived for, once placement is done. Placed as LVT from the start, the
+# ingress came out differently enough that the tree builder made a tree
+# three levels shallower with partition branches of up to 475 um, whose
+# registers then split by corner (+29 ps at SS against +6 ps at FF, trial
+# g3 in the run record of the ingress gate's branch).
+set fast_repeater [[ord::get_db] findMaster [string map {_R _L} $bus_repeater]]
+if {[llength $turns]} {
+  unset_dont_touch [get_cells $turns]
+  foreach name $turns { [$block findInst $name] swapMaster $fast_repeater }
+  set_dont_touch [get_cells $turns]
+}
 optimize_mirroring
 check_placement -verbose
 global_connect
