@@ -170,26 +170,29 @@ is listed with its state in the project's pending list and the README.
        20 um under the spine; bit 0 then jogs about 46 um at minimum width
        and its 302 um stage comes to about 330 ps
      - high
-     - none yet; a header channel region reaching 40 um under the
-       partition (139 um) was tried with the wide rule and did not close
-       routing
+     - none; a header channel region reaching 40 um under the partition
+       (139 um) was tried with the wide rule and did not close routing, and
+       the rule is not credited by the sign-off's extraction (R-12)
      - open, in the pending list
    * - R-11
      - the 2W2S stage lengths (305 um on M6, 280 um on M7) are longer than
        the minimum-width figures' own R and C products allow; the true M6
        figure lies between 237 and 295 um
      - high
-     - none yet; the stage sweep is to be rerun with its inputs stated,
-       and a stronger channel repeater used if the figure falls under the
-       crossing's length
+     - none; the wide rule is not credited by the sign-off's extraction
+       (R-12), so its stage length no longer decides the route
      - sign-off slew on the routed top; open in the pending list
    * - R-12
      - the wide rule's capacitance is derived, not extracted, and an
        extraction that takes the minimum-width resistance would put a
        305 um stage back at the 654.5 ps case
      - medium
-     - none yet; the sign-off extraction of the routed top decides it
-     - sign-off electrical check of the routed top
+     - none: the sign-off's extraction does take the minimum-width
+       resistance for a wire of twice the width, so the wide rule cannot
+       meet the limit there and the crossings need a repeater inside the
+       slices (an architecture change, not made)
+     - extraction trial in the run record of the header crossings and
+       wide wires; open in the pending list
    * - R-13
      - fall stages on M3 and M5 were held to the M7 figure of 180 um while
        M3 takes 150 um

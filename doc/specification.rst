@@ -558,10 +558,10 @@ pins over the height of their channel region. The input pins run upwards
 from bit 0 in the same order, so every bit falls between 146 and 258 um.
 Every header wire then crosses u_slice2 and u_slice3 on its own M6 track.
 Both crossings are longer than the repeater spacing allows on minimum-width
-wire (section Repeater spacing). Their wide rule, with the fall stepped at
-the M3 spacing, was tried on the integrated top and did not yet close
-detailed routing, so the layout still routes them at minimum width (run
-record of the header rework).
+wire (section Repeater spacing), and the sign-off's extraction does not
+credit a wider wire, so the layout routes them at minimum width and their
+far pins break the slew limit (run record of the header crossings and wide
+wires).
 An earlier arrangement left the repeaters to timing repair, which put them
 in the spine, and the header, dispatch, result and configuration buses
 then met there: about 2,000 wires at every cut of a spine that holds about
@@ -883,10 +883,15 @@ detours that the bus plan allows add a few microns to a stage.
 
 A stronger driver hardly helps on minimum-width wire, since the wire's own
 resistance sets the edge. No minimum-width stage can cross a slice (243.7 um
-wide, 231.7 um high) with the channel beside it, so a stage that crosses a
-slice runs 2W2S on M6 (or M7 going north or south). The bus plan's
-repeater spacing is therefore one figure a layer and rule for the bus
-repeater, BUFx6f LVT, rounded down to 5 um:
+wide, 231.7 um high) with the channel beside it. 2W2S would, but the
+sign-off's extraction takes its resistance per micron from the rules' one
+width a layer, so a 64 nm M6 wire is extracted at the 32 nm wire's
+11.9 ohm/um (run record of the header crossings and wide wires). The 2W2S
+figures above hold for a width-aware extraction only, and a 2W2S stage
+reads slower in the sign-off than a minimum-width one. The bus plan's
+repeater spacing is one figure a layer and rule for the bus repeater,
+BUFx6f LVT, rounded down to 5 um, and its 2W2S row stands for a
+width-aware extraction:
 
 .. list-table:: Repeater spacing
    :header-rows: 1
@@ -968,8 +973,10 @@ fit. An earlier count gave about 450 spare tracks for it, but left the
 supply straps out, which took about 470 even at 288 nm. A third header station over a slice
 is not possible because no bus runs through a partition, and a station in
 the east channel overflowed that channel. A feedthrough repeater in the
-middle of each slice would allow minimum-width wire but adds 2,190 ports to
-each of two slices.
+middle of each slice would allow minimum-width wire, but it adds 2,190
+ports to each of two slices and needs a band across the slice for 1,095
+wires on M2 and M4, since the memory columns block M1 to M4 over their
+whole height. That is an architecture change and is not made.
 
 Port budgets
 ------------
