@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F6; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F7; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F6 (ps)
+.. list-table:: gtpu_slice, flat timing of run F7 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,50 +11,50 @@
    * - key_valid, key_data
      - in
      - 460
-     - 119.0, 140.1, 116.7, 140.6
-     - 65.1
+     - 96.4, 124.4, 136.7, 109.5
+     - 79.9
    * - key_credit
      - out
      - 430
-     - 352.6, 324.4, 348.1, 225.3
-     - 62.3
+     - 363.7, 207.7, 354.5, 228.0
+     - 42.5
    * - res_valid, res_data
      - out
      - 430
-     - 308.9, 123.6, 295.0, 122.4
-     - 36.1
+     - 109.7, 107.9, 130.4, 137.1
+     - 28.3
    * - res_credit
      - in
      - 460
-     - 183.3, 134.3, 212.5, 154.7
-     - 108.1
+     - 164.7, 175.2, 169.9, 131.6
+     - 122.7
    * - cfg_req\_
      - in
      - 460
-     - 116.1, 131.5, 118.0, 132.1
-     - 118.2
+     - 83.0, 120.6, 93.9, 110.5
+     - 122.3
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 159.1, 87.6, 146.3, 95.9
-     - 57.3
+     - 86.6, 116.2, 32.2, 68.2
+     - 51.7
    * - rst_n
      - in
      - 460
-     - 243.2, 185.4, 245.2, 187.6
-     - 119.7
+     - 201.9, 188.9, 212.4, 176.5
+     - 125.0
    * - scan_in
      - in
      - 460
-     - 105.5, 82.8, 98.1, 95.4
-     - 44.5
+     - 98.2, 94.6, 73.8, 73.6
+     - 35.6
    * - scan_out
      - out
      - 430
-     - 82.8, 98.1, 95.4, 66.7
-     - 152.4
+     - 94.6, 73.8, 73.6, 26.9
+     - 158.7
 
-.. list-table:: gtpu_encap, flat timing of run F6 (ps)
+.. list-table:: gtpu_encap, flat timing of run F7 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,57 +65,57 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 38.2
-     - 136.8
+     - 19.1
+     - 146.3
    * - res0\_ to res3\_ valid and data
      - in
      - 460
-     - 85.6, 123.6, 95.5, 122.4
-     - 50.4
+     - 62.4, 107.9, 62.9, 137.1
+     - 59.1
    * - res0_credit to res3_credit
      - out
      - 430
-     - 119.3, 134.3, 148.3, 154.7
-     - 134.0
+     - 167.9, 175.2, 153.9, 131.6
+     - 122.7
    * - hout_valid, hout_data
      - out
      - 430
-     - 127.0
-     - 40.0
+     - 123.9
+     - 27.7
    * - hout_credit
      - in
      - 460
-     - 348.8
-     - 57.0
+     - 325.9
+     - 70.4
    * - tag_valid, tag_id
      - out
      - 430
-     - 109.1
-     - 145.6
+     - 157.4
+     - 119.2
    * - cfg_req\_
      - in
      - 460
-     - 172.9
-     - 84.4
+     - 114.8
+     - 100.8
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 83.8
-     - 80.0
+     - 130.6
+     - 85.9
    * - rst_n
      - in
      - 460
-     - 232.2
-     - 130.5
+     - 244.3
+     - 123.9
    * - scan_in
      - in
      - 460
-     - 66.7
-     - 186.5
+     - 26.9
+     - 159.1
    * - scan_out
      - out
      - 430
-     - 232.3
-     - 80.8
+     - 260.2
+     - 65.7
 
-In shift mode every path through these pins meets setup by at least 7561.7 ps and hold by at least 86.0 ps at SS and 36.1 ps at FF.
+In shift mode every path through these pins meets setup by at least 7554.6 ps and hold by at least 65.8 ps at SS and 27.7 ps at FF.

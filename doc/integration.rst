@@ -140,7 +140,7 @@ hops have a station. The near slices (u_slice0, u_slice2) take dispatch
 straight from the ingress and send results through the result station, and
 the far slices (u_slice1, u_slice3) take dispatch through the dispatch
 station and send results straight into the partition. The longest routed
-bits, from the bus plan check of run F6 (``make top-check-bus-plan
+bits, from the bus plan check of run F7 (``make top-check-bus-plan
 TOP_STAGE=final``), are:
 
 .. list-table:: Longest routed bit of each partition hop
@@ -153,10 +153,10 @@ TOP_STAGE=final``), are:
      - u_slice3 (MX, far)
      - Top's share
    * - dispatch into key\_
-     - 161 um from the ingress
-     - 85 um from the station
+     - 162 um from the ingress
+     - 86 um from the station
      - 171 um from the ingress
-     - 93 um from the station
+     - 94 um from the station
      - 460 ps
    * - configuration into cfg_req\_
      - 167 um
@@ -167,29 +167,29 @@ TOP_STAGE=final``), are:
    * - res\_ to the result station
      - 84 um
      -
-     - 79 um
+     - 81 um
      -
      - 430 ps
    * - res\_ straight into the partition
      -
-     - 114 um
+     - 115 um
      -
      - 101 um
      - 230 ps
    * - result station into res0\_ and res2\_
-     - 312 um
+     - 313 um
      -
-     - 301 um
+     - 293 um
      -
      - 460 ps
 
-The partition's own hops are 309 um from the header station into hin\_,
-354 um from tag\_ back to the station and 143 um from the configuration
+The partition's own hops are 305 um from the header station into hin\_,
+354 um from tag\_ back to the station and 144 um from the configuration
 bridge into its cfg_req\_. The longest, 354 um, costs about 188 ps, and the
 straight result hops about 60 ps, so the wire fits every budget in all four
 placements.
 
-Flat timing of run F6 (``make flat-timing`` with extracted wires at every
+Flat timing of run F7 (``make flat-timing`` with extracted wires at every
 level) confirms both sides of every partition interface. The figures below
 are the worst path through each interface's partition pins, in ps, as
 ``make flat-timing`` writes them for each session (file
@@ -198,15 +198,14 @@ written from those files by ``flow/interface_tables.py``.
 
 .. include:: flat_timing_tables.rst
 
-Every interface meets setup at SS and hold at FF in both modes. The whole
-flat run misses setup by 22.3 ps at SS on 388 ends, as the pending list gives
-under flat_timing_gtpu_top, and meets hold at FF in both modes (+1.4 ps
-functional, +2.3 ps in shift). The misses lie in the top: the header's fall
-from its input registers into the header station (down to -22.3 ps, the
-same path and figure as the flow's own timing), hdr_out_ready into the
-output stage's clock gate (-16.3 ps), and header input ports into their
-input registers (down to -15.2 ps). The partitions' registers now arrive
-within 15 ps of the top's mean at both corners.
+Every interface meets setup at SS and hold at FF in both modes, and so does
+the whole flat run: setup at SS by 1.9 ps (functional) and hold at FF by
+10.0 ps (functional) and 9.4 ps (shift). The tightest paths are the header's
+fall from its input registers into the header station and the header input
+ports into their input registers. The ingress clock gate has a clock branch
+of its own since run F7, so the input registers now arrive within 11.1 ps
+of the top's mean at FF, and the partitions' registers within 9.1 ps of it
+at both corners.
 
 Scan
 ----
@@ -221,7 +220,7 @@ the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
 and shifts at 10 ns, and the functional mode holds both low. The scan shift
 simulation of the routed netlists (``make scan-sim``, on the netlists of runs
-F1, F2 and F6) passes every chain:
+F1, F2 and F7) passes every chain:
 
 .. list-table::
    :header-rows: 1

@@ -590,7 +590,7 @@ is the farthest corners of the two places apart plus a fifth for detours,
 and every stage is held to 320 um (a slice with the ingress strip and a
 channel), not yet to the derived spacing below.
 
-.. list-table:: Hops of the routed top, run F6 (um)
+.. list-table:: Hops of the routed top, run F7 (um)
    :header-rows: 1
 
    * - Bus
@@ -603,99 +603,99 @@ channel), not yet to the derived spacing below.
    * - header
      - input\_register
      - header\_station
-     - 592
-     - 499
+     - 590
+     - 500
      - 830
-     - 276
+     - 296
    * - header
      - header\_station
      - u\_encap/hin\_*
-     - 309
-     - 286
+     - 305
+     - 284
      - 512
-     - 289
+     - 288
    * - header out
      - u\_encap/hout\_*
      - output\_stage
      - 228
      - 99
      - 553
-     - 103
+     - 106
    * - tag return
      - u\_encap/tag\_*
      - tag\_station
      - 354
-     - 329
+     - 330
      - 512
-     - 101
+     - 139
    * - dispatch
      - dispatch\_register
      - u\_slice0/key\_*
-     - 161
+     - 162
      - 99
      - 635
-     - 104
+     - 121
    * - dispatch
      - dispatch\_register
      - u\_slice2/key\_*
      - 171
      - 105
      - 649
-     - 104
+     - 121
    * - dispatch
      - dispatch\_register
      - dispatch\_station
-     - 361
+     - 362
      - 315
      - 687
-     - 112
+     - 126
    * - dispatch
      - dispatch\_station
      - u\_slice1/key\_*
-     - 85
+     - 86
      - 50
      - 307
-     - 63
+     - 65
    * - dispatch
      - dispatch\_station
      - u\_slice3/key\_*
-     - 93
+     - 94
      - 51
      - 307
-     - 75
+     - 62
    * - result
      - u\_slice0/res\_*
      - result\_station
      - 84
-     - 42
+     - 46
      - 307
      - 84
    * - result
      - u\_slice2/res\_*
      - result\_station
-     - 79
-     - 39
+     - 81
+     - 44
      - 307
-     - 79
+     - 80
    * - result
      - result\_station
      - u\_encap/res0\_*
-     - 312
-     - 295
+     - 313
+     - 296
      - 502
-     - 120
+     - 147
    * - result
      - result\_station
      - u\_encap/res2\_*
-     - 301
-     - 280
+     - 293
+     - 279
      - 502
-     - 106
+     - 121
    * - result
      - u\_slice1/res\_*
      - u\_encap/res1\_*
-     - 114
-     - 74
+     - 115
+     - 73
      - 464
      - 102
    * - result
@@ -704,56 +704,56 @@ channel), not yet to the derived spacing below.
      - 101
      - 68
      - 450
-     - 100
+     - 91
    * - configuration
      - cfg\_bridge
      - cfg\_station\_east
-     - 396
-     - 351
+     - 418
+     - 354
      - 790
-     - 123
+     - 142
    * - configuration
      - cfg\_station\_east
      - cfg\_station\_centre
-     - 297
+     - 295
      - 272
      - 383
-     - 147
+     - 158
    * - configuration
      - cfg\_station\_east
      - u\_slice1/cfg\_req\_*
      - 182
      - 160
      - 345
-     - 120
+     - 141
    * - configuration
      - cfg\_station\_east
      - u\_slice3/cfg\_req\_*
      - 174
      - 152
      - 345
-     - 120
+     - 141
    * - configuration
      - cfg\_station\_centre
      - u\_slice0/cfg\_req\_*
      - 167
      - 151
      - 345
-     - 94
+     - 105
    * - configuration
      - cfg\_station\_centre
      - u\_slice2/cfg\_req\_*
      - 167
      - 145
      - 331
-     - 94
+     - 111
    * - configuration
      - cfg\_bridge
      - u\_encap/cfg\_req\_*
-     - 143
+     - 144
      - 125
      - 595
-     - 106
+     - 115
 
 Repeater spacing
 ^^^^^^^^^^^^^^^^
@@ -953,13 +953,15 @@ against that spacing.
      - M2 to M5 in the channels
      - 145 um
 
-Both header hops break the spacing, and at the sign-off of run T2 every
-pin over the slew limit was on the header. The header's stages that cross
-a slice are to run 2W2S on M6 with BUFx6f LVT repeaters, which keeps their
-footprint, and the fall through the ingress strip is to step its repeaters
-at the M3 or M7 spacing. The integrated runs with that rule have not yet
-closed detailed routing (run record of the header rework). The dispatch, result, configuration and freed-tag
-hops already meet the spacing, the configuration bus by 1 um on M2.
+Both header hops break the spacing, and every pin over the slew limit in
+the sign-off is on the header. Their repeaters are BUFx6f LVT, placed as RVT
+and swapped once placement is done, because the tree builder followed the
+placement's small changes with a different tree (run record of the ingress
+gate's branch). A fall stepped at the M3 spacing (150 um) was tried in the
+same record and not kept, since each time it moved the top's clock out of
+a port window while the crossing behind it still broke the limit. The
+dispatch, result, configuration and freed-tag hops already meet the
+spacing, the configuration bus by 1 um on M2.
 
 A row of slices holds 3,619 M6 tracks. The top's M6 supply straps, 576 nm
 for each rail every 5.4 um since commit c1842e9 (section Power and scan),
@@ -1079,8 +1081,16 @@ The tree is built for the top's registers alone, so that its skew limit keeps
 the port registers together (within -7 to +13 ps at SS and -6 to +6 ps at FF
 on the routed top of run T2). Each partition's clock pin then gets a branch
 of its own from the tree, ending in delay buffers that bring the partition's
-registers to the top's mean. The layout targets check both windows at both
-corners. The output stage's clock gate takes hdr_out_ready on its enable and
+registers to the top's mean. The header's input registers stand behind the
+ingress clock gate, and the tree builder hangs a gate on a leaf as if it were
+a register, so its own subtree (108 ps at SS) came on top and those
+registers were clocked up to 18 ps after the mean at FF (run F6). The gate
+therefore gets a branch of its own in the same way, aimed at the mean less
+its subtree's insertion. Routing moves the branches by 4 to 43 ps against
+their tree-stage estimates, so each is aimed 12 ps (SS) and 8 ps (FF) early
+and the ECO counts its delay buffers again on the extracted clock (run
+record of the ingress gate's branch). The layout targets check both windows
+at both corners. The output stage's clock gate takes hdr_out_ready on its enable and
 stands about 125 ps before M at SS, because it drives eight entries'
 subtrees. Its enable check lies outside the window, and only flat timing
 judges it.

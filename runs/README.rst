@@ -424,3 +424,28 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - drop 1.78%
+   * - wide-wire trial
+     - test block
+     - \-
+     - two 279.5 um nets, one at twice the width and spacing, routed and
+       extracted as the sign-off does it (run record of the header crossings
+       and wide wires)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - M6 3,320.8 ohm at 32 nm and 3,321.1 ohm at 64 nm: the width is not
+       credited
+   * - g1 to g11
+     - gtpu_top
+     - trials on F6's netlist for the ingress gate's branch (run record of
+       the ingress gate's branch)
+     - routed
+     - -36.3 to +11.2 (flow); g1 sign-off slack -68.0 (271 ends)
+     - \-
+     - \-
+     - \-
+     - 0 on g8 to g11, the others not kept
+     - flat timing met on g1, g5 and g10; layout targets met on g2, g4 and
+       g10
