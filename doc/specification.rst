@@ -586,9 +586,16 @@ slices have the same latency and results keep the pipe order.
 
 The bus plan check (``make top-check-bus-plan TOP_STAGE=final``) follows
 every bit of a hop through its repeaters on the routed top. The plan column
-is the farthest corners of the two places apart plus a fifth for detours,
-and every stage is held to 320 um (a slice with the ingress strip and a
-channel), not yet to the derived spacing below.
+is the farthest corners of the two places apart plus a fifth for detours.
+Every stage, from a register or repeater to the next repeater or sink pin
+by their distance, is held to the derived spacing of one layer a bus
+(section Repeater spacing): M6 (180 um) for the header and the freed tags,
+whose long stages cross the slices, and M2 (145 um) for the others, which
+may run low in the channels and the spine. Placement and repair still add
+repeaters 320 um apart (a slice with the ingress strip and a channel). On
+run F7 four hops break the spacing: both header hops (296 and 288 um), the
+result station into res0\_ (147 um) and the configuration station east to
+centre (158 um).
 
 .. list-table:: Hops of the routed top, run F7 (um)
    :header-rows: 1

@@ -7,8 +7,9 @@
 # the east arm beside and above the partition). A hop runs from the registers or
 # partition pins of one end to those of the other; no bit may be longer, over
 # its repeaters, than the farthest corners of the two places apart plus the
-# detour share, nor have a stage between repeaters longer than the repeater
-# spacing, which spans a slice with the ingress strip and a channel beside it.
+# detour share, nor have a stage between repeaters longer than its bus's
+# repeater spacing below. Placement and repair space the repeaters they add
+# by repeater_um, a slice with the ingress strip and a channel beside it.
 # A hop that turns into a channel gets a repeater there for each bit, level
 # with the bit's driver, so that it crosses the slice straight, and more along
 # the channel. With "level sink" the last of them stands level with the bit's
@@ -19,6 +20,12 @@
 set station_reach 20.0
 set detour_share 0.2
 set repeater_um {[expr {$ingress_width + $slice_width + $channel}]}
+
+# Longest stage on minimum-width wire that meets the slew limit at SS, by
+# layer (specification, section Repeater spacing). A bus's stages are held
+# to the figure of the layer that its stage_layer names: M6 where its long
+# runs cross the slices, M2 where they may run low in a channel or the spine.
+set repeater_spacing {M2 145 M3 150 M4 165 M5 160 M6 180 M7 180}
 
 set places {
   ingress          {[expr {$margin + $ingress_inset}] [expr {$spine_y - 2 * $station_reach}] [expr {$west_x - $header_descent_width}] [expr {$die_height - $margin}]}
@@ -51,6 +58,7 @@ dict set bus_plan header {
          east over u_slice3 and across the east channel into the west edge of
          u_encap}
   layers {over_slice {M6} ingress {M3 M7} channel {M2 M7}}
+  stage_layer M6
   stations {
     input_register {
       cells {u_ingress.in_data_q* u_ingress.in_meta_q* u_ingress.in_tag_q* u_ingress.in_valid_q*}
@@ -73,6 +81,7 @@ dict set bus_plan header_out {
   route {east edge of u_encap into the output stage beside and above it, and
          north to the output pins beneath the notch}
   layers {east_arm {M2 M7}}
+  stage_layer M2
   stations {
     output_stage {
       cells {u_output_stage.*}
@@ -90,6 +99,7 @@ dict set bus_plan tag_return {
   wires 7
   route {west edge of u_encap, back along the header bus to the ingress}
   layers {over_slice {M6 M7} channel {M2 M7}}
+  stage_layer M6
   stations {
     tag_station {
       cells {u_header_station.tag_*}
@@ -107,6 +117,7 @@ dict set bus_plan dispatch {
   route {ingress region along the slices' spine edges, with a station on the
          east arm of the spine for u_slice1 and u_slice3}
   layers {over_slice {M6} spine {M2 M6} pins {M5}}
+  stage_layer M2
   stations {
     dispatch_register {
       cells {u_ingress.u_key_queue.key_*}
@@ -133,6 +144,7 @@ dict set bus_plan result {
          spine meets it, with a station on the west arm of the spine for
          u_slice0 and u_slice2}
   layers {over_slice {M6} spine {M2 M6}}
+  stage_layer M2
   stations {
     result_station {
       cells {u_result_station.res_*}
@@ -156,6 +168,7 @@ dict set bus_plan configuration {
          along the spine, with a configuration station where the spine
          crosses each channel}
   layers {channel {M2 M5}}
+  stage_layer M2
   stations {
     axi_port_registers {
       cells {u_axi_slave.*}

@@ -243,7 +243,7 @@ dict for {bus plan} $bus_plan {
   }
 
   # hops
-  set spacing [expr {round([subst $repeater_um])}]
+  set spacing [dict get $repeater_spacing [dict get $plan stage_layer]]
   foreach hop [dict get $plan hops] {
     set from [dict get $hop from]
     set to [dict get $hop to]
@@ -277,8 +277,8 @@ dict for {bus plan} $bus_plan {
     set worst [tcl::mathfunc::max {*}$lengths]
     set mean [expr {[tcl::mathop::+ {*}$lengths] / [llength $lengths]}]
     check [expr {$worst <= $limit && $longest <= $spacing}] \
-      [format "hop %s to %s: %d bits, longest %.0f um (to %s), mean %.0f um (plan %d), longest stage %.0f um (plan %d)" \
-        $from $to $served $worst $worst_sink $mean $limit $longest $spacing]
+      [format "hop %s to %s: %d bits, longest %.0f um (to %s), mean %.0f um (plan %d), longest stage %.0f um (plan %d on %s)" \
+        $from $to $served $worst $worst_sink $mean $limit $longest $spacing [dict get $plan stage_layer]]
     if {[string match */* $to]} {
       check [expr {$served == [llength $sinks]}] \
         "hop $from to $to: $served of [llength $sinks] sink pins driven[expr {[llength $missed] ? ", not [lrange $missed 0 4]" : ""}]"
