@@ -7,7 +7,7 @@ macro, built from four copies of the hardened slice, one hardened
 encapsulation partition and the top's own logic. The ports and registers are
 in the interface document (Conesus-GTPU interface), and the floorplan,
 clocking and budgets in the specification (Conesus-GTPU specification).
-Figures below come from the routed top of run F6 and the routed partitions of
+Figures below come from the routed top of run F7 and the routed partitions of
 runs F1 and F2 in the runs table, unless another run is named.
 
 Placement and pins
@@ -283,14 +283,14 @@ straps and the partition to M6, and the top drops via stacks onto them. The
 chip must feed VDD and VSS from bumps on the 50 um grid of each rail, over
 the M9 straps. The static drop limit of 3% at SS is shared as 2.0% for the
 top and 1.0% for each partition. The sign-off runs read 0.75% in the slice
-(F1), 0.83% in the partition (F2) and 1.78% (VDD) and 1.60% (VSS) in the top (F6), so the
-levels add to at most 2.61%. Note that the top's figure counts the
+(F1), 0.83% in the partition (F2) and 1.75% (VDD) and 1.72% (VSS) in the top (F7), so the
+levels add to at most 2.58%. Note that the top's figure counts the
 partitions at no power, since their timing views carry none, so the
 partitions' current through the top's straps to their pins is not judged.
 
 Power at SS, as each sign-off run's power check reads it with the bench's activity,
 is 174.0 mW for a slice, 227.5 mW for the partition (runs F1 and F2) and
-36.2 mW for the top's own cells (run F6), about 960 mW for the whole engine. Every figure that
+36.4 mW for the top's own cells (run F7), about 960 mW for the whole engine. Every figure that
 includes a memory is an estimate, because the memories' power is only what
 their Liberty views state.
 
@@ -417,7 +417,7 @@ the hand-off with one filler removed from the slice's database):
    ...
    handoff-check: 27 views, 3 databases, 18 files read by sign-off and flat timing, 11 failures: FAIL
 
-On the databases of runs F1, F2 and F6 every view and database matches, and
+On the databases of runs F1, F2 and F7 every view and database matches, and
 the check passes: 27 views from 3 databases, and the 18 files that the
 top's sign-off and flat timing read are the hand-off's own. The views of
 run T2 had been written without the partitions' wires and failed it.

@@ -1139,7 +1139,8 @@ over it, and the ingress
 logic keeps 10 um off the west edge with two free sites beside every cell,
 which spreads it over about 240 um of height rather than 150. Trial tx17
 estimated 1.9% (VDD) and 1.7% (VSS) for this arrangement, and the sign-off
-of run F6 reads 1.78% and 1.60% (run record of the top's drop). The wider straps take about a quarter of M6 over the slices,
+of run F6 reads 1.78% and 1.60% (run record of the top's drop), that of
+run F7 1.75% and 1.72%. The wider straps take about a quarter of M6 over the slices,
 against an eighth before.
 
 The static drop limit of 3% is shared as 2.0% for the top and 1.0% for each

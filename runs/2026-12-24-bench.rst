@@ -69,13 +69,20 @@ Mutants after the new tests (sign-off mutants group, bars 26 of 30 and 14 of
      - timing only
    * - top 4
      - the key queue's TCP test forced true
-     - the filter test's ports lie inside the filters' ranges
+     - the slice takes the ports as 0 again for a protocol other than TCP
+       or UDP before the QoS match, and nothing else reads the beat's port
+       bits, so no port of the engine shows it; the filter test's protocols
+       7 and 1 with ports on both sides of every bound pass with the mutant
+       in place
    * - top 24
      - park 12's write clock inverted
      - not found by any run
    * - top 26
      - axi_quiet inverted in the clock divider
-     - not found by any run
+     - in zero-delay simulation it only moves the core's status one
+       clk_axi cycle earlier at the AXI side (a window command answered in
+       16 cycles, not 18), which the specification leaves free; the held
+       value that it breaks in hardware is a timing matter
 
 Not covered: no run asserts the core reset in each cycle of a COMMIT,
 because the interface gives no outcome for a COMMIT cut by a core reset

@@ -185,3 +185,44 @@ came out byte for byte as runs F1 and F2. The project's own checks on F7:
    * - bus plan, scan shift, reset simulation, route check, equivalence
      - pass
      - pass
+
+The whole sign-off of F7 (``signoff run --record``, excerpt in
+``excerpts/gtpu_top_signoff.txt``) gives SIGNOFF OPEN: 25 checks pass, and
+slack, electrical and the die goal stay open, each under its pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - F6
+     - F7
+   * - setup, functional, SS / TT / FF (ps)
+     - -103.8 (368 ends) / +47.1 / +129.6
+     - -62.7 (253 ends) / +85.5 / +141.6
+   * - hold, functional, SS / TT / FF (ps)
+     - +38.2 / +26.7 / +12.4
+     - +36.7 / +22.2 / +9.0
+   * - shift, setup at SS / hold at FF
+     - +7.49 ns / +12.3 ps
+     - +7.47 ns / +9.0 ps
+   * - slew over the limit at SS
+     - 1,386 pins, worst 637.8 ps
+     - 1,728 pins, worst 629.1 ps
+   * - static drop, VDD / VSS
+     - 1.78% / 1.60%
+     - 1.75% / 1.72%
+   * - power of the top's own cells
+     - 36.2 mW
+     - 36.4 mW
+   * - DRC, LVS, router markers
+     - pass, pass, 0
+     - pass, pass, 0
+
+The worst setup path now runs from the header station over u_slice3 into
+u_encap/hin_data[773] (202 ends), and the fall into the station follows
+at -31.1 ps (47 ends). 1,669 of the slew pins lie on the header's slice
+crossings, as before, and 59 on the scan enable's buffer tree in the east
+arm (up to 389 ps), which the flow's extraction read within the limit after
+the ECO, so its repair left them. Both stay in the pending list with their
+cause (run record of the header crossings and wide wires).
+

@@ -449,3 +449,16 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 0 on g8 to g11, the others not kept
      - flat timing met on g1, g5 and g10; layout targets met on g2, g4 and
        g10
+   * - F7
+     - gtpu_top
+     - 68d1f00
+     - routed by make (identical to trial g10, and again at 4e5203a in a
+       fresh folder), GDS; whole sign-off SIGNOFF OPEN (25 passed; open:
+       setup, slew, die goal)
+     - -62.7 (sign-off, 253 ends; +8.7 in the flow)
+     - -4,867 (sign-off)
+     - +36.7 (SS), +9.0 (FF)
+     - \-
+     - 0
+     - 267,948 (71.8% of the L core), SLVT 20.2%, engine 13.5%, drop
+       1.75%

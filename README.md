@@ -8,16 +8,18 @@ One engine holds 3,072 sessions and takes one header per cycle at 1.47 GHz.
 It is built on ASAP7 as four hardened slices, one hardened encapsulation
 partition and the top, with 93 SRAM macros.
 
-![Routed top, run F6](runs/pictures/gtpu_top_routed.png)
+![Routed top, run F7](runs/pictures/gtpu_top_routed.png)
 
 The design is **not signed off**. The figures below come from the
-databases that `make` builds from commit c1842e9: the slice of run F1 and
+databases that `make` builds from commit 4e5203a: the slice of run F1 and
 the encapsulation partition of run F2, unchanged since commit 7904986, and
-the top of run F6. Every level is routed to GDS with no router marker.
-Release 1.0 is commit 5b8abb8, which records the top's release run on F6
-(runs table, row F6 release), which ran the release bars at every level: the
-encapsulation partition passes them, and the slice and the top fail on
-the items that `signoff/pending` lists.
+the top of run F7 (commit 68d1f00; a rebuild in a fresh folder at 4e5203a
+gives the same DEF, netlist and SPEF at every level). Every level is routed
+to GDS with no router marker. Release 1.0 is commit 5b8abb8, which records
+the release runs on F1, F2 and F6 (runs table, row F6 release): the
+encapsulation partition passes the release bars, and the slice and the top
+fail on the items that `signoff/pending` lists. Run F7 has its whole
+sign-off run but no release run yet.
 
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run and in its release
   run (`signoff run --release`), at 62.6% utilization and a 29,017 um2 die
@@ -26,26 +28,27 @@ the items that `signoff/pending` lists.
   (56,456 um2 against 54,700), because the slice stays at 60.0%
   utilization: the 62% layouts routed but missed setup by 132 ps. Its
   release run gives SIGNOFF FAIL on that goal.
-- gtpu_top: not signed off. Its whole sign-off run (F6) passes rtl, equiv,
-  the bench and gatesim, DRC, LVS, the grid, power, the static drop (VDD
-  1.78% against 2.0%), crossings and hold in every mode and corner, and
-  misses setup at SS by 103.8 ps on the header's fall into its station,
-  the slew limit at 1,386 header pins and its die area goal (456,772 um2
-  against 445,000). The run's verdict was SIGNOFF FAIL only because the
-  drop row of the pending list had nothing left under it; the row is
-  removed. Its release run gives SIGNOFF FAIL on setup, slew and the die
-  goal, and passes the record check against the recorded figures.
+- gtpu_top: not signed off. Its whole sign-off run (F7) gives SIGNOFF OPEN
+  (25 checks pass; open: slack, electrical, goals): it passes rtl, equiv,
+  the bench and gatesim, DRC, LVS, the grid, power, the static drop,
+  crossings and hold in every mode and corner, and misses setup at SS by 62.7 ps on the header's slice
+  crossings, the slew limit at 1,728 pins (1,669 of them on those
+  crossings) and its die area goal (456,772 um2 against 445,000). The
+  project's own flat timing and layout targets now pass on it.
 
-Run F6 widens the top's M6 supply straps, moves its M8 and M9 mesh 6 um
-west and spreads the ingress logic away from the west edge, which took the
-static drop from 4.16% to 1.78% (run record of the top's drop). The
-spread ingress also slowed the header's fall, and the setup miss on it
-grew from 64.7 to 103.8 ps. The header's two slice crossings exceed the
-repeater spacing that the specification derives, no double-width rule fits
-the M6 tracks over a slice, and a repeater over a slice needs a
-feedthrough port in every slice, an architecture change that is not made.
-Each miss stands in `signoff/pending` with its figure. The RTL is frozen
-at the commit named in the specification, section RTL freeze.
+Run F7 gives the ingress clock gate, behind which the header's input
+registers stand, a clock branch of its own, aims every clock branch early
+and lets the ECO count each branch's delay buffers again on the extracted
+clock (run record of the ingress gate's branch). That met flat timing
+(SS setup from -22.3 to +1.9 ps) and the port registers' clock window at FF
+(from +18.3 to +11.1 ps), and took the sign-off's setup miss from 103.8 to
+62.7 ps. What remains is the header's two slice crossings: no
+minimum-width stage spans a slice at the slew limit, and the sign-off's
+extraction gives a wider wire the minimum-width resistance (run record of
+the header crossings and wide wires), so only a repeater inside every
+slice, an architecture change that is not made, would split them. Each
+miss stands in `signoff/pending` with its figure. The RTL is frozen at the
+commit named in the specification, section RTL freeze.
 
 ## Targets and results
 
@@ -55,24 +58,24 @@ at the commit named in the specification, section RTL freeze.
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn | bench test=peak |
 | Path switch order | end marker first, no half switch | 0 order faults, 0 half-switch faults | bench test=switch, test=counterexamples |
-| Setup at SS, sign-off | 0 ps | slice +2.1, partition +17.0, top -103.8 (368 ends on the header fall; -22.3 in the flow) | runs F1, F2, F6 |
-| Hold at FF, sign-off | 0 ps | slice +8.8, partition +9.3, top +12.4 | runs F1, F2, F6 |
+| Setup at SS, sign-off | 0 ps | slice +2.1, partition +17.0, top -62.7 (253 ends on the header's slice crossings; +8.7 in the flow) | runs F1, F2, F7 |
+| Hold at FF, sign-off | 0 ps | slice +8.8, partition +9.3, top +9.0 | runs F1, F2, F7 |
 | Slice size | about 60,000 cells | 59,637 routed, SESSION_PIPES 2 | run F1 |
 | Partition size | about 45,000 cells | 48,640 routed | run F2 |
 | Partition utilization | 62% | slice 60.0%, partition 62.6% | runs F1, F2 |
-| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 56,456, partition 29,017, top 456,772 | runs F1, F2, F6 |
-| SLVT share | at most 25% of cells | slice 13.4%, partition 2.5%, top 19.6%, engine 13.3% | `make layout-targets` on F1, F2, F6 |
-| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.75%, partition 0.83%; top 1.78% (VDD) and 1.60% (VSS), so at most 2.61% in all (the top counts the partitions at no power) | runs F1, F2, F6 |
-| Power at SS | | slice 174.0 mW, partition 227.5 mW, top 36.2 mW of its own cells; engine about 960 mW with four slices (estimate: memories at their Liberty powers) | runs F1, F2, F6 |
-| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass at every level (the top's grid rules at zero) | runs F1, F2, F6 |
+| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 56,456, partition 29,017, top 456,772 | runs F1, F2, F7 |
+| SLVT share | at most 25% of cells | slice 13.4%, partition 2.5%, top 20.2%, engine 13.5% | `make layout-targets` on F1, F2, F7 |
+| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.75%, partition 0.83%; top 1.75% (VDD) and 1.72% (VSS), so at most 2.58% in all (the top counts the partitions at no power) | runs F1, F2, F7 |
+| Power at SS | | slice 174.0 mW, partition 227.5 mW, top 36.4 mW of its own cells; engine about 960 mW with four slices (estimate: memories at their Liberty powers) | runs F1, F2, F7 |
+| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass at every level (the top's grid rules at zero) | runs F1, F2, F7 |
 | Mutants | 26 of 30 and 14 of 20 | slice 29/30 and 19/20, partition 26/30 and 18/20, top 27/30 and 20/20 | sign-off mutants groups |
-| Equivalence of the last netlists | proved | `make equiv` proves all three levels; rtl and equiv of the sign-off pass at every level | runs F1, F2, F6 |
-| Flat timing, extracted, SS and FF | met | SS func setup -22.3 ps (388 ends in the top); FF hold +1.4 ps (func) and +2.3 ps (shift); SS shift met; every partition interface met | run F6, `make flat-timing` |
-| Port registers' clock window | -12 to +13 ps of the mean at FF | -7.8 to +18.3 ps (header input registers late); partitions' registers within 15 ps of the top's mean | run F6, `make layout-targets` |
-| Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F6, `make scan-sim` |
+| Equivalence of the last netlists | proved | `make equiv` proves all three levels; rtl and equiv of the sign-off pass at every level | runs F1, F2, F7 |
+| Flat timing, extracted, SS and FF | met | met: SS func setup +1.9 ps; FF hold +10.0 ps (func) and +9.4 ps (shift); SS shift met; every partition interface met | run F7, `make flat-timing` |
+| Port registers' clock window | -12 to +13 ps of the mean at FF | -8.3 to +11.1 ps; partitions' registers within 9.1 ps of the top's mean | run F7, `make layout-targets` |
+| Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F7, `make scan-sim` |
 | Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` |
-| Bus plan against the routed top | lengths and stations | passes, partition origins exact and every partition pin on a track; stages held to 320 um, not yet to the derived spacing | run F6, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases, `make handoff-check` passes | run F6 |
+| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 4 of 22 hops: both header hops (296 and 288 um against 180 um on M6), result station into res0_ (147 um) and configuration station to station (158 um, both against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F7, `make top-check-bus-plan TOP_STAGE=final` |
+| Hand-off views from one database | every view | 27 views from the three final databases, `make handoff-check` passes (manifest of commit cc41408) | run F7 |
 
 Run names refer to the table in `runs/README.rst`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -133,20 +136,29 @@ the sign-off command under `LEVEL:CHECK`, and those of the project's own
 checks (utilization, flat timing, layout targets) under keys without a
 colon. The main open items are:
 
-- the header's two slice crossings (276 and 289 um), which no
-  minimum-width stage can span at the slew limit; no double-width rule
-  fits the M6 tracks over a slice (trial tx2, and the track count in the
-  specification, section Bus plan), and the bus plan check still holds
-  stages to 320 um and not to the derived spacing, which those two hops
-  and the configuration hop between the stations would break;
-- the header's fall into its station, which misses setup by 103.8 ps at SS
-  with the input registers behind the ingress clock gate launching late;
-- the header input registers' clock at FF (+18.3 ps against +13 ps);
+- the header's two slice crossings (296 and 288 um between repeaters),
+  which no minimum-width stage can span at the slew limit: they give the
+  top's setup miss (-62.7 ps at SS), 1,669 of its 1,728 slew pins and the
+  bus plan check's header misses. A wider wire is not credited by the
+  sign-off's extraction, and 2W2S would not fit the M6 tracks over a slice
+  anyway (specification, section Bus plan), so the fix is a repeater inside
+  every slice, an architecture change that is not made;
+- 59 pins of the scan enable's buffer tree in the east arm over the slew
+  limit by up to 69 ps in the sign-off, which the flow's own extraction
+  reads within it;
+- two hops of the result and configuration buses 2 and 13 um over the M2
+  repeater spacing in the bus plan check;
 - the slice's 62% outline and with it both die area goals.
 
 Weaknesses known from the work: mutants that still survive are slice 28
 and 95, partition 3, 12, 15, 21, 90 and 98, and top 4, 24 and 26
-(the run record on the bench names what each changes); no run asserts the
+(the run record on the bench names what each changes; for top 4 and 26
+the specification gives no outcome at the ports that differs: the slice
+zeroes the ports of a packet that is neither TCP nor UDP again, and an
+inverted quiet indication only moves a status bit by one AXI cycle in
+simulation); the bus plan check measures a stage as the distance between
+its pins, not its routed length; the ECO counts every clock branch's delay
+buffers at the delay of one sampled buffer; no run asserts the
 core reset in each cycle of a COMMIT, for which the interface gives no
 outcome; no scan chain has a lockup element, and chains 3 and 4 step
 between clk_axi and clk flops (review R-24); the top's drop counts the partitions at
