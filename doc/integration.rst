@@ -200,9 +200,8 @@ written from those files by ``flow/interface_tables.py``.
 
 Every interface meets setup at SS and hold at FF in both modes, and so does
 the whole flat run: setup at SS by 1.9 ps (functional) and hold at FF by
-10.0 ps (functional) and 9.4 ps (shift). The tightest paths are the header's
-fall from its input registers into the header station and the header input
-ports into their input registers. The ingress clock gate has a clock branch
+10.0 ps (functional) and 9.4 ps (shift). The tightest setup paths are the
+header input ports into their input registers (+1.9 ps). The ingress clock gate has a clock branch
 of its own since run F7, so the input registers now arrive within 11.1 ps
 of the top's mean at FF, and the partitions' registers within 9.1 ps of it
 at both corners.

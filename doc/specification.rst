@@ -960,15 +960,18 @@ against that spacing.
      - M2 to M5 in the channels
      - 145 um
 
-Both header hops break the spacing, and every pin over the slew limit in
-the sign-off is on the header. Their repeaters are BUFx6f LVT, placed as RVT
+Both header hops break the spacing, and 1,669 of the 1,728 pins over the
+slew limit in the sign-off of run F7 are on the header (the rest on the
+scan enable's tree in the east arm). Their repeaters are BUFx6f LVT, placed as RVT
 and swapped once placement is done, because the tree builder followed the
 placement's small changes with a different tree (run record of the ingress
 gate's branch). A fall stepped at the M3 spacing (150 um) was tried in the
 same record and not kept, since each time it moved the top's clock out of
 a port window while the crossing behind it still broke the limit. The
-dispatch, result, configuration and freed-tag hops already meet the
-spacing, the configuration bus by 1 um on M2.
+dispatch, result, configuration and freed-tag hops met the spacing on run
+T2, the configuration bus by 1 um on M2. On run F7 the result station's
+hop into res0\_ and the configuration stations' hop break the M2 figure by
+2 and 13 um (section Bus plan).
 
 A row of slices holds 3,619 M6 tracks. The top's M6 supply straps, 576 nm
 for each rail every 5.4 um since commit c1842e9 (section Power and scan),
