@@ -451,7 +451,11 @@ by 227 um at 60% utilization (run R6), below 62% (section RTL freeze gives
 the areas). At 62% it routes, but the wires that cross its memory columns
 crowd the streets between stacked memories, global routing leads them
 round, and setup misses by 132 ps (run record Slice at 62% utilization,
-and SLVT recovery). The routed partition is 209.1 um by 138.8 um
+and SLVT recovery). Taking the area out of the north band instead, which
+carries few wires, keeps the channels' widths and routes at 62.2% in a
+54,602 um2 die, but the routed ECO ends 9.9 ps short on the configuration
+request registers (run record Slice at 62%: taking the area out of the
+height). The routed partition is 209.1 um by 138.8 um
 at 62.8% (run R5 of the runs table). With the ingress strip at 64 um the placed top (run P11 of the
 runs table) is 959.0 um by 476.3 um with the notch from x = 575.4 um and
 y = 262.2 um. The ingress logic takes the strip's west 40 um, and the

@@ -462,3 +462,37 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 0
      - 267,948 (71.8% of the L core), SLVT 20.2%, engine 13.5%, drop
        1.75%
+   * - A8, A9
+     - gtpu_slice
+     - 5060a90 with trial settings
+     - trials at 62% with the area taken out of the height: south band
+       18.6 um (A8), uplink ways in abutting pairs (A9); global routing
+       fails (run record Slice at 62%: taking the area out of the height)
+     - \-
+     - \-
+     - \-
+     - 7,756 and 11,571 tracks
+     - \-
+     - die 54,577 and 54,617 um2
+   * - A10
+     - gtpu_slice
+     - 5060a90 with trial settings
+     - trial at 62% with a 7.4 um north band, routed, ECO; two more repairs
+       of the routed database by hand
+     - -16.5 (ECO), -9.9 after the repairs
+     - -139.3 (ECO), -21.8
+     - +2.1 (FF)
+     - 5,530 tracks
+     - 0
+     - 62.2%, die 54,602 um2
+   * - A11 to A14
+     - gtpu_slice
+     - 5060a90 with trial settings
+     - A10 with the cfg_req\_ pins packed (A11), with a 420 ps cfg_req\_
+       budget (A12, A13 with a 22% reserve, A14 with a wider south band)
+     - -30.6 (A11, A13); A12 and A14 stop in global routing
+     - -381.7 (A11), -1,482.6 (A13)
+     - +3.6, +10.9 (FF)
+     - 5,442 (A11), 6,643 (A13) tracks
+     - 0
+     - die 54,602 um2
