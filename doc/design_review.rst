@@ -3,15 +3,16 @@ Design review
 
 The implementation plan was reviewed against the requirements by reading
 alone, in three parts: ordinary operation; limits, errors and mode changes;
-and the budgets. A second reading added R-1 to R-6, a reading of the
-moved header output added R-7 to R-9, and a reading of the revised header
-route (wide wire over the slices, repeater spacing by layer), which has not
-yet landed in the layout, added R-10 to R-19, and a reading of the moved
-scan pins and chains, the header output entry and the exact partition
-origins added R-20 to R-24. Each row gives the
-failing case, its severity, the fix now in the specification, and the test or
-run that covers it. A covering test that has not yet run, or does not pass,
-is listed with its state in the project's pending list and the README.
+and the budgets. Later readings added rows for each change of the plan.
+R-1 to R-6 come from a second reading, R-7 to R-9 from the moved header
+output, R-10 to R-19 from the revised header route (a wide wire over the
+slices, which was dropped because the sign-off's extraction does not
+credit it, and repeater spacing by layer, which the bus plan check now
+applies), and R-20 to R-24 from the moved scan pins and chains, the header
+output entry and the exact partition origins. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run
+that covers it. A row whose fix is not made stays open in this table, and
+its sign-off or bus plan miss, if any, in the pending list.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,9 @@ is listed with its state in the project's pending list and the README.
      - fall stages on M3 and M5 were held to the M7 figure of 180 um while
        M3 takes 150 um
      - medium
-     - none yet; tried with the wide rule, not landed
+     - none; the fall stepped at 150 um was tried in trials g6, g7 and g11
+       and not kept, because it moved the ingress clock out of the port
+       window
      - open
    * - R-14
      - the freed tags' hop from the station back to the ingress register
@@ -210,8 +213,10 @@ is listed with its state in the project's pending list and the README.
        partition leave about 230 ps for the top's wire, and a result pin at
        the slice's west end is 256 um from the partition
      - medium
-     - none yet; the port budgets do not list this hop class
-     - flat timing of each partition interface; open
+     - the port budgets give this hop class 230 ps for the top's wire; the
+       longest straight result bit is 115 um (about 100 ps)
+     - flat timing of each partition interface (run F7, res\_ of u_slice1
+       and u_slice3 at +107.9 and +137.1 ps)
    * - R-16
      - the header output entry named no stage rule, and each bit fans out
        to eight queue entries across a 170 um region
@@ -223,8 +228,9 @@ is listed with its state in the project's pending list and the README.
      - the budgets' 0.53 ps/um holds for the wide M6 wire only;
        minimum-width M6 and M7 take 0.83 to 0.85 ps/um and M2 1.07
      - low
-     - none yet; no hop fails its budget at the higher figures
-     - flat timing of each partition interface
+     - the port budgets use the minimum-width figures; the longest hop,
+       354 um for the freed tags, takes about 300 ps of 460 ps
+     - flat timing of each partition interface (run F7)
    * - R-18
      - the RTL freeze section gives a 919.0 um outline with the notch at
        551.4 um, the floorplan section 959.0 um and 575.4 um
@@ -234,7 +240,8 @@ is listed with its state in the project's pending list and the README.
      - reading
    * - R-19
      - the other buses' 734 tracks over a slice row are not reproduced; a
-       cut over u_slice3's west end counts 874, which leaves 316 spare
+       cut over u_slice3's west end counts 874, which leaves about 550 of the
+       tracks that the specification counts after the supply straps
      - low
      - none yet; the count still fits
      - global route of the top

@@ -185,9 +185,10 @@ TOP_STAGE=final``), are:
 
 The partition's own hops are 305 um from the header station into hin\_,
 354 um from tag\_ back to the station and 144 um from the configuration
-bridge into its cfg_req\_. The longest, 354 um, costs about 188 ps, and the
-straight result hops about 60 ps, so the wire fits every budget in all four
-placements.
+bridge into its cfg_req\_. At about 0.85 ps a micron for minimum-width M6
+and 1.07 ps for M2 at SS, the longest, 354 um, costs about 300 ps of the
+top's 460 ps, and the straight result hops about 100 ps of their 230 ps, so
+the wire fits every budget in all four placements.
 
 Flat timing of run F7 (``make flat-timing`` with extracted wires at every
 level) confirms both sides of every partition interface. The figures below

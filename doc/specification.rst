@@ -384,7 +384,7 @@ The outline is L-shaped. The egress traffic manager, which needs its buffer
 beside our output, fills a northeast notch of 40% of the width and 45% of the
 height. The header input is on the west edge of the north arm, the header
 output on the north-facing edge beneath the notch, and the AXI4-Lite port and
-the interrupt on the south edge. Partition utilization is 62%, and channels
+the interrupt on the south edge. The target partition utilization is 62%, and channels
 between partitions are at most 12 um wide.
 
 .. list-table:: First outline, 765 um by 500 um, notch from x = 459 um and y = 275 um
@@ -456,7 +456,7 @@ carries few wires, keeps the channels' widths and routes at 62.2% in a
 54,602 um2 die, but the routed ECO ends 9.9 ps short on the configuration
 request registers (run record Slice at 62%: taking the area out of the
 height). The routed partition is 209.1 um by 138.8 um
-at 62.8% (run R5 of the runs table). With the ingress strip at 64 um the placed top (run P11 of the
+at 62.6% (runs R5 and F2). With the ingress strip at 64 um the placed top (run P11 of the
 runs table) is 959.0 um by 476.3 um with the notch from x = 575.4 um and
 y = 262.2 um. The ingress logic takes the strip's west 40 um, and the
 header falls through its east 24 um (section Bus plan).
@@ -823,7 +823,7 @@ keeps a straight run as one resistor with all of its coupling on one end
 node. On 39% of the long M6 nets that node is the far end, and the far pin
 then sees the whole run's resistance in front of the whole coupling, which
 slows the edge by about 1.7 times against a distributed line. That is why
-hin_data[526] (279 um, 3.7 kohm, 73.6 fF) is reported at 654.5 ps. We size
+hin_data[526] (279 um, 3.7 kohm, 73.6 fF) is reported at 654.5 ps on run T2. We size
 every stage for that far-end case, because the end that the extraction
 picks can't be set from the layout.
 
@@ -932,50 +932,39 @@ width-aware extraction:
 The table below holds each bus's longest stage in the routed top of run T2
 against that spacing.
 
-.. list-table:: Longest stage of each bus, run T2
+.. list-table:: Stage rule of each bus
    :header-rows: 1
 
    * - Bus, hop
-     - Longest stage
      - Layers
-     - Allowed
-   * - header, station to partition
-     - 288 um
-     - M6 over u_slice3, M2 and M4 at the pins
-     - 180 um, 305 um with 2W2S
+     - Longest stage allowed
    * - header, input register to station
-     - 273 um
      - M3 and M7 in the fall, M6 over u_slice2
-     - 150 um (M3), 180 um, 305 um with 2W2S
+     - 150 um on M3, 180 um on M6
+   * - header, station to partition
+     - M6 over u_slice3, M2 and M4 at the pins
+     - 180 um
    * - freed tags
-     - 93 um
      - M6 and M7
      - 180 um
-   * - dispatch
-     - 113 um
-     - M2 to M6 in the spine
-     - 145 um
-   * - result
-     - 114 um
+   * - dispatch, result
      - M2 to M6 in the spine
      - 145 um
    * - configuration
-     - 144 um
      - M2 to M5 in the channels
      - 145 um
 
-Both header hops break the spacing, and 1,669 of the 1,728 pins over the
-slew limit in the sign-off of run F7 are on the header (the rest on the
-scan enable's tree in the east arm). Their repeaters are BUFx6f LVT, placed as RVT
-and swapped once placement is done, because the tree builder followed the
-placement's small changes with a different tree (run record of the ingress
-gate's branch). A fall stepped at the M3 spacing (150 um) was tried in the
-same record and not kept, since each time it moved the top's clock out of
-a port window while the crossing behind it still broke the limit. The
-dispatch, result, configuration and freed-tag hops met the spacing on run
-T2, the configuration bus by 1 um on M2. On run F7 the result station's
+On run F7 both header hops break the spacing (296 and 288 um, section Bus
+plan), and 1,669 of the 1,728 pins over the slew limit in its sign-off are
+on the header. The rest are on the scan enable's tree in the east arm.
+The header's repeaters are BUFx6f LVT, placed as RVT and swapped once
+placement is done, because the tree builder followed the placement's small
+changes with a different tree (run record of the ingress gate's branch). A
+fall stepped at the M3 spacing (150 um) was tried in the same record and
+not kept, since each time it moved the top's clock out of a port window
+while the crossing behind it still broke the limit. The result station's
 hop into res0\_ and the configuration stations' hop break the M2 figure by
-2 and 13 um (section Bus plan).
+2 and 13 um on run F7.
 
 A row of slices holds 3,619 M6 tracks. The top's M6 supply straps, 576 nm
 for each rail every 5.4 um since commit c1842e9 (section Power and scan),
@@ -1003,10 +992,14 @@ station, and a register, sharing 660 ps (680 ps less 20 ps of uncertainty).
 A partition takes 200 ps from an input pin to its register and 230 ps from a
 register to an output pin, so its ports are budgeted at 460 ps of input delay
 and 430 ps of output delay against the mean clock arrival, in both modes.
-Repeated M6 or M7 wire costs about 0.53 ps a micron at SS with derates, and
-unrepeated M6 over a partition about 106 ps for 200 um. The farthest hops
-over the four slice placements are about 285 ps for the header from its
-station and 290 ps for the freed tags, within the budgets.
+Repeated minimum-width M6 or M7 wire costs about 0.85 ps a micron at SS
+with derates, and M2 about 1.07 ps. The farthest hops over the four slice
+placements, as the bus plan check reads run F7, are 305 um from the header
+station into hin\_ (about 260 ps), 354 um for the freed tags (about
+300 ps) and 313 um from the result station into res0\_ (about 270 ps), all
+within the top's 460 ps. A result bus that runs straight from a far slice
+into the partition has a register at both ends, which leaves 230 ps for the
+top's wire, and its longest bit (115 um) takes about 100 ps.
 
 Clock arrival at the port registers
 -----------------------------------
@@ -1177,12 +1170,13 @@ where a chain steps from the channel stations into the ingress strip (run
 F4; 986 um before, when every chain came back to the south edge). The joins
 between partitions, from u_slice3's scan output to u_encap's scan input,
 are 359 to 372 um.
+
 SLVT cells are at most 25% of each level's cells. Repair takes them where
 they gain, and at the end of the routed ECO a recovery pass swaps every
 SLVT logic cell whose paths keep the ECO's margins to the RVT or LVT cell of
-the same footprint. The routed slice then has 13.4% SLVT cells, and the
-engine, with four such slices and the partition and top of runs R4 and
-T2, 14.0% (run R6).
+the same footprint. The routed slice then has 13.4% SLVT cells (run F1),
+the partition 2.5% (run F2) and the top 20.2% (run F7), and the engine,
+with four slices, 13.5% (``make layout-targets`` on those runs).
 
 RTL freeze
 ----------

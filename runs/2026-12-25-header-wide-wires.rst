@@ -1,11 +1,12 @@
 Header crossings: what the sign-off's extraction gives a wide wire
-=================================================================
+==================================================================
 
 The header's two slice crossings are the top's remaining slew and setup
 misses (1,386 pins over 320 ps at SS on run F6, worst 637.8 ps at
-u_encap/hin_data[306]). The specification's remedy is the double-width,
+u_encap/hin_data[306]). The specification then proposed the double-width,
 double-spacing rule (2W2S) on M6, whose 305 um stage rests on half the
-minimum-width resistance. Review row R-12 asked whether the sign-off's
+minimum-width resistance (section Repeater spacing). Design review row R-12
+asked whether the sign-off's
 extraction gives a wide wire that lower resistance at all, since its rules
 file holds one width a layer. We tried it before spending more routing
 runs on the rule.
@@ -41,7 +42,7 @@ per micron from the rules' one width entry (11.9 ohm/um on M6, as the
 extraction of run T2 measured on the routed top), whatever the wire's width.
 A 2W2S crossing would therefore be timed with the minimum-width resistance
 and more ground capacitance, which puts its far pin above the 637.8 ps of
-today's minimum-width stage, as R-12 feared.
+F6's minimum-width stage, as R-12 feared.
 
 What it decides
 ---------------

@@ -32,7 +32,7 @@ congested gcells above y = 205 um).
      - Tightest, share above 100%
      - Outcome
    * - R6
-     - reference, 58%
+     - reference, synthesized netlist at 58% of the core
      - 56,456
      - 3,965, 437
      - 137%, 3.6%
@@ -73,7 +73,7 @@ congested gcells above y = 205 um).
      - 54,602
      - 6,643, 1,215
      - 140%, 7.1%
-     - routed with 0 markers; ECO -49.7 ps, -30.7 ps after a second
+     - routed with 0 markers; ECO -49.7 ps, -30.6 ps after a second
        repair (112 ends)
    * - A14
      - A12 with 1 um of the north band moved to the south band
@@ -130,7 +130,7 @@ synthesis reads too, and its netlist changed more than the budget suggests.
      - 45,938
      - 29,736.9
    * - 440 ps (synthesis only)
-     - 25 ps (3.6%)
+     - 25 ps (3.7%)
      - 48,706
      - 29,796.1
    * - 420 ps (A12)

@@ -181,7 +181,9 @@ further from the fall. The input registers also sit behind the ingress
 clock gate, whose branch shares only the top of the tree with the
 station's, and they launch 89 ps after the station captures, with derates.
 Keeping the input registers out of the padding, and hanging the ingress
-gate higher on the tree, are the next steps for this path; neither was run.
+gate higher on the tree, are the next steps for this path; neither was run
+here. Run F7 later gave the gate a clock branch of its own (run record of
+the ingress gate's branch).
 
 The own checks on F6 (``make`` targets on the make build): the route check,
 the bus plan check, the scan shift simulation, the four-state reset

@@ -182,12 +182,16 @@ came out byte for byte as runs F1 and F2. The project's own checks on F7:
    * - SLVT share, top and engine
      - 19.6%, 13.3%
      - 20.2%, 13.5%
-   * - bus plan, scan shift, reset simulation, route check, equivalence
+   * - scan shift, reset simulation, route check, equivalence
      - pass
      - pass
+   * - bus plan
+     - pass
+     - pass when run; fails on 4 of 22 hops once the check held every
+       stage to the derived spacing (commit 4e5203a)
 
-The whole sign-off of F7 (``signoff run --record``, excerpt in
-``excerpts/gtpu_top_signoff.txt``) gives SIGNOFF OPEN: 25 checks pass, and
+The whole sign-off of F7 (``signoff run --record``, in the excerpt of the
+top's sign-off) gives SIGNOFF OPEN: 25 checks pass, and
 slack, electrical and the die goal stay open, each under its pending row.
 
 .. list-table::

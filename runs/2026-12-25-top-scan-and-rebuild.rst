@@ -15,8 +15,8 @@ clock insertion files (slice 258.5 and 172.2 ps, partition 190.1 and
 
    * - Run
      - Level
-     - SS setup (ps)
-     - FF hold (ps)
+     - Flow SS setup (ps)
+     - Flow FF hold (ps)
      - Router markers
    * - F1
      - gtpu_slice
