@@ -294,13 +294,14 @@ runs are the other files in this folder, and excerpts of reports stand in
    * - F2
      - gtpu_encap
      - 7904986
-     - rebuilt on a new machine to GDS and views; whole sign-off
-     - +14.7 (flow)
+     - rebuilt on a new machine to GDS and views; whole sign-off SIGNOFF
+       PASS, release run PASS
+     - +17.0 (sign-off), +14.7 (flow)
      - 0
-     - +10.4 (FF, flow)
+     - +9.3 (FF, sign-off), +10.4 (flow)
      - \-
      - 0
-     - 62.6%, 48,640 cells, SLVT 2.5%
+     - 62.6%, 48,640 cells, SLVT 2.5%, die 29,017 um2
    * - F3
      - gtpu_top
      - 7904986
@@ -462,6 +463,18 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 0
      - 267,948 (71.8% of the L core), SLVT 20.2%, engine 13.5%, drop
        1.75%
+   * - F7 release
+     - gtpu_top
+     - 5060a90
+     - release run of F7 (``--release``, 10 cores): SIGNOFF FAIL: 26
+       passed; failed: slack, electrical, goals; not applicable: frozen,
+       antenna, rebuilt, levels, faults
+     - -62.7 (sign-off, 253 ends)
+     - -4,867 (sign-off)
+     - +9.0 (FF)
+     - \-
+     - 0
+     - 456,772 um2 die, drop 1.75%, 1,728 slew pins
    * - A8, A9
      - gtpu_slice
      - 5060a90 with trial settings
