@@ -11,44 +11,52 @@ partition and the top, with 93 SRAM macros.
 ![Routed top, run F7](runs/pictures/gtpu_top_routed.png)
 
 The design is **not signed off**. The figures below come from the
-databases that `make` builds from commit 4e5203a: the slice of run F1 and
-the encapsulation partition of run F2, unchanged since commit 7904986, and
-the top of run F7 (commit 68d1f00; a rebuild in a fresh folder at 4e5203a
-gives the same DEF, netlist and SPEF at every level). Every level is routed
-to GDS with no router marker. Release 1.0 is commit 5b8abb8, which records
-the release runs on F1, F2 and F6 (runs table, row F6 release): the
-encapsulation partition passes the release bars, and the slice and the top
-fail on the items that `signoff/pending` lists. Run F7 has its whole
-sign-off run but no release run yet.
+databases that `make` builds from commit 4e5203a and later: the slice of
+run F1 and the encapsulation partition of run F2, unchanged since commit
+7904986, and the top of run F7 (commit 68d1f00). A rebuild in a fresh
+folder at 4e5203a gives the same DEF, netlist and SPEF at every level.
+Every level is routed to GDS with no router marker.
+
+Release 1.0 is commit ea2313d. It records the release runs
+(`signoff run --release`) on these databases: F1 and F2 (runs table, row
+F6 release, made on the same partition databases) and F7 (row F7 release).
+The encapsulation partition passes the release bars. The slice and the top
+fail them on the items that the pending list in `signoff/` holds, since a
+release run fails every open item. Release 1.0 replaces the earlier
+candidate 5b8abb8, whose top was run F6.
 
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run and in its release
-  run (`signoff run --release`), at 62.6% utilization and a 29,017 um2 die
-  against the 29,400 um2 goal.
-- gtpu_slice: SIGNOFF OPEN. Every check passes but its die area goal
-  (56,456 um2 against 54,700), because the slice stays at 60.0%
-  utilization: the 62% layouts routed but missed setup by 132 ps. Its
-  release run gives SIGNOFF FAIL on that goal.
-- gtpu_top: not signed off. Its whole sign-off run (F7) gives SIGNOFF OPEN
-  (25 checks pass; open: slack, electrical, goals): it passes rtl, equiv,
-  the bench and gatesim, DRC, LVS, the grid, power, the static drop,
-  crossings and hold in every mode and corner, and misses setup at SS by 62.7 ps on the header's slice
+  run, at 62.6% utilization and a 29,017 um2 die against the 29,400 um2
+  goal.
+- gtpu_slice: SIGNOFF OPEN in its whole run, FAIL in its release run. Every
+  check passes but its die area goal (56,456 um2 against 54,700), because
+  the slice stays at 60.0% utilization. The 62% layouts missed setup by
+  132 ps with a narrower core (trial A6) and by 9.9 ps with the height
+  taken from the north band (trial A10, whose 54,602 um2 die meets the
+  goal).
+- gtpu_top: SIGNOFF OPEN in its whole run (F7), FAIL in its release run.
+  In the release run 26 of the 29 checks that apply pass, among them rtl,
+  equiv, the bench and gatesim, DRC, LVS, the grid, power, the static drop,
+  crossings and hold in every mode and corner. It misses setup at SS by 62.7 ps on the header's slice
   crossings, the slew limit at 1,728 pins (1,669 of them on those
   crossings) and its die area goal (456,772 um2 against 445,000). The
-  project's own flat timing and layout targets now pass on it.
+  project's own flat timing and layout targets pass on it.
 
 Run F7 gives the ingress clock gate, behind which the header's input
-registers stand, a clock branch of its own, aims every clock branch early
-and lets the ECO count each branch's delay buffers again on the extracted
-clock (run record of the ingress gate's branch). That met flat timing
-(SS setup from -22.3 to +1.9 ps) and the port registers' clock window at FF
-(from +18.3 to +11.1 ps), and took the sign-off's setup miss from 103.8 to
-62.7 ps. What remains is the header's two slice crossings: no
-minimum-width stage spans a slice at the slew limit, and the sign-off's
-extraction gives a wider wire the minimum-width resistance (run record of
-the header crossings and wide wires), so only a repeater inside every
-slice, an architecture change that is not made, would split them. Each
-miss stands in `signoff/pending` with its figure. The RTL is frozen at the
-commit named in the specification, section RTL freeze.
+registers are placed, a clock branch of its own. Every clock branch is
+aimed early, and the ECO counts each branch's delay buffers again on the
+extracted clock (run record of the ingress gate's branch). That met flat
+timing (SS setup from -22.3 to +1.9 ps) and the port registers' clock
+window at FF (from +18.3 to +11.1 ps), and took the sign-off's setup miss
+from 103.8 to 62.7 ps.
+
+The header's two slice crossings remain. No minimum-width stage spans a
+slice at the slew limit, and the sign-off's extraction gives a wider wire
+the minimum-width resistance (run record of the header crossings and wide
+wires). Only a repeater inside every slice would split them, and that is
+an architecture change that is not made. Each miss is listed with its
+figure in the pending list. The RTL is frozen at the commit named in the
+specification, section RTL freeze.
 
 ## Targets and results
 
@@ -77,7 +85,7 @@ commit named in the specification, section RTL freeze.
 | Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 4 of 22 hops: both header hops (296 and 288 um against 180 um on M6), result station into res0_ (147 um) and configuration station to station (158 um, both against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F7, `make top-check-bus-plan TOP_STAGE=final` |
 | Hand-off views from one database | every view | 27 views from the three final databases, `make handoff-check` passes (manifest of commit 931fd8f) | run F7 |
 
-Run names refer to the table in `runs/README.rst`, and commits to this
+Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
 bench and gatesim checks.
 
@@ -92,7 +100,7 @@ bench and gatesim checks.
 | `formal/` | Murphi models of the path switch and the context pipe |
 | `constraints/` | SDC of each level by mode, and the top's bus plan |
 | `flow/` | layout scripts, one a stage, their make rules and the own checks |
-| `tools/` | the synthesis script, the tool commands and versions; see `tools/README.rst` |
+| `tools/` | the synthesis script, the tool commands and versions, with a README of its own |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for the sign-off command, written by `designs/make_designs.py` |
 | `doc/` | specification, interface, integration notes, design review, model checking |
@@ -102,8 +110,8 @@ bench and gatesim checks.
 
 The sign-off command `signoff` is a tool the project needs: only its
 `SIGNOFF PASS` counts as signed off. Synthesis, layout, simulation and
-equivalence run on the team's tools, named with their versions and steps in
-`tools/README.rst`. Verilator, OpenROAD (checks and pictures), KLayout,
+equivalence run on the team's tools, which `tools/` names with their
+versions and steps. Verilator, OpenROAD (checks and pictures), KLayout,
 Python 3 with pytest, and Rumur (`make model` only) are also used.
 
 ## Use
@@ -131,37 +139,45 @@ simulation.
 
 ## Open items
 
-The pending list `signoff/pending` holds each miss with its figure: those of
-the sign-off command under `LEVEL:CHECK`, and those of the project's own
-checks (utilization, flat timing, layout targets) under keys without a
-colon. The main open items are:
+The pending list in `signoff/` holds each miss with its figure. Those of
+the sign-off command stand under `LEVEL:CHECK`, and those of the project's
+own checks (slice utilization, bus plan) under keys without a colon. The
+main open items are:
 
-- the header's two slice crossings (296 and 288 um between repeaters),
-  which no minimum-width stage can span at the slew limit: they give the
+- The header's two slice crossings (296 and 288 um between repeaters),
+  which no minimum-width stage can span at the slew limit. They give the
   top's setup miss (-62.7 ps at SS), 1,669 of its 1,728 slew pins and the
   bus plan check's header misses. A wider wire is not credited by the
   sign-off's extraction, and 2W2S would not fit the M6 tracks over a slice
-  anyway (specification, section Bus plan), so the fix is a repeater inside
-  every slice, an architecture change that is not made;
-- 59 pins of the scan enable's buffer tree in the east arm over the slew
-  limit by up to 69 ps in the sign-off, which the flow's own extraction
-  reads within it;
-- two hops of the result and configuration buses 2 and 13 um over the M2
-  repeater spacing in the bus plan check;
-- the slice's 62% outline and with it both die area goals.
+  anyway (specification, section Repeater spacing). The fix is a repeater
+  inside every slice, an architecture change that is not made.
+- 59 pins of the scan enable's buffer tree in the east arm, over the slew
+  limit by up to 69 ps in the sign-off. The flow's own extraction reads
+  them within it.
+- Two hops of the result and configuration buses, 2 and 13 um over the M2
+  repeater spacing in the bus plan check.
+- The slice's 62% outline, and with it both die area goals. Trial A10
+  meets the slice's goal but ends 9.9 ps short of setup on the
+  configuration request registers, and a slice of its height would also
+  bring the top under its goal (run record Slice at 62%: taking the area
+  out of the height).
 
-Weaknesses known from the work: mutants that still survive are slice 28
-and 95, partition 3, 12, 15, 21, 90 and 98, and top 4, 24 and 26
-(the run record on the bench names what each changes; for top 4 and 26
-the specification gives no outcome at the ports that differs: the slice
-zeroes the ports of a packet that is neither TCP nor UDP again, and an
-inverted quiet indication only moves a status bit by one AXI cycle in
-simulation); the bus plan check measures a stage as the distance between
-its pins, not its routed length; the ECO counts every clock branch's delay
-buffers at the delay of one sampled buffer; no run asserts the
-core reset in each cycle of a COMMIT, for which the interface gives no
-outcome; no scan chain has a lockup element, and chains 3 and 4 step
-between clk_axi and clk flops (review R-24); the top's drop counts the partitions at
-no power, because their configuration entries give no GDS, so their
-current through the top's straps is not judged (run record of the top's
-drop).
+Weaknesses known from the work:
+
+- Mutants that still survive are slice 28 and 95, partition 3, 12, 15, 21,
+  90 and 98, and top 4, 24 and 26. The run record on the bench names what
+  each changes. For top 4 and 26 the specification gives no outcome at the
+  ports that differs. The slice zeroes the ports of a packet that is
+  neither TCP nor UDP again, and an inverted quiet indication only moves a
+  status bit by one AXI cycle in simulation.
+- The bus plan check measures a stage as the distance between its pins,
+  not its routed length.
+- The ECO counts every clock branch's delay buffers at the delay of one
+  sampled buffer.
+- No run asserts the core reset in each cycle of a COMMIT, for which the
+  interface gives no outcome.
+- No scan chain has a lockup element, and chains 3 and 4 step between
+  clk_axi and clk flops (design review, row R-24).
+- The top's drop counts the partitions at no power, because their
+  configuration entries give no GDS, so their current through the top's
+  straps is not judged (run record of the top's drop).
