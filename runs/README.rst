@@ -284,7 +284,8 @@ runs are the other files in this folder, and excerpts of reports stand in
    * - F1
      - gtpu_slice
      - 7904986
-     - rebuilt on a new machine to GDS and views; whole sign-off SIGNOFF OPEN (die area goal only)
+     - rebuilt on a new machine to GDS and views; whole sign-off SIGNOFF OPEN
+       (die area goal only), release run SIGNOFF FAIL on that goal
      - +2.1 (sign-off)
      - 0
      - +8.8 (FF, sign-off)

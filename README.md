@@ -18,8 +18,8 @@ folder at 4e5203a gives the same DEF, netlist and SPEF at every level.
 Every level is routed to GDS with no router marker.
 
 Release 1.0 is commit ea2313d. It records the release runs
-(`signoff run --release`) on these databases: F1 and F2 (runs table, row
-F6 release, made on the same partition databases) and F7 (row F7 release).
+(`signoff run --release`) on these databases: F1 and F2 (runs table, rows
+F1 and F2) and F7 (row F7 release).
 The encapsulation partition passes the release bars. The slice and the top
 fail them on the items that the pending list in `signoff/` holds, since a
 release run fails every open item. Release 1.0 replaces the earlier
