@@ -455,11 +455,14 @@ and SLVT recovery). Taking the area out of the north band instead, which
 carries few wires, keeps the channels' widths and routes at 62.2% in a
 54,602 um2 die, but the routed ECO ends 9.9 ps short on the configuration
 request registers (run record Slice at 62%: taking the area out of the
-height). The routed partition is 209.1 um by 138.8 um
-at 62.6% (runs R5 and F2). With the ingress strip at 64 um the placed top (run P11 of the
-runs table) is 959.0 um by 476.3 um with the notch from x = 575.4 um and
-y = 262.2 um. The ingress logic takes the strip's west 40 um, and the
-header falls through its east 24 um (section Bus plan).
+height).
+
+The routed partition is 209.1 um by 138.8 um at 62.6% (runs R5 and F2).
+With the ingress strip at 64 um the placed top (run P11) is 959.0 um by
+476.3 um with the notch from x = 575.4 um and y = 262.2 um. The ingress
+logic takes the strip's west 40 um, and the header runs down through its
+east 24 um from the input pins to the level of the partition's header pins
+(section Bus plan). We call that vertical run the fall.
 
 An SRAM's pins are all on one side edge, so inside a slice the 18 memories,
 1,269.6 um of column height in all, stand in vertical columns: a single

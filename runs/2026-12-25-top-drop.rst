@@ -185,7 +185,7 @@ gate higher on the tree, are the next steps for this path; neither was run
 here. Run F7 later gave the gate a clock branch of its own (run record of
 the ingress gate's branch).
 
-The own checks on F6 (``make`` targets on the make build): the route check,
+The project's own checks on F6 (``make`` targets on the make build): the route check,
 the bus plan check, the scan shift simulation, the four-state reset
 simulation, equivalence of the final netlist (EQUIVALENT) and the hand-off
 check pass. Flat timing misses setup at SS by 22.3 ps on 388 ends of the

@@ -99,7 +99,7 @@ bench and gatesim checks.
 | `tests/` | reference model tests (`tests/model/`) and bench inputs (`tests/cases/`) |
 | `formal/` | Murphi models of the path switch and the context pipe |
 | `constraints/` | SDC of each level by mode, and the top's bus plan |
-| `flow/` | layout scripts, one a stage, their make rules and the own checks |
+| `flow/` | layout scripts, one a stage, their make rules and the project's own checks |
 | `tools/` | the synthesis script, the tool commands and versions, with a README of its own |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `designs/` | design descriptions for the sign-off command, written by `designs/make_designs.py` |
