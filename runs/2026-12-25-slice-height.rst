@@ -81,6 +81,13 @@ congested gcells above y = 205 um).
      - not judged
      - not judged
      - global routing stops
+   * - A16
+     - A10 with the configuration request registers clocked one BUFx2 late
+     - 54,602
+     - about as A10
+     - 137%, 3.9%
+     - routed with 0 markers; ECO -34.5 ps on 31 ends after a second
+       repair
 
 A8 and A9 show that the south band and the spread street rows are what
 carries the slice's east-west wires: 7.5 um less south band, or one street
@@ -145,6 +152,19 @@ A12's netlist stopped global routing with crowding in the south band by the
 configuration pins, A13 routed it with a smaller reserve and ended far
 short (-49.7 ps after the ECO), and A14, with a wider south band, did not
 pass global routing.
+
+A16 gave the 44 configuration request registers their clock one buffer
+later than their leaves, so that the load enable's fanout has that much
+more time while hold repair pads the data pins. The clock tree's repair
+left hold misses of up to 53 ps at SS behind it, which later stages
+mended, and the routed ECO ended at -34.5 ps on 31 ends spread over the
+slice. Each of these changes moves the routed result by 20 ps or more
+either way, so A10's -9.9 ps is no reliable margin.
+
+A top built on A10's slice views (trial, the top's flow unchanged, F7's
+netlist) has a 958.9 um by 461.2 um die (442,196 um2, under the top's goal
+of 445,000 um2), routes with 0 markers and ends the flow's ECO at +1.5 ps
+of setup at SS and +10.0 ps of hold at FF. Its sign-off was not run.
 
 What it decides
 ---------------
