@@ -510,3 +510,24 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 5,442 (A11), 6,643 (A13) tracks
      - 0
      - die 54,602 um2
+   * - A16
+     - gtpu_slice
+     - 1448598 with trial settings
+     - A10 with the configuration request registers clocked one buffer
+       late, routed, ECO with a second repair
+     - -34.5
+     - -798.1
+     - +5.7 (FF)
+     - about as A10
+     - 0
+     - die 54,602 um2
+   * - top on A10
+     - gtpu_top
+     - 1448598, F7's netlist, A10's slice views
+     - trial through the flow's final stage; no sign-off
+     - +1.5 (flow)
+     - 0
+     - +10.0 (FF, flow)
+     - \-
+     - 0
+     - die 958.9 x 461.2 um, 442,196 um2
