@@ -512,7 +512,7 @@ runs are the other files in this folder, and excerpts of reports stand in
      - die 54,602 um2
    * - A16
      - gtpu_slice
-     - 1448598 with trial settings
+     - 5060a90 with trial settings
      - A10 with the configuration request registers clocked one buffer
        late, routed, ECO with a second repair
      - -34.5
@@ -523,7 +523,7 @@ runs are the other files in this folder, and excerpts of reports stand in
      - die 54,602 um2
    * - top on A10
      - gtpu_top
-     - 1448598, F7's netlist, A10's slice views
+     - aedccea, F7's netlist, A10's slice views
      - trial through the flow's final stage; no sign-off
      - +1.5 (flow)
      - 0
