@@ -83,7 +83,7 @@ specification, section RTL freeze.
 | Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F7, `make scan-sim` |
 | Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` |
 | Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 4 of 22 hops: both header hops (296 and 288 um against 180 um on M6), result station into res0_ (147 um) and configuration station to station (158 um, both against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F7, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases, `make handoff-check` passes (manifest of commit 931fd8f) | run F7 |
+| Hand-off views from one database | every view | 27 views from the three final databases, `make handoff-check` passes (manifest of commit d7fef5f, made again after release 1.0 from the same databases) | run F7 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
