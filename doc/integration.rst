@@ -56,7 +56,7 @@ pins are. The block uses M1 to M7 for signals and M8 and M9 for power.
      - M9
      - straps every 50 um for each rail
 
-The output pins stand 100 nm back from the notch's edge, because the router
+The output pins are placed 100 nm back from the notch's edge, because the router
 counts the notch as an obstruction. The header port delays assume that both
 neighbours abut the block: 306 ps of the 680 ps period for inputs and
 272 ps for outputs, counted from the mean clock arrival at the port
@@ -214,7 +214,7 @@ Scan flops are swapped in after the floorplan and stitched by location after
 global placement, eight chains at every level. Chain i runs as the RTL
 connects it, from scan_in[i] through chain i of u_slice0, u_slice1, u_slice2,
 u_slice3 and u_encap, and then through the top's own flops to scan_out[i].
-The scan inputs stand on the west edge level with the spine. Chains 0 to 2
+The scan inputs are on the west edge level with the spine. Chains 0 to 2
 take the top's flops west of the partition and leave on the west edge below
 the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
@@ -299,7 +299,7 @@ Memories
 
 The 93 memories (fakeram_256x128, fakeram_256x64, fakeram7_64x256 and
 fakeregfile_64x64) are the kit's abstract macros. They have a LEF view and a
-typical-only Liberty view, which stands at every corner with its delays
+typical-only Liberty view, which is used at every corner with its delays
 derated by 0.90 and 1.10, so every SS and FF figure on a memory path is an
 estimate. They have no layout, so they are empty cells in the GDS, and the
 memory powers of the specification (4 mW for a 256x128 or 64x256, 2.5 mW for

@@ -261,7 +261,7 @@ Encapsulation partition
 The park is 17 two-port 64x64 register files side by side, one 64-bit slice
 of the 1,088-bit header in each, addressed by tag. A header is registered at
 the partition's west pins and again beside the park, and written two cycles
-after it arrives. The 1,095 pins span the west edge while the park stands in
+after it arrives. The 1,095 pins span the west edge while the park lies in
 a row, so each of the two registers gets a cycle of wire. The header is
 still written more than ten cycles before its result can reach the merge, and
 it is read when its result is chosen by the merge. The merge takes at
@@ -439,7 +439,7 @@ strip under the notch, with the header output above it. The top's output
 stage holds eight 1,088-bit entries and the output port register, about
 9,800 flops, which that strip can't hold, and its wires would have run
 along it. On the placed top global routing asked for up to 34 times the
-tracks there. The partition's hout pins therefore stand along its whole east
+tracks there. The partition's hout pins therefore lie along its whole east
 edge, the output stage lies in the east arm beside the partition, and the header output row spans the notch's edge over it. The
 bit order turns with the wires, so the row runs from the last bit in the
 west to the first in the east. Its 1,090 pins take two M5 tracks each,
@@ -465,13 +465,13 @@ east 24 um from the input pins to the level of the partition's header pins
 (section Bus plan). We call that vertical run the fall.
 
 An SRAM's pins are all on one side edge, so inside a slice the 18 memories,
-1,269.6 um of column height in all, stand in vertical columns: a single
+1,269.6 um of column height in all, are placed in vertical columns: a single
 column on each outer side edge with its pins facing inward, and back-to-back
 pairs between them, with a channel of about 20 um in front of every pin edge.
 Pins on the north edge could only face the neighbouring memory, and the two
 side edges alone give 488 um of height.
 
-The partition's park stands in two rows of four columns, two register files
+The partition's park is placed in two rows of four columns, two register files
 high, with a 21 um band of logic between the rows. Columns pair back to back
 as in the slice, so each 20 um channel faces eight register files, 1,664
 pins, and the first channel along the west edge also holds the header's and
@@ -482,8 +482,8 @@ global routing. The band between the rows gives the crossing M2, M4 and M6
 within 57 um of every pin. The channel width is set by its cells and its
 turns: the cells of the first channel need 16 um at the placement density of
 0.68 and those of a park channel 12 um, and the rest takes the pin wires'
-turns from M4 onto M5. The 17th register file stands on the west endpoint
-bank. The four banks stand along the south edge east of a 24 um logic column,
+turns from M4 onto M5. The 17th register file is placed on the west endpoint
+bank. The four banks are placed along the south edge east of a 24 um logic column,
 with their pin edges facing the logic column, a channel between the middle
 pair and a 20 um channel along the east edge, which holds the output
 registers beside the hout pins.
@@ -560,7 +560,7 @@ and the valid. The header pins lie on the north arm's west edge (y = 264 to
 (y = 118 to 216 um), so the header must cross the spine's level somewhere.
 It does so in the ingress strip and then runs straight. Each bit gets a
 repeater beside its input register and a second one level with its station
-register, and the station registers stand in the order of the partition's
+register, and the station registers are placed in the order of the partition's
 pins over the height of their channel region. The input pins run upwards
 from bit 0 in the same order, so every bit falls between 146 and 258 um.
 Every header wire then crosses u_slice2 and u_slice3 on its own M6 track.
@@ -1091,7 +1091,7 @@ The tree is built for the top's registers alone, so that its skew limit keeps
 the port registers together (within -7 to +13 ps at SS and -6 to +6 ps at FF
 on the routed top of run T2). Each partition's clock pin then gets a branch
 of its own from the tree, ending in delay buffers that bring the partition's
-registers to the top's mean. The header's input registers stand behind the
+registers to the top's mean. The header's input registers are behind the
 ingress clock gate, and the tree builder hangs a gate on a leaf as if it were
 a register, so its own subtree (108 ps at SS) came on top and those
 registers were clocked up to 18 ps after the mean at FF (run F6). The gate
@@ -1101,7 +1101,7 @@ their tree-stage estimates, so each is aimed 12 ps (SS) and 8 ps (FF) early
 and the ECO counts its delay buffers again on the extracted clock (run
 record of the ingress gate's branch). The layout targets check both windows
 at both corners. The output stage's clock gate takes hdr_out_ready on its enable and
-stands about 125 ps before M at SS, because it drives eight entries'
+is clocked about 125 ps before M at SS, because it drives eight entries'
 subtrees. Its enable check lies outside the window, and only flat timing
 judges it.
 
@@ -1131,13 +1131,13 @@ therefore has one column of seven cuts and lands 522 nm of M6. A stack onto
 an M6 strap has four rows of up to eight square cuts and lands 578 nm of M7,
 where the kit's wide V6 bars would need M7 as wide as the 1.6 um M9 strap.
 
-The top's own cells are fed sideways on M6, whose straps stand every 5.4 um
+The top's own cells are fed sideways on M6, whose straps are placed every 5.4 um
 for each rail, from the M9 straps, since M8 comes down only every 50 um.
 Half of the top's power (17.6 of 35.4 mW on run F5) is drawn in the ingress
 strip, and at 288 nm the M6 straps there dropped 4.2% of VDD at the west
 edge, 37 um from the first VDD strap. The M6 straps are therefore 576 nm
 wide, the mesh starts 6.5 um in, so that the first VSS strap (x = 6.2 um)
-stands just west of the ingress logic and the first VDD strap (31.2 um)
+lies just west of the ingress logic and the first VDD strap (31.2 um)
 over it, and the ingress
 logic keeps 10 um off the west edge with two free sites beside every cell,
 which spreads it over about 240 um of height rather than 150. Trial tx17
@@ -1158,7 +1158,7 @@ u_slice2, u_slice3 and u_encap, and then through the top's own flops to the
 port scan_out[i]. Only the scan_out ports are rewired, so every partition's
 scan input is driven as in the RTL. Because the functional mode times every
 scan hop at the full clock (the scan flop's setup check on SI holds whatever
-scan_en is), no hop may cross the die. The scan inputs therefore stand on
+scan_en is), no hop may cross the die. The scan inputs are therefore placed on
 the west edge level with the spine, below the header pins, and run along
 the spine channel to u_slice0's scan inputs on its south edge. About a third
 of the top's flops lie west of the partition (3,884 in the ingress strip and

@@ -140,7 +140,7 @@ simulation.
 ## Open items
 
 The pending list in `signoff/` holds each miss with its figure. Those of
-the sign-off command stand under `LEVEL:CHECK`, and those of the project's
+the sign-off command are listed under `LEVEL:CHECK`, and those of the project's
 own checks (slice utilization, bus plan) under keys without a colon. The
 main open items are:
 
