@@ -88,6 +88,13 @@ congested gcells above y = 205 um).
      - 137%, 3.9%
      - routed with 0 markers; ECO -34.5 ps on 31 ends after a second
        repair
+   * - A17
+     - A16 with a 50 ps minimum input delay on cfg_req\_
+     - 54,602
+     - not read
+     - not read
+     - routed with 0 markers; ECO -59.5 ps on 12 ends after a second
+       repair, none of them on the configuration request registers
 
 A8 and A9 show that the south band and the spread street rows are what
 carries the slice's east-west wires: 7.5 um less south band, or one street
@@ -160,6 +167,15 @@ left hold misses of up to 53 ps at SS behind it, which later stages
 mended, and the routed ECO ended at -34.5 ps on 31 ends spread over the
 slice. Each of these changes moves the routed result by 20 ps or more
 either way, so A10's -9.9 ps is no reliable margin.
+
+A17 added a minimum input delay of 50 ps on cfg_req\_ to A16, which the
+top's side supports (flat timing of run F7 reads hold through that
+interface at +122.3 ps or more at FF), so that the late clock needs no
+padding on the request registers' data pins. The minimum delay does not
+change synthesis (the netlist is the same as A16's). The request registers
+then met setup, but the ECO ended at -59.5 ps on 12 other ends (the
+lookup's sel_endpoint, the pipes' stages and two output ports), which
+again shows the spread of the routed result at this density.
 
 A top built on A10's slice views (trial, the top's flow unchanged, F7's
 netlist) has a 958.9 um by 461.2 um die (442,196 um2, under the top's goal

@@ -521,6 +521,17 @@ runs are the other files in this folder, and excerpts of reports stand in
      - about as A10
      - 0
      - die 54,602 um2
+   * - A17
+     - gtpu_slice
+     - 5060a90 with trial settings
+     - A16 with a 50 ps minimum input delay on cfg_req\_, routed, ECO with
+       a second repair
+     - -59.5
+     - -296.0
+     - +7.2 (FF)
+     - \-
+     - 0
+     - die 54,602 um2
    * - top on A10
      - gtpu_top
      - aedccea, F7's netlist, A10's slice views
