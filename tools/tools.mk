@@ -9,3 +9,6 @@ PROVE_EQUAL := eqcheck
 
 # laypnr's options beyond OpenROAD's, which the layout scripts add by command and stage
 LAYOUT_OPTIONS := tools/layout_options.tcl
+
+# laypnr's own commands for the partitions' further ECO passes
+ECO_OPTIONS := tools/eco_options.tcl
