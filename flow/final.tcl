@@ -1,7 +1,11 @@
 # Final database, DEF and netlist, then timing on extracted parasitics
 
 source flow/load.tcl
-read_db $build/eco/$design.odb
+if {[info exists ::env(ECO_RESULT)]} {
+  read_db $::env(ECO_RESULT)
+} else {
+  read_db $build/eco/$design.odb
+}
 set ::clock_tree_built 1
 read_corner_timing
 

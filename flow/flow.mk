@@ -42,7 +42,8 @@ $(1)_BUILD := $(FLOW_BUILD)/$$($(1)_DESIGN)
 $(1)_RTL := $$(call partition_rtl,$(1))
 $(1)_SDC := $$(wildcard constraints/$$($(1)_DESIGN)/*.sdc)
 $(1)_ENV := DESIGN_NAME=$$($(1)_DESIGN) BUILD_DIR=$$($(1)_BUILD) DESIGN_DIR=flow/$$($(1)_DESIGN) \
-            SDC_FILE=constraints/$$($(1)_DESIGN)/func.sdc LAYOUT_OPTIONS=$$(LAYOUT_OPTIONS)
+            SDC_FILE=constraints/$$($(1)_DESIGN)/func.sdc LAYOUT_OPTIONS=$$(LAYOUT_OPTIONS) \
+            ECO_RESULT=$$($(1)_BUILD)/eco_scan/$$($(1)_DESIGN).odb
 
 $$($(1)_BUILD)/stamps/synth.sum: FORCE
 	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(FLOW_COMMON),$$(SYNTHESIZE) $$($(1)_PARAMETERS))
@@ -70,6 +71,27 @@ $$($(1)_BUILD)/stamps/$(2).sum: $$($(1)_$(3)_DB) FORCE
 $$($(1)_$(2)_DB): $$($(1)_BUILD)/stamps/$(2).sum
 	@mkdir -p $$(@D)
 	$$(call logged,$$($(1)_BUILD)/logs/$(2).log,env $$($(1)_ENV) $$(LAYOUT) flow/$(2).tcl)
+
+$(1)-$(subst _,-,$(2)): $$($(1)_$(2)_DB)
+.PHONY: $(1)-$(subst _,-,$(2))
+endef
+
+# Further ECO pass $(2) of partition $(1), of kind $(4) (setup, skew or scan), on the
+# output of stage $(3). A level that needs no pass takes its input unchanged,
+# as a copy that keeps the input's date, so the copy is dated anew.
+define eco_pass_rules
+$(1)_$(2)_DB := $$($(1)_BUILD)/$(2)/$$($(1)_DESIGN).odb
+
+$$($(1)_BUILD)/stamps/$(2).sum: $$($(1)_$(3)_DB) FORCE
+	$$(call content_stamp,$$($(1)_$(3)_DB) flow/eco_pass.tcl $(FLOW_COMMON) $$($(1)_SDC) \
+	  $$(addprefix flow/$$($(1)_DESIGN)/,place.tcl clock_tree.tcl route.tcl) \
+	  $(LAYOUT_OPTIONS) $(ECO_OPTIONS) $(PARTITION_SETTINGS),$$(LAYOUT) $(4))
+
+$$($(1)_$(2)_DB): $$($(1)_BUILD)/stamps/$(2).sum
+	@mkdir -p $$(@D)
+	$$(call logged,$$($(1)_BUILD)/logs/$(2).log,env $$($(1)_ENV) ECO_OPTIONS=$(ECO_OPTIONS) ECO_PASS=$(4) \
+	  ECO_INPUT=$$($(1)_$(3)_DB) ECO_OUTPUT=$$@ $$(LAYOUT) flow/eco_pass.tcl)
+	@touch $$@
 
 $(1)-$(subst _,-,$(2)): $$($(1)_$(2)_DB)
 .PHONY: $(1)-$(subst _,-,$(2))
@@ -123,7 +145,12 @@ $(call stage_rules,$(1),detailed_route,global_route,place.tcl,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),antenna,detailed_route,place.tcl,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),fill,antenna,,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),eco,fill,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS) flow/slvt_recovery.tcl)
-$(call stage_rules,$(1),final,eco,,$(LAYOUT_OPTIONS))
+$(call eco_pass_rules,$(1),eco_setup1,eco,setup)
+$(call eco_pass_rules,$(1),eco_setup2,eco_setup1,setup)
+$(call eco_pass_rules,$(1),eco_skew,eco_setup2,skew)
+$(call eco_pass_rules,$(1),eco_setup3,eco_skew,setup)
+$(call eco_pass_rules,$(1),eco_scan,eco_setup3,scan)
+$(call stage_rules,$(1),final,eco_scan,,$(LAYOUT_OPTIONS))
 $(call gds_rules,$(1))
 $(call view_rules,$(1),layout,.lef)
 $(call view_rules,$(1),SS,_ss.lib)
