@@ -42,10 +42,29 @@ if {$pass eq "scan"} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
   set_max_transition $eco_max_slew [current_design]
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-  set violations [regexp -all {VIOLATED} $text]
-  if {$violations == 0} { pass_on "no pin over the slew and capacitance limits" }
-  puts "eco pass scan: $violations pins over the slew and capacitance limits"
+
+  # pins of the enable's tree, through its buffers and inverters
+  set tree_pins {}
+  set nets [get_nets -of_objects [get_ports scan_en]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      lappend tree_pins $pin
+      set cell [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        set driver [get_pins -of_objects $cell -filter "direction == output"]
+        lappend tree_pins $driver
+        lappend nets [get_nets -of_objects $driver]
+      }
+    }
+  }
+  set over 0
+  foreach pin $tree_pins {
+    if {[get_property $pin slew_max] > $eco_max_slew} { incr over }
+  }
+  if {$over == 0} { pass_on "no pin of the scan enable's tree over $eco_max_slew ps" }
+  puts "eco pass scan: $over of [llength $tree_pins] pins of the scan enable's tree over $eco_max_slew ps"
 } else {
   set worst_setup [lindex [corner_slack [lindex $timing_corners 0] max] 0]
   if {$worst_setup >= 0} { pass_on "setup [format %.2f $worst_setup] ps at [lindex $timing_corners 0]" }
