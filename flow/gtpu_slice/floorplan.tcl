@@ -1,10 +1,11 @@
 # gtpu_slice floorplan settings
 
-# Outline. The netlist at 58% of the core comes to 60% once port buffers,
-# the clock tree and repair are in. At 60%, which comes to 62%, the streets
-# between stacked memories crowd, global routing detours the wires that
-# cross the columns, and the routed ECO ended 109 to 132 ps short of setup.
-set utilization 0.58
+# Outline. The netlist at 60.15% of the core comes to 62.0% once port
+# buffers, the clock tree and repair are in (60% came to 61.9%). The area
+# comes out of the height (north band below), since a narrower core crowded
+# the streets between stacked memories and the routed ECO ended 109 to
+# 132 ps short of setup.
+set utilization 0.6015
 set core_margin 2.16
 
 # Memory columns from west to east, each a table pattern, its master, the
@@ -33,8 +34,9 @@ set least_band 26.0
 # north edge as well as the one along the south edge, on the vertical layers
 # M3 and M5 (48.6 tracks a micron), of which the memories' escapes may take
 # a little over half. Channels whose two columns have more pins than that
-# carries in 22 um are widened.
-set north_band 15.0
+# carries in 22 um are widened. The north band holds few cells, and 6.9 um
+# routes without overflow where the south band could not lose as much.
+set north_band 6.86
 set escape_tracks 26.0
 set macro_orients {fakeram_256x128 {R0 MY} fakeram_256x64 {R0 MY} fakeram7_64x256 {R0 MY}}
 
