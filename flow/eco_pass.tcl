@@ -66,8 +66,11 @@ if {$pass eq "scan"} {
   if {$over == 0} { pass_on "no pin of the scan enable's tree over $eco_max_slew ps" }
   puts "eco pass scan: $over of [llength $tree_pins] pins of the scan enable's tree over $eco_max_slew ps"
 } else {
+  # Sign-off reads the slice's input ports up to 8 ps worse than the flow,
+  # whose mean clock arrival, from which the port budgets count, comes out
+  # earlier, so the passes go on until setup keeps the ECO's margin.
   set worst_setup [lindex [corner_slack [lindex $timing_corners 0] max] 0]
-  if {$worst_setup >= 0} { pass_on "setup [format %.2f $worst_setup] ps at [lindex $timing_corners 0]" }
+  if {$worst_setup >= $eco_setup_margin} { pass_on "setup [format %.2f $worst_setup] ps at [lindex $timing_corners 0]" }
   puts "eco pass $pass: setup [format %.2f $worst_setup] ps at [lindex $timing_corners 0]"
 }
 remove_fillers
@@ -88,8 +91,9 @@ switch $pass {
       $extraction_rules
   }
   scan {
-    # Design rules alone: setup and hold are met and keep no margin here.
-    repair_routed_level 0 0 $eco_electrical_margin $build/reports/eco_drc.rpt
+    # With the ECO's margins, since a repair of design rules alone took 5 ps
+    # of setup from the slice of run F9.
+    repair_routed_level $eco_setup_margin $hold_margin $eco_electrical_margin $build/reports/eco_drc.rpt
     set_case_analysis 0 [get_ports scan_en]
   }
   default {
