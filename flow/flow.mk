@@ -43,7 +43,7 @@ $(1)_RTL := $$(call partition_rtl,$(1))
 $(1)_SDC := $$(wildcard constraints/$$($(1)_DESIGN)/*.sdc)
 $(1)_ENV := DESIGN_NAME=$$($(1)_DESIGN) BUILD_DIR=$$($(1)_BUILD) DESIGN_DIR=flow/$$($(1)_DESIGN) \
             SDC_FILE=constraints/$$($(1)_DESIGN)/func.sdc LAYOUT_OPTIONS=$$(LAYOUT_OPTIONS) \
-            ECO_RESULT=$$($(1)_BUILD)/eco_scan/$$($(1)_DESIGN).odb
+            ECO_RESULT=$$($(1)_BUILD)/eco_ports/$$($(1)_DESIGN).odb
 
 $$($(1)_BUILD)/stamps/synth.sum: FORCE
 	$$(call content_stamp,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(FLOW_COMMON),$$(SYNTHESIZE) $$($(1)_PARAMETERS))
@@ -150,7 +150,8 @@ $(call eco_pass_rules,$(1),eco_setup2,eco_setup1,setup)
 $(call eco_pass_rules,$(1),eco_skew,eco_setup2,skew)
 $(call eco_pass_rules,$(1),eco_setup3,eco_skew,setup)
 $(call eco_pass_rules,$(1),eco_scan,eco_setup3,scan)
-$(call stage_rules,$(1),final,eco_scan,,$(LAYOUT_OPTIONS))
+$(call stage_rules,$(1),eco_ports,eco_scan,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS) flow/hold_buffers.tcl)
+$(call stage_rules,$(1),final,eco_ports,,$(LAYOUT_OPTIONS))
 $(call gds_rules,$(1))
 $(call view_rules,$(1),layout,.lef)
 $(call view_rules,$(1),SS,_ss.lib)

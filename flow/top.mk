@@ -49,13 +49,14 @@ $(TOP_synth_DB): $(TOP_BUILD)/stamps/synth.sum
 	  $(SYNTHESIZE))
 
 # Layout stage $(1), run by script $(2), reads the output of stage $(3) and
-# the top's settings $(4), and writes build/gtpu_top/$(1)/gtpu_top.odb.
+# the top's settings $(4), with any further inputs $(5), and writes
+# build/gtpu_top/$(1)/gtpu_top.odb.
 define top_stage
 TOP_$(1)_DB := $(TOP_BUILD)/$(1)/gtpu_top.odb
 
 $(TOP_BUILD)/stamps/$(1).sum: $$(TOP_$(3)_DB) $(TOP_VIEWS) FORCE
 	$$(call content_stamp,$$(TOP_$(3)_DB) $(2) $(FLOW_COMMON) $(TOP_SDC) $(TOP_PLAN) \
-	  $(TOP_VIEWS) $(LAYOUT_OPTIONS) flow/clock_arrival.tcl $(addprefix flow/gtpu_top/,$(4)),$(LAYOUT))
+	  $(TOP_VIEWS) $(LAYOUT_OPTIONS) flow/clock_arrival.tcl $(addprefix flow/gtpu_top/,$(4)) $(5),$(LAYOUT))
 
 $$(TOP_$(1)_DB): $(TOP_BUILD)/stamps/$(1).sum
 	@mkdir -p $$(@D)
@@ -79,7 +80,7 @@ $(eval $(call top_stage,global_route,flow/gtpu_top/top_global_route.tcl,clock_tr
 $(eval $(call top_stage,detailed_route,flow/detailed_route.tcl,global_route,place.tcl partitions.tcl))
 $(eval $(call top_stage,antenna,flow/antenna.tcl,detailed_route,place.tcl))
 $(eval $(call top_stage,fill,flow/fill.tcl,antenna,))
-$(eval $(call top_stage,eco,flow/gtpu_top/top_eco.tcl,fill,place.tcl partitions.tcl clock_tree.tcl branches.tcl route.tcl))
+$(eval $(call top_stage,eco,flow/gtpu_top/top_eco.tcl,fill,place.tcl partitions.tcl clock_tree.tcl branches.tcl route.tcl,flow/hold_buffers.tcl))
 $(eval $(call top_stage,final,flow/final.tcl,eco,partitions.tcl))
 
 # GDS from the final DEF, with each partition's own GDS in its cell and the

@@ -10,6 +10,7 @@ source $design_dir/place.tcl
 source $design_dir/clock_tree.tcl
 source $design_dir/route.tcl
 source $design_dir/branches.tcl
+source flow/hold_buffers.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -35,44 +36,9 @@ set eco_electrical_margin 20
 # hold buffers come out, largest first, while their delay at FF stays
 # within the hold slack less the margin. The repair below pads again any
 # end that the new wires leave short.
-proc path_hold_buffers {pin} {
-  with_output_to_variable text {
-    report_checks -path_delay min -to $pin -scenes [lindex $::timing_corners end] -digits 2
-  }
-  set buffers {}
-  set slack ""
-  foreach line [split $text \n] {
-    if {[regexp {^\s*([-0-9.]+)\s+[-0-9.]+\s+[v^]\s+(hold[0-9]+)/Y \(} $line -> delay name]} {
-      lappend buffers [list $name $delay]
-    }
-    regexp {^\s*([-0-9.]+)\s+slack} $line -> slack
-  }
-  list $slack $buffers
-}
-
-set removed {}
-set ends 0
-with_output_to_variable text {
-  report_checks -path_delay max -scenes [lindex $timing_corners 0] -format end -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max 0
-}
-foreach line [split $text \n] {
-  if {![regexp {^(\S+)\s+.*\(VIOLATED\)\s*$} $line -> endpoint]} continue
-  set pins [get_pins -quiet $endpoint]
-  if {[llength $pins] != 1} continue
-  lassign [path_hold_buffers $pins] slack buffers
-  if {$slack eq "" || ![llength $buffers]} continue
-  set budget [expr {$slack - $hold_margin}]
-  foreach entry [lsort -real -decreasing -index 1 $buffers] {
-    lassign $entry name delay
-    if {$delay > $budget || [dict exists $removed $name]} continue
-    dict set removed $name 1
-    set budget [expr {$budget - $delay}]
-  }
-  incr ends
-}
-set removed [dict keys $removed]
-puts "eco: [llength $removed] hold buffers out at $ends ends that miss setup"
+set ends [setup_ends 0]
+set removed [hold_buffers_out $ends $hold_margin]
+puts "eco: [llength $removed] hold buffers out at [llength $ends] ends that miss setup"
 
 # Clock branches on the extracted tree. The tree stage trims the delay
 # buffers at each partition's clock pin and at the ingress gate on estimated
@@ -181,6 +147,16 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/eco_drc.rpt
 repair_routed_level $eco_setup_margin $hold_margin $eco_electrical_margin $build/reports/eco_drc.rpt
+
+# In mission mode the scan enable is held at 0, and the timer then gives its
+# whole tree no slew, so no repair after placement sees it. Sign-off reads
+# its slew in both modes, and on run F7 found 59 pins of the east arm's
+# enable tree over the limit. The enable is freed for one more repair of
+# design rules alone, and its paths stay untimed.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_routed_level 0 0 $eco_electrical_margin $build/reports/eco_drc.rpt
+set_case_analysis 0 [get_ports scan_en]
 
 filler_placement $filler_cells
 global_connect
