@@ -37,7 +37,11 @@ foreach name {gtpu_slice gtpu_encap} {
 # that a branch starts early and ends on delay buffers at the pin.
 set partition_branch_buffer BUFx12f_ASAP7_75t_SL
 set partition_pad_buffer BUFx4_ASAP7_75t_SL
-set partition_branch_reach 400
+
+# A branch starts within 400 um where a tree buffer there is early enough,
+# and else up to 700 um off, since the tree's early levels can lie away from
+# the pin (u_slice0 of the top on run F9's slice).
+set partition_branch_reach {400 700}
 set partition_branch_spacing 100
 set partition_branch_delay 0.35
 set partition_branch_guard 30
@@ -48,6 +52,19 @@ set partition_branch_guard 30
 # the extracted clock.
 set partition_branch_aim {SS -12 FF -8}
 
-# The ingress clock gate's branch may start farther off, since the tree's
-# early levels can lie away from the west edge.
+# A long branch comes out later still. Its repeaters are placed on the line
+# from the start to the pin, and those that fall on a partition are moved
+# off it by legalization, which can leave a stage of 260 um: u_encap's
+# branch on the top of run F9's slice came out 43 ps late, and the ingress
+# gate's on the top of run F8's slice 60 ps late at FF, with no delay buffer
+# left for the trims to take away. Every branch therefore starts early by a
+# lead, which delay buffers at the pin make up, and the trims take away
+# where the branch comes out late.
+set branch_lead 40
+
+# The ingress clock gate's branch may start farther off still.
 set gate_branch_reach 700
+
+# At most so many delay buffers go in front of the tree's root where a
+# branch can't reach its pin in time.
+set tree_lead_limit 12

@@ -76,56 +76,74 @@ estimate_parasitics -placement
 # starts at the latest tree buffer within reach that is still early enough,
 # and delay buffers at the pin make up the rest.
 
-set tree_buffers {}
-set nets [list $clock_net]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni [concat $clock_root_buffer $clock_buffers]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend tree_buffers [list $inst $output]
-        lappend nets [$output getNet]
+# Buffers of the register tree from the clock port down, with their
+# arrivals, and the mean arrival of the top's registers
+proc survey_tree {} {
+  global clock_net clock_root_buffer clock_buffers slow_corner tree_buffers node_arrival top_mean
+  set tree_buffers {}
+  set node_arrival {}
+  set nets [list $clock_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ni [concat $clock_root_buffer $clock_buffers]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend tree_buffers [list $inst $output]
+          lappend nets [$output getNet]
+        }
       }
     }
   }
+  set top_mean [register_clock_mean clk $slow_corner]
+  foreach entry $tree_buffers {
+    lassign $entry inst output
+    dict set node_arrival [$inst getName] [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] $slow_corner]
+  }
+}
+set slow_corner [lindex $timing_corners 0]
+survey_tree
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
 }
 
-set slow_corner [lindex $timing_corners 0]
-set top_mean [register_clock_mean clk $slow_corner]
-foreach entry $tree_buffers {
-  lassign $entry inst output
-  dict set node_arrival [$inst getName] [clock_arrival [get_pins [$inst getName]/[[$output getMTerm] getName]] $slow_corner]
+# The latest tree buffer that can still reach the pin in time, sought within
+# each reach in turn
+proc find_branch_start {iterm target reach_limits} {
+  global tree_buffers node_arrival partition_branch_delay partition_branch_guard dbu
+  lassign [pin_location $iterm] pin_x pin_y
+  set start ""
+  foreach reach_limit $reach_limits {
+    foreach entry $tree_buffers {
+      lassign $entry node output
+      lassign [$node getLocation] node_x node_y
+      set reach [expr {abs($node_x / $dbu - $pin_x) + abs($node_y / $dbu - $pin_y)}]
+      if {$reach > $reach_limit} continue
+      set estimate [expr {[dict get $node_arrival [$node getName]] + $partition_branch_delay * $reach + $partition_branch_guard}]
+      if {$estimate > $target} continue
+      if {$start eq "" || $estimate > $best} {
+        set start $entry
+        set best $estimate
+      }
+    }
+    if {$start ne ""} break
+  }
+  return $start
 }
 
 # The first repeater stands beside the start, so that the tree above sees
 # one more input and no wire.
-proc start_branch {iterm target name reach_limit} {
-  global tree_buffers node_arrival partition_branch_delay partition_branch_guard \
-    partition_branch_spacing partition_branch_buffer dbu
-  set inst [$iterm getInst]
-  set pin_name [$inst getName]/[[$iterm getMTerm] getName]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set pin_x [expr {double($pin_x) / $dbu}]
-  set pin_y [expr {double($pin_y) / $dbu}]
-
-  set start ""
-  foreach entry $tree_buffers {
-    lassign $entry node output
-    lassign [$node getLocation] node_x node_y
-    set reach [expr {abs($node_x / $dbu - $pin_x) + abs($node_y / $dbu - $pin_y)}]
-    if {$reach > $reach_limit} continue
-    set estimate [expr {[dict get $node_arrival [$node getName]] + $partition_branch_delay * $reach + $partition_branch_guard}]
-    if {$estimate > $target} continue
-    if {$start eq "" || $estimate > $best} {
-      set start $entry
-      set best $estimate
-    }
-  }
+proc start_branch {iterm target name reach_limits} {
+  global node_arrival partition_branch_spacing partition_branch_buffer dbu
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  lassign [pin_location $iterm] pin_x pin_y
+  set start [find_branch_start $iterm $target $reach_limits]
   if {$start eq ""} {
-    error "clock tree: no tree buffer within $reach_limit um of $pin_name early enough for [format %.1f $target] ps"
+    error "clock tree: no tree buffer within [lindex $reach_limits end] um of $pin_name early enough for [format %.1f $target] ps"
   }
   lassign $start node output
   $iterm connect [$output getNet]
@@ -145,22 +163,14 @@ proc start_branch {iterm target name reach_limit} {
     $pin_name [$node getName] [dict get $node_arrival [$node getName]] $reach $stages]
 }
 
-set branch_insertion {}
-set branch_aim {}
-foreach iterm $partition_pins {
-  set inst [$iterm getInst]
-  dict set branch_insertion [$inst getName] [dict get $partition_insertion [[$inst getMaster] getName]]
-  dict set branch_aim [$inst getName] $partition_branch_aim
-  start_branch $iterm [expr {$top_mean - [dict get $partition_insertion [[$inst getMaster] getName] $slow_corner] \
-    + [dict get $partition_branch_aim $slow_corner]}] partition_clock $partition_branch_reach
-}
-
 # The header's input registers stand behind the ingress clock gate, which
 # the tree builder hangs on a leaf like a register. Its own subtree then comes
 # on top, and on run F6 those registers were clocked 18 ps after the mean at
 # FF, so hold repair padded every header input and the fall into the header
 # station started late. The gate gets a branch of its own like a partition
 # pin, aimed at the mean less the subtree's own insertion.
+set branch_insertion {}
+set branch_aim {}
 set input_gate [$block findInst u_ingress.u_input_gate.u_gate]
 set gate_pins [gated_clock_pins $input_gate]
 foreach corner $timing_corners {
@@ -168,13 +178,58 @@ foreach corner $timing_corners {
   dict set branch_aim [$input_gate getName] $corner [dict get $partition_branch_aim $corner]
 }
 set gate_clock [$input_gate findITerm CLK]
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  dict set branch_insertion [$inst getName] [dict get $partition_insertion [[$inst getMaster] getName]]
+  dict set branch_aim [$inst getName] $partition_branch_aim
+}
+
+proc branch_target {iterm} {
+  global top_mean slow_corner branch_insertion branch_lead
+  set name [[$iterm getInst] getName]
+  expr {$top_mean - [dict get $branch_insertion $name $slow_corner] - $branch_lead}
+}
+
+# The tree builder can make the register tree too short for the far
+# partition pins: on the top of run F9's slice no tree buffer could reach
+# u_slice0's clock pin by the top's mean less the slice's insertion. Delay
+# buffers then go in front of the tree's root, one at a time, so that the
+# top's registers are clocked later, and a branch may start from them.
+set lead_buffers 0
+while {1} {
+  set short {}
+  foreach iterm $partition_pins {
+    if {[find_branch_start $iterm [branch_target $iterm] $partition_branch_reach] eq ""} { lappend short $iterm }
+  }
+  if {[find_branch_start $gate_clock [branch_target $gate_clock] $gate_branch_reach] eq ""} { lappend short $gate_clock }
+  if {![llength $short]} break
+  if {$lead_buffers == $tree_lead_limit} {
+    error "clock tree: [llength $short] branches out of reach after $lead_buffers delay buffers at the root"
+  }
+  set roots [lmap iterm [$clock_net getITerms] {
+    expr {[$iterm isInputSignal] ? [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] : [continue]}
+  }]
+  lassign [[lindex $tree_buffers 0 0] getLocation] root_x root_y
+  insert_buffer -buffer_cell $partition_branch_buffer -load_pins [get_pins $roots] \
+    -location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]] \
+    -buffer_name tree_lead -net_name tree_lead
+  incr lead_buffers
+  estimate_parasitics -placement
+  survey_tree
+}
+puts [format "clock tree: %d delay buffers in front of the root, registers' mean %.1f ps at %s" \
+  $lead_buffers $top_mean $slow_corner]
+
+foreach iterm $partition_pins {
+  start_branch $iterm [branch_target $iterm] partition_clock $partition_branch_reach
+}
+
 set old_leaf ""
 foreach other [[$gate_clock getNet] getITerms] {
   if {[$other isOutputSignal]} { set old_leaf [$other getInst] }
 }
 $gate_clock disconnect
-start_branch $gate_clock [expr {$top_mean - [dict get $branch_insertion [$input_gate getName] $slow_corner]}] gate_clock \
-  $gate_branch_reach
+start_branch $gate_clock [branch_target $gate_clock] gate_clock $gate_branch_reach
 puts [format "clock tree: %d registers behind [$input_gate getName], %.1f ps inside at %s" [llength $gate_pins] \
   [dict get $branch_insertion [$input_gate getName] $slow_corner] $slow_corner]
 
@@ -275,7 +330,7 @@ report_corner_timing $build/reports/clock_tree_before_repair.txt
 # trimmed again before timing repair, which then sees them as they stay.
 # Repair leaves the branches alone.
 proc hold_partition_branches {} {
-  set ::branch_cells [get_cells {partition_clock* gate_clock*}]
+  set ::branch_cells [get_cells -quiet {partition_clock* gate_clock* tree_lead*}]
   set ::branch_nets [get_nets -of_objects [get_pins -of_objects $::branch_cells -filter "direction == output"]]
   set_dont_touch $::branch_cells
   set_dont_touch $::branch_nets
