@@ -446,16 +446,15 @@ west to the first in the east. Its 1,090 pins take two M5 tracks each,
 104.6 um, which the first outline's 107 um arm could not hold with its ends;
 the built outline gives the row 128 um or more.
 
-The outline follows the partitions' real sizes. The routed slice is 239 um
-by 227 um at 60% utilization (run R6), below 62% (section RTL freeze gives
-the areas). At 62% it routes, but the wires that cross its memory columns
-crowd the streets between stacked memories, global routing leads them
-round, and setup misses by 132 ps (run record Slice at 62% utilization,
-and SLVT recovery). Taking the area out of the north band instead, which
-carries few wires, keeps the channels' widths and routes at 62.2% in a
-54,602 um2 die, but the routed ECO ends 9.9 ps short on the configuration
-request registers (run record Slice at 62%: taking the area out of the
-height).
+The outline follows the partitions' real sizes. The routed slice is
+239.3 um by 219.2 um at 62.0% utilization, in a 243.6 um by 223.6 um die
+(54,458 um2, run F11). A narrower core at 62% crowds the streets between
+stacked memories, and global routing then leads the wires that cross the
+memory columns round, so setup missed by 132 ps (run record Slice at 62%
+utilization, and SLVT recovery). The slice therefore keeps the channels'
+widths of the 60% layout and takes the area out of the north band, which
+carries few wires (run records Slice at 62%: taking the area out of the
+height, and Slice at 62%: further ECO passes).
 
 The routed partition is 209.1 um by 138.8 um at 62.6% (runs R5 and F2).
 With the ingress strip at 64 um the placed top (run P11) is 959.0 um by
@@ -896,8 +895,8 @@ detours that the bus plan allows add a few microns to a stage.
      - 316 um, 207 ps
 
 A stronger driver hardly helps on minimum-width wire, since the wire's own
-resistance sets the edge. No minimum-width stage can cross a slice (243.7 um
-wide, 231.7 um high) with the channel beside it. 2W2S would, but the
+resistance sets the edge. No minimum-width stage can cross a slice (243.6 um
+wide, 223.6 um high) with the channel beside it. 2W2S would, but the
 sign-off's extraction takes its resistance per micron from the rules' one
 width a layer, so a 64 nm M6 wire is extracted at the 32 nm wire's
 11.9 ohm/um (run record of the header crossings and wide wires). The 2W2S
@@ -1177,7 +1176,7 @@ are 359 to 372 um.
 SLVT cells are at most 25% of each level's cells. Repair takes them where
 they gain, and at the end of the routed ECO a recovery pass swaps every
 SLVT logic cell whose paths keep the ECO's margins to the RVT or LVT cell of
-the same footprint. The routed slice then has 13.4% SLVT cells (run F1),
+the same footprint. The routed slice then has 13.5% SLVT cells (run F11),
 the partition 2.5% (run F2) and the top 20.2% (run F7), and the engine,
 with four slices, 13.5% (``make layout-targets`` on those runs).
 

@@ -542,3 +542,108 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - die 958.9 x 461.2 um, 442,196 um2
+   * - A18
+     - gtpu_slice
+     - 42d7345, A10's routed database
+     - trial: the routed clock tree evened out with 20 ps of useful skew,
+       then a fourth setup repair (run record Slice at 62%: further ECO
+       passes)
+     - -6.15 after the tree, +1.77 after the repair (flow)
+     - 0
+     - +3.3 (FF, flow)
+     - \-
+     - 0
+     - die 54,602 um2
+   * - F8
+     - gtpu_slice
+     - 812023e with A10's outline
+     - routed by make with the further ECO passes, which reproduced A10
+       and A18; sign-off stopped after slack (pass) and electrical (12 scan
+       enable pins over the slew limit, up to 358.5 ps)
+     - +1.77 (flow)
+     - 0
+     - +3.3 (FF, flow)
+     - \-
+     - 0
+     - 61.9%, die 54,602 um2
+   * - A19
+     - gtpu_slice
+     - 812023e with trial settings
+     - trial: netlist at 60.15% of the core, north band 6.86 um; the ECO
+       meets setup without further passes
+     - +6.05 (flow)
+     - 0
+     - +4.9 (FF, flow)
+     - \-
+     - 0
+     - 62.0%, die 54,457 um2
+   * - top on F8
+     - gtpu_top
+     - 812023e on F8's views
+     - routed by make; the ingress gate's branch started 666 um off and
+       its registers came 60.3 ps late at FF, so every header input was
+       padded for hold
+     - -75.4 (flow, 1,092 ends)
+     - -74,705 (flow)
+     - +10.1 (FF, flow)
+     - \-
+     - 0
+     - \-
+   * - t1
+     - gtpu_top
+     - top on F8's placement, trial settings
+     - trial: the ingress gate's branch started 40 ps early (203 um, three
+       repeaters), through the final stage
+     - +10.5 (flow)
+     - 0
+     - +10.2 (FF, flow)
+     - \-
+     - 0
+     - \-
+   * - F9
+     - gtpu_slice
+     - dd2cde1
+     - A19's outline routed by make; the scan pass repaired design rules
+       alone; sign-off SIGNOFF FAIL on slack only (75 input port ends)
+     - -6.9 (sign-off), +1.15 (flow)
+     - -127.9 (sign-off)
+     - +5.8 (FF, sign-off)
+     - \-
+     - 0
+     - 62.0%, die 54,458 um2
+   * - top on F9
+     - gtpu_top
+     - eb0c592 on F9's views
+     - routed by make after the tree's reach failed for u_slice0 and
+       u_encap's branch came out 43 ps late; delay buffers at the root and
+       every branch started 40 ps early; no sign-off
+     - +2.4 (flow, ECO)
+     - 0
+     - +11.0 (FF, flow)
+     - \-
+     - 0
+     - \-
+   * - F10
+     - gtpu_slice
+     - c3c9cd2
+     - setup passes to the ECO's 10 ps margin and the scan pass with the
+       ECO's margins; sign-off missed slack on 2 input port ends (its run
+       was overtaken by the next build, so only slack and electrical were
+       read)
+     - -0.8 (sign-off), +6.59 (flow)
+     - -1.0 (sign-off)
+     - +4.8 (FF, flow)
+     - \-
+     - 0
+     - 62.0%, die 54,458 um2
+   * - F11
+     - gtpu_slice
+     - 4c2ab87
+     - hold padding out of 24 input port paths short of the setup margin;
+       whole sign-off SIGNOFF PASS (28 passed)
+     - +2.7 (sign-off), +8.39 (flow)
+     - 0
+     - +4.3 (FF, sign-off), +0.35 (flow)
+     - \-
+     - 0
+     - 62.0%, 59,211 cells, SLVT 13.5%, die 54,458 um2

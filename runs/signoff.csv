@@ -45,18 +45,18 @@ gtpu_slice,bench_peak_throughput_gpps,1.4706
 gtpu_slice,bench_switch_end_markers,13
 gtpu_slice,bench_switch_headers_across_commits,107
 gtpu_slice,bench_throughput_gpps,1.4706
-gtpu_slice,cell_area_um2,9662.53
-gtpu_slice,core_area_um2,54421.1
-gtpu_slice,die_area_um2,56456
+gtpu_slice,cell_area_um2,9578.86
+gtpu_slice,core_area_um2,52458.4
+gtpu_slice,die_area_um2,54457.9
 gtpu_slice,excepted_endpoints,0
 gtpu_slice,exceptions,4
-gtpu_slice,hold_slack_ns,0.008787
+gtpu_slice,hold_slack_ns,0.004278
 gtpu_slice,period_ns,0.68
-gtpu_slice,power_mw,174.028
-gtpu_slice,setup_slack_ns,0.002116
+gtpu_slice,power_mw,173.645
+gtpu_slice,setup_slack_ns,0.00274
 gtpu_slice,synth_cells,45920
 gtpu_slice,timed_endpoints,59874
-gtpu_slice,wire_length_um,842182
+gtpu_slice,wire_length_um,826496
 gtpu_top,bench_half_switch_faults,0
 gtpu_top,bench_hot_slice_share,0.75
 gtpu_top,bench_latency_cycles,24
