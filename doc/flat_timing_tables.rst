@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F7; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F12; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F7 (ps)
+.. list-table:: gtpu_slice, flat timing of run F12 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,50 +11,50 @@
    * - key_valid, key_data
      - in
      - 460
-     - 96.4, 124.4, 136.7, 109.5
-     - 79.9
+     - 135.0, 141.8, 157.2, 140.1
+     - 77.7
    * - key_credit
      - out
      - 430
-     - 363.7, 207.7, 354.5, 228.0
-     - 42.5
+     - 241.8, 160.2, 185.5, 188.7
+     - 76.6
    * - res_valid, res_data
      - out
      - 430
-     - 109.7, 107.9, 130.4, 137.1
-     - 28.3
+     - 209.5, 112.0, 160.5, 115.3
+     - 46.1
    * - res_credit
      - in
      - 460
-     - 164.7, 175.2, 169.9, 131.6
-     - 122.7
+     - 159.4, 196.9, 162.7, 169.6
+     - 125.8
    * - cfg_req\_
      - in
      - 460
-     - 83.0, 120.6, 93.9, 110.5
-     - 122.3
+     - 133.7, 153.2, 137.3, 151.3
+     - 106.7
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 86.6, 116.2, 32.2, 68.2
-     - 51.7
+     - 76.4, 75.9, 43.0, 55.6
+     - 77.8
    * - rst_n
      - in
      - 460
-     - 201.9, 188.9, 212.4, 176.5
-     - 125.0
+     - 204.7, 180.4, 173.7, 177.3
+     - 154.0
    * - scan_in
      - in
      - 460
-     - 98.2, 94.6, 73.8, 73.6
-     - 35.6
+     - 100.1, 104.0, 93.0, 94.7
+     - 36.0
    * - scan_out
      - out
      - 430
-     - 94.6, 73.8, 73.6, 26.9
-     - 158.7
+     - 104.0, 93.0, 94.7, 32.7
+     - 144.4
 
-.. list-table:: gtpu_encap, flat timing of run F7 (ps)
+.. list-table:: gtpu_encap, flat timing of run F12 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,57 +65,57 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 19.1
-     - 146.3
+     - 68.0
+     - 111.3
    * - res0\_ to res3\_ valid and data
      - in
      - 460
-     - 62.4, 107.9, 62.9, 137.1
-     - 59.1
+     - 50.5, 112.0, 43.1, 115.3
+     - 63.5
    * - res0_credit to res3_credit
      - out
      - 430
-     - 167.9, 175.2, 153.9, 131.6
-     - 122.7
+     - 162.1, 196.9, 119.1, 169.6
+     - 146.5
    * - hout_valid, hout_data
      - out
      - 430
-     - 123.9
-     - 27.7
+     - 94.0
+     - 34.6
    * - hout_credit
      - in
      - 460
-     - 325.9
-     - 70.4
+     - 320.9
+     - 36.8
    * - tag_valid, tag_id
      - out
      - 430
-     - 157.4
-     - 119.2
+     - 123.5
+     - 141.9
    * - cfg_req\_
      - in
      - 460
-     - 114.8
-     - 100.8
+     - 173.1
+     - 63.5
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 130.6
-     - 85.9
+     - 91.1
+     - 87.4
    * - rst_n
      - in
      - 460
-     - 244.3
-     - 123.9
+     - 213.9
+     - 106.3
    * - scan_in
      - in
      - 460
-     - 26.9
-     - 159.1
+     - 32.7
+     - 144.4
    * - scan_out
      - out
      - 430
-     - 260.2
-     - 65.7
+     - 196.0
+     - 20.1
 
-In shift mode every path through these pins meets setup by at least 7554.6 ps and hold by at least 65.8 ps at SS and 27.7 ps at FF.
+In shift mode every path through these pins meets setup by at least 7555.8 ps and hold by at least 66.1 ps at SS and 34.6 ps at FF.

@@ -7,15 +7,15 @@ macro, built from four copies of the hardened slice, one hardened
 encapsulation partition and the top's own logic. The ports and registers are
 in the interface document (Conesus-GTPU interface), and the floorplan,
 clocking and budgets in the specification (Conesus-GTPU specification).
-Figures below come from the routed top of run F7 and the routed partitions of
-runs F1 and F2 in the runs table, unless another run is named.
+Figures below come from the routed top of run F12 and the routed partitions
+of runs F11 and F2 in the runs table, unless another run is named.
 
 Placement and pins
 ------------------
 
-The block is L-shaped, 959.04 um by 476.28 um, with the egress traffic
-manager's notch in the northeast corner from x = 575.424 um and
-y = 262.170 um. The traffic manager needs its buffer beside our output, so
+The block is L-shaped, 958.716 um by 460.080 um, with the egress traffic
+manager's notch in the northeast corner from x = 575.208 um and
+y = 253.260 um. The traffic manager needs its buffer beside our output, so
 the header output row lies on the north-facing edge beneath the notch, and
 the parser abuts the west edge of the north arm, where the header input
 pins are. The block uses M1 to M7 for signals and M8 and M9 for power.
@@ -31,26 +31,26 @@ pins are. The block uses M1 to M7 for signals and M8 and M9 for power.
      - hdr_in_ready, hdr_in_valid, hdr_in_data[1023:0] upwards from bit 0,
        hdr_in_meta[63:0]
      - M4
-     - y = 265.2 to 474.3
+     - y = 301.3 to 458.1
    * - notch floor, facing north
      - hdr_out_ready, hdr_out_valid, hdr_out_meta, hdr_out_data from the last
        bit in the west to bit 0 in the east
      - M5
-     - x = 795.8 to 952.6, at y = 262.0
+     - x = 786.3 to 943.1, at y = 253.1
    * - west, below the north arm
      - scan_in[7:0] level with the spine, scan_out[2:0] below them
      - M4
-     - scan_in at y = 243.4 to 244.8, scan_out at y = 192.3 to 192.7
+     - scan_in at y = 235.4 to 236.7, scan_out at y = 184.3 to 184.7
    * - south
-     - clk (x = 279.2), scan_en and test_mode (x = 297.5), rst_n
-       (x = 359.7)
+     - clk (x = 274.6), scan_en and test_mode (x = 297.5), rst_n
+       (x = 359.5)
      - M3
      -
    * - south, east arm
      - axi_aresetn, clk_axi_out, irq, the AXI4-Lite channels and
        scan_out[7:3]
      - M3
-     - x = 789.5 to 806.4; awprot, arprot and wstrb at x = 952.1 to 954.0
+     - x = 789.4 to 806.2; awprot, arprot and wstrb at x = 952.1 to 953.7
    * - top face
      - VDD and VSS
      - M9
@@ -140,7 +140,7 @@ hops have a station. The near slices (u_slice0, u_slice2) take dispatch
 straight from the ingress and send results through the result station, and
 the far slices (u_slice1, u_slice3) take dispatch through the dispatch
 station and send results straight into the partition. The longest routed
-bits, from the bus plan check of run F7 (``make top-check-bus-plan
+bits, from the bus plan check of run F12 (``make top-check-bus-plan
 TOP_STAGE=final``), are:
 
 .. list-table:: Longest routed bit of each partition hop
@@ -154,43 +154,43 @@ TOP_STAGE=final``), are:
      - Top's share
    * - dispatch into key\_
      - 162 um from the ingress
-     - 86 um from the station
+     - 113 um from the station
      - 171 um from the ingress
-     - 94 um from the station
+     - 108 um from the station
      - 460 ps
    * - configuration into cfg_req\_
-     - 167 um
+     - 173 um
      - 182 um
-     - 167 um
-     - 174 um
+     - 164 um
+     - 175 um
      - 460 ps
    * - res\_ to the result station
-     - 84 um
+     - 85 um
      -
-     - 81 um
+     - 85 um
      -
      - 430 ps
    * - res\_ straight into the partition
      -
      - 115 um
      -
-     - 101 um
+     - 100 um
      - 230 ps
    * - result station into res0\_ and res2\_
-     - 313 um
+     - 314 um
      -
-     - 293 um
+     - 295 um
      -
      - 460 ps
 
 The partition's own hops are 305 um from the header station into hin\_,
-354 um from tag\_ back to the station and 144 um from the configuration
+347 um from tag\_ back to the station and 163 um from the configuration
 bridge into its cfg_req\_. At about 0.85 ps a micron for minimum-width M6
-and 1.07 ps for M2 at SS, the longest, 354 um, costs about 300 ps of the
+and 1.07 ps for M2 at SS, the longest, 347 um, costs about 295 ps of the
 top's 460 ps, and the straight result hops about 100 ps of their 230 ps, so
 the wire fits every budget in all four placements.
 
-Flat timing of run F7 (``make flat-timing`` with extracted wires at every
+Flat timing of run F12 (``make flat-timing`` with extracted wires at every
 level) confirms both sides of every partition interface. The figures below
 are the worst path through each interface's partition pins, in ps, as
 ``make flat-timing`` writes them for each session (file
@@ -199,13 +199,14 @@ written from those files by ``flow/interface_tables.py``.
 
 .. include:: flat_timing_tables.rst
 
-Every interface meets setup at SS and hold at FF in both modes, and so does
-the whole flat run: setup at SS by 1.9 ps (functional) and hold at FF by
-10.0 ps (functional) and 9.4 ps (shift). The tightest setup paths are the
-header input ports into their input registers (+1.9 ps). The ingress clock gate has a clock branch
-of its own since run F7, so the input registers now arrive within 11.1 ps
-of the top's mean at FF, and the partitions' registers within 9.1 ps of it
-at both corners.
+Every interface meets setup at SS and hold at FF in both modes. The whole
+flat run meets hold at FF by 10.1 ps in both modes and setup at SS in shift
+mode, but misses functional setup at SS by 9.0 ps on two paths of the top's
+own, from hdr_out_ready into the output stage's head registers and its
+clock gate. Those registers are clocked about 22 ps before the top's mean
+at SS, and the ECO's hold repair had padded the path. On run F7 the flat
+run met setup by 1.9 ps. The partitions' registers lie within 16.2 ps of
+the top's mean (u_encap at FF, 1.2 ps over the layout target's window).
 
 Scan
 ----
@@ -220,7 +221,7 @@ the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
 and shifts at 10 ns, and the functional mode holds both low. The scan shift
 simulation of the routed netlists (``make scan-sim``, on the netlists of runs
-F1, F2 and F7) passes every chain:
+F11, F2 and F12) passes every chain:
 
 .. list-table::
    :header-rows: 1
