@@ -457,8 +457,9 @@ carries few wires (run records Slice at 62%: taking the area out of the
 height, and Slice at 62%: further ECO passes).
 
 The routed partition is 209.1 um by 138.8 um at 62.6% (runs R5 and F2).
-With the ingress strip at 64 um the placed top (run P11) is 959.0 um by
-476.3 um with the notch from x = 575.4 um and y = 262.2 um. The ingress
+With the ingress strip at 64 um and the 62% slice, the routed top (run
+F12) is 958.7 um by 460.1 um (441,087 um2 against the 445,000 um2 goal)
+with the notch from x = 575.2 um and y = 253.3 um. The ingress
 logic takes the strip's west 40 um, and the header runs down through its
 east 24 um from the input pins to the level of the partition's header pins
 (section Bus plan). We call that vertical run the fall.
@@ -599,11 +600,10 @@ by their distance, is held to the derived spacing of one layer a bus
 whose long stages cross the slices, and M2 (145 um) for the others, which
 may run low in the channels and the spine. Placement and repair still add
 repeaters 320 um apart (a slice with the ingress strip and a channel). On
-run F7 four hops break the spacing: both header hops (296 and 288 um), the
-result station into res0\_ (147 um) and the configuration station east to
-centre (158 um).
+run F12 three hops break the spacing: both header hops (282 and 287 um)
+and the configuration station east to centre (148 um).
 
-.. list-table:: Hops of the routed top, run F7 (um)
+.. list-table:: Hops of the routed top, run F12 (um)
    :header-rows: 1
 
    * - Bus
@@ -616,157 +616,157 @@ centre (158 um).
    * - header
      - input\_register
      - header\_station
-     - 590
-     - 500
-     - 830
-     - 296
+     - 555
+     - 516
+     - 821
+     - 282
    * - header
      - header\_station
      - u\_encap/hin\_*
      - 305
-     - 284
+     - 282
      - 512
-     - 288
+     - 287
    * - header out
      - u\_encap/hout\_*
      - output\_stage
-     - 228
-     - 99
-     - 553
-     - 106
+     - 218
+     - 97
+     - 542
+     - 122
    * - tag return
      - u\_encap/tag\_*
      - tag\_station
-     - 354
-     - 330
+     - 347
+     - 322
      - 512
-     - 139
+     - 102
    * - dispatch
      - dispatch\_register
      - u\_slice0/key\_*
      - 162
-     - 99
-     - 635
-     - 121
+     - 102
+     - 625
+     - 95
    * - dispatch
      - dispatch\_register
      - u\_slice2/key\_*
      - 171
-     - 105
-     - 649
-     - 121
+     - 107
+     - 639
+     - 95
    * - dispatch
      - dispatch\_register
      - dispatch\_station
-     - 362
-     - 315
-     - 687
-     - 126
+     - 355
+     - 317
+     - 677
+     - 128
    * - dispatch
      - dispatch\_station
      - u\_slice1/key\_*
-     - 86
-     - 50
+     - 113
+     - 49
      - 307
-     - 65
+     - 69
    * - dispatch
      - dispatch\_station
      - u\_slice3/key\_*
-     - 94
-     - 51
+     - 108
+     - 50
      - 307
-     - 62
+     - 66
    * - result
      - u\_slice0/res\_*
      - result\_station
-     - 84
+     - 85
      - 46
      - 307
-     - 84
+     - 83
    * - result
      - u\_slice2/res\_*
      - result\_station
-     - 81
-     - 44
+     - 85
+     - 46
      - 307
-     - 80
+     - 81
    * - result
      - result\_station
      - u\_encap/res0\_*
-     - 313
-     - 296
-     - 502
-     - 147
+     - 314
+     - 297
+     - 503
+     - 112
    * - result
      - result\_station
      - u\_encap/res2\_*
-     - 293
-     - 279
-     - 502
-     - 121
+     - 295
+     - 281
+     - 503
+     - 108
    * - result
      - u\_slice1/res\_*
      - u\_encap/res1\_*
      - 115
-     - 73
-     - 464
-     - 102
+     - 75
+     - 465
+     - 104
    * - result
      - u\_slice3/res\_*
      - u\_encap/res3\_*
-     - 101
+     - 100
      - 68
-     - 450
-     - 91
+     - 451
+     - 95
    * - configuration
      - cfg\_bridge
      - cfg\_station\_east
-     - 418
-     - 354
-     - 790
-     - 142
+     - 412
+     - 352
+     - 780
+     - 130
    * - configuration
      - cfg\_station\_east
      - cfg\_station\_centre
-     - 295
+     - 294
      - 272
      - 383
-     - 158
+     - 148
    * - configuration
      - cfg\_station\_east
      - u\_slice1/cfg\_req\_*
      - 182
-     - 160
+     - 159
      - 345
-     - 141
+     - 109
    * - configuration
      - cfg\_station\_east
      - u\_slice3/cfg\_req\_*
-     - 174
-     - 152
+     - 175
+     - 151
      - 345
-     - 141
+     - 109
    * - configuration
      - cfg\_station\_centre
      - u\_slice0/cfg\_req\_*
-     - 167
-     - 151
+     - 173
+     - 150
      - 345
-     - 105
+     - 93
    * - configuration
      - cfg\_station\_centre
      - u\_slice2/cfg\_req\_*
-     - 167
-     - 145
+     - 164
+     - 147
      - 331
-     - 111
+     - 106
    * - configuration
      - cfg\_bridge
      - u\_encap/cfg\_req\_*
-     - 144
-     - 125
-     - 595
-     - 115
+     - 163
+     - 132
+     - 584
+     - 108
 
 Repeater spacing
 ^^^^^^^^^^^^^^^^
@@ -956,17 +956,20 @@ against that spacing.
      - M2 to M5 in the channels
      - 145 um
 
-On run F7 both header hops break the spacing (296 and 288 um, section Bus
-plan), and 1,669 of the 1,728 pins over the slew limit in its sign-off are
-on the header. The rest are on the scan enable's tree in the east arm.
+On run F12 both header hops break the spacing (282 and 287 um, section
+Bus plan), and the pins over the slew limit in its sign-off are on the
+header (TOP_SLEW). The scan enable's tree in the east arm, with 59 pins over
+the limit on run F7, is now repaired at the end of the ECO with the enable
+freed, since mission mode's constant gives it no slew in the flow's timer
+(run record Slice at 62%: further ECO passes).
 The header's repeaters are BUFx6f LVT, placed as RVT and swapped once
 placement is done, because the tree builder followed the placement's small
 changes with a different tree (run record of the ingress gate's branch). A
 fall stepped at the M3 spacing (150 um) was tried in the same record and
 not kept, since each time it moved the top's clock out of a port window
-while the crossing behind it still broke the limit. The result station's
-hop into res0\_ and the configuration stations' hop break the M2 figure by
-2 and 13 um on run F7.
+while the crossing behind it still broke the limit. The configuration
+stations' hop breaks the M2 figure by 3 um on run F12 (13 um on run F7),
+and the result station's hop into res0\_ keeps it (112 um).
 
 A row of slices holds 3,619 M6 tracks. The top's M6 supply straps, 576 nm
 for each rail every 5.4 um since commit c1842e9 (section Power and scan),
@@ -996,9 +999,9 @@ register to an output pin, so its ports are budgeted at 460 ps of input delay
 and 430 ps of output delay against the mean clock arrival, in both modes.
 Repeated minimum-width M6 or M7 wire costs about 0.85 ps a micron at SS
 with derates, and M2 about 1.07 ps. The farthest hops over the four slice
-placements, as the bus plan check reads run F7, are 305 um from the header
-station into hin\_ (about 260 ps), 354 um for the freed tags (about
-300 ps) and 313 um from the result station into res0\_ (about 270 ps), all
+placements, as the bus plan check reads run F12, are 305 um from the header
+station into hin\_ (about 260 ps), 347 um for the freed tags (about
+295 ps) and 314 um from the result station into res0\_ (about 270 ps), all
 within the top's 460 ps. A result bus that runs straight from a far slice
 into the partition has a register at both ends, which leaves 230 ps for the
 top's wire, and its longest bit (115 um) takes about 100 ps.
@@ -1177,7 +1180,7 @@ SLVT cells are at most 25% of each level's cells. Repair takes them where
 they gain, and at the end of the routed ECO a recovery pass swaps every
 SLVT logic cell whose paths keep the ECO's margins to the RVT or LVT cell of
 the same footprint. The routed slice then has 13.5% SLVT cells (run F11),
-the partition 2.5% (run F2) and the top 20.2% (run F7), and the engine,
+the partition 2.5% (run F2) and the top 19.8% (run F12), and the engine,
 with four slices, 13.5% (``make layout-targets`` on those runs).
 
 RTL freeze

@@ -248,13 +248,72 @@ targets (62.0%, SLVT 13.5%), the route check (0 router markers), the
 floorplan check, scan shift through the eight chains, the four-state
 reset simulation and equivalence (eqcheck, EQUIVALENT).
 
-F12, the top on F11's views: TOP_F12.
+The top of run F12
+------------------
+
+F12 is the top that ``make`` builds on F11's views at eb0c592: one delay
+buffer in front of the tree's root, every branch started 40 ps early, and
+the ECO's scan enable repair. Its outline is 958.7 um by 460.1 um
+(441,087 um2 against the 445,000 um2 goal). The flow's final stage reads
+setup at SS at -10.3 ps on 3 ends and hold at FF at +10.1 ps. The three
+ends are hdr_out_ready into the output stage (head_q[6][0] and its clock
+gate), and flat timing reads the same paths at -9.0 ps. The ECO's own
+closing report had read +0.5 ps.
+
+That gap has one cause. The port budgets count from a reference register
+at the mean clock arrival, and the SDC picks it when it is read, at the
+start of the ECO. The ECO then changes the partitions' and the ingress
+gate's branch delay buffers, which moves the mean, and its repair works
+against the old reference. The final stage reads the SDC anew. Trials
+from F12's fill database, each through the final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change in the top's ECO
+     - ECO report, setup SS
+     - Final stage, setup SS
+   * - F12
+     - none
+     - +0.53
+     - -10.34 (3 ends)
+   * - t2
+     - on F12's ECO database, hold buffers out again at the failing ends,
+       then a repair
+     - \-
+     - -0.42 (1 end)
+   * - t3
+     - the same inside the ECO, before the scan enable's repair
+     - +0.52
+     - -7.87 (8 ends)
+   * - t4
+     - the scan enable's repair without hold repair
+     - +1.61
+     - -11.52 (3 ends)
+   * - t5
+     - the SDC read again after the branch changes, before the repair
+     - +0.25
+     - +0.25, hold at FF +10.06
+
+t5 removes the gap, but it came after F12's sign-off had started, and a
+second sign-off of the top did not fit in the session, so the flow keeps
+F12's ECO and t5 is the next step. F12's own checks: flat timing misses
+as above; the layout targets fail on the port registers' window at FF
+(-12.5 to +19.3 ps against -12 to +13 ps) and on u_encap's registers
+(+16.2 ps at FF against 15 ps), since its branch now starts 372 um away
+near the root and ends 10 ps later at FF than at SS; the bus plan check
+fails on 3 of 22 hops (the two header hops and the configuration hop by
+3 um); the route check, scan shift (chains of 10,226 to 10,522 flops),
+the four-state reset simulation and equivalence (EQUIVALENT) pass.
+
+TOP_SIGNOFF
 
 What was not run
 ----------------
 
-A18, A19 and t1 were judged by the flow's own extraction and timing. F8's
-sign-off was stopped after its electrical result, and F10's was overtaken
-by the next build of the slice, so neither was read beyond slack and
-electrical. The tops on F8's and F9's views were not signed off. The trial
+A18, A19 and t1 to t5 were judged by the flow's own extraction and
+timing. F8's sign-off was stopped after its electrical result, and F10's
+was overtaken by the next build of the slice, so neither was read beyond
+slack and electrical. The tops on F8's and F9's views were not signed off. The trial
 folders and their scripts are not kept in the repository.

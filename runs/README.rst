@@ -647,3 +647,15 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - 62.0%, 59,211 cells, SLVT 13.5%, die 54,458 um2
+   * - t2 to t5
+     - gtpu_top
+     - F12's fill or ECO database, trial settings
+     - trials on the gap between the ECO's report and the final stage:
+       hold buffers out again (t2, t3), the scan enable's repair without
+       hold repair (t4), the SDC read again after the branch changes (t5)
+     - -0.42, -7.87, -11.52, +0.25 (flow, final stage)
+     - \-
+     - +10.1 (FF, flow)
+     - \-
+     - 0
+     - \-
