@@ -283,15 +283,17 @@ straps in the channels and arms. The slices bring their supply up to M5
 straps and the partition to M6, and the top drops via stacks onto them. The
 chip must feed VDD and VSS from bumps on the 50 um grid of each rail, over
 the M9 straps. The static drop limit of 3% at SS is shared as 2.0% for the
-top and 1.0% for each partition. The sign-off runs read 0.75% in the slice
-(F1), 0.83% in the partition (F2) and 1.75% (VDD) and 1.72% (VSS) in the top (F7), so the
-levels add to at most 2.58%. Note that the top's figure counts the
+top and 1.0% for each partition. The sign-off runs read 0.73% (VDD) and
+0.70% (VSS) in the slice (F11), 0.83% in the partition (F2) and 2.51% (VDD)
+and 3.19% (VSS) in the top (F12). The top's figure is over its 2.0%, so the
+levels add to as much as 4.02% against 3%, and the top's drop is an open
+item (run F7's top read 1.75% and 1.72%). Note that the top's figure counts the
 partitions at no power, since their timing views carry none, so the
 partitions' current through the top's straps to their pins is not judged.
 
 Power at SS, as each sign-off run's power check reads it with the bench's activity,
-is 174.0 mW for a slice, 227.5 mW for the partition (runs F1 and F2) and
-36.4 mW for the top's own cells (run F7), about 960 mW for the whole engine. Every figure that
+is 173.6 mW for a slice, 227.5 mW for the partition (runs F11 and F2) and
+37.2 mW for the top's own cells (run F12), about 960 mW for the whole engine. Every figure that
 includes a memory is an estimate, because the memories' power is only what
 their Liberty views state.
 
@@ -418,7 +420,7 @@ the hand-off with one filler removed from the slice's database):
    ...
    handoff-check: 27 views, 3 databases, 18 files read by sign-off and flat timing, 11 failures: FAIL
 
-On the databases of runs F1, F2 and F7 every view and database matches, and
+On the databases of runs F11, F2 and F12 every view and database matches, and
 the check passes: 27 views from 3 databases, and the 18 files that the
 top's sign-off and flat timing read are the hand-off's own. The views of
 run T2 had been written without the partitions' wires and failed it.

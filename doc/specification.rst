@@ -958,7 +958,7 @@ against that spacing.
 
 On run F12 both header hops break the spacing (282 and 287 um, section
 Bus plan), and the pins over the slew limit in its sign-off are on the
-header (TOP_SLEW). The scan enable's tree in the east arm, with 59 pins over
+header (1,357 pins at SS). The scan enable's tree in the east arm, with 59 pins over
 the limit on run F7, is now repaired at the end of the ECO with the enable
 freed, since mission mode's constant gives it no slew in the flow's timer
 (run record Slice at 62%: further ECO passes).
@@ -1145,7 +1145,9 @@ logic keeps 10 um off the west edge with two free sites beside every cell,
 which spreads it over about 240 um of height rather than 150. Trial tx17
 estimated 1.9% (VDD) and 1.7% (VSS) for this arrangement, and the sign-off
 of run F6 reads 1.78% and 1.60% (run record of the top's drop), that of
-run F7 1.75% and 1.72%. The wider straps take about a quarter of M6 over the slices,
+run F7 1.75% and 1.72%. Run F12 reads 2.51% and 3.19%, over the top's
+2.0%, at the clock branch repeaters that now stand together in the centre
+channel (an open item). The wider straps take about a quarter of M6 over the slices,
 against an eighth before.
 
 The static drop limit of 3% is shared as 2.0% for the top and 1.0% for each

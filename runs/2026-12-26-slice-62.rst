@@ -307,7 +307,47 @@ fails on 3 of 22 hops (the two header hops and the configuration hop by
 3 um); the route check, scan shift (chains of 10,226 to 10,522 flops),
 the four-state reset simulation and equivalence (EQUIVALENT) pass.
 
-TOP_SIGNOFF
+F12's whole sign-off (``--record``) ends SIGNOFF FAIL with 24 checks
+passing, among them rtl, equiv, the bench, gatesim, LVS, the grid, routing
+and power. It failed ir and goals, and leaves slack and electrical open:
+
+.. list-table:: Run F12, gtpu_top, sign-off figures
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - setup, func (ps)
+     - -47.2 (148 ends)
+     - +88.7
+     - +138.8
+   * - hold, func (ps)
+     - +31.3
+     - +20.8
+     - +9.0
+   * - slew over 320 ps (pins)
+     - 1,357
+     - 1,306
+     - 1,253
+
+Of the 148 setup ends, 101 are the header station's paths into u_encap's
+hin_ pins (worst -41.6 ps) and 45 the header input registers' paths into
+the station (worst -47.2 ps), both over a slice crossing; one is the
+configuration drain (-3.3 ps) and one hdr_out_ready (-0.0 ps). Every slew
+pin is on the header (733 at hin_ pins, 574 at the station, 50 at
+repeaters), worst 617.6 ps. Shift mode meets setup by 7.52 ns and hold at
+FF by 9.0 ps. DRC passes (284,936 markers in the stock block's rules, not
+judged) and the die item passes at 441,090 um2. Power is 37.2 mW for the
+top's own cells. The static drop fails at 2.51% of VDD and 3.19% of VSS
+against 2.0%, worst at gate_clock31356 (309.4, 128.3 um) in the centre
+channel: the branches of u_slice0, u_slice2, u_encap and the ingress gate
+now start near the root at the channel's south end and run up it, so their
+repeaters stand together there (run F7: 1.75% and 1.72%). The goals check
+failed only on the die goal's pending row, which was removed from the list
+after the run had read it. The run's own report did not survive the
+machine it ran on, so no excerpt of it is kept in ``excerpts/``; the
+figures above were read from it when it ended.
 
 What was not run
 ----------------

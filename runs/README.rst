@@ -647,6 +647,18 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - 62.0%, 59,211 cells, SLVT 13.5%, die 54,458 um2
+   * - F12
+     - gtpu_top
+     - eb0c592
+     - routed by make on F11's and F2's views, GDS; whole sign-off
+       SIGNOFF FAIL (24 passed; failed: ir, goals; open: setup, slew)
+     - -47.2 (sign-off, 148 ends; -10.3 in the flow)
+     - \-
+     - +31.3 (SS), +9.0 (FF)
+     - \-
+     - 0
+     - 441,087 um2 die, 72.2% of the L core, SLVT 19.8%, engine 13.5%,
+       drop 2.51% (VDD) and 3.19% (VSS)
    * - t2 to t5
      - gtpu_top
      - F12's fill or ECO database, trial settings

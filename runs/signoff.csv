@@ -74,16 +74,16 @@ gtpu_top,bench_peak_throughput_gpps,1.4706
 gtpu_top,bench_switch_end_markers,13
 gtpu_top,bench_switch_headers_across_commits,107
 gtpu_top,bench_throughput_gpps,1.4706
-gtpu_top,cell_area_um2,12566.4
-gtpu_top,core_area_um2,455223
-gtpu_top,die_area_um2,456772
+gtpu_top,cell_area_um2,12984.9
+gtpu_top,core_area_um2,439555
+gtpu_top,die_area_um2,441086
 gtpu_top,excepted_endpoints,32
 gtpu_top,exceptions,8
-gtpu_top,hold_slack_ns,0.009031
+gtpu_top,hold_slack_ns,0.008969
 gtpu_top,max_delays_ns,10.68
 gtpu_top,period_ns,0.68
-gtpu_top,power_mw,36.3766
-gtpu_top,setup_slack_ns,-0.062673
-gtpu_top,synth_cells,42340
+gtpu_top,power_mw,37.2015
+gtpu_top,setup_slack_ns,-0.047184
+gtpu_top,synth_cells,42484
 gtpu_top,timed_endpoints,76172
-gtpu_top,wire_length_um,1.95354e+06
+gtpu_top,wire_length_um,1.9654e+06

@@ -20,7 +20,15 @@ routed to GDS with no router marker.
   utilization and a 54,458 um2 die against the 54,700 um2 goal.
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run and in its release
   run (F2), at 62.6% utilization and a 29,017 um2 die against 29,400 um2.
-- gtpu_top: TOP_VERDICT
+- gtpu_top: SIGNOFF FAIL in its whole run (F12). 24 checks pass, among
+  them rtl, equiv, the bench and gatesim, DRC, LVS, the grid, routing,
+  power, crossings and hold in every mode and corner, and its die
+  (441,090 um2) meets the 445,000 um2 goal. It misses setup at SS by
+  47.2 ps on the header's slice crossings, the slew limit at 1,357 pins,
+  all on those crossings, and the static drop (2.51% of VDD and 3.19% of
+  VSS against 2.0%) at clock branch repeaters in the centre channel. Its
+  goals check failed only because the die goal's pending row was removed
+  from the list 30 s after the run had read it; its die item passed.
 
 Release 1.0 is commit ea2313d. It records the release runs
 (`signoff run --release`) on the databases of that time: the slice of run
@@ -56,16 +64,16 @@ specification, section RTL freeze.
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn | bench test=peak |
 | Path switch order | end marker first, no half switch | 0 order faults, 0 half-switch faults | bench test=switch, test=counterexamples |
-| Setup at SS, sign-off | 0 ps | slice +2.7, partition +17.0, top TOP_SETUP | runs F11, F2, F12 |
-| Hold at FF, sign-off | 0 ps | slice +4.3, partition +9.3, top TOP_HOLD | runs F11, F2, F12 |
+| Setup at SS, sign-off | 0 ps | slice +2.7, partition +17.0, top -47.2 (148 ends, 146 on the header's slice crossings; -10.3 in the flow) | runs F11, F2, F12 |
+| Hold at FF, sign-off | 0 ps | slice +4.3, partition +9.3, top +9.0 | runs F11, F2, F12 |
 | Slice size | about 60,000 cells | 59,211 routed, SESSION_PIPES 2 | run F11 |
 | Partition size | about 45,000 cells | 48,640 routed | run F2 |
 | Partition utilization | 62% | slice 62.0%, partition 62.6% | runs F11, F2, `make layout-targets` |
-| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,458, partition 29,017, top TOP_DIE | runs F11, F2, F12 |
+| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,458, partition 29,017, top 441,090 | runs F11, F2, F12 |
 | SLVT share | at most 25% of cells | slice 13.5%, partition 2.5%, top 19.8%, engine 13.5% | `make layout-targets` on F11, F2, F12 |
-| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73% (VDD) and 0.70% (VSS), partition 0.83%; TOP_IR (the top counts the partitions at no power) | runs F11, F2, F12 |
-| Power at SS | | slice 173.6 mW, partition 227.5 mW, top TOP_POWER mW of its own cells; engine about TOP_ENGINE mW with four slices (estimate: memories at their Liberty powers) | runs F11, F2, F12 |
-| DRC, LVS, router markers | clean | 0 router markers at every level; TOP_DRC | runs F11, F2, F12 |
+| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73% (VDD) and 0.70% (VSS), partition 0.83%; top 2.51% (VDD) and 3.19% (VSS), over its 2.0% (the top counts the partitions at no power) | runs F11, F2, F12 |
+| Power at SS | | slice 173.6 mW, partition 227.5 mW, top 37.2 mW of its own cells; engine about 960 mW with four slices (estimate: memories at their Liberty powers) | runs F11, F2, F12 |
+| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass at every level | runs F11, F2, F12 |
 | Mutants | 26 of 30 and 14 of 20 | slice 29/30 and 19/20, partition 26/30 and 18/20, top 27/30 and 20/20 | sign-off mutants groups |
 | Equivalence of the last netlists | proved | `make equiv` proves all three levels (the slice and the top again on F11 and F12); rtl and equiv of the sign-off pass at every level | runs F11, F2, F12 |
 | Flat timing, extracted, SS and FF | met | misses SS functional setup by 9.0 ps on 2 paths from hdr_out_ready into the output stage; FF hold +10.1 ps in both modes; SS shift met; every partition interface met | run F12, `make flat-timing` |
@@ -73,7 +81,7 @@ specification, section RTL freeze.
 | Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F12, `make scan-sim` |
 | Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` |
 | Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (282 and 287 um against 180 um on M6) and configuration station to station (148 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F12, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | HANDOFF | run F12 |
+| Hand-off views from one database | every view | 27 views from the three final databases (F11, F2, F12), `make handoff-check` passes (manifest of commit a8d98c8) | run F12 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -150,6 +158,11 @@ without a colon. The main open items are:
   u_encap's registers at FF (+16.2 ps against 15 ps) on run F12, where the
   partitions' branches start far from their pins since the top's tree came
   out shorter. Run F7 met both.
+- The top's static drop on run F12 (2.51% of VDD, 3.19% of VSS, against
+  2.0%), at the clock branch repeaters that now stand in the centre channel:
+  since the top's tree came out shorter, the branches of u_slice0,
+  u_slice2, u_encap and the ingress gate start near the root at the
+  channel's south end and run up it (run F7: 1.75% and 1.72%).
 - The configuration stations' hop, 3 um over the M2 repeater spacing.
 
 Weaknesses known from the work:
