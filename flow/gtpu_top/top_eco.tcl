@@ -146,6 +146,12 @@ global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/reports/eco_drc.rpt
+
+# The port budgets count from the mean clock arrival at the registers, and
+# the branch changes above move it. Read before them, the SDC left the
+# repair aiming at the old mean: on run F12 the ECO reported +0.5 ps while
+# the final stage read -10.3 ps on hdr_out_ready into the output stage.
+read_sdc $::env(SDC_FILE)
 repair_routed_level $eco_setup_margin $hold_margin $eco_electrical_margin $build/reports/eco_drc.rpt
 
 # In mission mode the scan enable is held at 0, and the timer then gives its
