@@ -36,6 +36,7 @@ set places {
   centre_crossing  {$centre_x [expr {$spine_y - $station_reach}] $east_x $north_y}
   east_crossing    {$east_channel_x [expr {$spine_y - $station_reach}] $encap_x [expr {$north_y + $station_reach}]}
   east_region      {[expr {$encap_x + $encap_width}] $margin [expr {$die_width - $margin}] [expr {$egress_y / 2}]}
+  spine_east_middle {[expr {$east_x + $slice_width / 2 - 1.0}] $spine_y [expr {$east_x + $slice_width / 2 + 1.0}] $north_y}
   centre_channel   {$centre_x $margin $east_x [expr {$die_height - $margin}]}
   east_channel     {$east_channel_x $margin $encap_x [expr {$die_height - $margin}]}
   slice0_edge      {$west_x $north_y $centre_x $north_y}
@@ -166,7 +167,8 @@ dict set bus_plan configuration {
   wires 120
   route {south edge pins to the east region, up the east channel and west
          along the spine, with a configuration station where the spine
-         crosses each channel}
+         crosses each channel and a repeater for each bit halfway between
+         the two}
   layers {channel {M2 M5}}
   stage_layer M2
   stations {
@@ -189,7 +191,7 @@ dict set bus_plan configuration {
   }
   hops {
     {from cfg_bridge to cfg_station_east}
-    {from cfg_station_east to cfg_station_centre}
+    {from cfg_station_east to cfg_station_centre turn spine_east_middle}
     {from cfg_station_east to u_slice1/cfg_req_* to_place slice1_edge}
     {from cfg_station_east to u_slice3/cfg_req_* to_place slice3_edge}
     {from cfg_station_centre to u_slice0/cfg_req_* to_place slice0_edge}

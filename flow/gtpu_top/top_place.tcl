@@ -126,14 +126,43 @@ dict for {bus plan} $bus_plan {
 }
 puts "bus plan: [llength $aligned] registers and their inverters in the order of their partition pins"
 
+proc sent_by {inst senders} {
+  foreach pattern $senders {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+
+# The inputs of a hop's end that take bits from the sending station: a
+# register's data input, or the input of the gate in front of it (a
+# synchronous reset or a select). Bits from elsewhere (the responses at a
+# configuration station) get no repeater.
+proc sent_loads {load senders} {
+  lassign [trace_back $load] driver chain
+  if {$driver eq ""} { return {} }
+  if {[sent_by $driver $senders]} { return [list $load] }
+  if {[$driver isBlock] || [regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} { return {} }
+  set loads {}
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set source [lindex [trace_back $iterm] 0]
+    if {$source ne "" && [sent_by $source $senders]} { lappend loads $iterm }
+  }
+  return $loads
+}
+
 dict for {bus plan} $bus_plan {
   foreach hop [dict get $plan hops] {
     if {![dict exists $hop turn]} continue
     lassign [subst [dict get $places [dict get $hop turn]]] x0 y0 x1 y1
     set x [expr {($x0 + $x1) / 2}]
-    foreach load [hop_loads [dict get $plan stations] [dict get $hop to]] {
+    set senders [dict get $plan stations [dict get $hop from] cells]
+    set loads {}
+    foreach end_load [hop_loads [dict get $plan stations] [dict get $hop to]] {
+      lappend loads {*}[sent_loads $end_load $senders]
+    }
+    foreach load $loads {
       lassign [trace_back $load] driver chain
-      if {$driver eq ""} continue
       lassign [centre $driver] driver_x driver_y
       lappend aligned {*}[move_with_chain $chain $driver_x $driver_y]
       set turn_y [expr {min(max($driver_y, $y0), $y1)}]
