@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F12; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F13; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F12 (ps)
+.. list-table:: gtpu_slice, flat timing of run F13 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,50 +11,50 @@
    * - key_valid, key_data
      - in
      - 460
-     - 135.0, 141.8, 157.2, 140.1
-     - 77.7
+     - 136.0, 88.4, 133.6, 88.7
+     - 81.2
    * - key_credit
      - out
      - 430
-     - 241.8, 160.2, 185.5, 188.7
-     - 76.6
+     - 84.1, 243.3, 333.4, 268.2
+     - 47.4
    * - res_valid, res_data
      - out
      - 430
-     - 209.5, 112.0, 160.5, 115.3
-     - 46.1
+     - 92.9, 139.4, 112.0, 120.5
+     - 37.8
    * - res_credit
      - in
      - 460
-     - 159.4, 196.9, 162.7, 169.6
-     - 125.8
+     - 180.4, 145.3, 177.3, 138.9
+     - 124.3
    * - cfg_req\_
      - in
      - 460
-     - 133.7, 153.2, 137.3, 151.3
-     - 106.7
+     - 106.8, 60.3, 104.9, 60.7
+     - 127.7
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 76.4, 75.9, 43.0, 55.6
-     - 77.8
+     - 152.9, 150.1, 139.4, 158.6
+     - 40.4
    * - rst_n
      - in
      - 460
-     - 204.7, 180.4, 173.7, 177.3
-     - 154.0
+     - 201.6, 182.1, 194.0, 183.2
+     - 159.3
    * - scan_in
      - in
      - 460
-     - 100.1, 104.0, 93.0, 94.7
-     - 36.0
+     - 92.5, 44.3, 87.8, 87.0
+     - 32.5
    * - scan_out
      - out
      - 430
-     - 104.0, 93.0, 94.7, 32.7
-     - 144.4
+     - 44.3, 87.8, 87.0, 60.1
+     - 165.1
 
-.. list-table:: gtpu_encap, flat timing of run F12 (ps)
+.. list-table:: gtpu_encap, flat timing of run F13 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,57 +65,57 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 68.0
-     - 111.3
+     - 36.6
+     - 153.0
    * - res0\_ to res3\_ valid and data
      - in
      - 460
-     - 50.5, 112.0, 43.1, 115.3
-     - 63.5
+     - 47.7, 139.4, 57.8, 120.5
+     - 76.6
    * - res0_credit to res3_credit
      - out
      - 430
-     - 162.1, 196.9, 119.1, 169.6
-     - 146.5
+     - 160.7, 145.3, 157.1, 138.9
+     - 136.7
    * - hout_valid, hout_data
      - out
      - 430
-     - 94.0
-     - 34.6
+     - 93.3
+     - 29.6
    * - hout_credit
      - in
      - 460
-     - 320.9
-     - 36.8
+     - 329.4
+     - 73.3
    * - tag_valid, tag_id
      - out
      - 430
-     - 123.5
-     - 141.9
+     - 118.7
+     - 130.4
    * - cfg_req\_
      - in
      - 460
-     - 173.1
-     - 63.5
+     - 172.3
+     - 100.7
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 91.1
-     - 87.4
+     - 101.3
+     - 79.8
    * - rst_n
      - in
      - 460
-     - 213.9
-     - 106.3
+     - 228.0
+     - 145.3
    * - scan_in
      - in
      - 460
-     - 32.7
-     - 144.4
+     - 60.1
+     - 183.6
    * - scan_out
      - out
      - 430
-     - 196.0
-     - 20.1
+     - 215.5
+     - 63.6
 
-In shift mode every path through these pins meets setup by at least 7555.8 ps and hold by at least 66.1 ps at SS and 34.6 ps at FF.
+In shift mode every path through these pins meets setup by at least 7548.6 ps and hold by at least 77.2 ps at SS and 29.6 ps at FF.

@@ -7,7 +7,7 @@ macro, built from four copies of the hardened slice, one hardened
 encapsulation partition and the top's own logic. The ports and registers are
 in the interface document (Conesus-GTPU interface), and the floorplan,
 clocking and budgets in the specification (Conesus-GTPU specification).
-Figures below come from the routed top of run F12 and the routed partitions
+Figures below come from the routed top of run F13 and the routed partitions
 of runs F11 and F2 in the runs table, unless another run is named.
 
 Placement and pins
@@ -54,7 +54,8 @@ pins are. The block uses M1 to M7 for signals and M8 and M9 for power.
    * - top face
      - VDD and VSS
      - M9
-     - straps every 50 um for each rail
+     - straps every 50 um for each rail, VSS from x = 11.2 um and VDD
+       from x = 36.2 um
 
 The output pins are placed 100 nm back from the notch's edge, because the router
 counts the notch as an obstruction. The header port delays assume that both
@@ -140,7 +141,7 @@ hops have a station. The near slices (u_slice0, u_slice2) take dispatch
 straight from the ingress and send results through the result station, and
 the far slices (u_slice1, u_slice3) take dispatch through the dispatch
 station and send results straight into the partition. The longest routed
-bits, from the bus plan check of run F12 (``make top-check-bus-plan
+bits, from the bus plan check of run F13 (``make top-check-bus-plan
 TOP_STAGE=final``), are:
 
 .. list-table:: Longest routed bit of each partition hop
@@ -153,21 +154,21 @@ TOP_STAGE=final``), are:
      - u_slice3 (MX, far)
      - Top's share
    * - dispatch into key\_
-     - 162 um from the ingress
-     - 113 um from the station
-     - 171 um from the ingress
-     - 108 um from the station
+     - 161 um from the ingress
+     - 102 um from the station
+     - 170 um from the ingress
+     - 112 um from the station
      - 460 ps
    * - configuration into cfg_req\_
-     - 173 um
-     - 182 um
-     - 164 um
+     - 175 um
+     - 183 um
+     - 167 um
      - 175 um
      - 460 ps
    * - res\_ to the result station
-     - 85 um
+     - 90 um
      -
-     - 85 um
+     - 84 um
      -
      - 430 ps
    * - res\_ straight into the partition
@@ -177,20 +178,20 @@ TOP_STAGE=final``), are:
      - 100 um
      - 230 ps
    * - result station into res0\_ and res2\_
-     - 314 um
+     - 309 um
      -
-     - 295 um
+     - 293 um
      -
      - 460 ps
 
 The partition's own hops are 305 um from the header station into hin\_,
-347 um from tag\_ back to the station and 163 um from the configuration
+344 um from tag\_ back to the station and 157 um from the configuration
 bridge into its cfg_req\_. At about 0.85 ps a micron for minimum-width M6
-and 1.07 ps for M2 at SS, the longest, 347 um, costs about 295 ps of the
+and 1.07 ps for M2 at SS, the longest, 344 um, costs about 290 ps of the
 top's 460 ps, and the straight result hops about 100 ps of their 230 ps, so
 the wire fits every budget in all four placements.
 
-Flat timing of run F12 (``make flat-timing`` with extracted wires at every
+Flat timing of run F13 (``make flat-timing`` with extracted wires at every
 level) confirms both sides of every partition interface. The figures below
 are the worst path through each interface's partition pins, in ps, as
 ``make flat-timing`` writes them for each session (file
@@ -200,13 +201,15 @@ written from those files by ``flow/interface_tables.py``.
 .. include:: flat_timing_tables.rst
 
 Every interface meets setup at SS and hold at FF in both modes. The whole
-flat run meets hold at FF by 10.1 ps in both modes and setup at SS in shift
-mode, but misses functional setup at SS by 9.0 ps on two paths of the top's
-own, from hdr_out_ready into the output stage's head registers and its
-clock gate. Those registers are clocked about 22 ps before the top's mean
-at SS, and the ECO's hold repair had padded the path. On run F7 the flat
-run met setup by 1.9 ps. The partitions' registers lie within 16.2 ps of
-the top's mean (u_encap at FF, 1.2 ps over the layout target's window).
+flat run meets hold at FF by 9.8 ps (functional) and 10.0 ps (shift) and
+setup at SS in shift mode, but misses functional setup at SS by 5.4 ps on
+243 paths of the top's own, from the header input ports into the input
+registers. Those registers stand behind the ingress clock gate, whose
+branch runs 605 um, and are clocked up to 21.5 ps before the top's mean at
+SS, and each path carries up to seven hold buffers. The flow's final stage
+reads the same paths at +6.7 ps or better, and the first build of the same
+flow (trial t6) met flat timing by 4.4 ps. The partitions' registers lie
+within 9.6 ps of the top's mean.
 
 Scan
 ----
@@ -221,7 +224,7 @@ the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
 and shifts at 10 ns, and the functional mode holds both low. The scan shift
 simulation of the routed netlists (``make scan-sim``, on the netlists of runs
-F11, F2 and F12) passes every chain:
+F11, F2 and F13) passes every chain:
 
 .. list-table::
    :header-rows: 1
@@ -277,23 +280,24 @@ steps at FF in shift mode.
 Power
 -----
 
-The top's grid is a mesh of 1.6 um straps on M8 and M9, each rail every
-50 um, the first at x = 6.2 um (VSS) and 31.2 um (VDD), above M5 straps and 576 nm M6
-straps in the channels and arms. The slices bring their supply up to M5
-straps and the partition to M6, and the top drops via stacks onto them. The
-chip must feed VDD and VSS from bumps on the 50 um grid of each rail, over
-the M9 straps. The static drop limit of 3% at SS is shared as 2.0% for the
-top and 1.0% for each partition. The sign-off runs read 0.73% (VDD) and
-0.70% (VSS) in the slice (F11), 0.83% in the partition (F2) and 2.51% (VDD)
-and 3.19% (VSS) in the top (F12). The top's figure is over its 2.0%, so the
-levels add to as much as 4.02% against 3%, and the top's drop is an open
-item (run F7's top read 1.75% and 1.72%). Note that the top's figure counts the
+The top's grid is a mesh of 1.6 um straps on M9, each rail every 50 um,
+the first at x = 11.2 um (VSS) and 36.2 um (VDD), and on M8, each rail every
+25 um. Under it lie M5 straps every 5.4 um and 576 nm M6 straps in the
+channels and arms, and four pairs of 576 nm M7 straps down each channel
+between the slices. The slices bring their supply up to M5 straps and the
+partition to M6, and the top drops via stacks onto them. The chip must feed
+VDD and VSS from bumps on the 50 um grid of each rail, over the M9 straps;
+since run F13 that grid lies 5 um further east than before. The static
+drop limit of 3% at SS is shared as 2.0% for the top and 1.0% for each
+partition. The sign-off runs read 0.73% (VDD) and 0.70% (VSS) in the slice
+(F11), 0.83% in the partition (F2) and 1.52% (VDD) and 0.83% (VSS) in the
+top (F13), so the levels add to at most 2.35% against 3%. Note that the top's figure counts the
 partitions at no power, since their timing views carry none, so the
 partitions' current through the top's straps to their pins is not judged.
 
 Power at SS, as each sign-off run's power check reads it with the bench's activity,
 is 173.6 mW for a slice, 227.5 mW for the partition (runs F11 and F2) and
-37.2 mW for the top's own cells (run F12), about 960 mW for the whole engine. Every figure that
+37.5 mW for the top's own cells (run F13), about 960 mW for the whole engine. Every figure that
 includes a memory is an estimate, because the memories' power is only what
 their Liberty views state.
 
@@ -420,7 +424,7 @@ the hand-off with one filler removed from the slice's database):
    ...
    handoff-check: 27 views, 3 databases, 18 files read by sign-off and flat timing, 11 failures: FAIL
 
-On the databases of runs F11, F2 and F12 every view and database matches, and
+On the databases of runs F11, F2 and F13 every view and database matches, and
 the check passes: 27 views from 3 databases, and the 18 files that the
 top's sign-off and flat timing read are the hand-off's own. The views of
 run T2 had been written without the partitions' wires and failed it.

@@ -457,8 +457,8 @@ carries few wires (run records Slice at 62%: taking the area out of the
 height, and Slice at 62%: further ECO passes).
 
 The routed partition is 209.1 um by 138.8 um at 62.6% (runs R5 and F2).
-With the ingress strip at 64 um and the 62% slice, the routed top (run
-F12) is 958.7 um by 460.1 um (441,087 um2 against the 445,000 um2 goal)
+With the ingress strip at 64 um and the 62% slice, the routed top (runs
+F12 and F13) is 958.7 um by 460.1 um (441,087 um2 against the 445,000 um2 goal)
 with the notch from x = 575.2 um and y = 253.3 um. The ingress
 logic takes the strip's west 40 um, and the header runs down through its
 east 24 um from the input pins to the level of the partition's header pins
@@ -552,7 +552,7 @@ Bus plan
        along the spine
      - M2 to M5 in the channels
      - AXI port registers, a configuration station where the spine crosses
-       each channel
+       each channel, and a repeater for each bit halfway between the two
 
 The 1,095 header wires are 1,024 window bits, 64 metadata bits, the 6-bit tag
 and the valid. The header pins lie on the north arm's west edge (y = 264 to
@@ -600,10 +600,12 @@ by their distance, is held to the derived spacing of one layer a bus
 whose long stages cross the slices, and M2 (145 um) for the others, which
 may run low in the channels and the spine. Placement and repair still add
 repeaters 320 um apart (a slice with the ingress strip and a channel). On
-run F12 three hops break the spacing: both header hops (282 and 287 um)
-and the configuration station east to centre (148 um).
+run F13 three hops break the spacing: both header hops (274 and 288 um)
+and the configuration station east to centre (149 um), although each of
+its bits now gets a repeater halfway, in the spine, since the stations'
+regions reach 20 um past the crossings and the longest bit runs 302 um.
 
-.. list-table:: Hops of the routed top, run F12 (um)
+.. list-table:: Hops of the routed top, run F13 (um)
    :header-rows: 1
 
    * - Bus
@@ -616,157 +618,157 @@ and the configuration station east to centre (148 um).
    * - header
      - input\_register
      - header\_station
-     - 555
-     - 516
+     - 560
+     - 519
      - 821
-     - 282
+     - 274
    * - header
      - header\_station
      - u\_encap/hin\_*
      - 305
-     - 282
+     - 284
      - 512
-     - 287
+     - 288
    * - header out
      - u\_encap/hout\_*
      - output\_stage
-     - 218
-     - 97
+     - 219
+     - 98
      - 542
-     - 122
+     - 117
    * - tag return
      - u\_encap/tag\_*
      - tag\_station
-     - 347
-     - 322
+     - 344
+     - 320
      - 512
-     - 102
+     - 109
    * - dispatch
      - dispatch\_register
      - u\_slice0/key\_*
-     - 162
+     - 161
      - 102
      - 625
-     - 95
+     - 109
    * - dispatch
      - dispatch\_register
      - u\_slice2/key\_*
-     - 171
-     - 107
+     - 170
+     - 106
      - 639
-     - 95
+     - 109
    * - dispatch
      - dispatch\_register
      - dispatch\_station
-     - 355
+     - 353
      - 317
      - 677
-     - 128
+     - 110
    * - dispatch
      - dispatch\_station
      - u\_slice1/key\_*
-     - 113
-     - 49
+     - 102
+     - 50
      - 307
-     - 69
+     - 73
    * - dispatch
      - dispatch\_station
      - u\_slice3/key\_*
-     - 108
-     - 50
+     - 112
+     - 53
      - 307
-     - 66
+     - 80
    * - result
      - u\_slice0/res\_*
      - result\_station
-     - 85
-     - 46
+     - 90
+     - 47
      - 307
-     - 83
+     - 84
    * - result
      - u\_slice2/res\_*
      - result\_station
-     - 85
-     - 46
+     - 84
+     - 43
      - 307
-     - 81
+     - 80
    * - result
      - result\_station
      - u\_encap/res0\_*
-     - 314
-     - 297
+     - 309
+     - 294
      - 503
      - 112
    * - result
      - result\_station
      - u\_encap/res2\_*
-     - 295
-     - 281
+     - 293
+     - 279
      - 503
-     - 108
+     - 105
    * - result
      - u\_slice1/res\_*
      - u\_encap/res1\_*
      - 115
-     - 75
+     - 74
      - 465
-     - 104
+     - 100
    * - result
      - u\_slice3/res\_*
      - u\_encap/res3\_*
      - 100
-     - 68
+     - 67
      - 451
-     - 95
+     - 78
    * - configuration
      - cfg\_bridge
      - cfg\_station\_east
-     - 412
-     - 352
+     - 407
+     - 355
      - 780
-     - 130
+     - 134
    * - configuration
      - cfg\_station\_east
      - cfg\_station\_centre
-     - 294
-     - 272
+     - 302
+     - 276
      - 383
-     - 148
+     - 149
    * - configuration
      - cfg\_station\_east
      - u\_slice1/cfg\_req\_*
-     - 182
-     - 159
+     - 183
+     - 160
      - 345
-     - 109
+     - 124
    * - configuration
      - cfg\_station\_east
      - u\_slice3/cfg\_req\_*
      - 175
      - 151
      - 345
-     - 109
+     - 124
    * - configuration
      - cfg\_station\_centre
      - u\_slice0/cfg\_req\_*
-     - 173
-     - 150
+     - 175
+     - 156
      - 345
-     - 93
+     - 94
    * - configuration
      - cfg\_station\_centre
      - u\_slice2/cfg\_req\_*
-     - 164
+     - 167
      - 147
      - 331
-     - 106
+     - 94
    * - configuration
      - cfg\_bridge
      - u\_encap/cfg\_req\_*
-     - 163
-     - 132
+     - 157
+     - 131
      - 584
-     - 108
+     - 107
 
 Repeater spacing
 ^^^^^^^^^^^^^^^^
@@ -956,9 +958,9 @@ against that spacing.
      - M2 to M5 in the channels
      - 145 um
 
-On run F12 both header hops break the spacing (282 and 287 um, section
+On run F13 both header hops break the spacing (274 and 288 um, section
 Bus plan), and the pins over the slew limit in its sign-off are on the
-header (1,357 pins at SS). The scan enable's tree in the east arm, with 59 pins over
+header (1,665 pins at SS). The scan enable's tree in the east arm, with 59 pins over
 the limit on run F7, is now repaired at the end of the ECO with the enable
 freed, since mission mode's constant gives it no slew in the flow's timer
 (run record Slice at 62%: further ECO passes).
@@ -968,19 +970,23 @@ changes with a different tree (run record of the ingress gate's branch). A
 fall stepped at the M3 spacing (150 um) was tried in the same record and
 not kept, since each time it moved the top's clock out of a port window
 while the crossing behind it still broke the limit. The configuration
-stations' hop breaks the M2 figure by 3 um on run F12 (13 um on run F7),
-and the result station's hop into res0\_ keeps it (112 um).
+stations' hop breaks the M2 figure by 4 um on run F13 (3 um on run F12,
+13 um on run F7) with a repeater halfway along it, and the result
+station's hop into res0\_ keeps it (112 um).
 
-A row of slices holds 3,619 M6 tracks. The top's M6 supply straps, 576 nm
-for each rail every 5.4 um since commit c1842e9 (section Power and scan),
-take about 860 of them, and the grid's stacks from M8 down to the slices'
-M5 straps about 240. Both are estimates from the strap pitch and were not
-counted in the layout. The header at minimum width takes 1,095, and the
-result, dispatch, configuration and tag wires of one row take at most 734
-if every one of them crosses the slice rather than the spine, which leaves
-about 690 tracks. In 2W2S the header would take 2,190, which does not
-fit. An earlier count gave about 450 spare tracks for it, but left the
-supply straps out, which took about 470 even at 288 nm. A third header station over a slice
+A row of slices holds 3,619 M6 tracks. The top's M6 supply straps end at
+the slices' edges, and over a slice M6 carries only the landings of the
+grid's stacks from M8 down to the slices' M5 straps, each 522 nm across
+the tracks, so each M8 strap bars 8 tracks for a straight run. With M8 every
+25 um for each rail that is about 150 tracks of a row (counted in the grid of
+run F13; run record of the top's supply at 62%). The header at minimum
+width takes 1,095, and the result, dispatch, configuration and tag wires of
+one row take at most 734 if every one of them crosses the slice rather
+than the spine, which leaves about 1,640 tracks. In 2W2S the header would
+take 2,190, which fits, but the sign-off's extraction gives a wide wire the
+minimum width's resistance (section Repeater spacing). Earlier counts in this section took the
+M6 straps to run over the slices (860 tracks at 576 nm), which the layout
+does not show. A third header station over a slice
 is not possible because no bus runs through a partition, and a station in
 the east channel overflowed that channel. A feedthrough repeater in the
 middle of each slice would allow minimum-width wire, but it adds 2,190
@@ -999,9 +1005,9 @@ register to an output pin, so its ports are budgeted at 460 ps of input delay
 and 430 ps of output delay against the mean clock arrival, in both modes.
 Repeated minimum-width M6 or M7 wire costs about 0.85 ps a micron at SS
 with derates, and M2 about 1.07 ps. The farthest hops over the four slice
-placements, as the bus plan check reads run F12, are 305 um from the header
-station into hin\_ (about 260 ps), 347 um for the freed tags (about
-295 ps) and 314 um from the result station into res0\_ (about 270 ps), all
+placements, as the bus plan check reads run F13, are 305 um from the header
+station into hin\_ (about 260 ps), 344 um for the freed tags (about
+290 ps) and 309 um from the result station into res0\_ (about 265 ps), all
 within the top's 460 ps. A result bus that runs straight from a far slice
 into the partition has a register at both ends, which leaves 230 ps for the
 top's wire, and its longest bit (115 um) takes about 100 ps.
@@ -1122,7 +1128,8 @@ Power and scan
 --------------
 
 The top's grid is M8 and M9 straps fed from supply bumps on a 50 um grid for
-each rail. The slices bring their supply up to straps on M5 and the partition
+each rail. M9 carries each rail every 50 um, over the bumps, and M8 every
+25 um. The slices bring their supply up to straps on M5 and the partition
 to M6 (160 nm straps every 2.7 um, twice the slice's density, because the
 drop at a park register file comes mostly from the vias between its M5
 straps and the nearest M6 ones), and the top drops a via stack onto them wherever they cross its M8 and
@@ -1133,22 +1140,33 @@ therefore has one column of seven cuts and lands 522 nm of M6. A stack onto
 an M6 strap has four rows of up to eight square cuts and lands 578 nm of M7,
 where the kit's wide V6 bars would need M7 as wide as the 1.6 um M9 strap.
 
-The top's own cells are fed sideways on M6, whose straps are placed every 5.4 um
-for each rail, from the M9 straps, since M8 comes down only every 50 um.
-Half of the top's power (17.6 of 35.4 mW on run F5) is drawn in the ingress
-strip, and at 288 nm the M6 straps there dropped 4.2% of VDD at the west
-edge, 37 um from the first VDD strap. The M6 straps are therefore 576 nm
-wide, the mesh starts 6.5 um in, so that the first VSS strap (x = 6.2 um)
-lies just west of the ingress logic and the first VDD strap (31.2 um)
-over it, and the ingress
-logic keeps 10 um off the west edge with two free sites beside every cell,
-which spreads it over about 240 um of height rather than 150. Trial tx17
-estimated 1.9% (VDD) and 1.7% (VSS) for this arrangement, and the sign-off
-of run F6 reads 1.78% and 1.60% (run record of the top's drop), that of
-run F7 1.75% and 1.72%. Run F12 reads 2.51% and 3.19%, over the top's
-2.0%, at the clock branch repeaters that now stand together in the centre
-channel (an open item). The wider straps take about a quarter of M6 over the slices,
-against an eighth before.
+The top's own cells are fed sideways on M6, whose straps are placed every
+5.4 um for each rail, from the M9 straps. Half of the top's power (17.6 of
+35.4 mW on run F5) is drawn in the ingress strip, and at 288 nm the M6
+straps there dropped 4.2% of VDD at the west edge, 37 um from the first VDD
+strap. The M6 straps are therefore 576 nm wide, and the ingress logic keeps
+10 um off the west edge with two free sites beside every cell, which
+spreads it over about 240 um of height rather than 150 (run record of the
+top's drop). The sign-off of run F6 read 1.78% (VDD) and 1.60% (VSS), and
+that of run F7 1.75% and 1.72%.
+
+The channels between the slices need more. A 12 um channel holds at most
+one M9 strap, and its M6 straps end at its edges, so the other rail
+reaches it only where M8 crosses it. On run F12 the VSS strap grazed the
+centre channel's edge, its stacks met the channel's M6 straps over 94 nm,
+and the header station and the clock tree's trunk buffers there dropped
+3.19% of VSS and 2.51% of VDD. Since run F13 each channel between the
+slices has four pairs of 576 nm M7 straps, tied to every M6 strap they
+cross and to the M8 straps, the top's M5 straps stand every 5.4 um instead
+of 10.8 um, so that no cell is more than about 3 um of rail from one, and
+M8 runs every 25 um for each rail instead of 50 um. The mesh starts
+11.5 um in: the first VSS strap (x = 11.2 um) and VDD strap (36.2 um) lie
+over the ingress logic, the centre channel holds a VSS strap wholly
+(311.2 um), and a VDD strap (786.2 um) stands at the west edge of the east
+arm, where the output stage had been fed from 45 um away because the M8
+straps stop at u_encap. The sign-off of run F13 reads 1.52% of VDD, at the clock tree's trunk
+buffers in the centre channel, and 0.83% of VSS, with the 19 M9 straps of
+each rail as the only sources (run record of the top's supply at 62%).
 
 The static drop limit of 3% is shared as 2.0% for the top and 1.0% for each
 partition, at the SS corner, with each memory at the power that the
@@ -1182,8 +1200,8 @@ SLVT cells are at most 25% of each level's cells. Repair takes them where
 they gain, and at the end of the routed ECO a recovery pass swaps every
 SLVT logic cell whose paths keep the ECO's margins to the RVT or LVT cell of
 the same footprint. The routed slice then has 13.5% SLVT cells (run F11),
-the partition 2.5% (run F2) and the top 19.8% (run F12), and the engine,
-with four slices, 13.5% (``make layout-targets`` on those runs).
+the partition 2.5% (run F2) and the top 22.6% (run F13), and the engine,
+with four slices, 14.1% (``make layout-targets`` on those runs).
 
 RTL freeze
 ----------

@@ -671,3 +671,52 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - \-
+   * - F11 release
+     - gtpu_slice
+     - 8ceec6f
+     - F11 rebuilt by make on a new machine (same flow figures); release
+       run (``--release``) SIGNOFF PASS, 29 passed, figures equal to F11's
+       whole run
+     - +2.7 (sign-off)
+     - 0
+     - +4.3 (FF, sign-off)
+     - \-
+     - 0
+     - 62.0%, die 54,458 um2
+   * - g1 to g4, v0, v1
+     - gtpu_top
+     - clock tree databases of t6 and F13, trial grids
+     - drop estimates in the router's analyzer for channel straps on M7,
+       M5 every 5.4 um, M8 every 25 um and the mesh 11.5 um in (record of
+       the top's supply at 62%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - worst estimate 2.62% (F12's grid) to 1.58% (v1)
+   * - t6
+     - gtpu_top
+     - working tree before 9f92097, grid g4
+     - routed through the final stage with the ECO's second SDC reading,
+       the configuration hop's repeaters and grid g4; flat timing and port
+       window met
+     - +10.7 (flow)
+     - 0
+     - +10.2 (FF, flow)
+     - 70 edges, all with free tracks
+     - 0
+     - drop estimate 2.95% (VDD, east arm)
+   * - F13
+     - gtpu_top
+     - 9f92097
+     - routed by make on F11's and F2's views, GDS, hand-off; whole
+       sign-off killed for lack of memory (17 checks passed, slack and
+       electrical open, no verdict); LVS and ir PASS in runs of their own
+     - -63.0 (sign-off, 218 ends; +6.7 in the flow)
+     - -3,950 (sign-off)
+     - +11.1 (SS), +6.3 (FF)
+     - 142 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 441,087 um2 die, 72.1% of the L core, SLVT 22.6%, engine 14.1%,
+       drop 1.52% (VDD) and 0.83% (VSS)

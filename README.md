@@ -8,34 +8,37 @@ One engine holds 3,072 sessions and takes one header per cycle at 1.47 GHz.
 It is built on ASAP7 as four hardened slices, one hardened encapsulation
 partition and the top, with 93 SRAM macros.
 
-![Routed top, run F12](runs/pictures/gtpu_top_routed.png)
+![Routed top, run F13](runs/pictures/gtpu_top_routed.png)
 
 The design is **not signed off**. The figures below come from the
-databases that `make` builds from commit eb0c592 and later: the slice of run F11,
+databases that `make` builds from commit 9f92097 and later: the slice of run F11,
 the encapsulation partition of run F2 (its final DEF, netlist and SPEF
-unchanged since commit 7904986) and the top of run F12. Every level is
+unchanged since commit 7904986) and the top of run F13. Every level is
 routed to GDS with no router marker.
 
-- gtpu_slice: **SIGNOFF PASS** in its whole sign-off run (F11), at 62.0%
-  utilization and a 54,458 um2 die against the 54,700 um2 goal.
+- gtpu_slice: **SIGNOFF PASS** in its whole sign-off run (F11) and in its
+  release run on the same database, at 62.0% utilization and a 54,458 um2
+  die against the 54,700 um2 goal.
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run and in its release
   run (F2), at 62.6% utilization and a 29,017 um2 die against 29,400 um2.
-- gtpu_top: SIGNOFF FAIL in its whole run (F12). 24 checks pass, among
-  them rtl, equiv, the bench and gatesim, DRC, LVS, the grid, routing,
-  power, crossings and hold in every mode and corner, and its die
-  (441,090 um2) meets the 445,000 um2 goal. It misses setup at SS by
-  47.2 ps on the header's slice crossings, the slew limit at 1,357 pins,
-  all on those crossings, and the static drop (2.51% of VDD and 3.19% of
-  VSS against 2.0%) at clock branch repeaters in the centre channel. Its
-  goals check failed only because the die goal's pending row was removed
-  from the list 30 s after the run had read it; its die item passed.
+- gtpu_top: not signed off. The whole sign-off of run F13 was killed for
+  lack of memory before it ended, so it has no verdict (run record of the
+  top's supply at 62%). Of its checks rtl, equiv, the bench and gatesim,
+  coverage, mutants, crossings, the grid, parasitics, corners, power and
+  macros pass, and runs of their own pass LVS and the static drop (1.52% of
+  VDD, 0.83% of VSS, against 2.0%). Hold passes in every mode and corner.
+  It misses setup at SS by 63.0 ps, on 197 of its 218 ends over the
+  header's slice crossings, and the slew limit at 1,665 pins, all on those
+  crossings. DRC, routing, exceptions, constraints, clocks, the SDC and the
+  goals have no verdict on F13; its die (441,087 um2) is under the
+  445,000 um2 goal.
 
 Release 1.0 is commit ea2313d. It records the release runs
 (`signoff run --release`) on the databases of that time: the slice of run
 F1 (60% utilization, SIGNOFF FAIL on its die goal), F2 (PASS) and the top of
 run F7 (FAIL on the open items). Main has since taken the slice to 62%
-(run F11) and rebuilt the top on it (run F12), and no release run was made
-on these databases yet.
+(run F11, whose release run passes) and rebuilt the top on it (runs F12
+and F13), and no release run of the top was made on these databases.
 
 The slice reached 62% with its area taken out of the north band, and with
 further passes after the routed ECO: setup repairs that go on until setup
@@ -47,6 +50,14 @@ enable tree no slew, so no repair after placement had seen it (run record
 Slice at 62%: further ECO passes). The top's clock tree now waits where the
 new, shorter tree could not reach a partition's clock pin in time, and
 every partition branch starts early and ends on delay buffers.
+
+Run F13 rebuilt every level on a new machine and fixed the top's drop at
+its cause: a 12 um channel holds at most one M9 strap, and the centre
+channel had reached its other rail over a 94 nm sliver and thin rails.
+Each channel now has M7 straps of both rails, M5 and M8 are twice as
+dense and the mesh moved 5 um east (run record of the top's supply at
+62%). The top's ECO also reads the SDC again after its branch changes, so
+that its repair and the final stage count from the same reference.
 
 The header's two slice crossings remain. No minimum-width stage spans a
 slice at the slew limit, and the sign-off's extraction gives a wider wire
@@ -64,24 +75,24 @@ specification, section RTL freeze.
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn | bench test=peak |
 | Path switch order | end marker first, no half switch | 0 order faults, 0 half-switch faults | bench test=switch, test=counterexamples |
-| Setup at SS, sign-off | 0 ps | slice +2.7, partition +17.0, top -47.2 (148 ends, 146 on the header's slice crossings; -10.3 in the flow) | runs F11, F2, F12 |
-| Hold at FF, sign-off | 0 ps | slice +4.3, partition +9.3, top +9.0 | runs F11, F2, F12 |
+| Setup at SS, sign-off | 0 ps | slice +2.7, partition +17.0, top -63.0 (218 ends: 197 on the header's slice crossings, 21 header input ports at -2.4; +6.7 in the flow) | runs F11, F2, F13 |
+| Hold at FF, sign-off | 0 ps | slice +4.3, partition +9.3, top +6.3 | runs F11, F2, F13 |
 | Slice size | about 60,000 cells | 59,211 routed, SESSION_PIPES 2 | run F11 |
 | Partition size | about 45,000 cells | 48,640 routed | run F2 |
 | Partition utilization | 62% | slice 62.0%, partition 62.6% | runs F11, F2, `make layout-targets` |
-| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,458, partition 29,017, top 441,090 | runs F11, F2, F12 |
-| SLVT share | at most 25% of cells | slice 13.5%, partition 2.5%, top 19.8%, engine 13.5% | `make layout-targets` on F11, F2, F12 |
-| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73% (VDD) and 0.70% (VSS), partition 0.83%; top 2.51% (VDD) and 3.19% (VSS), over its 2.0% (the top counts the partitions at no power) | runs F11, F2, F12 |
-| Power at SS | | slice 173.6 mW, partition 227.5 mW, top 37.2 mW of its own cells; engine about 960 mW with four slices (estimate: memories at their Liberty powers) | runs F11, F2, F12 |
-| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass at every level | runs F11, F2, F12 |
+| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,458, partition 29,017, top 441,087 | runs F11, F2, F13 |
+| SLVT share | at most 25% of cells | slice 13.5%, partition 2.5%, top 22.6%, engine 14.1% | `make layout-targets` on F11, F2, F13 |
+| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73% (VDD) and 0.70% (VSS), partition 0.83%; top 1.52% (VDD) and 0.83% (VSS) (the top counts the partitions at no power) | runs F11, F2, F13 |
+| Power at SS | | slice 173.6 mW, partition 227.5 mW, top 37.5 mW of its own cells; engine about 960 mW with four slices (estimate: memories at their Liberty powers) | runs F11, F2, F13 |
+| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; LVS passes on the top, whose DRC has no verdict on F13 (its whole run was killed with 271 of 903 windows done; F12's passed) | runs F11, F2, F13 |
 | Mutants | 26 of 30 and 14 of 20 | slice 29/30 and 19/20, partition 26/30 and 18/20, top 27/30 and 20/20 | sign-off mutants groups |
-| Equivalence of the last netlists | proved | `make equiv` proves all three levels (the slice and the top again on F11 and F12); rtl and equiv of the sign-off pass at every level | runs F11, F2, F12 |
-| Flat timing, extracted, SS and FF | met | misses SS functional setup by 9.0 ps on 2 paths from hdr_out_ready into the output stage; FF hold +10.1 ps in both modes; SS shift met; every partition interface met | run F12, `make flat-timing` |
-| Port registers' clock window | -12 to +13 ps of the mean at FF | -12.5 to +19.3 ps (input registers over); partitions' registers within 16.2 ps of the top's mean (u_encap at FF, over 15) | run F12, `make layout-targets` |
-| Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F12, `make scan-sim` |
+| Equivalence of the last netlists | proved | `make equiv` proves all three levels on F11, F2 and F13; rtl and equiv of the sign-off pass at every level | runs F11, F2, F13 |
+| Flat timing, extracted, SS and FF | met | misses SS functional setup by 5.4 ps on 243 header input paths into the input registers; FF hold +9.8 ps (func) and +10.0 ps (shift); SS shift met; every partition interface met | run F13, `make flat-timing` |
+| Port registers' clock window | -12 to +13 ps of the mean at FF | -9.4 to +14.4 ps (input and output registers over by up to 1.4 ps); partitions' registers within 9.6 ps of the top's mean | run F13, `make layout-targets` |
+| Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F13, `make scan-sim` |
 | Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` |
-| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (282 and 287 um against 180 um on M6) and configuration station to station (148 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F12, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases (F11, F2, F12), `make handoff-check` passes (manifest of commit a8d98c8) | run F12 |
+| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (274 and 288 um against 180 um on M6) and configuration station to station (149 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F13, `make top-check-bus-plan TOP_STAGE=final` |
+| Hand-off views from one database | every view | 27 views from the three final databases (F11, F2, F13), `make handoff-check` passes (manifest of commit 9f92097) | run F13 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -142,29 +153,24 @@ the sign-off command are listed under `LEVEL:CHECK`, and those of the
 project's own checks (flat timing, layout targets, bus plan) under keys
 without a colon. The main open items are:
 
-- The header's two slice crossings (282 and 287 um between repeaters on
-  run F12), which no minimum-width stage can span at the slew limit. They
-  give most of the top's setup miss and its slew pins in the sign-off, and
-  the bus plan check's header misses. A wider wire is not credited by the
-  sign-off's extraction, and 2W2S would not fit the M6 tracks over a slice
-  anyway (specification, section Repeater spacing). The fix is a repeater
-  inside every slice, an architecture change that is not made.
-- On run F12, two paths of the top's own from hdr_out_ready into the output
-  stage miss setup by up to 10.3 ps in the flow and 9.0 ps in flat timing,
-  after the ECO's hold repair padded them. One more removal of hold
-  buffers at the failing ends on a fresh extraction, then a repair, took
-  the flow to -0.4 ps (trial t2, not in the flow).
-- The port registers' clock window at FF (+19.3 ps against +13 ps) and
-  u_encap's registers at FF (+16.2 ps against 15 ps) on run F12, where the
-  partitions' branches start far from their pins since the top's tree came
-  out shorter. Run F7 met both.
-- The top's static drop on run F12 (2.51% of VDD, 3.19% of VSS, against
-  2.0%), at the clock branch repeaters that now stand in the centre channel:
-  since the top's tree came out shorter, the branches of u_slice0,
-  u_slice2, u_encap and the ingress gate start near the root at the
-  channel's south end and run up it (run F7: 1.75% and 1.72%).
-- The configuration stations' hop, 3 um over the M2 repeater spacing.
-
+- The header's two slice crossings (274 and 288 um between repeaters on
+  run F13), which no minimum-width stage can span at the slew limit. They
+  give most of the top's setup miss (-63.0 ps) and all of its 1,665 slew
+  pins in the sign-off, and the bus plan check's header misses. A wider
+  wire is not credited by the sign-off's extraction (specification, section
+  Repeater spacing). The fix is a repeater inside every slice, an
+  architecture change that is not made.
+- On run F13 the header's input registers, behind the ingress clock gate's
+  605 um branch, are clocked up to 21.5 ps before the top's mean at SS, and
+  their input paths carry up to seven hold buffers. The sign-off reads 21 of
+  those paths 2.4 ps short, flat timing 243 of them 5.4 ps short, while the
+  flow's final stage reads them at +6.7 ps. The same registers and some
+  output registers stand up to 14.4 ps after the mean at FF, 1.4 ps over the
+  port window. The first build of the same flow (trial t6) met both, so
+  the figures move with the tree that each placement gives.
+- The configuration stations' hop, 4 um over the M2 repeater spacing even
+  with a repeater halfway, because the stations' regions reach 20 um past
+  the crossings.
 Weaknesses known from the work:
 
 - Mutants that still survive are slice 28 and 95, partition 3, 12, 15, 21,
