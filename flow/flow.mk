@@ -22,10 +22,12 @@ FORCE:
 # A stage runs again when the content of its inputs changes, not their dates:
 # it depends on build/NAME/stamps/STAGE.sum, a hash of the files $(1) and the
 # words $(2), which is rewritten, and so dated anew, only when the hash moves.
+# The new hash goes to a file of the shell's own, since two make runs at once
+# had read each other's half-written file and synthesized the slice again.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # $(2) run with its output in log $(1), which ends with time and peak memory
