@@ -268,3 +268,22 @@ GATE.S.1 (1,520) and about a thousand more in 19 other rules. We did not
 judge which of them lie outside the rule classes of a stock block; that
 is the sign-off's to say, and F12's run, whose grid had no M7 straps and
 half the M8 straps, passed it.
+
+The run of routing, exceptions, constrained, clocks, sdc and goals
+(``--only``, build/signoff/gtpu_top.rest), started after the kill, had not
+finished its timing sessions when this record was written, so none of
+these checks has a verdict on F13. The early sign-off of F13's placed top
+passes lock, placement, exceptions, constrained and sdc. The next step is
+one whole run of the top alone, started early in a session: with the
+denser grid the killed run reached its parasitics at 84 min (F7's at
+54 min), and its DRC took about a minute a window on each of its slots.
+
+What was not run
+----------------
+
+F13 has no whole sign-off verdict, no DRC verdict and no record in
+``signoff.csv``. The grids g1 to g4, v0 and v1 were judged only by the
+router's analyzer, with one activity for every cell. Trial t6 was not
+signed off. The partition's sign-off was not run again, since its flow
+figures came out as F2's.
+
