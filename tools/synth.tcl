@@ -42,9 +42,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # ports must not be charged the depth of an estimated clock tree.
 set_clock_latency 0 [get_clocks clk]
 
+# The slice's cell count moves by up to 2,800 cells (6%) with the draw, at the
+# same area, and at 62% its pipes' channels between the context banks route
+# only with the lighter netlists, so the slice takes a draw with few cells.
 # The stages beside the netlist guide the equivalence check and leave the
 # netlist as it is.
-synthesize -effort medium -stages [file dirname $::env(NETLIST)]/stages
+set draw [expr {$::env(DESIGN_NAME) eq "gtpu_slice" ? 2 : 0}]
+synthesize -effort medium -seed $draw -stages [file dirname $::env(NETLIST)]/stages
 
 # reports and netlist
 file mkdir $::env(REPORTS_DIR)
