@@ -50,3 +50,8 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_addr[0]", "cfg_req_addr[1]"]
+reason = "window offsets are word aligned and address bits 1:0 are ignored, so the two byte-address bits carry no information"

@@ -138,3 +138,6 @@ $(RESET_TARGETS): reset-sim-%: $(CHECK_CELLS) tb/reset/reset_watch.svh
 	[ $$verdict = PASS ]
 
 .PHONY: scan-sim reset-sim $(SCAN_TARGETS) $(RESET_TARGETS)
+
+# the testbench's idle run, which moves the slices' time base from outside
+test: bench-idle

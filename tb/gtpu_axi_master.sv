@@ -59,6 +59,8 @@ module gtpu_axi_master (
   logic sample_rvalid = 0;
   logic [31:0] sample_rdata = 0;
   logic [1:0] sample_rresp = 0;
+  logic sample_rst_n = 0;
+  logic sample_axi_aresetn = 0;
 
   // samples before the previous clk_axi edge
   logic last_bvalid = 0;
@@ -139,6 +141,8 @@ module gtpu_axi_master (
     sample_rvalid = rvalid;
     sample_rdata = rdata;
     sample_rresp = rresp;
+    sample_rst_n = rst_n;
+    sample_axi_aresetn = axi_aresetn;
 
     // first cycle in which a response is on the port, even with clk_axi stopped
     if (write_state == RESPONSE && bvalid === 1'b1 && write_offered == 0) write_offered = cycle;
@@ -216,6 +220,10 @@ module gtpu_axi_master (
       r_fire = rready && sample_rvalid;
 
       // reset rules
+      if ((sample_rst_n !== 1'b1 || sample_axi_aresetn !== 1'b1) &&
+          (sample_awready === 1'b1 || sample_wready === 1'b1 || sample_arready === 1'b1))
+        fail($sformatf("awready %b wready %b arready %b at a clk_axi edge with rst_n %b and axi_aresetn %b",
+                       sample_awready, sample_wready, sample_arready, sample_rst_n, sample_axi_aresetn));
       if (started && address_barred()) begin
         if (sample_awready === 1'b1) fail("awready high while a reset, its hold-off or the sweep is in progress");
         if (sample_arready === 1'b1) fail("arready high while a reset, its hold-off or the sweep is in progress");

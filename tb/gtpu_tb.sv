@@ -24,6 +24,13 @@ module gtpu_tb;
   // watchdog in clk cycles, raised for the golden vectors and their long waits
   longint cycle_limit = 200000;
 
+  // A jump of a slice's time base, asked of a responder that only the idle
+  // run compiles. It sets the slice's clk cycle counter and acknowledges.
+  bit time_base_request = 0;
+  int time_base_slice = 0;
+  logic [35:0] time_base_value = '0;
+  bit time_base_done = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -389,6 +396,10 @@ module gtpu_tb;
   bit clk_axi_prev = 0;
   bit in_ready_sample = 0;
 
+  // outputs that carry one handle, counted for the reset cases
+  int counted_handle = -1;
+  int counted_outputs = 0;
+
   function automatic bit handle_free(int handle);
     if (pending.exists(handle)) return 0;
     if (offering && hdr_in_meta[63:56] == handle[7:0]) return 0;
@@ -424,6 +435,8 @@ module gtpu_tb;
     last_out_meta = hdr_out_meta;
 
     // nothing is accepted or offered while the logic behind a port is in reset
+    if (rst_n !== 1'b1 && hdr_in_ready !== 1'b0) fail("hdr_in_ready high at a clk edge with rst_n low");
+    if (rst_n !== 1'b1 && hdr_out_valid !== 1'b0) fail("hdr_out_valid high at a clk edge with rst_n low");
     if (core_reset_seen && cycle - core_reset_cycle >= CORE_GRACE_EDGES) begin
       if (hdr_in_ready !== 1'b0) fail("hdr_in_ready not low during the core reset");
       if (hdr_out_valid === 1'b1 && hdr_out_ready) fail("header output transfer during the core reset");
@@ -481,6 +494,7 @@ module gtpu_tb;
       // the random power-up state is not judged before the reset has had its edges
       if (core_release_cycle >= 0 || !core_reset_seen || cycle - core_reset_cycle >= CORE_GRACE_EDGES)
         model_output(out_data_sample, out_meta_sample, cycle - 1);
+      if (counted_handle > 0 && out_meta_sample[63:56] == counted_handle[7:0]) counted_outputs++;
       last_progress = cycle;
       out_fire = 0;
     end
@@ -1602,6 +1616,7 @@ module gtpu_tb;
       "crossing": run.test_crossing();
       "vectors": run.test_vectors();
       "counterexamples": run.test_counterexamples();
+      "idle": run.test_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -576,6 +576,78 @@ class scenario;
     for (int w = 0; w < 5; w++) axi_read(window_base(w) + WIN_STATUS, value);
   endtask
 
+  // Bits 1:0 of an address are ignored by the engine registers and by both
+  // kinds of window. An endpoint written through unaligned addresses is read
+  // back and then carried by a downlink header.
+  task automatic unaligned_addresses();
+    session_info_t info;
+    logic [255:0] value;
+    logic [127:0] endpoint = random_endpoint();
+    logic [255:0] filter = reference::qos_filter($urandom(), '1, 0, 0, 0, 16'hffff, 0, 16'hffff, 8'd17, 8'hff, 12, 0, 1);
+
+    // engine registers
+    axi_read_expect(REG_ID + 16'h2, ID_VALUE);
+    axi_read_expect(REG_CAP + 16'h3, CAP_VALUE);
+    axi_write(REG_IRQ_ENABLE + 16'h1, 32'h9);
+    axi_read_expect(REG_IRQ_ENABLE + 16'h3, 32'h9);
+    axi_write(REG_IRQ_ENABLE + 16'h2, 32'h0);
+
+    // partition window
+    for (int low = 1; low < 4; low++) axi_read_expect(window_base(4) + WIN_CAP + 16'(low), 32'h20);
+    install_session(2, 0, 0, 0, info);
+    for (int k = 0; k < 4; k++) axi_write(window_base(4) + WIN_WDATA + 16'(4 * k + 1 + k % 3), endpoint[32 * k +: 32]);
+    axi_read_expect(window_base(4) + WIN_WDATA, endpoint[31:0]);
+    axi_write(window_base(4) + WIN_CMD + 16'h1, command_word(TARGET_ENDPOINT, 1, info.endpoint));
+    axi_write(window_base(4) + WIN_CMD + 16'h3, command_word(TARGET_ENDPOINT, 0, info.endpoint));
+    for (int k = 0; k < 4; k++) axi_read_expect(window_base(4) + WIN_RDATA + 16'(4 * k + 3 - k % 3), endpoint[32 * k +: 32]);
+    axi_read_expect(window_base(4) + WIN_STATUS + 16'h2, 32'h0);
+    table_read(4, TARGET_ENDPOINT, info.endpoint, 4, value);
+    if (value[127:0] !== endpoint) fail($sformatf("endpoint %0d written through unaligned addresses reads %032h",
+                                                  info.endpoint, value[127:0]));
+    send(fixed_header(info, 0, 300, 0));
+    wait_idle();
+
+    // slice window
+    axi_read_expect(window_base(1) + WIN_CAP + 16'h2, 32'h10 | session_pipes);
+    for (int k = 0; k < 8; k++) axi_write(window_base(3) + WIN_WDATA + 16'(4 * k + 1 + k % 3), filter[32 * k +: 32]);
+    axi_write(window_base(3) + WIN_CMD + 16'h2, command_word(TARGET_QOS1, 1, 61));
+    table_read(3, TARGET_QOS1, 61, 8, value);
+    if (value !== filter) fail($sformatf("QoS filter written through unaligned addresses reads %064h", value));
+  endtask
+
+  // A read presented with the first of a stream of writes is served after that
+  // write and before the second, whose address and data come at the clk_axi
+  // edge after the first write's response.
+  task automatic read_among_writes();
+    longint responses [10];
+    longint answered = -1;
+    int served = 0;
+    logic [31:0] value;
+    logic [1:0] read_resp;
+    bit read_aborted;
+    @(posedge clk_axi_out);
+    fork
+      for (int i = 0; i < 10; i++) begin
+        logic [1:0] resp;
+        bit aborted;
+        u_axi.write(REG_IRQ_ENABLE, 32'(i), resp, aborted);
+        responses[i] = u_axi.write_accept + u_axi.write_latency;
+        if (resp != OKAY) fail($sformatf("write %0d of the stream answered %0d", i, resp));
+      end
+      begin
+        u_axi.read(REG_ID, value, read_resp, read_aborted);
+        answered = u_axi.read_accept + u_axi.read_latency;
+      end
+    join
+    irq_enable = 4'h9;
+    foreach (responses[i]) if (responses[i] < answered) served++;
+    if (served != 1)
+      fail($sformatf("a read presented with the first of 10 writes was answered after %0d of them, not after the first",
+                     served));
+    if (read_resp != OKAY || value !== ID_VALUE) fail($sformatf("ID read among writes gave %08h, response %0d", value, read_resp));
+    axi_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
   // Rule set 3 gives the two filters different bounds in every field, and the
   // inner packets take values on both sides of each bound. Filter 1 matches
   // the session's own downlink destinations.
@@ -1049,6 +1121,8 @@ class scenario;
     int other = 0;
     real rate;
     real share;
+    // +random_pipe draws each hot header's session from both pipes at random
+    bit random_pipe = !peak && $test$plusargs("random_pipe");
     bring_up();
     for (int s = 0; s < 4; s++) install_rule_sets(s);
     for (int i = 0; i < 16; i++) begin
@@ -1069,7 +1143,7 @@ class scenario;
       int hot = peak ? i * 4 / count : 0;
       int pipe = hot_pipe(i % 8, peak);
       if (pipe >= 0) begin
-        send(traffic_header(hot, pipe, 0));
+        send(traffic_header(hot, random_pipe ? -1 : pipe, 0));
       end else begin
         other = other % 3 + 1;
         send(traffic_header((hot + other) % 4, -1, 0, 4));
@@ -1081,7 +1155,7 @@ class scenario;
     $display("bench: hot slice share %0.3f with %0d session pipes, %0.4f headers per cycle", share, session_pipes, rate);
     $display("FIGURE %s %0.3f", share_figure, share);
     $display("FIGURE %s %0.4f", figure, rate / period_ns);
-    if (rate < 1.47 * 0.68) fail($sformatf("%0.4f headers per cycle is below one header per cycle", rate));
+    if (!random_pipe && rate < 1.47 * 0.68) fail($sformatf("%0.4f headers per cycle is below one header per cycle", rate));
     for (int i = 0; i < 6; i++) check_context(infos[i].slice, infos[i].session);
     if (peak) for (int i = 16; i < infos.size(); i += 5) check_context(infos[i].slice, infos[i].session);
   endtask
@@ -1460,6 +1534,8 @@ class scenario;
     port_offsets(1, 0, 120);
     port_offsets(2, 1, 120);
     bank_commands(2);
+    unaligned_addresses();
+    read_among_writes();
 
     // DR-7: commands complete with the egress stopped and the engine full,
     // within 32 cycles of what an idle engine takes
@@ -1781,6 +1857,104 @@ class scenario;
     install_population(2, 1);
     background_traffic(300, 1);
     wait_idle();
+
+    // core reset between two edges, behind a header and behind an address
+    reset_behind_header();
+    reset_population();
+    reset_behind_address(0);
+    reset_behind_address(1);
+  endtask
+
+  // rst_n falls just after the edge that took the first of two headers. The
+  // second, offered from then on, must not be taken before the sweep is done,
+  // and must then leave once.
+  task automatic reset_behind_header();
+    longint start;
+    longint fall_cycle;
+    longint taken_cycle = -1;
+    wait_idle();
+    start = cycle;
+    send(traffic_header(0, -1, 0));
+    send(traffic_header(1, -1, 0));
+    do @(posedge clk); while (!(in_fire && source_queue.size() == 1) && cycle - start < 2000);
+    if (!in_fire) begin
+      fail("the header before the core reset was never taken");
+      return;
+    end
+    #(period_ns * 0.1);
+    rst_n = 0;
+    fall_cycle = cycle;
+    @(posedge strobe);
+    if (!offering) fail("no header offered as rst_n fell");
+    counted_handle = hdr_in_meta[63:56];
+    counted_outputs = 0;
+    repeat (16) begin
+      @(negedge clk);
+      if (!offering && taken_cycle < 0) taken_cycle = cycle;
+    end
+    rst_n = 1;
+    while (offering && cycle - fall_cycle < 2000) @(negedge clk);
+    if (taken_cycle < 0) taken_cycle = cycle;
+    $display("bench: the header offered as rst_n fell was taken %0d cycles after the core reset",
+             taken_cycle - fall_cycle - 16);
+    wait_idle();
+    if (counted_outputs != 1)
+      fail($sformatf("the header offered as rst_n fell left hdr_out %0d times, not once", counted_outputs));
+    counted_handle = -1;
+  endtask
+
+  // rst_n falls just after the clk_axi edge at which the idle slave raised its
+  // readies for an address. The readies must be low at every clk_axi edge
+  // until the sweep is done, and the transaction must then complete.
+  task automatic reset_behind_address(bit read);
+    logic [31:0] value;
+    bit seen = 0;
+    string kind = "write";
+    longint start;
+    longint release_cycle;
+    longint accepted;
+    if (read) kind = "read";
+    check_ready_status();
+    @(posedge clk_axi_out);
+    start = cycle;
+    release_cycle = cycle;
+    fork
+      if (read) axi_read(REG_IRQ_ENABLE, value);
+      else axi_write(REG_IRQ_ENABLE, 32'h6);
+      begin
+        while (!seen && cycle - start < 200) begin
+          @(posedge strobe);
+          if (read) seen = s_axi_arvalid && s_axi_arready === 1'b1;
+          else seen = s_axi_awvalid && s_axi_wvalid && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1);
+        end
+        // the readies must be seen with a strobe left before the next clk_axi edge
+        if (!seen || clk_axi_out !== 1'b1)
+          fail($sformatf("%s readies not raised in the first half of a clk_axi cycle", kind));
+        #(period_ns * 0.1);
+        rst_n = 0;
+        wait_cycles(16);
+        rst_n = 1;
+        release_cycle = cycle;
+        while (cycle - release_cycle <= SWEEP_CYCLES) begin
+          @(posedge strobe);
+          if (clk_axi_out === 1'b0 && (s_axi_awready === 1'b1 || s_axi_wready === 1'b1 || s_axi_arready === 1'b1))
+            fail($sformatf("awready %b wready %b arready %b %0d cycles after the core reset, before the sweep is done",
+                           s_axi_awready, s_axi_wready, s_axi_arready, cycle - release_cycle));
+        end
+      end
+    join
+    accepted = read ? u_axi.read_accept : u_axi.write_accept;
+    $display("bench: the %s offered as rst_n fell was taken %0d cycles after the core reset", kind,
+             accepted - release_cycle);
+    if (accepted - release_cycle <= SWEEP_CYCLES)
+      fail($sformatf("the %s offered as rst_n fell was taken %0d cycles after the core reset, before the sweep was done",
+                     kind, accepted - release_cycle));
+    if (read) begin
+      if (last_resp != OKAY || value !== 32'h6) fail($sformatf("IRQ_ENABLE read after the core reset gave %08h", value));
+      axi_write(REG_IRQ_ENABLE, 32'h0);
+    end else begin
+      axi_read_expect(REG_IRQ_ENABLE, 32'h6);
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -1923,8 +2097,14 @@ class scenario;
           core_reset(16);
         end
       join
-      if (u_axi.write_accept <= reset_at + 1 && response_cycle > reset_at + CLK_AXI_GRACE_CYCLES && resp != SLVERR)
+      // A command offered as the reset fell is taken after the sweep, and
+      // writes the WDATA that the reset cleared.
+      if (u_axi.write_accept > reset_at + 16 + SWEEP_CYCLES) begin
+        if (resp != OKAY) fail($sformatf("command taken after a core reset at %0d answered %0d", k, resp));
+      end else if (u_axi.write_accept <= reset_at + 1 && response_cycle > reset_at + CLK_AXI_GRACE_CYCLES &&
+                   resp != SLVERR) begin
         fail($sformatf("command cut by a core reset at %0d answered %0d, not SLVERR", k, resp));
+      end
       table_read(1, TARGET_DL, way * 256 + row, 4, value);
       if (value[127:0] != 0) fail($sformatf("entry written across a core reset at %0d survived the sweep", k));
     end
@@ -2284,6 +2464,80 @@ class scenario;
       check_context(0, s.session);
     end
     foreach (others[i]) check_context(others[i].slice, others[i].session);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A metered session idle for longer than the time base's range
+  //--------------------------------------------------------------------------
+
+  // a slice's time base set to a count of time units, by the idle run's responder
+  task automatic set_time_base(int slice, logic [31:0] units);
+    longint start = cycle;
+    @(negedge clk);
+    time_base_slice = slice;
+    time_base_value = {units, 4'h0};
+    time_base_done = 0;
+    time_base_request = 1;
+    while (!time_base_done && cycle - start < 8) @(negedge clk);
+    time_base_request = 0;
+    if (!time_base_done) fail("no responder set the time base, which only the idle target compiles");
+  endtask
+
+  // Buckets of 128 bytes at the slowest rates are emptied by a burst and
+  // refill by no more than a few tokens during the run. The slice's time base
+  // then moves 2^31 units and a little past the burst, rests there for one
+  // background refresh of every session, and moves on to 2^32 + 1,000 units
+  // past it, where the next header must find both buckets full.
+  task automatic test_idle();
+    session_info_t info;
+    logic [255:0] value;
+    logic [31:0] burst;
+    longint size = reference::bucket_size(0);
+    longint forwarded;
+    longint green;
+    longint red;
+    int refresh_cycles;
+
+    bring_up();
+    refresh_cycles = session_pipes == 1 ? 68000 : 34000;
+    install_session(0, 0, 0, 0, info);
+    table_write(0, TARGET_CTX0, info.session, {128'h0, reference::meter_word(size, size, 0, 1, 1, 0, 0)}, 4);
+
+    // three 40-byte headers take 7,680 of the 8,192 tokens, and the fourth is red
+    red = status_count[ST_RED];
+    for (int i = 0; i < 4; i++) send(fixed_header(info, 0, 40, 0));
+    wait_idle();
+    if (status_count[ST_RED] != red + 1) fail("the burst did not end with a red header");
+    table_read(0, TARGET_CTX0, info.session, 4, value);
+    burst = value[87:56];
+    $display("bench: buckets emptied at time unit %0d, tokens %0d and %0d", burst, value[27:0], value[55:28]);
+
+    // one refresh pass past half the range
+    set_time_base(0, burst + 32'h8000_0040);
+    if (!time_base_done) return;
+    wait_cycles(refresh_cycles);
+    table_read(0, TARGET_CTX0, info.session, 4, value);
+    if (value[87:56] !== burst + 32'h8000_0000 || value[27:0] != size || value[55:28] != size)
+      fail($sformatf("after the refresh pass the meter holds time %0d and tokens %0d and %0d, not time %0d and full buckets",
+                     value[87:56], value[27:0], value[55:28], burst + 32'h8000_0000));
+
+    // The model counts time in bench cycles, which the jumps do not move, so
+    // it is given the full buckets that the refresh promises.
+    set_time_base(0, burst + 32'd1000);
+    if (!time_base_done) return;
+    sessions[0][info.session].set_meter(reference::meter_word(size, size, 0, 1, 1, 0, 0));
+    forwarded = status_count[ST_FORWARD];
+    green = color_count[GREEN];
+    red = status_count[ST_RED];
+    send(fixed_header(info, 0, 40, 0));
+    wait_idle();
+    if (status_count[ST_RED] != red)
+      fail("the header 2^32 + 1,000 time units after the burst was dropped red (status 2)");
+    else if (status_count[ST_FORWARD] != forwarded + 1 || color_count[GREEN] != green + 1)
+      fail("the header 2^32 + 1,000 time units after the burst was not forwarded green");
+    table_read(0, TARGET_CTX0, info.session, 4, value);
+    if (32'(value[87:56] - burst) < 1000 || 32'(value[87:56] - burst) > 1100)
+      fail($sformatf("the last header issued %0d time units after the burst, not about 1,000", 32'(value[87:56] - burst)));
   endtask
 
 endclass

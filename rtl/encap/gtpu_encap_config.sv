@@ -39,9 +39,10 @@ module gtpu_encap_config
 
   logic                              request_valid;
   logic                              request_write;
-  logic [CFG_ADDR_BITS-1:0]          request_addr;
+  logic [CFG_ADDR_BITS-1:2]          request_addr;
   logic [31:0]                       request_wdata;
   logic                              request_epoch;
+  logic [1:0]                        unused_byte_offset;
 
   logic                              at_cap;
   logic                              at_cmd;
@@ -82,19 +83,22 @@ module gtpu_encap_config
     end
   end
 
+  // Address bits 1:0 are ignored, so only the word offset is kept.
   always_ff @(posedge clk) begin
     request_write <= cfg_req_write;
-    request_addr <= cfg_req_addr;
+    request_addr <= cfg_req_addr[CFG_ADDR_BITS-1:2];
     request_wdata <= cfg_req_wdata;
     request_epoch <= cfg_req_epoch;
   end
 
+  assign unused_byte_offset = cfg_req_addr[1:0];
+
   // window decode
-  assign at_cap = (request_addr == 12'h000);
-  assign at_cmd = (request_addr == 12'h004);
-  assign at_status = (request_addr == 12'h008);
-  assign at_wdata = (request_addr[11:5] == 7'd1) && (request_addr[1:0] == 2'd0);
-  assign at_rdata = (request_addr[11:5] == 7'd2) && (request_addr[1:0] == 2'd0);
+  assign at_cap = (request_addr == 10'h000);
+  assign at_cmd = (request_addr == 10'h001);
+  assign at_status = (request_addr == 10'h002);
+  assign at_wdata = (request_addr[11:5] == 7'd1);
+  assign at_rdata = (request_addr[11:5] == 7'd2);
   assign mapped = at_cap | at_cmd | at_status | at_wdata | at_rdata;
   assign word = request_addr[4:2];
 

@@ -1,15 +1,18 @@
 // Session pipe: meter, counters and sequence number of one half of the sessions
 //
-// An operation (header, end marker or context command) issues at most every
-// second cycle and never in a write-back cycle, reads both context words of its
-// session, and writes them back seven cycles later. At issue it is compared
+// An operation (header, end marker, context command or refresh) issues at most
+// every second cycle and never in a write-back cycle, reads both context words
+// of its session, and writes them back seven cycles later. At issue it is compared
 // with every older operation of its session in flight, separately for word 0
 // and word 1, and takes the youngest match's updated words and last-update
 // time instead of the memory's. The rate product is formed in carry-save form
 // two cycles after the read, and the dependent update (refill add and clamp,
 // then the compares, subtracts and counter increments) takes the two cycles
 // that follow, so a match two cycles ahead delivers its words as the new
-// operation's dependent stage starts.
+// operation's dependent stage starts. In idle slots the pipe refreshes its
+// sessions in turn, moving a last-update time that lags by 2^31 time units or
+// more ahead by exactly 2^31 units with that refill, so the 32-bit elapsed
+// time never wraps however long a session stays idle.
 module gtpu_slice_pipe
   import gtpu_pkg::*;
 #(
@@ -68,6 +71,7 @@ module gtpu_slice_pipe
   localparam int QUEUE_SPACE = 4;
   localparam int QOS_DEPTH = 16;
   localparam int WAIT_LIMIT = 16;
+  localparam int REFRESH_BITS = (PAIRS > 2) ? 10 : 9;
 
   localparam logic [1:0] SEL_MISS = 2'd0;
   localparam logic [1:0] SEL_UPLINK = 2'd2;
@@ -79,6 +83,7 @@ module gtpu_slice_pipe
   localparam logic [2:0] OP_READ = 3'd3;
   localparam logic [2:0] OP_WRITE0 = 3'd4;
   localparam logic [2:0] OP_WRITE1 = 3'd5;
+  localparam logic [2:0] OP_REFRESH = 3'd6;
 
   // An end marker whose old downlink entry was not valid carries this color,
   // and the partition then sends it with win_bytes 0.
@@ -135,7 +140,7 @@ module gtpu_slice_pipe
   endfunction
 
   function automatic logic writes_back(input logic [2:0] kind);
-    return is_header(kind) || (kind == OP_WRITE0) || (kind == OP_WRITE1);
+    return is_header(kind) || (kind == OP_WRITE0) || (kind == OP_WRITE1) || (kind == OP_REFRESH);
   endfunction
 
   function automatic logic reads_context(input logic [2:0] kind);
@@ -166,6 +171,29 @@ module gtpu_slice_pipe
     return (exponent == 4'd15) ? 30'h30000000 : ~((30'd1 << (exponent + 5'd13)) - 30'd1);
   endfunction
 
+  // Tokens after a refill of 2^31 time units, (rate * 2^31) / 16 = rate * 2^27,
+  // clamped to the bucket. Any rate of 2 or more fills every bucket.
+  function automatic logic [27:0] refilled_of(input logic [27:0] tokens, input logic [15:0] rate,
+                                              input logic [3:0] exponent);
+    logic [28:0] sum;
+    logic        over;
+    sum = {1'b0, tokens} + ((rate == 16'd1) ? 29'h8000000 : 29'd0);
+    over = (rate > 16'd1) || (sum >= {1'b0, bucket_of(exponent)});
+    return over ? bucket_of(exponent) : sum[27:0];
+  endfunction
+
+  // word 0 after a refresh that found the session 2^31 units or more behind
+  function automatic logic [127:0] refreshed_of(input logic [127:0] word);
+    logic [127:0] result;
+    logic         meter_on;
+    meter_on = word[123:120] != 4'd15;
+    result = word;
+    result[87] = !word[87];
+    result[27:0] = meter_on ? refilled_of(word[27:0], word[103:88], word[123:120]) : word[27:0];
+    result[55:28] = meter_on ? refilled_of(word[55:28], word[119:104], word[127:124]) : word[55:28];
+    return result;
+  endfunction
+
   op_t          stage [1:7];
 
   // issue
@@ -183,6 +211,23 @@ module gtpu_slice_pipe
   logic         issue_valid;
   logic [4:0]   wait_count;
   logic         command_first;
+  logic         other_first;
+  logic [9:0]   other_session;
+  logic [16:0]  refresh_timer;
+  logic [REFRESH_BITS-1:0] refresh_index;
+  logic [9:0]   refresh_session;
+  logic         refresh_due;
+  logic         refresh_forced;
+  logic         refresh_first;
+  logic         refresh_fire;
+  logic         refresh_found0;
+  logic         refresh_found1;
+  logic         refresh_clear;
+  logic         refresh_hold;
+  logic         issue_refresh;
+  logic         stale4;
+  logic         stale5;
+  logic         stale6;
   op_t          issue;
   logic [9:0]   issue_session;
   logic [9:0]   candidate_session [3];
@@ -307,9 +352,13 @@ module gtpu_slice_pipe
   assign slot_free = !sweep && !stage[1].valid && !write_back_now;
   assign header_ready = head_valid && result_space;
   assign command_first = ctx_request && ((wait_count == 5'(WAIT_LIMIT)) || !header_ready);
+  assign refresh_first = refresh_due && !ctx_request && (refresh_forced || !header_ready);
+  assign other_first = command_first || refresh_first;
   assign issue_command = slot_free && command_first;
-  assign issue_head = slot_free && header_ready && !command_first;
-  assign issue_valid = issue_command || issue_head;
+  assign refresh_fire = slot_free && refresh_first;
+  assign issue_refresh = refresh_fire && refresh_clear;
+  assign issue_head = slot_free && header_ready && !other_first;
+  assign issue_valid = issue_command || issue_refresh || issue_head;
   assign ctx_slot = issue_command;
 
   always_ff @(posedge clk) begin
@@ -322,12 +371,61 @@ module gtpu_slice_pipe
     end
   end
 
-  assign issue_session = command_first ? ctx_session : head.session;
+  // Refresh: one of the pipe's sessions in turn, in an idle slot at most every
+  // 64 cycles, or in the next slot once it has waited 65,536 cycles. A session
+  // with a header or word 0 write in flight gets its last-update time from
+  // that operation and is passed over. With only a word 1 write in flight the
+  // refresh waits, since its write-back would undo that write.
+  if (PAIRS > 2) begin : g_refresh_all
+    assign refresh_session = refresh_index;
+  end else begin : g_refresh_half
+    assign refresh_session = {refresh_index, 1'(PIPE)};
+  end
+
+  assign refresh_due = refresh_timer[16:6] != '0;
+  assign refresh_forced = refresh_timer[16];
+  assign refresh_clear = !refresh_found0 && !refresh_found1;
+  assign refresh_hold = refresh_found1 && !refresh_found0;
+
+  // The refresh's own compare runs a cycle early, on stages 1 to 5, which
+  // hold the operations of stages 2 to 6 when it can issue, so the memory
+  // enables do not wait on a compare. An operation issued in between takes
+  // that slot away, and the session changes only where a refresh fires,
+  // after which 64 cycles pass before the next.
+  always_ff @(posedge clk) begin
+    refresh_found0 <= 1'b0;
+    refresh_found1 <= 1'b0;
+    for (int age = 1; age <= 5; age++) begin
+      if (stage[age].valid && (stage[age].session == refresh_session)) begin
+        if (updates_word0(stage[age].kind)) begin
+          refresh_found0 <= 1'b1;
+        end
+        if (updates_word1(stage[age].kind)) begin
+          refresh_found1 <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refresh_timer <= '0;
+      refresh_index <= '0;
+    end else if (refresh_fire) begin
+      refresh_timer <= '0;
+      refresh_index <= refresh_index + REFRESH_BITS'(!refresh_hold);
+    end else if (!refresh_forced) begin
+      refresh_timer <= refresh_timer + 1'b1;
+    end
+  end
+
+  assign other_session = ctx_request ? ctx_session : refresh_session;
+  assign issue_session = other_first ? other_session : head.session;
 
   always_comb begin
     issue.valid = issue_valid;
-    if (command_first) begin
-      issue.kind = ctx_write ? (ctx_word ? OP_WRITE1 : OP_WRITE0) : OP_READ;
+    if (other_first) begin
+      issue.kind = !ctx_request ? OP_REFRESH : (ctx_write ? (ctx_word ? OP_WRITE1 : OP_WRITE0) : OP_READ);
       issue.tag = '0;
       issue.length = '0;
       issue.teid = '0;
@@ -343,10 +441,10 @@ module gtpu_slice_pipe
     end
     issue.session = issue_session;
     issue.issue_time = now;
-    issue.word0_match = word0_found;
+    issue.word0_match = word0_found && !refresh_first;
     issue.word0_header = word0_header;
     issue.word0_distance = word0_distance;
-    issue.word1_match = word1_found;
+    issue.word1_match = word1_found && !refresh_first;
     issue.word1_distance = word1_distance;
   end
 
@@ -547,6 +645,7 @@ module gtpu_slice_pipe
   // 16 or nothing, and the tokens join in the dependent stage.
   always_ff @(posedge clk) begin
     meter4 <= meter3;
+    stale4 <= elapsed3[1][31];
     direct4 <= direct3;
     committed_sum4 <= committed_sum;
     committed_carry4 <= committed_carry;
@@ -594,6 +693,7 @@ module gtpu_slice_pipe
 
   always_ff @(posedge clk) begin
     meter5 <= meter4;
+    stale5 <= stale4;
     meter_on5 <= meter_on4;
     if (!meter_on4) begin
       committed5 <= direct4 ? committed_in4 : committed_base;
@@ -703,9 +803,10 @@ module gtpu_slice_pipe
 
   always_ff @(posedge clk) begin
     result_data <= result;
+    stale6 <= stale5;
     final0[6] <= update0;
     final1[6] <= update1;
-    final0[7] <= final0[6];
+    final0[7] <= (stage[6].kind == OP_REFRESH && stale6) ? refreshed_of(final0[6]) : final0[6];
     final1[7] <= final1[6];
     final1[8] <= final1[7];
   end
@@ -716,7 +817,7 @@ module gtpu_slice_pipe
     if (!reset_n) begin
       ctx_done <= 1'b0;
     end else begin
-      ctx_done <= stage[6].valid && !is_header(stage[6].kind) && (stage[6].kind != OP_MARKER);
+      ctx_done <= stage[6].valid && !is_header(stage[6].kind) && (stage[6].kind != OP_MARKER) && (stage[6].kind != OP_REFRESH);
     end
   end
 

@@ -1,12 +1,13 @@
 // AXI4-Lite slave and register file in the clk_axi domain
 //
-// One transaction is served at a time, a write before a read, and an address
-// is accepted only while neither domain is in reset, no sweep runs and the
-// hold-off after the AXI reset has passed. Engine and staging registers are
-// served here. Window accesses, commits and drains are passed to the core
-// domain as a toggled request and wait for the toggled response, and a core
-// reset while waiting ends the transaction with SLVERR. The core-domain status
-// is read directly from the bridge's view registers.
+// One transaction is served at a time, a write before a read, except that a
+// read that has waited while a write was answered goes before the next write.
+// An address is accepted only while neither domain is in reset, no sweep runs
+// and the hold-off after the AXI reset has passed. Engine and staging
+// registers are served here. Window accesses, commits and drains are passed to
+// the core domain as a toggled request and wait for the toggled response, and
+// a core reset while waiting ends the transaction with SLVERR. The core-domain
+// status is read directly from the bridge's view registers.
 module gtpu_axi_slave
   import gtpu_pkg::*;
   import gtpu_top_pkg::*;
@@ -15,6 +16,7 @@ module gtpu_axi_slave
   input  logic                     reset_n,
   input  logic                     request_n,
   input  logic                     ports_n,
+  input  logic                     core_ports_n,
 
   // AXI4-Lite
   input  logic                     s_axi_awvalid,
@@ -79,6 +81,7 @@ module gtpu_axi_slave
   logic [31:0]              wdata_q;
   logic                     write_q;
   logic [2:0]               holdoff_q;
+  logic                     read_overtaken_q;
 
   logic                     request_toggle_q;
   logic [1:0]               request_kind_q;
@@ -100,8 +103,13 @@ module gtpu_axi_slave
   logic [31:0]              ul_entry_q [SLICES][2];
 
   logic                     accept_ok;
+  logic                     take_write;
+  logic                     take_read;
+  logic                     write_ready;
+  logic                     read_ready;
   logic                     write_handshake;
   logic                     read_handshake;
+  logic                     write_served;
   logic                     response_new;
 
   logic                     engine_space;
@@ -129,9 +137,31 @@ module gtpu_axi_slave
 
   assign accept_ok = core_ok && holdoff_q == '0;
 
+  // read or write next
+  assign take_write = s_axi_awvalid && s_axi_wvalid && !read_overtaken_q;
+  assign take_read = s_axi_arvalid && (!s_axi_awvalid || read_overtaken_q);
+
+  // The readies close without a clock edge when either reset asserts, and the
+  // handshakes use the closed readies. core_ok falls only on a clock edge,
+  // which is too late for a transaction offered as rst_n asserts.
+  assign write_ready = write_ready_q & ports_n & core_ports_n;
+  assign read_ready = read_ready_q & ports_n & core_ports_n;
+
   // handshakes; awready and wready come from one register
-  assign write_handshake = s_axi_awvalid && s_axi_wvalid && write_ready_q;
-  assign read_handshake = s_axi_arvalid && read_ready_q;
+  assign write_handshake = s_axi_awvalid && s_axi_wvalid && write_ready;
+  assign read_handshake = s_axi_arvalid && read_ready;
+
+  // A read that waits while a write is answered goes before the next write.
+  // The flag drops with arvalid, so that it never passes to a later read.
+  assign write_served = state_q == STATE_WRITE_RESPONSE && s_axi_bready && bvalid_q;
+
+  always_ff @(posedge clk_axi) begin
+    if (!reset_n) begin
+      read_overtaken_q <= 1'b0;
+    end else begin
+      read_overtaken_q <= s_axi_arvalid && !read_handshake && (read_overtaken_q || write_served);
+    end
+  end
 
   // address decode
   assign engine_space = address_q[15:8] == 8'h00;
@@ -228,9 +258,9 @@ module gtpu_axi_slave
     end else begin
       case (state_q)
         STATE_IDLE: begin
-          if (accept_ok && s_axi_awvalid && s_axi_wvalid) begin
+          if (accept_ok && take_write) begin
             state_q <= STATE_WRITE_ADDRESS;
-          end else if (accept_ok && !s_axi_awvalid && s_axi_arvalid) begin
+          end else if (accept_ok && take_read) begin
             state_q <= STATE_READ_ADDRESS;
           end
         end
@@ -280,8 +310,8 @@ module gtpu_axi_slave
       bvalid_q <= 1'b0;
       rvalid_q <= 1'b0;
     end else begin
-      write_ready_q <= state_q == STATE_IDLE && accept_ok && s_axi_awvalid && s_axi_wvalid;
-      read_ready_q <= state_q == STATE_IDLE && accept_ok && !s_axi_awvalid && s_axi_arvalid;
+      write_ready_q <= state_q == STATE_IDLE && accept_ok && take_write;
+      read_ready_q <= state_q == STATE_IDLE && accept_ok && take_read;
       if (state_q == STATE_EXECUTE && (local_done || !core_ok)) begin
         bvalid_q <= write_q;
         rvalid_q <= !write_q;
@@ -426,10 +456,11 @@ module gtpu_axi_slave
   // synchronizer's port gate, which clears without a clock edge. clk_axi is
   // stopped while the core reset is asserted, so at power-up these flops would
   // otherwise show their random state until the logic behind them has been
-  // reset on clk_axi edges.
-  assign s_axi_awready = write_ready_q & ports_n;
-  assign s_axi_wready = write_ready_q & ports_n;
-  assign s_axi_arready = read_ready_q & ports_n;
+  // reset on clk_axi edges. The core reset closes only the readies, because a
+  // response already offered stays valid across it.
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready = write_ready;
+  assign s_axi_arready = read_ready;
   assign s_axi_bvalid = bvalid_q & ports_n;
   assign s_axi_bresp = bresp_q & {2{ports_n}};
   assign s_axi_rvalid = rvalid_q & ports_n;

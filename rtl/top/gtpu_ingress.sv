@@ -5,8 +5,9 @@
 // extracted into the extract register and then hashed and queued for dispatch
 // in gtpu_key_queue. Every admitted header or commit beat reserves a key queue
 // entry until one cycle after it is dispatched, and hdr_in_ready is registered
-// from that count, the tag pool and the engine ready flag. A commit token stops
-// the input for two cycles and is inserted as two beats in consecutive cycles.
+// from that count, the tag pool and the engine ready flag. A local synchronizer
+// of rst_n also closes the port without a clock edge. A commit token stops the
+// input for two cycles and is inserted as two beats in consecutive cycles.
 module gtpu_ingress
   import gtpu_pkg::*;
   import gtpu_top_pkg::*;
@@ -87,6 +88,7 @@ module gtpu_ingress
   logic [TAG_BITS-1:0]     token_tag_q;
   logic                    drain_seen_q;
 
+  logic                    port_ready;
   logic                    accept;
   logic                    admit;
   logic                    released;
@@ -118,7 +120,7 @@ module gtpu_ingress
   logic [KEY_BITS-1:0]     commit_beat0;
   logic [KEY_BITS-1:0]     commit_beat1;
 
-  // reset stage, and a local synchronizer so that ready drops on the first edge
+  // reset stage, and a local synchronizer that closes the port as rst_n asserts
   always_ff @(posedge clk) begin
     reset_q <= reset_n;
   end
@@ -141,7 +143,7 @@ module gtpu_ingress
   end
 
   // input port register
-  assign accept = hdr_in_valid && ready_q;
+  assign accept = hdr_in_valid && port_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -425,6 +427,9 @@ module gtpu_ingress
     end
   end
 
-  assign hdr_in_ready = ready_q;
+  // ready_q clears only on the edge after rst_n asserts, so the synchronizer
+  // output closes the port and the accept term at once.
+  assign port_ready = ready_q & port_reset_n;
+  assign hdr_in_ready = port_ready;
 
 endmodule

@@ -60,6 +60,7 @@ module gtpu_top
   logic                     axi_ports_n;
   logic                     axi_reset_n;
   logic                     axi_request_core_n;
+  logic                     axi_core_sync_n;
   logic                     reset_east_n;
   logic                     reset_centre_n;
 
@@ -207,7 +208,8 @@ module gtpu_top
     .axi_request_n      (axi_request_n),
     .axi_reset_n        (axi_reset_n),
     .axi_ports_n        (axi_ports_n),
-    .axi_request_core_n (axi_request_core_n)
+    .axi_request_core_n (axi_request_core_n),
+    .axi_core_sync_n    (axi_core_sync_n)
   );
 
   gtpu_clkdiv u_clkdiv (
@@ -599,6 +601,7 @@ module gtpu_top
     .reset_n         (axi_reset_n),
     .request_n       (axi_request_n),
     .ports_n         (axi_ports_n),
+    .core_ports_n    (axi_core_sync_n),
     .s_axi_awvalid   (s_axi_awvalid),
     .s_axi_awready   (s_axi_awready),
     .s_axi_awaddr    (s_axi_awaddr),

@@ -10,7 +10,8 @@ module gtpu_top_reset (
   output logic axi_request_n,
   output logic axi_reset_n,
   output logic axi_ports_n,
-  output logic axi_request_core_n
+  output logic axi_request_core_n,
+  output logic axi_core_sync_n
 );
 
   logic core_reset_q;
@@ -50,6 +51,18 @@ module gtpu_top_reset (
     .clk            (clk),
     .request_n      (axi_request_n),
     .request_sync_n (axi_request_core_n)
+  );
+
+  // Core reset in the AXI domain, which closes the address handshakes without
+  // a clock edge. Two stages are enough, because clk_axi is stopped whenever
+  // rst_n releases.
+  gtpu_rstsync #(
+    .STAGES (2)
+  ) u_axi_core_rstsync (
+    .clk           (clk_axi),
+    .reset_async_n (rst_n),
+    .test_mode     (test_mode),
+    .reset_sync_n  (axi_core_sync_n)
   );
 
 endmodule
