@@ -111,13 +111,20 @@ any order, but both must be asserted together at power-up.
      - Notes
    * - rst_n
      - 16 clk cycles
-     - stops clk_axi and clk_axi_out while low; after it rises every slice
-       and the partition clear their tables in a 256-cycle sweep, and
-       hdr_in_ready stays low until STATUS bit 0 is set
+     - Stops clk_axi and clk_axi_out, low, within 4 clk cycles of asserting
+       and keeps them stopped while it lasts. After it every slice and the
+       partition clear their tables in a 256-cycle sweep, and hdr_in_ready,
+       awready, wready and arready stay low until STATUS bit 0 is set.
    * - axi_aresetn
      - 8 clk_axi cycles, counted while clk_axi runs
-     - the AXI4-Lite handshakes, both response codes and irq are low from
-       the moment it asserts
+     - The AXI4-Lite handshakes, both response codes and irq are low from
+       the moment it asserts.
+
+hdr_out_valid, hdr_in_ready and the AXI4-Lite readies fall without a clock
+edge when rst_n asserts, so the traffic manager, the parser and the
+management bridge must each be reset with rst_n or take that fall as
+asynchronous. A response already offered on the AXI4-Lite port stays valid
+across a core reset.
 
 Partition port budgets
 ----------------------

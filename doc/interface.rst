@@ -42,7 +42,8 @@ Top ports
      - in, out
      - 1, 1
      - clk
-     - header input handshake; hdr_in_ready is driven from a register
+     - header input handshake; hdr_in_ready is registered, and falls as rst_n
+       asserts
    * - hdr_in_data, hdr_in_meta
      - in
      - 1024, 64
@@ -244,8 +245,9 @@ marker that has no input header.
 
 Output bytes past win_bytes are undefined. Status 5 and 6 replace only a
 forwarding outcome, status 5 before 6: a header that missed, was red or was
-gated keeps its own status. The inner length and the output pkt_len wrap at
-16 bits.
+gated keeps its own status. A header that leaves with status 5 or 6 was
+metered, counted and numbered as forwarded. The inner length and the output
+pkt_len wrap at 16 bits.
 
 Downlink rewrite
 ^^^^^^^^^^^^^^^^
@@ -517,10 +519,13 @@ Each header that finds its session updates the context as follows, with ``B``
 the inner length in 1/64 byte, ``now`` the time of the cycle in which the
 header issues into its session pipe, and all counters modulo their width.
 
-1. elapsed = (now - last) mod 2^32; Tc1 = min(Tc + (CIR * elapsed) / 16,
-   CBS); Tp1 = min(Tp + (PIR * elapsed) / 16, PBS), with integer division and
-   CBS and PBS in 1/64 byte; last = now. The refill is exact for every
-   elapsed time, so a bucket is full only when its sum reaches its size.
+1. elapsed = (now - last) mod 2^32, which is the time since the session's
+   last update however long the session was idle, because the refresh below
+   keeps last less than 2^32 units behind now; Tc1 = min(Tc + (CIR *
+   elapsed) / 16, CBS); Tp1 = min(Tp + (PIR * elapsed) / 16, PBS), with
+   integer division and CBS and PBS in 1/64 byte; last = now. The refill is
+   exact for every elapsed time, so a bucket is full only when its sum
+   reaches its size.
 2. Meter: with the meter off the color is green and Tc and Tp are not
    changed. Otherwise the color is red if Tp1 < B, else yellow if Tc1 < B,
    else green.
@@ -535,6 +540,24 @@ header issues into its session pipe, and all counters modulo their width.
 
 Because ``now`` is the issue cycle, the exact refill depends on queueing. The
 bench bounds it by the cycles in which the header entered and left.
+
+Each session pipe also refreshes its own sessions in turn, in session index
+order. While the pipe has an idle issue slot it refreshes one session every
+64 clk cycles, so an idle slice refreshes every session within 34,000 clk
+cycles with two pipes and 68,000 with one. A refresh that finds no idle slot
+for 65,536 cycles takes the next issue slot. A refresh reads both words of
+the session. When (now - last) mod 2^32 is 2^31 units or more, it moves last
+ahead by exactly 2^31 units and, with the meter on, adds the refill of 2^31
+units, clamped to the bucket sizes. Otherwise it writes both words back
+unchanged. A session whose word 0 is being written by an operation in flight
+is passed over, because that operation sets last itself, and one with only a
+word 1 write in flight is refreshed on a later try. A refresh produces no
+result, counts nothing and takes no tokens. Every session is refreshed at
+least once every 2^22 time units with two pipes and 2^23 with one, so last
+is never more than 2^31 + 2^23 units behind now. A session that stays idle
+long enough for its refill to reach the bucket sizes therefore finds both
+buckets full, however long the silence. A window read of word 0 can show the
+refill and the moved last update time of a refresh.
 
 QoS filter, 256 bits
 ^^^^^^^^^^^^^^^^^^^^
@@ -596,10 +619,11 @@ Endpoint entry, 128 bits
 Registers
 ---------
 
-Addresses are byte addresses on the AXI4-Lite port, and bits 1:0 are
-ignored. Reserved bits read 0. An address that no table lists gets SLVERR. A
-write to a read-only register gets OKAY and changes nothing, and a read of a
-write-only register returns 0.
+Addresses are byte addresses on the AXI4-Lite port. Bits 1:0 of every
+address are ignored, in the windows too, so a register answers at any
+address whose bits 15:2 match its own. Reserved bits read 0. An address that
+no table lists gets SLVERR. A write to a read-only register gets OKAY and
+changes nothing, and a read of a write-only register returns 0.
 
 .. list-table:: Engine registers
    :header-rows: 1
@@ -634,7 +658,7 @@ write-only register returns 0.
      - WO
      - any write sets drain_busy until every header admitted before the write
        has left the encapsulation partition; with none in flight it stays
-       clear
+       clear. Its write response comes after drain_busy is set.
    * - 0x0100 + 0x40 s
      - DL_POS
      - RW
@@ -654,7 +678,8 @@ write-only register returns 0.
    * - 0x0120 + 0x40 s
      - COMMIT
      - WO
-     - writing 1 to bit 0 commits the staged entries
+     - writing 1 to bit 0 commits the staged entries. A write with bit 0
+       clear does nothing and gets OKAY, or SLVERR while commit_busy is set.
    * - 0x1000 + 0x1000 s
      - slice window
      - see below
@@ -680,7 +705,8 @@ irq is high while IRQ_STATUS AND IRQ_ENABLE is not zero.
    * - 0x004
      - CMD
      - WO
-     - bits 3:0 target, bit 4 write (1) or read (0), bits 25:16 index
+     - bits 3:0 target, bit 4 write (1) or read (0), bits 25:16 index. Other
+       bits are ignored.
    * - 0x008
      - STATUS
      - RO
@@ -733,15 +759,23 @@ target sets STATUS bit 0 and does nothing else. A command reaches its memory
 within 32 clk cycles of reaching its partition, whatever the traffic and
 whether or not hdr_out_ready is low. A context command goes through the
 session pipe like a header, so it sees every header of the session that
-issued before it and none after.
+issued before it and none after. A header uses a QoS filter or endpoint
+entry whole: the new one if it entered after the CMD write's response, the
+old one if it left before that write was sent, and either otherwise.
 
 Transaction rules
 ^^^^^^^^^^^^^^^^^
 
 - One AXI4-Lite transaction is served at a time. When a write and a read are
-  both presented, the write is served first.
-- While either reset is asserted or a sweep runs, awready and arready stay
-  low. They stay low for 4 clk_axi cycles after the AXI reset is released.
+  both waiting, the write is served first, unless a write's response (its B
+  handshake) has already been given while that read waited. The read is then
+  served before the next write. A write waits from the cycle in which its
+  AWVALID is high, and a read from the cycle in which its ARVALID is high,
+  each until its address handshake.
+- While either reset is asserted or a sweep runs, awready, wready and
+  arready stay low. They stay low for 4 clk_axi cycles after the AXI reset is
+  released. A transaction whose address is still offered when a reset
+  asserts is taken after the reset and the sweep, as a new transaction.
 - While a slice's commit_busy is set, a write to its staging registers or
   COMMIT, and a CMD write with bit 4 set and target 0 or 1 in its window, get
   SLVERR and have no effect. Reads and other writes proceed.
@@ -751,8 +785,13 @@ Transaction rules
   neither. A COMMIT whose staged downlink entry is not valid (bit 127 clear)
   gets SLVERR and does nothing, so a commit of staging cleared by an AXI
   reset never writes way 0, row 0.
-- commit_busy clears when the end marker leaves hdr_out, and IRQ_STATUS bit
-  s is then set. A core reset clears commit_busy without an interrupt.
+- A COMMIT outstanding when a core reset asserts gets OKAY or SLVERR, and
+  nothing of it remains after the sweep.
+- When the end marker leaves hdr_out, commit_busy clears, IRQ_STATUS bit s
+  is set and irq rises (with IRQ_ENABLE bit s set), all within 6 clk cycles
+  of the end marker's handshake. A core reset clears commit_busy without an
+  interrupt. A commit that completes while the AXI reset is asserted sets no
+  IRQ_STATUS bit, so after an AXI reset software reads commit_busy.
 
 Commit outcomes
 ^^^^^^^^^^^^^^^
@@ -765,7 +804,8 @@ the old entry's remote TEID and endpoint and follows the session index of the
 old entry. If the old entry is not valid, the commit still writes both
 entries, and the end marker leaves with status 4 and win_bytes 0, which the
 traffic manager discards. So does an end marker whose old endpoint entry is
-not valid. Its other fields are those of a valid end marker.
+not valid. Its other fields are those of a valid end marker, and its session
+field is that of the old entry, valid or not.
 
 Resets
 ------
@@ -780,9 +820,10 @@ Resets
    * - rst_n
      - 16 clk cycles
      - every header and token in flight, tags, credits, commit_busy, the
-       divider (clk_axi stops while it lasts), and after it every table,
-       context and endpoint entry by a 256-cycle sweep, and the window
-       registers WDATA, RDATA and STATUS in the partitions
+       epoch bit, the divider (clk_axi_out stops low within 4 clk cycles and
+       stays stopped while rst_n lasts), and after it every table, context
+       and endpoint entry by a 256-cycle sweep, and the window registers
+       WDATA, RDATA and STATUS in the partitions
      - AXI registers and staging, IRQ_STATUS and IRQ_ENABLE
    * - axi_aresetn
      - 8 clk_axi cycles
@@ -794,13 +835,21 @@ Both resets are asserted together at power-up. The AXI reset is seen
 asynchronously, so an AXI reset that arrives while clk_axi is stopped still
 lasts its minimum length once clk_axi runs. awready, wready, arready, bvalid
 and rvalid are low from the moment the AXI reset asserts, without waiting
-for a clk_axi edge.
-hdr_in_ready stays low during the core reset and the sweep that follows it.
+for a clk_axi edge. hdr_out_valid is low from the moment rst_n asserts,
+without waiting for a clk edge, and so are hdr_in_ready, awready, wready and
+arready, which stay low until the sweep that follows the core reset is done.
+The core reset does not gate bvalid and rvalid, so a response already
+offered stays valid. An AXI reset that overlaps a core reset leaves the
+epoch clear, so it reads 0 after power-up.
 
-A window transaction whose request was sent before an AXI reset completes in
-its partition, and its response is dropped because its epoch is old. A
-window transaction outstanding when a core reset asserts gets SLVERR once
-clk_axi runs again, and the command may or may not have been done.
+A window request counts as sent two clk cycles after its handshake (for a
+write, the later of the AW and W handshakes), and an AXI reset that asserts
+within those two cycles drops it. A window transaction whose request was
+sent before an AXI reset completes in its partition, and its response is
+dropped because its epoch is old. A window transaction whose response has
+not been offered by the first clk edge after a core reset asserts gets
+SLVERR once clk_axi runs again, and the command may or may not have been
+done.
 
 Reset cases and their runs
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -859,8 +908,7 @@ reset.
 The sign-off's gate simulation runs every testbench run on the synthesized
 and final netlists from three random starts and from all ones. No run yet
 asserts the core reset in each cycle of a COMMIT, or the AXI reset in the
-cycle in which a commit done reaches IRQ_STATUS, because this document does
-not say what a COMMIT cut by a core reset answers.
+cycle in which a commit done reaches IRQ_STATUS.
 
 Partition ports
 ---------------
@@ -899,7 +947,8 @@ comes straight from a register. Credits return one per cycle at most.
        cfg_req_epoch
      - in
      - 1, 1, 12, 32, 1
-     - configuration request, one outstanding at a time
+     - configuration request, one outstanding at a time, with cfg_req_valid
+       high for one cycle per request
    * - cfg_rsp_valid, cfg_rsp_rdata, cfg_rsp_err, cfg_rsp_epoch
      - out
      - 1, 32, 1, 1
@@ -1042,6 +1091,7 @@ so results of one session keep their order.
 Configuration request
 ^^^^^^^^^^^^^^^^^^^^^
 
-cfg_req_addr is the byte offset in the 4 KB window. The response has
-cfg_rsp_err set for an unmapped offset. The top sends the next request to a
-partition only after the previous response.
+cfg_req_addr is the byte offset in the 4 KB window, and both partitions
+ignore its bits 1:0. The response has cfg_rsp_err set for an unmapped
+offset. The top sends the next request to a partition only after the
+previous response.

@@ -79,9 +79,10 @@ every flop shifts on clk. The partitions see clk alone.
 The divider is a register in the top that toggles every clk cycle. clk_axi
 is defined on the output of a cell after that register, not on the register
 itself, and leaves the block on clk_axi_out so that the management fabric's
-bridge runs on our phase. The AXI4-Lite port delays are written against
-clk_axi. The rising edges of clk_axi fall on rising edges of clk, so every
-transfer between the two domains is timed as an ordinary synchronous path. A
+bridge runs on our phase. The AXI4-Lite and irq port delays are written
+against clk_axi_out, so they count from that clock at its pin rather than
+from the mean arrival at our clk_axi registers. The rising edges of clk_axi
+fall on rising edges of clk, so every transfer between the two domains is timed as an ordinary synchronous path. A
 value that the clk side hands to the clk_axi side is held for two clk cycles.
 
 Resets
@@ -95,6 +96,11 @@ The core reset rst_n asserts asynchronously into its synchronizer and
 releases synchronously. It reaches each partition as a registered reset on
 the partition's rst_n port, a few cycles later. It also clears the divider,
 so clk_axi stops while rst_n is asserted and restarts with a known phase.
+hdr_out_valid, hdr_in_ready and the AXI4-Lite readies are gated by
+synchronizer outputs of rst_n, which fall without a clock edge, because a
+port register cleared on the next edge would still take or offer a transfer
+at that edge. The readies have a synchronizer of their own, clocked by
+clk_axi, so that their paths stay within that domain.
 After a core reset each slice writes zeros into every row of its tables,
 contexts and QoS rule sets, one row of every memory per cycle for 256 cycles,
 and the partition does the same to its endpoint table. hdr_in_ready stays low
@@ -190,7 +196,8 @@ same cycle. Each receiver's queue holds as many entries as it gives credits.
        output queue, credit register: 8 cycles
 
 hdr_in_ready comes from a register, so it is computed one cycle before the
-header that it admits. It is high only while at least two tags and two
+header that it admits, and the ingress's own reset synchronizer gates it so
+that it falls as rst_n asserts. It is high only while at least two tags and two
 key-queue entries are free beyond those already promised, which covers the
 header accepted in the cycle in which ready falls.
 
@@ -246,14 +253,33 @@ compares, two subtracts, counter and sequence increments) fits in the two
 cycles between headers of one pipe. A counter read from the window goes
 through the same compare.
 
+Each pipe also refreshes its own sessions in turn, so that the 32-bit
+elapsed time never wraps however long a session stays idle. A refresh takes
+an idle issue slot at most every 64 cycles, or the next slot once it has
+waited 65,536 cycles, and goes through the pipe like a context write that
+makes no result. When the session's last update time lags by 2^31 units or
+more, the refresh moves it ahead by exactly 2^31 units and adds the refill
+for those units. Because 2^31 is the weight of the elapsed time's top bit,
+the test reads one bit and the move inverts one bit of the last update time.
+Because it is a multiple of 16, the refill (the rate times 2^27 tokens) has
+no remainder and the meter stays exact. A pipe passes all its sessions in
+512 refreshes with two pipes and 1,024 with one, which take less than 2^22
+and 2^23 time units even with every slot busy, so the last update time lags
+now by less than 2^31 + 2^23 units.
+
 Rates
 ^^^^^
 
 A slice is rated at three quarters of the engine's traffic with two pipes and
 three eighths with one. That is three quarters of its pipes' peak, and the
-rest covers uneven loading of its two pipes by sessions. Each pipe has a
-queue behind the lookup. A full queue stops the lookup front end, which stops
-returning credits.
+rest covers uneven loading of its two pipes by sessions. Full rate holds
+while no pipe is offered more than one header in any two cycles. With the
+pipe of each header drawn at random, a slice at three quarters takes about
+0.96 of full rate (0.94 to 0.97 in the testbench's workload test with
+``+random_pipe``, seeds 1 to 8). Each pipe has a queue behind the lookup. A full
+queue stops the lookup front end, which stops returning credits. A refresh
+takes at most one issue slot per 64 cycles of a pipe, and only idle ones
+unless it has waited 65,536 cycles.
 
 Encapsulation partition
 -----------------------
@@ -1220,6 +1246,11 @@ register (review R-7).
 After the freeze, commit ff6cb44 changed the AXI reset synchronizer so that
 the raw reset clears only its two-flop chain, because the top's sign-off
 crossing check found it clearing the length counter and the port gate too.
+Commit 211f1ee then mended four faults that bench tests showed: the header
+input and the AXI4-Lite readies now close as rst_n asserts, the partition's
+window ignores address bits 1:0, a waiting read goes before the next write
+once a write has been answered, and the session pipes refresh idle sessions
+so that the meter's elapsed time never wraps.
 
 .. list-table:: Area at the freeze, from the routed partitions and the placed top
    :header-rows: 1
