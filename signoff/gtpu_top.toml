@@ -50,11 +50,13 @@ reason = "both resets are asynchronous pins that enter through their own synchro
 [[macro]]
 name = "gtpu_slice"
 lef = "$build/gtpu_top/abstracts/gtpu_slice.lef"
+gds = "$build/gtpu_slice/final/gtpu_slice.gds"
 lib = { slow = "$build/gtpu_top/abstracts/gtpu_slice_ss.lib", typical = "$build/gtpu_top/abstracts/gtpu_slice_tt.lib", fast = "$build/gtpu_top/abstracts/gtpu_slice_ff.lib" }
 
 [[macro]]
 name = "gtpu_encap"
 lef = "$build/gtpu_top/abstracts/gtpu_encap.lef"
+gds = "$build/gtpu_encap/final/gtpu_encap.gds"
 lib = { slow = "$build/gtpu_top/abstracts/gtpu_encap_ss.lib", typical = "$build/gtpu_top/abstracts/gtpu_encap_tt.lib", fast = "$build/gtpu_top/abstracts/gtpu_encap_ff.lib" }
 
 [[macro]]

@@ -26,7 +26,11 @@ source [file join [file dirname [info script]] common.sdc]
 # port budgets
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
-set axi_outside [at_mean_arrival clk_axi]
+
+# The management bridge runs on clk_axi_out, so the AXI4-Lite and interrupt
+# budgets count from that clock at its pin, not from the mean arrival at our
+# own clk_axi registers.
+set axi_outside [list -clock clk_axi_out]
 
 # header input and output
 set header_inputs [get_ports {hdr_in_valid hdr_in_data[*] hdr_in_meta[*] hdr_out_ready}]
@@ -54,9 +58,13 @@ set_output_delay {*}$axi_outside -max 748 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # asynchronous resets
-# rst_n and axi_aresetn only clear the first flops of their synchronizers,
-# so they have no clock. The bound keeps each within one clk cycle of every
-# flop it clears, and hold has nothing to check on an asynchronous input.
+# rst_n and axi_aresetn clear the flops of their synchronizers without a
+# clock. The synchronizers' outputs also gate hdr_in_ready, hdr_out_valid and
+# the AXI4-Lite outputs, so those ports fall with the reset pins. The timer
+# does not follow a clear through to a flop's output, and the gates are timed
+# from the synchronizers' clocks, on which they only release. The bound keeps
+# each pin within one clk cycle of every flop that it clears, and hold has
+# nothing to check on an asynchronous input.
 set reset_inputs [get_ports {rst_n axi_aresetn}]
 set_max_delay 680 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -46,7 +46,8 @@ dict for {bus plan} $bus_plan {
   }
 }
 
-# The rest of the ingress shares the strip with its two stations. The AXI
-# reset synchronizer stands with the AXI4-Lite slave that it resets.
+# The rest of the ingress shares the strip with its two stations. Both
+# synchronizers of the AXI domain stand with the AXI4-Lite slave whose
+# outputs they gate.
 region_for ingress [subst [dict get $places ingress]] {u_ingress.*}
-region_for axi_reset [subst [dict get $places east_region]] {u_reset.u_axi_rstsync.*}
+region_for axi_reset [subst [dict get $places east_region]] {u_reset.u_axi_rstsync.* u_reset.u_axi_core_rstsync.*}
