@@ -9,7 +9,7 @@ out=${MURPHI_BUILD:-build/murphi}
 limit=300
 
 command -v rumur > /dev/null || { echo "$model: rumur is not installed"; exit 1; }
-mkdir -p "$out"
+mkdir -p "$out" || exit 1
 
 # fault runs patch the FAULT constant into a build copy
 name=$model

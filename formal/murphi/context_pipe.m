@@ -3,13 +3,16 @@
 -- cycles after issue and writes back seven cycles after issue. Word 0 and word
 -- 1 each come from the youngest older command of the session that updates that
 -- word, and every command is checked against a reference that applies commands
--- in issue order.
+-- in issue order. Refreshes issue in idle slots, read both words of a session
+-- with no update in flight and write them back unchanged.
 
 const
   -- 0 correct, 1 forward the oldest match, 2 take the last-update time from
   -- the memory read, 3 dependent stage of three cycles, 4 no stall for a
   -- write-back slot, 5 configuration commands skip the compare, 6 word 1
-  -- taken from the word 0 match
+  -- taken from the word 0 match, 7 refresh issues over a word 1 write, 8
+  -- refresh is a match and issues over any update, 9 refresh compare misses
+  -- stage 6
   FAULT : 0;
 
   LATENCY : 7;
@@ -22,7 +25,7 @@ const
   SEQ_MOD : 4;
   COUNT_MOD : 4;
   WRITE_LAST : 0;
-  COMMANDS : 5;
+  OPERATIONS : 5;
 
 type
   session_t : scalarset(2);
@@ -33,7 +36,7 @@ type
   age_t : 0..LATENCY;
   word_t : 0..1;
   serial_t : 0..3;
-  kind_t : enum { HEADER, CONFIG_READ, CONFIG_WRITE0, CONFIG_WRITE1 };
+  kind_t : enum { HEADER, CONFIG_READ, CONFIG_WRITE0, CONFIG_WRITE1, REFRESH };
 
   -- word 0 holds tokens and last, word 1 packets and seq
   context_t : record
@@ -76,7 +79,7 @@ var
   stage : array [age_t] of stage_t;
   pending_valid : boolean;
   pending : command_t;
-  commands_left : 0..COMMANDS;
+  operations_left : 0..OPERATIONS;
 
   -- reference
   reference : array [session_t] of context_t;
@@ -127,7 +130,18 @@ end;
 
 function updates(kind : kind_t; w : word_t) : boolean;
 begin
-  return kind = HEADER | (w = 0 & kind = CONFIG_WRITE0) | (w = 1 & kind = CONFIG_WRITE1);
+  return kind = HEADER | (w = 0 & kind = CONFIG_WRITE0) | (w = 1 & kind = CONFIG_WRITE1)
+    | (FAULT = 8 & kind = REFRESH);
+end;
+
+function in_flight(s : session_t) : boolean;
+begin
+  for a := 0 to LATENCY - 1 do
+    if stage[a].valid & stage[a].session = s & writes_back(stage[a].kind) then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 procedure take(var s : stage_t; w : word_t; context : context_t);
@@ -163,7 +177,7 @@ begin
   endfor;
   pending_valid := false;
   undefine pending;
-  commands_left := COMMANDS;
+  operations_left := OPERATIONS;
   issue_serial := 0;
   writeback_serial := 0;
 end;
@@ -175,6 +189,7 @@ var
   reads : array [word_t] of 0..2;
   writes : array [word_t] of 0..2;
   wrote : boolean;
+  allowed : boolean;
   done_age : age_t;
   found : array [word_t] of age_t;
   result : result_t;
@@ -247,15 +262,11 @@ begin
 
   -- issue: one every second cycle, never on a write-back cycle
   if pending_valid & !stage[1].valid & (!wrote | FAULT = 4) then
-    for w : word_t do
-      reads[w] := reads[w] + 1;
-    endfor;
-
-    -- youngest older command of the session that updates each word
+    -- youngest older operation of the session that updates each word
     for w : word_t do
       found[w] := 0;
-      if !(FAULT = 5 & pending.kind != HEADER) then
-        for a := 1 to LATENCY - 1 do
+      if !(FAULT = 5 & pending.kind != HEADER & pending.kind != REFRESH) then
+        for a := 1 to LATENCY - (FAULT = 9 & pending.kind = REFRESH ? 2 : 1) do
           if stage[a].valid & stage[a].session = pending.session & updates(stage[a].kind, w) then
             if found[w] = 0 | FAULT = 1 then
               found[w] := a;
@@ -264,35 +275,58 @@ begin
         endfor;
       endif;
     endfor;
+
+    -- A refresh takes no forwarded words, so it issues only with no update of
+    -- its session in flight. It is passed over for a header or word 0 write
+    -- and waits for a word 1 write, and in the model both leave the slot idle.
+    allowed := true;
+    if pending.kind = REFRESH & FAULT != 8 then
+      allowed := found[0] = 0 & (found[1] = 0 | FAULT = 7);
+    endif;
     if FAULT = 6 then
       found[1] := found[0];
     endif;
+  else
+    allowed := false;
+  endif;
+
+  if pending_valid & allowed then
+    for w : word_t do
+      reads[w] := reads[w] + 1;
+    endfor;
 
     stage[0].valid := true;
     stage[0].kind := pending.kind;
     stage[0].session := pending.session;
     stage[0].issue := now;
-    for w : word_t do
-      if found[w] = 0 then
+    if pending.kind = REFRESH then
+      for w : word_t do
         take(stage[0], w, memory[pending.session]);
-      elsif found[w] >= done_age then
-        take(stage[0], w, stage[found[w]].out);
-      else
-        stage[0].source[w] := found[w];
-      endif;
-    endfor;
-
-    if found[0] = 0 | FAULT = 2 then
-      stage[0].last_in := memory[pending.session].last;
+      endfor;
+      stage[0].last_out := memory[pending.session].last;
     else
-      stage[0].last_in := stage[found[0]].last_out;
+      for w : word_t do
+        if found[w] = 0 then
+          take(stage[0], w, memory[pending.session]);
+        elsif found[w] >= done_age then
+          take(stage[0], w, stage[found[w]].out);
+        else
+          stage[0].source[w] := found[w];
+        endif;
+      endfor;
+
+      if found[0] = 0 | FAULT = 2 then
+        stage[0].last_in := memory[pending.session].last;
+      else
+        stage[0].last_in := stage[found[0]].last_out;
+      endif;
+      switch pending.kind
+      case HEADER:
+        stage[0].last_out := now;
+      case CONFIG_WRITE0:
+        stage[0].last_out := WRITE_LAST;
+      endswitch;
     endif;
-    switch pending.kind
-    case HEADER:
-      stage[0].last_out := now;
-    case CONFIG_WRITE0:
-      stage[0].last_out := WRITE_LAST;
-    endswitch;
 
     -- reference, applied in issue order
     if pending.kind = HEADER then
@@ -303,11 +337,20 @@ begin
     endif;
     stage[0].expect := reference[pending.session];
 
+    if pending.kind = REFRESH then
+      operations_left := operations_left - 1;
+    endif;
     if writes_back(pending.kind) then
       stage[0].serial := issue_serial;
       issue_serial := (issue_serial + 1) % 4;
     endif;
 
+    pending_valid := false;
+    undefine pending;
+  endif;
+
+  -- a refresh that did not issue is dropped
+  if pending_valid & pending.kind = REFRESH then
     pending_valid := false;
     undefine pending;
   endif;
@@ -332,16 +375,37 @@ end;
 
 ruleset s : session_t; k : kind_t do
   rule "offer"
-    !pending_valid & commands_left > 0
+    k != REFRESH & !pending_valid & operations_left > 0
   ==>
   begin
-    commands_left := commands_left - 1;
+    operations_left := operations_left - 1;
     pending_valid := true;
     pending.kind := k;
     pending.session := s;
     cycle();
   end;
 end;
+
+-- A refresh is tried only in a cycle with no command waiting or offered. A
+-- refresh that goes ahead of a waiting header leaves the pipe as a later offer
+-- of that header would.
+
+ruleset s : session_t do
+  rule "refresh"
+    !pending_valid & operations_left > 0
+  ==>
+  begin
+    pending_valid := true;
+    pending.kind := REFRESH;
+    pending.session := s;
+    cycle();
+  end;
+end;
+
+invariant "memory equals the reference with no write-back in flight"
+  forall s : session_t do
+    in_flight(s) | memory[s] = reference[s]
+  endforall;
 
 liveness "an offered command issues"
   !pending_valid;
