@@ -5,11 +5,12 @@ Two Murphi models check the path switch and the context read-modify-write loop
 of the slice. Both were written before the RTL, and the context pipe model now
 follows the pipe as built. Both are checked by Rumur at the smallest size at
 which requests collide. ``make model`` builds each model into
-``build/murphi/``, compiles the generated checker with four threads and runs it,
-and fails on any error or on a run over five minutes. ``make model-faults``
-runs each model once for every deliberate fault it carries and fails unless
-every fault is caught. A fault is chosen by the constant ``FAULT`` at the top of
-the model, which the fault target patches in a build copy.
+``build/murphi/`` (or the folder named by ``MURPHI_BUILD``), compiles the
+generated checker with four threads and runs it, and fails on any error or on
+a run over five minutes. ``make model-faults`` runs each model once for every
+deliberate fault it carries and fails unless every fault is caught. A fault is
+chosen by the constant ``FAULT`` at the top of the model, which the fault target
+patches in a build copy.
 
 Path switch
 -----------
@@ -78,6 +79,20 @@ carries the other word from that word's match and writes both back. The
 reference applies each command to its own copy of the contexts in issue order,
 in the cycle it issues.
 
+The pipe refreshes its sessions in idle slots. In the model a refresh of
+either session can be tried in any cycle in which no command waits or is
+offered, and it issues under the same slot rules as a command. It issues only
+if no header, word 0 write or word 1 write of its session is in flight. It is
+passed over for a header or word 0 write and waits for a word 1 write, and in
+the model both leave the slot idle. A refresh reads both words from the memory
+and writes them back seven cycles later. It is never a match for later
+operations, so a younger operation of the session reads the memory or an older
+match and overwrites the refresh's write-back with its own. The pipe moves the
+last-update time of a session that lags by 2^31 time units or more ahead by
+2^31 units and adds exactly that refill to the tokens. No later outcome
+changes, so the model takes a refresh as an identity on the context, and the
+reference leaves the context as it is.
+
 The context is kept small. Word 0 holds a token count (0 to 3) and the
 last-update time (modulo 8). Word 1 holds a packet counter and the sequence
 number (both modulo 4). A header refills one token per two cycles of elapsed
@@ -88,34 +103,42 @@ the bucket and sets the last-update time to 0. A write of word 1 clears the
 counter and the sequence number.
 
 Sizes: two sessions in one bank pair, seven cycles from read to write-back with
-up to four commands in flight, a one-entry queue in front of the pipe, eight
-command kinds and runs of up to five commands from the reset contents. The two
+up to four operations in flight, a one-entry queue in front of the pipe, eight
+command kinds, a refresh of either session, and runs of up to five operations
+from the reset contents, refreshes included. The two
 sessions are a scalarset, so the checker keeps one of every two states that
 differ only by swapping them.
 
 Checks:
 
 * Data. Each header's color and sequence number, each configuration read and
-  each write-back equal the reference.
+  each write-back, a refresh's included, equal the reference. The memory of a
+  session with no write-back in flight equals the reference (an invariant), so
+  a write-back that undoes an update is caught even where nothing reads the
+  session again.
 * Order. Write-backs come in issue order.
 * Ownership. Each bank of the pair has at most one access in a cycle.
 * Timing. Forwarded words are present when the dependent stage starts.
 * Deadlock freedom. From every state a waiting command can issue (a liveness
   property).
 
-The figures are from the runs of ``make -f formal/model.mk model`` and
-``make -f formal/model.mk model-faults`` made with this version of the model on
-the development machine (15 cores, the checker at four threads). The passing
-run explored 11,471,656 states in 62 s, 33 s of them for the search and the
-rest for the liveness proof, and the whole target took 70 s. Each of the six
-faults was caught within 124,139 states and 1 s. The number of states before a
-fault is caught varies between runs.
+The figures are from the runs of ``make model`` and ``make model-faults`` made
+with this version of the model on the development machine (15 cores, the
+checker at four threads). The passing run explored 17,352,160 states in 101 s,
+60 s of them for the search and the rest for the liveness proof, and the whole
+target took 107 s. Each of the nine faults was caught within 137,887 states and
+1 s, and the whole fault target took 50 s. The number of states before a fault
+is caught varies between runs.
 
-A run is bounded to five commands. With six commands the checker searched 58
-million states in 229 s and was still proving the liveness property when it
-was stopped at 300 s. Four commands fill the pipe, so every overlap of
-commands in flight is covered, but context values are only those reachable by
-five commands from reset.
+A run is bounded to five operations, and a refresh counts as one, so the runs
+without a refresh are the five-command runs of the model before the refresh.
+Before the refresh, six commands took the checker through 58 million states in
+229 s, and it was still proving the liveness property when it was stopped at
+300 s. Five commands and one refresh on top took 49,288,272 states and 316 s.
+With refreshes outside the bound the search had passed 129 million states when
+it was stopped at 600 s. Four operations fill the pipe, so every overlap of
+operations in flight, refreshes among them, is covered, but context values are
+only those reachable by five operations from reset.
 
 Decisions for the specification
 -------------------------------
@@ -168,6 +191,13 @@ Context pipe:
    match's update, or the memory's when there is none.
 #. Configuration commands take header issue slots, so they count against the
    one-in-two-cycles rate.
+#. A refresh issues only when no header, word 0 write or word 1 write of its
+   session is in stages 2 to 6. It takes no forwarded words and is not a match
+   for later operations, so it writes back the words it read.
+#. A word 1 write that issues after a refresh of its session, and before the
+   refresh writes back, writes back the word 0 it read and so undoes the
+   refresh's move of the last-update time. The move changes no outcome, and
+   the session, still behind, is refreshed again on its next turn.
 
 What the models leave out
 -------------------------
@@ -202,6 +232,12 @@ pipe as built.
   which the window never does.
 * End markers. They take an issue slot and neither read nor write the
   context, so idle cycles stand for them.
+* The refresh timer, the turn order and the change to word 0. A refresh of
+  either session may be tried in any free cycle, which covers the turn order,
+  and the change is taken as an identity. A refresh that goes ahead of a
+  waiting header, or is passed over in a slot that a header could have taken,
+  leaves the pipe as a later offer of that header would. That a refresh gives
+  no result, no done signal and no QoS entry is not checked.
 * The reset sweep, the result credit and the choice between a waiting header
   and a waiting command.
 
@@ -298,3 +334,34 @@ CP-7, word 1 from the word 0 match (``FAULT`` 6). H A at cycle 0, W1 A at 2, H
 A at 4. The header at 4 takes word 0 from the header at 0 and word 1 from the
 write, and must carry sequence number 0. With word 1 taken from the word 0
 match it got the first header's counters and sequence number 1.
+
+The refresh cases are the run ``+test=refresh`` of ``make bench-idle``, whose
+responder may reach inside the design. It holds the refresh timer of A's pipe
+at 0, and one cycle ahead of the cycle named it sets the timer to 63 and the
+refresh index to A's, so that the refresh of A is due in exactly that cycle.
+The responder reports the issues of A and whether the refresh was held, passed
+over or issued, and a case fails if the refresh was not tried in its cycle.
+The configuration read is made once the pipe is idle. It finds what a read in
+the cycle named would, because in between only refreshes, which write back the
+words they read, reach A.
+
+CP-8, refresh over a word 1 write (``FAULT`` 7). H A at cycle 0, W1 A at 2, the
+refresh of A at 8 and R A at 16. At 8 the header has written back and only the
+write is in flight, so the refresh must wait. With the fault it read counter 1
+and sequence number 1, and wrote them back at 15 over the write's zeros of
+cycle 9. The read at 16 must return counter 0 and sequence number 0. The
+write reaches the pipe on clk_axi, so the bench sends the header one cycle
+later in each round until the write issues two cycles behind it.
+
+CP-9, refresh as a match (``FAULT`` 8). H A at cycle 0, the refresh of A at 2
+and H A at 4. The refresh must be passed over at 2. With the fault it read the
+reset contents and wrote them back at 9, undoing the first header, and the
+header at 4 took its words and carried sequence number 0 instead of 1. Note
+that a refresh that is a match but still held back by the compare passes the
+model, because its words are then the memory's.
+
+CP-10, refresh compare short of stage 6 (``FAULT`` 9). H A at cycle 0, the
+refresh of A at 6 and R A at 14. The header writes back at 7, after the
+refresh's read, so the refresh must be passed over. With the fault it wrote
+the reset contents back at 13. The read at 14 must return one token, counter 1
+and sequence number 1.

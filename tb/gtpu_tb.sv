@@ -31,6 +31,17 @@ module gtpu_tb;
   logic [35:0] time_base_value = '0;
   bit time_base_done = 0;
 
+  // A refresh of one session of slice 0, asked of the same responder and
+  // tried a set number of cycles after the session's next header issues.
+  // The responder reports the session's issues from the request on, with
+  // their cycles counted from that header, and what became of the refresh.
+  bit refresh_request = 0;
+  int refresh_session = 0;
+  int refresh_offset = 0;
+  bit refresh_done = 0;
+  string refresh_trace = "";
+  string refresh_outcome = "";
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -1617,6 +1628,7 @@ module gtpu_tb;
       "vectors": run.test_vectors();
       "counterexamples": run.test_counterexamples();
       "idle": run.test_idle();
+      "refresh": run.test_refresh();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

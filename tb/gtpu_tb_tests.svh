@@ -2540,4 +2540,132 @@ class scenario;
       fail($sformatf("the last header issued %0d time units after the burst, not about 1,000", 32'(value[87:56] - burst)));
   endtask
 
+  //--------------------------------------------------------------------------
+  // Refresh counterexamples of the context pipe model
+  //--------------------------------------------------------------------------
+
+  // a refresh of the session, tried offset cycles after its next header issues
+  task automatic arm_refresh(session_info_t info, int offset);
+    @(negedge clk);
+    refresh_session = info.session;
+    refresh_offset = offset;
+    refresh_trace = "";
+    refresh_outcome = "";
+    refresh_done = 0;
+    refresh_request = 1;
+  endtask
+
+  task automatic wait_refresh(string name);
+    longint start = cycle;
+    while (!refresh_done && cycle - start < 2000) @(negedge clk);
+    refresh_request = 0;
+    if (!refresh_done) fail($sformatf("%s: no responder reported the refresh, which only the idle target compiles", name));
+    $display("bench: %s issues %s, refresh %s", name, refresh_trace, refresh_outcome);
+  endtask
+
+  // The refresh must have been tried in its cycle, or the case proves nothing,
+  // and the pipe must have held it or passed it over as the case says.
+  function automatic void check_refresh(string name, string trace, string outcome);
+    if (refresh_trace != trace)
+      fail($sformatf("%s: the session issued %s, not %s", name, refresh_trace, trace));
+    else if (refresh_outcome == "not tried")
+      fail($sformatf("%s: the refresh was not tried %0d cycles after the header", name, refresh_offset));
+    else if (refresh_outcome != outcome)
+      fail($sformatf("%s: the refresh %s %0d cycles after the header, where it must be %s", name, refresh_outcome,
+                     refresh_offset, outcome));
+  endfunction
+
+  // both context words read through the window, the tokens after the case's 200-byte headers
+  task automatic check_words(string name, session_info_t info, int headers, int packets, int sequence_number);
+    logic [255:0] value;
+    longint tokens = reference::bucket_size(14) - 64 * 200 * headers;
+    table_read(0, TARGET_CTX0, info.session, 4, value);
+    if (longint'(value[27:0]) != tokens || longint'(value[55:28]) != tokens)
+      fail($sformatf("%s: tokens %0d and %0d read back, expected %0d", name, value[27:0], value[55:28], tokens));
+    keep_explained(0, info.session, 0, value[127:0]);
+    table_read(0, TARGET_CTX1, info.session, 4, value);
+    if (value[39:16] != 24'(packets) || value[15:0] != 16'(sequence_number))
+      fail($sformatf("%s: counter %0d and sequence number %0d read back, expected %0d and %0d", name, value[39:16],
+                     value[15:0], packets, sequence_number));
+    keep_explained(0, info.session, 1, value[127:0]);
+  endtask
+
+  // A session of slice 0 starts each case with a full bucket, no refill and
+  // counters 0. The responder holds every other refresh of its pipe off.
+  task automatic test_refresh();
+    session_info_t a;
+    logic [127:0] full = reference::meter_word(reference::bucket_size(14), reference::bucket_size(14), 0, 0, 0, 14, 14);
+    string numbers = "";
+    bit settled = 0;
+    bit hit = 0;
+
+    bring_up();
+    if (session_pipes != 2) begin
+      fail("the refresh cases name the pipes of a slice with two session pipes");
+      return;
+    end
+    install_session(0, 1, 2, 0, a);
+
+    // CP-8: H A at 0, W1 A at 2 and the refresh at 8, which must wait for the
+    // write. The command reaches the pipe on clk_axi, so the header is sent
+    // one cycle later in each round until the write issues two cycles behind it.
+    for (int delay = 0; delay < 24 && !hit; delay++) begin
+      table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
+      table_write(0, TARGET_CTX1, a.session, '0, 4);
+      arm_refresh(a, 8);
+      fork
+        table_write(0, TARGET_CTX1, a.session, '0, 4);
+        begin
+          wait_cycles(delay);
+          send(fixed_header(a, 0, 200, 0));
+        end
+      join
+      wait_refresh("CP-8");
+      wait_idle();
+      hit = refresh_trace == "H@0 W1@2";
+      if (hit) begin
+        check_refresh("CP-8", "H@0 W1@2", "held");
+        check_words("CP-8", a, 1, 0, 0);
+      end
+      check_context(0, a.session);
+    end
+    if (!hit) fail("CP-8: the word 1 write never issued two cycles behind the header");
+
+    // CP-9: H A at 0, the refresh at 2 and H A at 4. The refresh must be passed
+    // over, and the second header carry sequence number 1.
+    table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
+    table_write(0, TARGET_CTX1, a.session, '0, 4);
+    arm_refresh(a, 2);
+    fork
+      begin
+        send(fixed_header(a, 0, 200, 0));
+        send(fixed_header(a, 0, 200, 3));
+        wait_refresh("CP-9");
+        wait_idle();
+        settled = 1;
+      end
+      while (!settled) begin
+        @(posedge strobe);
+        if (hdr_out_valid === 1'b1 && hdr_out_ready && hdr_out_meta[47:38] == a.session && hdr_out_meta[3:1] == ST_FORWARD)
+          numbers = {numbers, numbers == "" ? "" : " ", $sformatf("%0d", reference::get_half(hdr_out_data, 36))};
+      end
+    join
+    check_refresh("CP-9", "H@0 H@4", "passed over");
+    if (numbers != "0 1") fail($sformatf("CP-9: the forwarded headers carried sequence numbers '%s', not 0 and 1", numbers));
+    check_words("CP-9", a, 2, 2, 2);
+    check_context(0, a.session);
+
+    // CP-10: H A at 0 and the refresh at 6, a cycle before the header writes
+    // back. The refresh must be passed over, and the read find the header's update.
+    table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
+    table_write(0, TARGET_CTX1, a.session, '0, 4);
+    arm_refresh(a, 6);
+    send(fixed_header(a, 0, 200, 0));
+    wait_refresh("CP-10");
+    wait_idle();
+    check_refresh("CP-10", "H@0", "passed over");
+    check_words("CP-10", a, 1, 1, 1);
+    check_context(0, a.session);
+  endtask
+
 endclass
