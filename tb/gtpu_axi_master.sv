@@ -62,6 +62,11 @@ module gtpu_axi_master (
   logic sample_rst_n = 0;
   logic sample_axi_aresetn = 0;
 
+  // Both reset pins are low from time 0, so the power-up reset acts only at
+  // the first clock edge. Each pin is judged from its first release on.
+  bit rst_n_released = 0;
+  bit axi_aresetn_released = 0;
+
   // samples before the previous clk_axi edge
   logic last_bvalid = 0;
   logic [1:0] last_bresp = 0;
@@ -143,6 +148,8 @@ module gtpu_axi_master (
     sample_rresp = rresp;
     sample_rst_n = rst_n;
     sample_axi_aresetn = axi_aresetn;
+    if (rst_n === 1'b1) rst_n_released = 1;
+    if (axi_aresetn === 1'b1) axi_aresetn_released = 1;
 
     // first cycle in which a response is on the port, even with clk_axi stopped
     if (write_state == RESPONSE && bvalid === 1'b1 && write_offered == 0) write_offered = cycle;
@@ -220,7 +227,7 @@ module gtpu_axi_master (
       r_fire = rready && sample_rvalid;
 
       // reset rules
-      if ((sample_rst_n !== 1'b1 || sample_axi_aresetn !== 1'b1) &&
+      if (((rst_n_released && sample_rst_n !== 1'b1) || (axi_aresetn_released && sample_axi_aresetn !== 1'b1)) &&
           (sample_awready === 1'b1 || sample_wready === 1'b1 || sample_arready === 1'b1))
         fail($sformatf("awready %b wready %b arready %b at a clk_axi edge with rst_n %b and axi_aresetn %b",
                        sample_awready, sample_wready, sample_arready, sample_rst_n, sample_axi_aresetn));

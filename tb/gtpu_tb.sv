@@ -312,6 +312,7 @@ module gtpu_tb;
   longint input_count = 0;
   longint output_count = 0;
   longint marker_count = 0;
+  meta_t marker_meta [4];
   longint last_session_order [4][1024];
 
   // figures
@@ -445,9 +446,13 @@ module gtpu_tb;
     last_out_data = hdr_out_data;
     last_out_meta = hdr_out_meta;
 
-    // nothing is accepted or offered while the logic behind a port is in reset
-    if (rst_n !== 1'b1 && hdr_in_ready !== 1'b0) fail("hdr_in_ready high at a clk edge with rst_n low");
-    if (rst_n !== 1'b1 && hdr_out_valid !== 1'b0) fail("hdr_out_valid high at a clk edge with rst_n low");
+    // Nothing is accepted or offered while the logic behind a port is in
+    // reset. The power-up reset is not judged before the first release,
+    // because rst_n is low from time 0 and acts only at the first clk edge.
+    if (core_release_cycle >= 0 && rst_n !== 1'b1) begin
+      if (hdr_in_ready !== 1'b0) fail("hdr_in_ready high at a clk edge with rst_n low");
+      if (hdr_out_valid !== 1'b0) fail("hdr_out_valid high at a clk edge with rst_n low");
+    end
     if (core_reset_seen && cycle - core_reset_cycle >= CORE_GRACE_EDGES) begin
       if (hdr_in_ready !== 1'b0) fail("hdr_in_ready not low during the core reset");
       if (hdr_out_valid === 1'b1 && hdr_out_ready) fail("header output transfer during the core reset");
@@ -859,6 +864,7 @@ module gtpu_tb;
     int slice = meta[7:6];
     commit_t c = commits[slice];
     marker_count++;
+    marker_meta[slice] = meta;
     if (!c.active || c.marker_seen) begin
       fail($sformatf("end marker from slice %0d with no commit in flight", slice));
       return;

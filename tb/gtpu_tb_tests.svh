@@ -1334,6 +1334,10 @@ class scenario;
     int spare_row;
     logic [31:0] spare_key;
     session_info_t placed [$];
+    session_info_t stale;
+    session_info_t renewed;
+    longint markers;
+    meta_t expected;
 
     bring_up();
     install_population(3, 1);
@@ -1506,6 +1510,40 @@ class scenario;
       axi_write(REG_IRQ_STATUS, 32'hf);
       table_read(slice, TARGET_UL, placed[slice].ul_way * 256 + placed[slice].ul_row, 2, value);
     end
+
+    // A commit over a downlink entry with bit 127 clear that names a session
+    // and a valid endpoint. Only the old entry's valid bit then makes the end
+    // marker leave with win_bytes 0, and its session field is the old one.
+    stale.slice = $urandom_range(3, 0);
+    stale.session = free_session(stale.slice, -1);
+    stale.ue = find_key(stale.slice, 0, stale.dl_way, stale.dl_row);
+    stale.remote_teid = $urandom();
+    stale.endpoint = endpoint_first;
+    stale.qfi = $urandom_range(63, 1);
+    table_write(stale.slice, TARGET_DL, stale.dl_way * 256 + stale.dl_row,
+                {128'h0, reference::dl_entry(stale.ue, stale.session, 0, stale.qfi, stale.endpoint, stale.remote_teid, 0)}, 4);
+    send(session_header(stale, 0, 0));
+    wait_idle();
+    renewed = stale;
+    renewed.session = free_session(stale.slice, -1);
+    renewed.local_teid = find_key(stale.slice, 1, renewed.ul_way, renewed.ul_row);
+    new_path(renewed, endpoint_second);
+    table_write(renewed.slice, TARGET_CTX0, renewed.session, {128'h0, meter_setting(0)}, 4);
+    markers = marker_count;
+    stage(renewed.slice, renewed.dl_way, renewed.dl_row, info_dl(renewed), renewed.ul_way, renewed.ul_row,
+          info_ul(renewed));
+    commit(renewed.slice);
+    infos.push_back(renewed);
+    wait_commit_clear(renewed.slice);
+    axi_write(REG_IRQ_STATUS, 32'hf);
+    expected = reference::out_meta(0, ST_END_MARKER, 0, renewed.slice, 0, 36, 0, stale.session, 0);
+    if (marker_count != markers + 1)
+      fail($sformatf("%0d end markers for a commit over a downlink entry that is not valid", marker_count - markers));
+    else if (marker_meta[renewed.slice] !== expected)
+      fail($sformatf("end marker over a downlink entry that is not valid: %s, expected %s",
+                     meta_text(marker_meta[renewed.slice]), meta_text(expected)));
+    for (int i = 0; i < 6; i++) send(session_header(renewed, i % 2, 1));
+    wait_idle();
   endtask
 
   //--------------------------------------------------------------------------
