@@ -55,3 +55,10 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 what = "unread_input"
 names = ["cfg_req_addr[0]", "cfg_req_addr[1]"]
 reason = "window offsets are word aligned and address bits 1:0 are ignored, so the two byte-address bits carry no information"
+
+# the partition alone, with end markers of every color, from a start of zeros and a random one
+[[extra_bench]]
+top = "gtpu_encap_tb"
+files = ["tb/encap/gtpu_encap_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+verilator+rand+reset+0", "+verilator+rand+reset+2 +verilator+seed+3"]
