@@ -18,6 +18,14 @@ sdc = ["constraints/gtpu_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/gtpu_top/shift.sdc"]
 
+# The AXI4-Lite and irq budgets count from clk_axi_out, the management
+# bridge's clock at its pin, so it is held to clk_axi's limits.
+[[timing.clock]]
+name = "clk_axi_out"
+modes = ["func"]
+period_ns = 1.360
+uncertainty_ns = [0.008, 0.020]
+
 # Scan pins in the functional mode, and every port in shift mode, with the
 # budgets that the constraints give them
 [[timing.port]]
