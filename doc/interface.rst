@@ -520,12 +520,12 @@ the inner length in 1/64 byte, ``now`` the time of the cycle in which the
 header issues into its session pipe, and all counters modulo their width.
 
 1. elapsed = (now - last) mod 2^32, which is the time since the session's
-   last update however long the session was idle, because the refresh below
-   keeps last less than 2^32 units behind now; Tc1 = min(Tc + (CIR *
-   elapsed) / 16, CBS); Tp1 = min(Tp + (PIR * elapsed) / 16, PBS), with
-   integer division and CBS and PBS in 1/64 byte; last = now. The refill is
-   exact for every elapsed time, so a bucket is full only when its sum
-   reaches its size.
+   last update by a header or a refresh however long the session was idle,
+   because the refresh below keeps last less than 2^32 units behind now;
+   Tc1 = min(Tc + (CIR * elapsed) / 16, CBS); Tp1 = min(Tp + (PIR *
+   elapsed) / 16, PBS), with integer division and CBS and PBS in 1/64 byte;
+   last = now. The refill is exact for every elapsed time, so a bucket is
+   full only when its sum reaches its size.
 2. Meter: with the meter off the color is green and Tc and Tp are not
    changed. Otherwise the color is red if Tp1 < B, else yellow if Tc1 < B,
    else green.
@@ -542,22 +542,26 @@ Because ``now`` is the issue cycle, the exact refill depends on queueing. The
 bench bounds it by the cycles in which the header entered and left.
 
 Each session pipe also refreshes its own sessions in turn, in session index
-order. While the pipe has an idle issue slot it refreshes one session every
-64 clk cycles, so an idle slice refreshes every session within 34,000 clk
-cycles with two pipes and 68,000 with one. A refresh that finds no idle slot
-for 65,536 cycles takes the next issue slot. A refresh reads both words of
-the session. When (now - last) mod 2^32 is 2^31 units or more, it moves last
-ahead by exactly 2^31 units and, with the meter on, adds the refill of 2^31
-units, clamped to the bucket sizes. Otherwise it writes both words back
-unchanged. A session whose word 0 is being written by an operation in flight
-is passed over, because that operation sets last itself, and one with only a
-word 1 write in flight is refreshed on a later try. A refresh produces no
-result, counts nothing and takes no tokens. Every session is refreshed at
-least once every 2^22 time units with two pipes and 2^23 with one, so last
-is never more than 2^31 + 2^23 units behind now. A session that stays idle
-long enough for its refill to reach the bucket sizes therefore finds both
-buckets full, however long the silence. A window read of word 0 can show the
-refill and the moved last update time of a refresh.
+order. A refresh is due 64 clk cycles after the previous one and issues in a
+slot in which no header or window command is waiting and no operation of the
+pipe is in flight, so an idle slice refreshes every session within 34,000
+clk cycles with two pipes and 68,000 with one. A refresh that has waited
+65,536 cycles holds the headers back until the pipe has drained and then
+issues. Window commands still go first. A refresh reads both words of the
+session and writes back only when (now - last) mod 2^32 is 2^31 units or
+more. It then leaves word 0 as a header that takes no tokens would, with the
+refill for the elapsed time clamped to the bucket sizes and last = now, and
+writes word 1 back unchanged. Otherwise it writes nothing. A refresh
+produces no result, counts nothing and takes no tokens, and splitting the
+refill at a refresh loses at most one rounding below a token. A window read
+of word 0 can show the refill and last update time of a refresh. A word 1
+write that issues within seven cycles after a refresh of its session writes
+word 0 back as it was before the refresh, and the session is then refreshed
+on the next pass. Every session is refreshed at least once every 2^22 time
+units with two pipes and 2^23 with one, so short of such writes last is
+never more than 2^31 + 2^23 units behind now. A session that stays idle long
+enough for its refill to reach the bucket sizes therefore finds both buckets
+full, however long the silence.
 
 QoS filter, 256 bits
 ^^^^^^^^^^^^^^^^^^^^

@@ -81,17 +81,17 @@ in the cycle it issues.
 
 The pipe refreshes its sessions in idle slots. In the model a refresh of
 either session can be tried in any cycle in which no command waits or is
-offered, and it issues under the same slot rules as a command. It issues only
-if no header, word 0 write or word 1 write of its session is in flight. It is
-passed over for a header or word 0 write and waits for a word 1 write, and in
-the model both leave the slot idle. A refresh reads both words from the memory
-and writes them back seven cycles later. It is never a match for later
-operations, so a younger operation of the session reads the memory or an older
-match and overwrites the refresh's write-back with its own. The pipe moves the
-last-update time of a session that lags by 2^31 time units or more ahead by
-2^31 units and adds exactly that refill to the tokens. No later outcome
-changes, so the model takes a refresh as an identity on the context, and the
-reference leaves the context as it is.
+offered. It issues under the same slot rules as a command and only into an
+empty pipe, with no operation in stages 2 to 6, and a refresh that cannot
+issue leaves the slot idle. A refresh reads both words from the memory, which
+then holds every older update, and is never a match for later operations. A
+younger operation of the session therefore reads the words from before the
+refresh and overwrites the refresh's write-back with its own. The pipe writes
+back only a session whose last update lies 2^31 time units or more back, with
+the refill and last-update time that a header taking no tokens would leave.
+No later outcome changes, so the model lets each refresh either write back
+the words it read or write nothing, and the reference leaves the context as
+it is.
 
 The context is kept small. Word 0 holds a token count (0 to 3) and the
 last-update time (modulo 8). Word 1 holds a packet counter and the sequence
@@ -104,8 +104,8 @@ counter and the sequence number.
 
 Sizes: two sessions in one bank pair, seven cycles from read to write-back with
 up to four operations in flight, a one-entry queue in front of the pipe, eight
-command kinds, a refresh of either session, and runs of up to five operations
-from the reset contents, refreshes included. The two
+command kinds, a refresh of either session that writes back or not, and runs
+of up to five operations from the reset contents, refreshes included. The two
 sessions are a scalarset, so the checker keeps one of every two states that
 differ only by swapping them.
 
@@ -124,18 +124,19 @@ Checks:
 
 The figures are from the runs of ``make model`` and ``make model-faults`` made
 with this version of the model on the development machine (15 cores, the
-checker at four threads). The passing run explored 17,352,160 states in 101 s,
-60 s of them for the search and the rest for the liveness proof, and the whole
-target took 107 s. Each of the nine faults was caught within 137,887 states and
-1 s, and the whole fault target took 50 s. The number of states before a fault
-is caught varies between runs.
+checker at four threads). The passing run explored 16,817,752 states in 111 s,
+68 s of them for the search and the rest for the liveness proof, and the whole
+target took 120 s. Each of the nine faults was caught within 199,719 states
+and 1 s, and the whole fault target took 56 s. The number of states before a
+fault is caught varies between runs, and in another run fault 7 took
+2,342,104 states and 8 s.
 
 A run is bounded to five operations, and a refresh counts as one, so the runs
 without a refresh are the five-command runs of the model before the refresh.
 Before the refresh, six commands took the checker through 58 million states in
 229 s, and it was still proving the liveness property when it was stopped at
-300 s. Five commands and one refresh on top took 49,288,272 states and 316 s.
-With refreshes outside the bound the search had passed 129 million states when
+300 s. Five commands and one refresh on top took 60,482,320 states and 471 s.
+With refreshes outside the bound the search had passed 85 million states when
 it was stopped at 600 s. Four operations fill the pipe, so every overlap of
 operations in flight, refreshes among them, is covered, but context values are
 only those reachable by five operations from reset.
@@ -191,13 +192,14 @@ Context pipe:
    match's update, or the memory's when there is none.
 #. Configuration commands take header issue slots, so they count against the
    one-in-two-cycles rate.
-#. A refresh issues only when no header, word 0 write or word 1 write of its
-   session is in stages 2 to 6. It takes no forwarded words and is not a match
-   for later operations, so it writes back the words it read.
+#. A refresh issues only into an empty pipe, with no operation in stages 2
+   to 6. It takes no forwarded words and is not a match for later
+   operations. It writes back nothing, or words that no outcome tells from
+   the ones it read.
 #. A word 1 write that issues after a refresh of its session, and before the
    refresh writes back, writes back the word 0 it read and so undoes the
-   refresh's move of the last-update time. The move changes no outcome, and
-   the session, still behind, is refreshed again on its next turn.
+   refresh's update. The update changes no outcome, and the session, still
+   behind, is refreshed again on its next turn.
 
 What the models leave out
 -------------------------
@@ -232,12 +234,17 @@ pipe as built.
   which the window never does.
 * End markers. They take an issue slot and neither read nor write the
   context, so idle cycles stand for them.
-* The refresh timer, the turn order and the change to word 0. A refresh of
-  either session may be tried in any free cycle, which covers the turn order,
+* The refresh timer, the turn order, the test for 2^31 idle units and the
+  change to word 0. A refresh of either session may be tried in any free
+  cycle, which covers the turn order, whether it writes back is left open,
   and the change is taken as an identity. A refresh that goes ahead of a
-  waiting header, or is passed over in a slot that a header could have taken,
-  leaves the pipe as a later offer of that header would. That a refresh gives
-  no result, no done signal and no QoS entry is not checked.
+  waiting header, or has waited 65,536 cycles and holds the headers back
+  until the pipe drains, leaves the pipe as a later offer of those headers
+  would. That a refresh gives no result, no done signal and no QoS entry is
+  not checked.
+* The compare at a refresh's issue. The pipe gives a refresh the match flags
+  of the compare made for the queue head or a command, which are clear
+  because stages 2 to 6 are empty. The model takes the memory's words.
 * The reset sweep, the result credit and the choice between a waiting header
   and a waiting command.
 
@@ -338,30 +345,36 @@ match it got the first header's counters and sequence number 1.
 The refresh cases are the run ``+test=refresh`` of ``make bench-idle``, whose
 responder may reach inside the design. It holds the refresh timer of A's pipe
 at 0, and one cycle ahead of the cycle named it sets the timer to 63 and the
-refresh index to A's, so that the refresh of A is due in exactly that cycle.
-The responder reports the issues of A and whether the refresh was held, passed
-over or issued, and a case fails if the refresh was not tried in its cycle.
+refresh index to A's. From the cycle named on, the refresh of A is due and
+the timer is left alone until the refresh issues. The responder reports the
+issues of A, the cycle in which the refresh issued and whether it wrote back.
+A case fails if the refresh was not tried in its cycle, that is, if the slot
+was taken there or the refresh gave way to a header or command. No session
+of the cases is idle for 2^31 time units, so every refresh must write nothing.
 The configuration read is made once the pipe is idle. It finds what a read in
-the cycle named would, because in between only refreshes, which write back the
-words they read, reach A.
+the cycle named would, because in between only refreshes, which write
+nothing, reach A.
 
 CP-8, refresh over a word 1 write (``FAULT`` 7). H A at cycle 0, W1 A at 2, the
-refresh of A at 8 and R A at 16. At 8 the header has written back and only the
-write is in flight, so the refresh must wait. With the fault it read counter 1
-and sequence number 1, and wrote them back at 15 over the write's zeros of
-cycle 9. The read at 16 must return counter 0 and sequence number 0. The
-write reaches the pipe on clk_axi, so the bench sends the header one cycle
-later in each round until the write issues two cycles behind it.
+refresh of A tried at 8 and R A at 16. At 8 the header has written back and
+only the write is in flight, so the refresh must wait and issue at 10, after
+the write's write-back of cycle 9. With the fault it issued at 8, read counter
+1 and sequence number 1, and wrote them back at 15 over the write's zeros.
+The read at 16 must return counter 0 and sequence number 0. The write reaches
+the pipe on clk_axi, so the bench sends the header one cycle later in each
+round until the write issues two cycles behind it.
 
-CP-9, refresh as a match (``FAULT`` 8). H A at cycle 0, the refresh of A at 2
-and H A at 4. The refresh must be passed over at 2. With the fault it read the
-reset contents and wrote them back at 9, undoing the first header, and the
-header at 4 took its words and carried sequence number 0 instead of 1. Note
-that a refresh that is a match but still held back by the compare passes the
-model, because its words are then the memory's.
+CP-9, refresh over a header and as a match (``FAULT`` 8). H A at cycle 0, the
+refresh of A tried at 2 and H A at 4. The refresh must wait, let the second
+header go first and issue at 12, once both headers have written back. With
+the fault it issued at 2, read the reset contents and wrote them back at 9
+over the first header's update. Where it wrote nothing, the header at 4 took
+its words and carried sequence number 0 instead of 1. Note that a refresh
+that is a match but issues only into an empty pipe passes the model, because
+its words are then the memory's.
 
-CP-10, refresh compare short of stage 6 (``FAULT`` 9). H A at cycle 0, the
-refresh of A at 6 and R A at 14. The header writes back at 7, after the
-refresh's read, so the refresh must be passed over. With the fault it wrote
-the reset contents back at 13. The read at 14 must return one token, counter 1
-and sequence number 1.
+CP-10, empty test short of stage 6 (``FAULT`` 9). H A at cycle 0, the refresh
+of A tried at 6 and R A at 14. The header is in stage 6 at 6 and writes back
+at 7, so the refresh must issue at 8. With the fault it issued at 6, read the
+reset contents and wrote them back at 13. The read at 14 must return one
+token, counter 1 and sequence number 1.

@@ -255,17 +255,23 @@ through the same compare.
 
 Each pipe also refreshes its own sessions in turn, so that the 32-bit
 elapsed time never wraps however long a session stays idle. A refresh takes
-an idle issue slot at most every 64 cycles, or the next slot once it has
-waited 65,536 cycles, and goes through the pipe like a context write that
-makes no result. When the session's last update time lags by 2^31 units or
-more, the refresh moves it ahead by exactly 2^31 units and adds the refill
-for those units. Because 2^31 is the weight of the elapsed time's top bit,
-the test reads one bit and the move inverts one bit of the last update time.
-Because it is a multiple of 16, the refill (the rate times 2^27 tokens) has
-no remainder and the meter stays exact. A pipe passes all its sessions in
-512 refreshes with two pipes and 1,024 with one, which take less than 2^22
-and 2^23 time units even with every slot busy, so the last update time lags
-now by less than 2^31 + 2^23 units.
+an idle issue slot at most every 64 cycles and only into an empty pipe, with
+no operation in stages 2 to 6. It then reads the memory as every older
+operation left it, so it needs no compare, and it is never a match for later
+operations. One that has waited 65,536 cycles holds the headers back until
+the pipe has drained. The refresh goes through the meter like a header of
+length 0 that is never counted, numbered, colored or answered, and it writes
+back only when the session's elapsed time is 2^31 units or more. The test is
+the top bit of the elapsed-time subtract, carried to the write-back stage.
+Word 0 then gets the refill and last update time of a header that takes no
+tokens, and word 1 is written back unchanged, so the refill stays as exact as
+a header's, short of one rounding below a token at most once per 2^31 idle
+units. An operation that issues within seven cycles after a refresh reads the
+memory from before it and writes back after it, which is harmless because
+the refresh only refills. A pipe passes all its sessions in 512 refreshes
+with two pipes and 1,024 with one, each at most about 65,600 cycles after the
+last, which take less than 2^22 and 2^23 time units even with every slot
+busy, so the last update time lags now by less than 2^31 + 2^23 units.
 
 Rates
 ^^^^^
@@ -279,7 +285,8 @@ pipe of each header drawn at random, a slice at three quarters takes about
 ``+random_pipe``, seeds 1 to 8). Each pipe has a queue behind the lookup. A full
 queue stops the lookup front end, which stops returning credits. A refresh
 takes at most one issue slot per 64 cycles of a pipe, and only idle ones
-unless it has waited 65,536 cycles.
+unless it has waited 65,536 cycles. Such a refresh waits for the pipe to
+drain, which costs up to four header slots.
 
 Encapsulation partition
 -----------------------

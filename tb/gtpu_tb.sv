@@ -42,6 +42,11 @@ module gtpu_tb;
   string refresh_trace = "";
   string refresh_outcome = "";
 
+  // Write-backs of slice 0's refreshes by session, as the same responder saw
+  // them: their count and the issue time of the last, in time units.
+  int refresh_write_count [1024];
+  logic [31:0] refresh_write_time [1024];
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin

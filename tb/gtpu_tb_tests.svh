@@ -2525,7 +2525,8 @@ class scenario;
   // refill by no more than a few tokens during the run. The slice's time base
   // then moves 2^31 units and a little past the burst, rests there for one
   // background refresh of every session, and moves on to 2^32 + 1,000 units
-  // past it, where the next header must find both buckets full.
+  // past it, where the next header must find both buckets full. The refresh
+  // must write back once, with full buckets and its own issue time.
   task automatic test_idle();
     session_info_t info;
     logic [255:0] value;
@@ -2535,6 +2536,7 @@ class scenario;
     longint green;
     longint red;
     int refresh_cycles;
+    int writes;
 
     bring_up();
     refresh_cycles = session_pipes == 1 ? 68000 : 34000;
@@ -2551,13 +2553,18 @@ class scenario;
     $display("bench: buckets emptied at time unit %0d, tokens %0d and %0d", burst, value[27:0], value[55:28]);
 
     // one refresh pass past half the range
+    writes = refresh_write_count[info.session];
     set_time_base(0, burst + 32'h8000_0040);
     if (!time_base_done) return;
     wait_cycles(refresh_cycles);
     table_read(0, TARGET_CTX0, info.session, 4, value);
-    if (value[87:56] !== burst + 32'h8000_0000 || value[27:0] != size || value[55:28] != size)
+    $display("bench: %0d refresh write-backs of the session in the pass, the last issued at time unit %0d",
+             refresh_write_count[info.session] - writes, refresh_write_time[info.session]);
+    if (refresh_write_count[info.session] != writes + 1)
+      fail($sformatf("the refresh pass wrote the session back %0d times, not once", refresh_write_count[info.session] - writes));
+    else if (value[87:56] !== refresh_write_time[info.session] || value[27:0] != size || value[55:28] != size)
       fail($sformatf("after the refresh pass the meter holds time %0d and tokens %0d and %0d, not time %0d and full buckets",
-                     value[87:56], value[27:0], value[55:28], burst + 32'h8000_0000));
+                     value[87:56], value[27:0], value[55:28], refresh_write_time[info.session]));
 
     // The model counts time in bench cycles, which the jumps do not move, so
     // it is given the full buckets that the refresh promises.
@@ -2602,15 +2609,15 @@ class scenario;
   endtask
 
   // The refresh must have been tried in its cycle, or the case proves nothing,
-  // and the pipe must have held it or passed it over as the case says.
+  // and then issue and write back as the case says.
   function automatic void check_refresh(string name, string trace, string outcome);
     if (refresh_trace != trace)
       fail($sformatf("%s: the session issued %s, not %s", name, refresh_trace, trace));
     else if (refresh_outcome == "not tried")
       fail($sformatf("%s: the refresh was not tried %0d cycles after the header", name, refresh_offset));
     else if (refresh_outcome != outcome)
-      fail($sformatf("%s: the refresh %s %0d cycles after the header, where it must be %s", name, refresh_outcome,
-                     refresh_offset, outcome));
+      fail($sformatf("%s: the refresh tried at %0d was %s, where it must be %s", name, refresh_offset, refresh_outcome,
+                     outcome));
   endfunction
 
   // both context words read through the window, the tokens after the case's 200-byte headers
@@ -2629,7 +2636,8 @@ class scenario;
   endtask
 
   // A session of slice 0 starts each case with a full bucket, no refill and
-  // counters 0. The responder holds every other refresh of its pipe off.
+  // counters 0. The responder holds every other refresh of its pipe off. No
+  // session is idle for 2^31 time units, so the refresh must write nothing.
   task automatic test_refresh();
     session_info_t a;
     logic [127:0] full = reference::meter_word(reference::bucket_size(14), reference::bucket_size(14), 0, 0, 0, 14, 14);
@@ -2644,9 +2652,10 @@ class scenario;
     end
     install_session(0, 1, 2, 0, a);
 
-    // CP-8: H A at 0, W1 A at 2 and the refresh at 8, which must wait for the
-    // write. The command reaches the pipe on clk_axi, so the header is sent
-    // one cycle later in each round until the write issues two cycles behind it.
+    // CP-8: H A at 0, W1 A at 2 and the refresh tried at 8, which must wait
+    // for the write to drain and issue at 10. The command reaches the pipe on
+    // clk_axi, so the header is sent one cycle later in each round until the
+    // write issues two cycles behind it.
     for (int delay = 0; delay < 24 && !hit; delay++) begin
       table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
       table_write(0, TARGET_CTX1, a.session, '0, 4);
@@ -2662,15 +2671,16 @@ class scenario;
       wait_idle();
       hit = refresh_trace == "H@0 W1@2";
       if (hit) begin
-        check_refresh("CP-8", "H@0 W1@2", "held");
+        check_refresh("CP-8", "H@0 W1@2", "issued at 10, wrote nothing");
         check_words("CP-8", a, 1, 0, 0);
       end
       check_context(0, a.session);
     end
     if (!hit) fail("CP-8: the word 1 write never issued two cycles behind the header");
 
-    // CP-9: H A at 0, the refresh at 2 and H A at 4. The refresh must be passed
-    // over, and the second header carry sequence number 1.
+    // CP-9: H A at 0, the refresh tried at 2 and H A at 4. The refresh must
+    // wait for both headers to drain and issue at 12, and the second header
+    // carry sequence number 1.
     table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
     table_write(0, TARGET_CTX1, a.session, '0, 4);
     arm_refresh(a, 2);
@@ -2688,20 +2698,21 @@ class scenario;
           numbers = {numbers, numbers == "" ? "" : " ", $sformatf("%0d", reference::get_half(hdr_out_data, 36))};
       end
     join
-    check_refresh("CP-9", "H@0 H@4", "passed over");
+    check_refresh("CP-9", "H@0 H@4", "issued at 12, wrote nothing");
     if (numbers != "0 1") fail($sformatf("CP-9: the forwarded headers carried sequence numbers '%s', not 0 and 1", numbers));
     check_words("CP-9", a, 2, 2, 2);
     check_context(0, a.session);
 
-    // CP-10: H A at 0 and the refresh at 6, a cycle before the header writes
-    // back. The refresh must be passed over, and the read find the header's update.
+    // CP-10: H A at 0 and the refresh tried at 6, a cycle before the header
+    // writes back. The refresh must issue at 8, and the read find the header's
+    // update.
     table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
     table_write(0, TARGET_CTX1, a.session, '0, 4);
     arm_refresh(a, 6);
     send(fixed_header(a, 0, 200, 0));
     wait_refresh("CP-10");
     wait_idle();
-    check_refresh("CP-10", "H@0", "passed over");
+    check_refresh("CP-10", "H@0", "issued at 8, wrote nothing");
     check_words("CP-10", a, 1, 1, 1);
     check_context(0, a.session);
   endtask

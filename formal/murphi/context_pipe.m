@@ -3,16 +3,16 @@
 -- cycles after issue and writes back seven cycles after issue. Word 0 and word
 -- 1 each come from the youngest older command of the session that updates that
 -- word, and every command is checked against a reference that applies commands
--- in issue order. Refreshes issue in idle slots, read both words of a session
--- with no update in flight and write them back unchanged.
+-- in issue order. Refreshes issue into an empty pipe, read both words of a
+-- session and write them back unchanged or not at all.
 
 const
   -- 0 correct, 1 forward the oldest match, 2 take the last-update time from
   -- the memory read, 3 dependent stage of three cycles, 4 no stall for a
   -- write-back slot, 5 configuration commands skip the compare, 6 word 1
   -- taken from the word 0 match, 7 refresh issues over a word 1 write, 8
-  -- refresh is a match and issues over any update, 9 refresh compare misses
-  -- stage 6
+  -- refresh issues over any operation and is a match, 9 refresh's empty test
+  -- misses stage 6
   FAULT : 0;
 
   LATENCY : 7;
@@ -54,6 +54,7 @@ type
   command_t : record
     kind : kind_t;
     session : session_t;
+    writes : boolean;
   end;
 
   -- source: distance to the match that still owes the word, 0 once it is here
@@ -61,6 +62,7 @@ type
     valid : boolean;
     kind : kind_t;
     session : session_t;
+    writes : boolean;
     issue : time_t;
     serial : serial_t;
     last_in : time_t;
@@ -137,7 +139,7 @@ end;
 function in_flight(s : session_t) : boolean;
 begin
   for a := 0 to LATENCY - 1 do
-    if stage[a].valid & stage[a].session = s & writes_back(stage[a].kind) then
+    if stage[a].valid & stage[a].session = s & stage[a].writes then
       return true;
     endif;
   endfor;
@@ -208,7 +210,7 @@ begin
   clear_stage(0);
 
   -- write-back, both words
-  if stage[LATENCY].valid & writes_back(stage[LATENCY].kind) then
+  if stage[LATENCY].valid & stage[LATENCY].writes then
     assert stage[LATENCY].serial = writeback_serial "write-back out of issue order";
     assert stage[LATENCY].out = stage[LATENCY].expect "write-back differs from the reference";
     memory[stage[LATENCY].session] := stage[LATENCY].out;
@@ -266,7 +268,7 @@ begin
     for w : word_t do
       found[w] := 0;
       if !(FAULT = 5 & pending.kind != HEADER & pending.kind != REFRESH) then
-        for a := 1 to LATENCY - (FAULT = 9 & pending.kind = REFRESH ? 2 : 1) do
+        for a := 1 to LATENCY - 1 do
           if stage[a].valid & stage[a].session = pending.session & updates(stage[a].kind, w) then
             if found[w] = 0 | FAULT = 1 then
               found[w] := a;
@@ -276,12 +278,16 @@ begin
       endif;
     endfor;
 
-    -- A refresh takes no forwarded words, so it issues only with no update of
-    -- its session in flight. It is passed over for a header or word 0 write
-    -- and waits for a word 1 write, and in the model both leave the slot idle.
+    -- A refresh takes no forwarded words, so it issues only with no operation
+    -- in flight. Stage 1 is empty here, and an operation in stage 7 has
+    -- written back or writes nothing.
     allowed := true;
     if pending.kind = REFRESH & FAULT != 8 then
-      allowed := found[0] = 0 & (found[1] = 0 | FAULT = 7);
+      for a := 2 to LATENCY - (FAULT = 9 ? 2 : 1) do
+        if stage[a].valid & !(FAULT = 7 & stage[a].kind = CONFIG_WRITE1) then
+          allowed := false;
+        endif;
+      endfor;
     endif;
     if FAULT = 6 then
       found[1] := found[0];
@@ -298,6 +304,7 @@ begin
     stage[0].valid := true;
     stage[0].kind := pending.kind;
     stage[0].session := pending.session;
+    stage[0].writes := pending.writes;
     stage[0].issue := now;
     if pending.kind = REFRESH then
       for w : word_t do
@@ -340,7 +347,7 @@ begin
     if pending.kind = REFRESH then
       operations_left := operations_left - 1;
     endif;
-    if writes_back(pending.kind) then
+    if pending.writes then
       stage[0].serial := issue_serial;
       issue_serial := (issue_serial + 1) % 4;
     endif;
@@ -382,15 +389,18 @@ ruleset s : session_t; k : kind_t do
     pending_valid := true;
     pending.kind := k;
     pending.session := s;
+    pending.writes := writes_back(k);
     cycle();
   end;
 end;
 
 -- A refresh is tried only in a cycle with no command waiting or offered. A
 -- refresh that goes ahead of a waiting header leaves the pipe as a later offer
--- of that header would.
+-- of that header would. Whether it writes back is left open, because the pipe
+-- writes back only a session that has been idle for 2^31 time units, with
+-- words that no outcome tells from the ones it read.
 
-ruleset s : session_t do
+ruleset s : session_t; writes : boolean do
   rule "refresh"
     !pending_valid & operations_left > 0
   ==>
@@ -398,6 +408,7 @@ ruleset s : session_t do
     pending_valid := true;
     pending.kind := REFRESH;
     pending.session := s;
+    pending.writes := writes;
     cycle();
   end;
 end;

@@ -10,9 +10,9 @@
 // then the compares, subtracts and counter increments) takes the two cycles
 // that follow, so a match two cycles ahead delivers its words as the new
 // operation's dependent stage starts. In idle slots the pipe refreshes its
-// sessions in turn, moving a last-update time that lags by 2^31 time units or
-// more ahead by exactly 2^31 units with that refill, so the 32-bit elapsed
-// time never wraps however long a session stays idle.
+// sessions in turn: a session whose last update lies 2^31 time units or more
+// back gets the refill and last-update time of a header that takes nothing,
+// so the 32-bit elapsed time never wraps however long a session stays idle.
 module gtpu_slice_pipe
   import gtpu_pkg::*;
 #(
@@ -139,8 +139,13 @@ module gtpu_slice_pipe
     return is_header(kind) || (kind == OP_WRITE1);
   endfunction
 
+  // a refresh meters like a header, and writes back only where it is due
+  function automatic logic meters(input logic [2:0] kind);
+    return is_header(kind) || (kind == OP_REFRESH);
+  endfunction
+
   function automatic logic writes_back(input logic [2:0] kind);
-    return is_header(kind) || (kind == OP_WRITE0) || (kind == OP_WRITE1) || (kind == OP_REFRESH);
+    return is_header(kind) || (kind == OP_WRITE0) || (kind == OP_WRITE1);
   endfunction
 
   function automatic logic reads_context(input logic [2:0] kind);
@@ -171,29 +176,6 @@ module gtpu_slice_pipe
     return (exponent == 4'd15) ? 30'h30000000 : ~((30'd1 << (exponent + 5'd13)) - 30'd1);
   endfunction
 
-  // Tokens after a refill of 2^31 time units, (rate * 2^31) / 16 = rate * 2^27,
-  // clamped to the bucket. Any rate of 2 or more fills every bucket.
-  function automatic logic [27:0] refilled_of(input logic [27:0] tokens, input logic [15:0] rate,
-                                              input logic [3:0] exponent);
-    logic [28:0] sum;
-    logic        over;
-    sum = {1'b0, tokens} + ((rate == 16'd1) ? 29'h8000000 : 29'd0);
-    over = (rate > 16'd1) || (sum >= {1'b0, bucket_of(exponent)});
-    return over ? bucket_of(exponent) : sum[27:0];
-  endfunction
-
-  // word 0 after a refresh that found the session 2^31 units or more behind
-  function automatic logic [127:0] refreshed_of(input logic [127:0] word);
-    logic [127:0] result;
-    logic         meter_on;
-    meter_on = word[123:120] != 4'd15;
-    result = word;
-    result[87] = !word[87];
-    result[27:0] = meter_on ? refilled_of(word[27:0], word[103:88], word[123:120]) : word[27:0];
-    result[55:28] = meter_on ? refilled_of(word[55:28], word[119:104], word[127:124]) : word[55:28];
-    return result;
-  endfunction
-
   op_t          stage [1:7];
 
   // issue
@@ -218,16 +200,15 @@ module gtpu_slice_pipe
   logic [9:0]   refresh_session;
   logic         refresh_due;
   logic         refresh_forced;
+  logic         refresh_wanted;
   logic         refresh_first;
+  logic         refresh_block;
   logic         refresh_fire;
-  logic         refresh_found0;
-  logic         refresh_found1;
-  logic         refresh_clear;
-  logic         refresh_hold;
-  logic         issue_refresh;
+  logic         pipe_empty;
   logic         stale4;
   logic         stale5;
   logic         stale6;
+  logic         stale7;
   op_t          issue;
   logic [9:0]   issue_session;
   logic [9:0]   candidate_session [3];
@@ -348,17 +329,18 @@ module gtpu_slice_pipe
   assign head = queue_empty ? sel_entry : queue_head;
 
   // one issue every second cycle, none while a write-back holds the banks
-  assign write_back_now = stage[7].valid && writes_back(stage[7].kind);
+  assign write_back_now = stage[7].valid && (writes_back(stage[7].kind) || ((stage[7].kind == OP_REFRESH) && stale7));
   assign slot_free = !sweep && !stage[1].valid && !write_back_now;
   assign header_ready = head_valid && result_space;
   assign command_first = ctx_request && ((wait_count == 5'(WAIT_LIMIT)) || !header_ready);
-  assign refresh_first = refresh_due && !ctx_request && (refresh_forced || !header_ready);
+  assign refresh_wanted = refresh_due && !ctx_request && (refresh_forced || !header_ready);
+  assign refresh_first = refresh_wanted && pipe_empty;
+  assign refresh_block = refresh_forced && !ctx_request;
   assign other_first = command_first || refresh_first;
   assign issue_command = slot_free && command_first;
   assign refresh_fire = slot_free && refresh_first;
-  assign issue_refresh = refresh_fire && refresh_clear;
-  assign issue_head = slot_free && header_ready && !other_first;
-  assign issue_valid = issue_command || issue_refresh || issue_head;
+  assign issue_head = slot_free && header_ready && !command_first && !refresh_block;
+  assign issue_valid = issue_command || refresh_fire || issue_head;
   assign ctx_slot = issue_command;
 
   always_ff @(posedge clk) begin
@@ -372,10 +354,10 @@ module gtpu_slice_pipe
   end
 
   // Refresh: one of the pipe's sessions in turn, in an idle slot at most every
-  // 64 cycles, or in the next slot once it has waited 65,536 cycles. A session
-  // with a header or word 0 write in flight gets its last-update time from
-  // that operation and is passed over. With only a word 1 write in flight the
-  // refresh waits, since its write-back would undo that write.
+  // 64 cycles. It issues only into an empty pipe, so it reads the memory as
+  // every older operation left it and needs no compare, and it is no match
+  // for later operations. One that has waited 65,536 cycles holds the
+  // headers back until the pipe drains.
   if (PAIRS > 2) begin : g_refresh_all
     assign refresh_session = refresh_index;
   end else begin : g_refresh_half
@@ -384,27 +366,11 @@ module gtpu_slice_pipe
 
   assign refresh_due = refresh_timer[16:6] != '0;
   assign refresh_forced = refresh_timer[16];
-  assign refresh_clear = !refresh_found0 && !refresh_found1;
-  assign refresh_hold = refresh_found1 && !refresh_found0;
 
-  // The refresh's own compare runs a cycle early, on stages 1 to 5, which
-  // hold the operations of stages 2 to 6 when it can issue, so the memory
-  // enables do not wait on a compare. An operation issued in between takes
-  // that slot away, and the session changes only where a refresh fires,
-  // after which 64 cycles pass before the next.
+  // Stages 1 to 5 now are stages 2 to 6 in the next cycle, where an issue
+  // would find them.
   always_ff @(posedge clk) begin
-    refresh_found0 <= 1'b0;
-    refresh_found1 <= 1'b0;
-    for (int age = 1; age <= 5; age++) begin
-      if (stage[age].valid && (stage[age].session == refresh_session)) begin
-        if (updates_word0(stage[age].kind)) begin
-          refresh_found0 <= 1'b1;
-        end
-        if (updates_word1(stage[age].kind)) begin
-          refresh_found1 <= 1'b1;
-        end
-      end
-    end
+    pipe_empty <= !(stage[1].valid || stage[2].valid || stage[3].valid || stage[4].valid || stage[5].valid);
   end
 
   always_ff @(posedge clk) begin
@@ -413,7 +379,7 @@ module gtpu_slice_pipe
       refresh_index <= '0;
     end else if (refresh_fire) begin
       refresh_timer <= '0;
-      refresh_index <= refresh_index + REFRESH_BITS'(!refresh_hold);
+      refresh_index <= refresh_index + 1'b1;
     end else if (!refresh_forced) begin
       refresh_timer <= refresh_timer + 1'b1;
     end
@@ -441,10 +407,10 @@ module gtpu_slice_pipe
     end
     issue.session = issue_session;
     issue.issue_time = now;
-    issue.word0_match = word0_found && !refresh_first;
+    issue.word0_match = word0_found;
     issue.word0_header = word0_header;
     issue.word0_distance = word0_distance;
-    issue.word1_match = word1_found && !refresh_first;
+    issue.word1_match = word1_found;
     issue.word1_distance = word1_distance;
   end
 
@@ -689,7 +655,7 @@ module gtpu_slice_pipe
     end
   end
 
-  assign meter_on4 = is_header(stage[4].kind) && (meter4.committed_exponent != 4'd15);
+  assign meter_on4 = meters(stage[4].kind) && (meter4.committed_exponent != 4'd15);
 
   always_ff @(posedge clk) begin
     meter5 <= meter4;
@@ -750,7 +716,7 @@ module gtpu_slice_pipe
     update0 = {meter5.peak_exponent, meter5.committed_exponent, meter5.peak_rate, meter5.committed_rate,
                meter5.last, peak5, committed5};
     update1 = word1_5;
-    if (is_header(stage[5].kind)) begin
+    if (meters(stage[5].kind)) begin
       update0[87:56] = stage[5].issue_time;
       update0[55:28] = peak_left;
       update0[27:0] = committed_left;
@@ -804,9 +770,10 @@ module gtpu_slice_pipe
   always_ff @(posedge clk) begin
     result_data <= result;
     stale6 <= stale5;
+    stale7 <= stale6;
     final0[6] <= update0;
     final1[6] <= update1;
-    final0[7] <= (stage[6].kind == OP_REFRESH && stale6) ? refreshed_of(final0[6]) : final0[6];
+    final0[7] <= final0[6];
     final1[7] <= final1[6];
     final1[8] <= final1[7];
   end
