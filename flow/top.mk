@@ -14,7 +14,7 @@ TOP_SDC := $(wildcard constraints/gtpu_top/*.sdc)
 TOP_PLAN := constraints/gtpu_top/bus_plan.tcl
 TOP_ENV := DESIGN_NAME=gtpu_top BUILD_DIR=$(TOP_BUILD) DESIGN_DIR=flow/gtpu_top \
            SDC_FILE=constraints/gtpu_top/func.sdc ABSTRACT_DIR=$(TOP_ABSTRACTS) \
-           LAYOUT_OPTIONS=$(LAYOUT_OPTIONS)
+           LAYOUT_OPTIONS=$(LAYOUT_OPTIONS) ECO_RESULT=$(TOP_BUILD)/eco_shift/gtpu_top.odb
 TOP_VIEW_SUFFIXES := .lef _ss.lib _tt.lib _ff.lib _ss_clock.txt _ff_clock.txt
 TOP_VIEWS := $(foreach name,gtpu_slice gtpu_encap,$(addprefix $(TOP_ABSTRACTS)/$(name),$(TOP_VIEW_SUFFIXES)))
 
@@ -81,7 +81,8 @@ $(eval $(call top_stage,detailed_route,flow/detailed_route.tcl,global_route,plac
 $(eval $(call top_stage,antenna,flow/antenna.tcl,detailed_route,place.tcl))
 $(eval $(call top_stage,fill,flow/fill.tcl,antenna,))
 $(eval $(call top_stage,eco,flow/gtpu_top/top_eco.tcl,fill,place.tcl partitions.tcl clock_tree.tcl branches.tcl route.tcl,flow/hold_buffers.tcl))
-$(eval $(call top_stage,final,flow/final.tcl,eco,partitions.tcl))
+$(eval $(call top_stage,eco_shift,flow/gtpu_top/top_eco_shift.tcl,eco,place.tcl partitions.tcl clock_tree.tcl route.tcl))
+$(eval $(call top_stage,final,flow/final.tcl,eco_shift,partitions.tcl))
 
 # GDS from the final DEF, with each partition's own GDS in its cell and the
 # memories inside the partitions left empty
@@ -125,7 +126,7 @@ top-abstracts: $(TOP_VIEWS)
 top-clean:
 	rm -rf $(TOP_BUILD)/synth $(TOP_BUILD)/floorplan $(TOP_BUILD)/scan_swap $(TOP_BUILD)/power \
 	  $(TOP_BUILD)/global_place $(TOP_BUILD)/scan_stitch $(TOP_BUILD)/place $(TOP_BUILD)/clock_tree \
-	  $(TOP_BUILD)/global_route $(TOP_BUILD)/detailed_route $(TOP_BUILD)/antenna $(TOP_BUILD)/fill $(TOP_BUILD)/eco \
+	  $(TOP_BUILD)/global_route $(TOP_BUILD)/detailed_route $(TOP_BUILD)/antenna $(TOP_BUILD)/fill $(TOP_BUILD)/eco $(TOP_BUILD)/eco_shift \
 	  $(TOP_BUILD)/final $(TOP_BUILD)/stamps $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 
 .PHONY: top-abstracts top-synth top-gds top-check-bus-plan top-route-check top-image top-clean

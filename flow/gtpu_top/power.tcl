@@ -65,5 +65,8 @@ define_pdn_grid -name slice -voltage_domains CORE -macro -cells gtpu_slice
 add_pdn_connect -grid slice -layers {M5 M8} {*}$stack_options -max_rows 7
 
 # The partition brings its supply up to M6 straps, which cross the M9 straps.
-define_pdn_grid -name encap -voltage_domains CORE -macro -cells gtpu_encap
+# The top's M6 straps stop 1 um short of its west edge. Where they ran up to
+# the edge, their ends sat in front of the header pins on M6 and M4 at every
+# 5.4 um, and detailed routing left 116 markers there.
+define_pdn_grid -name encap -voltage_domains CORE -macro -cells gtpu_encap -halo {1.0 0 0 0}
 add_pdn_connect -grid encap -layers {M6 M9} {*}$stack_options -max_columns 8
