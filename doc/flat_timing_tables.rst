@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F13; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F16; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F13 (ps)
+.. list-table:: gtpu_slice, flat timing of run F16 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,50 +11,50 @@
    * - key_valid, key_data
      - in
      - 460
-     - 136.0, 88.4, 133.6, 88.7
-     - 81.2
+     - 118.1, 134.0, 105.8, 127.6
+     - 61.5
    * - key_credit
      - out
      - 430
-     - 84.1, 243.3, 333.4, 268.2
-     - 47.4
+     - 223.8, 208.1, 123.0, 40.2
+     - 90.0
    * - res_valid, res_data
      - out
      - 430
-     - 92.9, 139.4, 112.0, 120.5
-     - 37.8
+     - 55.6, 104.2, 112.4, 124.3
+     - 18.9
    * - res_credit
      - in
      - 460
-     - 180.4, 145.3, 177.3, 138.9
-     - 124.3
+     - 212.1, 167.1, 201.3, 168.1
+     - 106.4
    * - cfg_req\_
      - in
      - 460
-     - 106.8, 60.3, 104.9, 60.7
-     - 127.7
+     - 128.5, 126.1, 119.3, 121.0
+     - 103.7
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 152.9, 150.1, 139.4, 158.6
-     - 40.4
+     - 26.3, 18.1, 97.1, 30.6
+     - 46.5
    * - rst_n
      - in
      - 460
-     - 201.6, 182.1, 194.0, 183.2
-     - 159.3
+     - 141.7, 151.5, 133.3, 146.1
+     - 178.4
    * - scan_in
      - in
      - 460
-     - 92.5, 44.3, 87.8, 87.0
-     - 32.5
+     - 95.3, 78.4, 25.9, 69.4
+     - 35.0
    * - scan_out
      - out
      - 430
-     - 44.3, 87.8, 87.0, 60.1
-     - 165.1
+     - 78.4, 25.9, 69.4, 32.5
+     - 176.2
 
-.. list-table:: gtpu_encap, flat timing of run F13 (ps)
+.. list-table:: gtpu_encap, flat timing of run F16 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,57 +65,57 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 36.6
-     - 153.0
+     - 88.1
+     - 139.1
    * - res0\_ to res3\_ valid and data
      - in
      - 460
-     - 47.7, 139.4, 57.8, 120.5
-     - 76.6
+     - 37.6, 104.2, 59.1, 124.3
+     - 51.6
    * - res0_credit to res3_credit
      - out
      - 430
-     - 160.7, 145.3, 157.1, 138.9
-     - 136.7
+     - 107.2, 167.1, 92.6, 168.1
+     - 125.7
    * - hout_valid, hout_data
      - out
      - 430
-     - 93.3
-     - 29.6
+     - 52.8
+     - 29.8
    * - hout_credit
      - in
      - 460
-     - 329.4
-     - 73.3
+     - 325.2
+     - 45.5
    * - tag_valid, tag_id
      - out
      - 430
-     - 118.7
-     - 130.4
+     - 97.7
+     - 161.0
    * - cfg_req\_
      - in
      - 460
-     - 172.3
-     - 100.7
+     - 167.0
+     - 85.5
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 101.3
-     - 79.8
+     - 88.9
+     - 64.0
    * - rst_n
      - in
      - 460
-     - 228.0
-     - 145.3
+     - 233.7
+     - 112.6
    * - scan_in
      - in
      - 460
-     - 60.1
-     - 183.6
+     - 32.5
+     - 179.0
    * - scan_out
      - out
      - 430
-     - 215.5
-     - 63.6
+     - 231.9
+     - 75.3
 
-In shift mode every path through these pins meets setup by at least 7548.6 ps and hold by at least 77.2 ps at SS and 29.6 ps at FF.
+In shift mode every path through these pins meets setup by at least 7552.6 ps and hold by at least 70.9 ps at SS and 18.9 ps at FF.

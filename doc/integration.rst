@@ -7,14 +7,14 @@ macro, built from four copies of the hardened slice, one hardened
 encapsulation partition and the top's own logic. The ports and registers are
 in the interface document (Conesus-GTPU interface), and the floorplan,
 clocking and budgets in the specification (Conesus-GTPU specification).
-Figures below come from the routed top of run F13 and the routed partitions
-of runs F11 and F2 in the runs table, unless another run is named.
+Figures below come from the routed top of run F16 and the routed partitions
+of runs F14 and F15 in the runs table, unless another run is named.
 
 Placement and pins
 ------------------
 
-The block is L-shaped, 958.716 um by 460.080 um, with the egress traffic
-manager's notch in the northeast corner from x = 575.208 um and
+The block is L-shaped, 959.796 um by 460.080 um, with the egress traffic
+manager's notch in the northeast corner from x = 575.856 um and
 y = 253.260 um. The traffic manager needs its buffer beside our output, so
 the header output row lies on the north-facing edge beneath the notch, and
 the parser abuts the west edge of the north arm, where the header input
@@ -36,21 +36,21 @@ pins are. The block uses M1 to M7 for signals and M8 and M9 for power.
      - hdr_out_ready, hdr_out_valid, hdr_out_meta, hdr_out_data from the last
        bit in the west to bit 0 in the east
      - M5
-     - x = 786.3 to 943.1, at y = 253.1
+     - x = 786.8 to 943.6, at y = 253.1
    * - west, below the north arm
      - scan_in[7:0] level with the spine, scan_out[2:0] below them
      - M4
      - scan_in at y = 235.4 to 236.7, scan_out at y = 184.3 to 184.7
    * - south
-     - clk (x = 274.6), scan_en and test_mode (x = 297.5), rst_n
-       (x = 359.5)
+     - test_mode (x = 297.3), scan_en (x = 297.5), clk (x = 297.6), rst_n
+       (x = 359.8)
      - M3
      -
    * - south, east arm
      - axi_aresetn, clk_axi_out, irq, the AXI4-Lite channels and
        scan_out[7:3]
      - M3
-     - x = 789.4 to 806.2; awprot, arprot and wstrb at x = 952.1 to 953.7
+     - x = 790.0 to 806.8; awprot, arprot and wstrb at x = 952.2 to 954.7
    * - top face
      - VDD and VSS
      - M9
@@ -71,7 +71,8 @@ its AXI4-Lite domain (clk_axi, 1,360 ps), which is defined on the buffer
 after the divider register, and sends that clock out through the clock mux
 u_clkmux on clk_axi_out. The management fabric's bridge must run on
 clk_axi_out, because the AXI4-Lite port delays (748 ps each way) are counted
-from it. In shift mode the mux passes clk, and clk_axi_out carries clk.
+from it at its pin. In shift mode the mux passes clk, and clk_axi_out
+carries clk.
 
 .. list-table::
    :header-rows: 1
@@ -141,14 +142,13 @@ BUFx4 driver and 4 fF of load. The top has 460 ps from its register to a
 partition pin, 430 ps from a partition pin to its register, and 230 ps for a
 wire from one partition straight to another.
 
-Repeated M6 or M7 wire costs about 0.53 ps a micron at SS with derates. Every
-slice's pins face the spine (R0 slices on their south edge, MX slices on
-their north edge after mirroring), so the placements differ only in which
+Every slice's pins face the spine (R0 slices on their south edge, MX slices
+on their north edge after mirroring), so the placements differ only in which
 hops have a station. The near slices (u_slice0, u_slice2) take dispatch
 straight from the ingress and send results through the result station, and
 the far slices (u_slice1, u_slice3) take dispatch through the dispatch
 station and send results straight into the partition. The longest routed
-bits, from the bus plan check of run F13 (``make top-check-bus-plan
+bits, from the bus plan check of run F16 (``make top-check-bus-plan
 TOP_STAGE=final``), are:
 
 .. list-table:: Longest routed bit of each partition hop
@@ -161,62 +161,62 @@ TOP_STAGE=final``), are:
      - u_slice3 (MX, far)
      - Top's share
    * - dispatch into key\_
-     - 161 um from the ingress
-     - 102 um from the station
-     - 170 um from the ingress
-     - 112 um from the station
+     - 174 um from the ingress
+     - 94 um from the station
+     - 183 um from the ingress
+     - 104 um from the station
      - 460 ps
    * - configuration into cfg_req\_
-     - 175 um
-     - 183 um
+     - 177 um
+     - 179 um
      - 167 um
-     - 175 um
+     - 170 um
      - 460 ps
    * - res\_ to the result station
-     - 90 um
+     - 79 um
      -
-     - 84 um
+     - 73 um
      -
      - 430 ps
    * - res\_ straight into the partition
      -
-     - 115 um
+     - 116 um
      -
-     - 100 um
+     - 101 um
      - 230 ps
    * - result station into res0\_ and res2\_
-     - 309 um
+     - 314 um
      -
-     - 293 um
+     - 294 um
      -
      - 460 ps
 
-The partition's own hops are 305 um from the header station into hin\_,
-344 um from tag\_ back to the station and 157 um from the configuration
-bridge into its cfg_req\_. At about 0.85 ps a micron for minimum-width M6
-and 1.07 ps for M2 at SS, the longest, 344 um, costs about 290 ps of the
-top's 460 ps, and the straight result hops about 100 ps of their 230 ps, so
-the wire fits every budget in all four placements.
+The partition's own hops are 304 um from the header station into hin\_,
+349 um from tag\_ back to the station and 153 um from the configuration
+bridge into its cfg_req\_. At about 0.85 ps a micron for repeated
+minimum-width M6 and 1.07 ps for M2 at SS with derates, the longest,
+349 um, costs about 295 ps of the top's 460 ps, and the straight result hops
+about 100 ps of their 230 ps, so the wire fits every budget in all four
+placements.
 
-Flat timing of run F13 (``make flat-timing`` with extracted wires at every
-level) confirms both sides of every partition interface. The figures below
-are the worst path through each interface's partition pins, in ps, as
-``make flat-timing`` writes them for each session (file
+Flat timing of runs F14, F15 and F16 (``make flat-timing`` with extracted
+wires at every level) confirms both sides of every partition interface. The
+figures below are the worst path through each interface's partition pins, in
+ps, as ``make flat-timing`` writes them for each session (file
 ``CORNER_MODE_interfaces.txt`` of its report folder), and the tables are
 written from those files by ``flow/interface_tables.py``.
 
 .. include:: flat_timing_tables.rst
 
-Every interface meets setup at SS and hold at FF in both modes. The whole
-flat run meets hold at FF by 9.8 ps (functional) and 10.0 ps (shift) and
-setup at SS in shift mode, but misses functional setup at SS by 5.4 ps on
-243 paths of the top's own, from the header input ports into the input
-registers. Those registers stand behind the ingress clock gate, whose
-branch runs 605 um, and are clocked up to 21.5 ps before the top's mean at
-SS, and each path carries up to seven hold buffers. The flow's final stage
-reads the same paths at +6.7 ps or better, and the first build of the same
-flow (trial t6) met flat timing by 4.4 ps. The partitions' registers lie
-within 9.6 ps of the top's mean.
+Every interface meets setup at SS and hold at FF in both modes, and so does
+every path from or to the engine's ports. The whole flat run meets hold at
+FF by 10.05 ps in both modes and setup at SS in shift mode, but misses
+functional setup at SS by 31.8 ps on 113 ends, all inside the slices. This
+is the slice's own miss. Its flow ends 31.8 ps short at SS, and its sign-off
+reads -24.3 ps on 80 ends (run F14). The top's own flow ends 4.7 ps short at
+SS on one end, hdr_in_valid into the tag pool's count register, which flat
+timing meets. The partitions' registers lie within 10.8 ps of the top's
+mean (u_slice3 at -10.8 ps, FF).
 
 Scan
 ----
@@ -231,7 +231,7 @@ the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
 and shifts at 10 ns, and the functional mode holds both low. The scan shift
 simulation of the routed netlists (``make scan-sim``, on the netlists of runs
-F11, F2 and F13) passes every chain:
+F14, F15 and F16) passes every chain:
 
 .. list-table::
    :header-rows: 1
@@ -242,44 +242,38 @@ F11, F2 and F13) passes every chain:
      - u_encap
      - Whole chain
      - At the top's pins
-   * - 0, 1
-     - 1,978, 1,979
-     - 1,709
+   * - 0, 2
+     - 1,978, 1,980
+     - 1,717
      - 1,412
-     - 10,226, 10,227
-     - chain 0 non-inverting, chain 1 inverting
-   * - 2
-     - 1,980
-     - 1,710
-     - 1,412
-     - 10,232
+     - 10,258, 10,260
      - non-inverting
-   * - 3
-     - 2,269
-     - 1,709
-     - 1,413
-     - 10,518
-     - non-inverting
-   * - 4, 6
-     - 2,269
-     - 1,709
+   * - 1
+     - 1,979
+     - 1,718
      - 1,412
-     - 10,517
+     - 10,263
+     - inverting
+   * - 3, 4, 6
+     - 2,269
+     - 1,718
+     - 1,412
+     - 10,553
      - inverting
    * - 5
      - 2,269
-     - 1,710
+     - 1,717
      - 1,412
-     - 10,521
+     - 10,549
      - inverting
    * - 7
-     - 2,269
-     - 1,710
-     - 1,413
-     - 10,522
+     - 2,270
+     - 1,718
+     - 1,412
+     - 10,554
      - non-inverting
 
-Loading the longest chain takes 10,522 shift cycles. No chain has a lockup
+Loading the longest chain takes 10,554 shift cycles. No chain has a lockup
 element. Chains 3 and 4 step between clk_axi and clk flops, which share
 clk's tree in shift mode through the clock mux, and flat timing holds those
 steps at FF in shift mode.
@@ -292,21 +286,23 @@ the first at x = 11.2 um (VSS) and 36.2 um (VDD), and on M8, each rail every
 25 um. Under it lie M5 straps every 5.4 um and 576 nm M6 straps in the
 channels and arms, and four pairs of 576 nm M7 straps down each channel
 between the slices. The slices bring their supply up to M5 straps and the
-partition to M6, and the top drops via stacks onto them. The chip must feed
-VDD and VSS from bumps on the 50 um grid of each rail, over the M9 straps;
-since run F13 that grid lies 5 um further east than before. The static
-drop limit of 3% at SS is shared as 2.0% for the top and 1.0% for each
-partition. The sign-off runs read 0.73% (VDD) and 0.70% (VSS) in the slice
-(F11), 0.83% in the partition (F2) and 1.52% (VDD) and 0.83% (VSS) in the
-top (F13), so the levels add to at most 2.35% against 3%. Note that the top's figure counts the
-partitions at no power, since their timing views carry none, so the
-partitions' current through the top's straps to their pins is not judged.
+partition to M6, and the top drops via stacks onto them. The chip must
+feed VDD and VSS from bumps on the 50 um grid of each rail, over the M9
+straps. The static drop limit of 3% at SS is shared as 2.0% for the top and
+1.0% for each partition. The sign-off runs read 0.74% in the slice (F14),
+0.83% in the partition (F15) and 1.52% (VDD) and 0.83% (VSS) in the top
+(F13), so the levels add to at most 2.35% against 3%. [F16 sign-off] The
+top's sign-off gives each partition its GDS and the power of its own run,
+so the partitions' current through the top's straps to their pins counts in
+the top's figure. Run F13's figure above counts the partitions at no
+power. [F16 sign-off]
 
-Power at SS, as each sign-off run's power check reads it with the bench's activity,
-is 173.6 mW for a slice, 227.5 mW for the partition (runs F11 and F2) and
-37.5 mW for the top's own cells (run F13), about 960 mW for the whole engine. Every figure that
-includes a memory is an estimate, because the memories' power is only what
-their Liberty views state.
+Power at SS, as each sign-off run's power check reads it with the bench's
+activity, is 174.2 mW for a slice, 227.5 mW for the partition (runs F14 and
+F15) and 37.5 mW for the top's own cells (run F13), about 960 mW for the
+whole engine. [F16 sign-off] Every figure that includes a memory is an
+estimate, because the memories' power is only what their Liberty views
+state.
 
 Memories
 --------
@@ -431,7 +427,7 @@ the hand-off with one filler removed from the slice's database):
    ...
    handoff-check: 27 views, 3 databases, 18 files read by sign-off and flat timing, 11 failures: FAIL
 
-On the databases of runs F11, F2 and F13 every view and database matches, and
+On the databases of runs F14, F15 and F16 every view and database matches, and
 the check passes: 27 views from 3 databases, and the 18 files that the
 top's sign-off and flat timing read are the hand-off's own. The views of
 run T2 had been written without the partitions' wires and failed it.

@@ -81,7 +81,9 @@ is defined on the output of a cell after that register, not on the register
 itself, and leaves the block on clk_axi_out so that the management fabric's
 bridge runs on our phase. The AXI4-Lite and irq port delays are written
 against clk_axi_out, so they count from that clock at its pin rather than
-from the mean arrival at our clk_axi registers. The rising edges of clk_axi
+from the mean arrival at our clk_axi registers. On run F16 the pin's clock
+arrives 19.9 ps before that mean at SS (569.4 against 589.3 ps) and 12.4 ps
+before it at FF (371.1 against 383.5 ps). The rising edges of clk_axi
 fall on rising edges of clk, so every transfer between the two domains is timed as an ordinary synchronous path. A
 value that the clk side hands to the clk_axi side is held for two clk cycles.
 
@@ -480,22 +482,23 @@ west to the first in the east. Its 1,090 pins take two M5 tracks each,
 the built outline gives the row 128 um or more.
 
 The outline follows the partitions' real sizes. The routed slice is
-239.3 um by 219.2 um at 62.0% utilization, in a 243.6 um by 223.6 um die
-(54,458 um2, run F11). A narrower core at 62% crowds the streets between
-stacked memories, and global routing then leads the wires that cross the
-memory columns round, so setup missed by 132 ps (run record Slice at 62%
+239.6 um by 219.2 um at 62.1% utilization, in a 243.9 um by 223.6 um die
+(54,530 um2 against the 54,700 um2 goal, run F14). A narrower core at 62%
+crowds the streets between stacked memories, and global routing then leads
+the wires that cross the memory columns round, so setup missed by 132 ps (run record Slice at 62%
 utilization, and SLVT recovery). The slice therefore keeps the channels'
 widths of the 60% layout and takes the area out of the north band, which
 carries few wires (run records Slice at 62%: taking the area out of the
 height, and Slice at 62%: further ECO passes).
 
-The routed partition is 209.1 um by 138.8 um at 62.6% (runs R5 and F2).
-With the ingress strip at 64 um and the 62% slice, the routed top (runs
-F12 and F13) is 958.7 um by 460.1 um (441,087 um2 against the 445,000 um2 goal)
-with the notch from x = 575.2 um and y = 253.3 um. The ingress
-logic takes the strip's west 40 um, and the header runs down through its
-east 24 um from the input pins to the level of the partition's header pins
-(section Bus plan). We call that vertical run the fall.
+The routed partition is 209.0 um by 138.8 um at 62.5% (29,002 um2 against
+the 29,400 um2 goal, run F15). With the ingress strip at 64 um and the 62%
+slice, the routed top (run F16) is 959.8 um by 460.1 um (441,583 um2 against
+the 445,000 um2 goal) with the notch from x = 575.9 um and y = 253.3 um, at
+72.4% utilization of the L-shaped core. The ingress logic takes the strip's
+west 40 um, and the header runs down through its east 24 um from the input
+pins to the level of the partition's header pins (section Bus plan). We call
+that vertical run the fall.
 
 An SRAM's pins are all on one side edge, so inside a slice the 18 memories,
 1,269.6 um of column height in all, are placed in vertical columns: a single
@@ -521,7 +524,7 @@ with their pin edges facing the logic column, a channel between the middle
 pair and a 20 um channel along the east edge, which holds the output
 registers beside the hout pins.
 
-.. list-table:: Partition outline, run R5
+.. list-table:: Partition outline, run F15
    :header-rows: 1
 
    * - Part
@@ -531,14 +534,14 @@ registers beside the hout pins.
      - 20, 16.7, 20, 16.7
      - rows from the south and north edges, band between
    * - logic column
-     - 24.4
+     - 24.3
      - what the 62% outline leaves
    * - banks and bank channels
      - 16.7 x 2, 20, 16.7 x 2, 20
      - 84 um tall
    * - core
-     - 204.8 x 134.5
-     - 27,533 um2, die 209.1 x 138.8 um (29,017 um2)
+     - 204.7 x 134.5
+     - 27,519 um2, die 209.0 x 138.8 um (29,002 um2)
 
 Bus plan
 --------
@@ -588,14 +591,14 @@ Bus plan
        each channel, and a repeater for each bit halfway between the two
 
 The 1,095 header wires are 1,024 window bits, 64 metadata bits, the 6-bit tag
-and the valid. The header pins lie on the north arm's west edge (y = 264 to
-474 um) and the partition's header pins on its west edge below the spine
-(y = 118 to 216 um), so the header must cross the spine's level somewhere.
+and the valid. The header pins lie on the north arm's west edge (y = 301 to
+458 um) and the partition's header pins on its west edge below the spine
+(y = 108 to 207 um), so the header must cross the spine's level somewhere.
 It does so in the ingress strip and then runs straight. Each bit gets a
 repeater beside its input register and a second one level with its station
 register, and the station registers are placed in the order of the partition's
 pins over the height of their channel region. The input pins run upwards
-from bit 0 in the same order, so every bit falls between 146 and 258 um.
+from bit 0 in the same order, so every bit falls between 192 and 252 um.
 Every header wire then crosses u_slice2 and u_slice3 on its own M6 track.
 Both crossings are longer than the repeater spacing allows on minimum-width
 wire (section Repeater spacing), and the sign-off's extraction does not
@@ -633,12 +636,12 @@ by their distance, is held to the derived spacing of one layer a bus
 whose long stages cross the slices, and M2 (145 um) for the others, which
 may run low in the channels and the spine. Placement and repair still add
 repeaters 320 um apart (a slice with the ingress strip and a channel). On
-run F13 three hops break the spacing: both header hops (274 and 288 um)
-and the configuration station east to centre (149 um), although each of
-its bits now gets a repeater halfway, in the spine, since the stations'
-regions reach 20 um past the crossings and the longest bit runs 302 um.
+run F16 three hops break the spacing: both header hops (273 and 287 um)
+and the configuration station east to centre (147 um), although each of
+its bits gets a repeater halfway, in the spine, since the stations'
+regions reach 20 um past the crossings and the longest bit runs 301 um.
 
-.. list-table:: Hops of the routed top, run F13 (um)
+.. list-table:: Hops of the routed top, run F16 (um)
    :header-rows: 1
 
    * - Bus
@@ -651,157 +654,157 @@ regions reach 20 um past the crossings and the longest bit runs 302 um.
    * - header
      - input\_register
      - header\_station
-     - 560
+     - 555
      - 519
-     - 821
-     - 274
+     - 822
+     - 273
    * - header
      - header\_station
      - u\_encap/hin\_*
-     - 305
-     - 284
+     - 304
+     - 285
      - 512
-     - 288
+     - 287
    * - header out
      - u\_encap/hout\_*
      - output\_stage
-     - 219
-     - 98
+     - 223
+     - 102
      - 542
-     - 117
+     - 100
    * - tag return
      - u\_encap/tag\_*
      - tag\_station
-     - 344
-     - 320
+     - 349
+     - 332
      - 512
-     - 109
+     - 110
    * - dispatch
      - dispatch\_register
      - u\_slice0/key\_*
-     - 161
-     - 102
+     - 174
+     - 105
      - 625
-     - 109
+     - 110
    * - dispatch
      - dispatch\_register
      - u\_slice2/key\_*
-     - 170
-     - 106
+     - 183
+     - 111
      - 639
-     - 109
+     - 110
    * - dispatch
      - dispatch\_register
      - dispatch\_station
-     - 353
-     - 317
-     - 677
+     - 363
+     - 321
+     - 678
      - 110
    * - dispatch
      - dispatch\_station
      - u\_slice1/key\_*
-     - 102
-     - 50
+     - 94
+     - 51
      - 307
-     - 73
+     - 63
    * - dispatch
      - dispatch\_station
      - u\_slice3/key\_*
-     - 112
+     - 104
      - 53
      - 307
-     - 80
+     - 68
    * - result
      - u\_slice0/res\_*
      - result\_station
-     - 90
-     - 47
+     - 79
+     - 46
      - 307
-     - 84
+     - 74
    * - result
      - u\_slice2/res\_*
      - result\_station
-     - 84
-     - 43
+     - 73
+     - 40
      - 307
-     - 80
+     - 73
    * - result
      - result\_station
      - u\_encap/res0\_*
-     - 309
-     - 294
-     - 503
-     - 112
+     - 314
+     - 296
+     - 504
+     - 117
    * - result
      - result\_station
      - u\_encap/res2\_*
-     - 293
-     - 279
-     - 503
-     - 105
+     - 294
+     - 280
+     - 504
+     - 109
    * - result
      - u\_slice1/res\_*
      - u\_encap/res1\_*
-     - 115
+     - 116
      - 74
      - 465
-     - 100
+     - 105
    * - result
      - u\_slice3/res\_*
      - u\_encap/res3\_*
-     - 100
+     - 101
      - 67
      - 451
-     - 78
+     - 83
    * - configuration
      - cfg\_bridge
      - cfg\_station\_east
-     - 407
-     - 355
-     - 780
-     - 134
+     - 401
+     - 352
+     - 781
+     - 121
    * - configuration
      - cfg\_station\_east
      - cfg\_station\_centre
-     - 302
-     - 276
-     - 383
-     - 149
+     - 301
+     - 275
+     - 384
+     - 147
    * - configuration
      - cfg\_station\_east
      - u\_slice1/cfg\_req\_*
-     - 183
+     - 179
      - 160
      - 345
-     - 124
+     - 96
    * - configuration
      - cfg\_station\_east
      - u\_slice3/cfg\_req\_*
-     - 175
+     - 170
      - 151
      - 345
-     - 124
+     - 96
    * - configuration
      - cfg\_station\_centre
      - u\_slice0/cfg\_req\_*
-     - 175
-     - 156
+     - 177
+     - 155
      - 345
-     - 94
+     - 106
    * - configuration
      - cfg\_station\_centre
      - u\_slice2/cfg\_req\_*
      - 167
-     - 147
+     - 146
      - 331
-     - 94
+     - 106
    * - configuration
      - cfg\_bridge
      - u\_encap/cfg\_req\_*
-     - 157
-     - 131
+     - 153
+     - 129
      - 584
-     - 107
+     - 109
 
 Repeater spacing
 ^^^^^^^^^^^^^^^^
@@ -930,7 +933,7 @@ detours that the bus plan allows add a few microns to a stage.
      - 316 um, 207 ps
 
 A stronger driver hardly helps on minimum-width wire, since the wire's own
-resistance sets the edge. No minimum-width stage can cross a slice (243.6 um
+resistance sets the edge. No minimum-width stage can cross a slice (243.9 um
 wide, 223.6 um high) with the channel beside it. 2W2S would, but the
 sign-off's extraction takes its resistance per micron from the rules' one
 width a layer, so a 64 nm M6 wire is extracted at the 32 nm wire's
@@ -991,21 +994,21 @@ against that spacing.
      - M2 to M5 in the channels
      - 145 um
 
-On run F13 both header hops break the spacing (274 and 288 um, section
-Bus plan), and the pins over the slew limit in its sign-off are on the
-header (1,665 pins at SS). The scan enable's tree in the east arm, with 59 pins over
-the limit on run F7, is now repaired at the end of the ECO with the enable
-freed, since mission mode's constant gives it no slew in the flow's timer
-(run record Slice at 62%: further ECO passes).
+On run F16 both header hops break the spacing (273 and 287 um, section
+Bus plan). The pins over the slew limit in the top's sign-off of run F13 are
+on the header (1,665 pins at SS). [F16 sign-off] The scan enable's tree in
+the east arm, with 59 pins over the limit on run F7, is repaired at the end
+of the ECO with the enable freed, since mission mode's constant gives it no
+slew in the flow's timer (run record Slice at 62%: further ECO passes).
 The header's repeaters are BUFx6f LVT, placed as RVT and swapped once
 placement is done, because the tree builder followed the placement's small
 changes with a different tree (run record of the ingress gate's branch). A
 fall stepped at the M3 spacing (150 um) was tried in the same record and
 not kept, since each time it moved the top's clock out of a port window
 while the crossing behind it still broke the limit. The configuration
-stations' hop breaks the M2 figure by 4 um on run F13 (3 um on run F12,
-13 um on run F7) with a repeater halfway along it, and the result
-station's hop into res0\_ keeps it (112 um).
+stations' hop breaks the M2 figure by 2 um on run F16 with a repeater
+halfway along it, and the result station's hop into res0\_ keeps it
+(117 um).
 
 A row of slices holds 3,619 M6 tracks. The top's M6 supply straps end at
 the slices' edges, and over a slice M6 carries only the landings of the
@@ -1017,13 +1020,11 @@ width takes 1,095, and the result, dispatch, configuration and tag wires of
 one row take at most 734 if every one of them crosses the slice rather
 than the spine, which leaves about 1,640 tracks. In 2W2S the header would
 take 2,190, which fits, but the sign-off's extraction gives a wide wire the
-minimum width's resistance (section Repeater spacing). Earlier counts in this section took the
-M6 straps to run over the slices (860 tracks at 576 nm), which the layout
-does not show. A third header station over a slice
-is not possible because no bus runs through a partition, and a station in
-the east channel overflowed that channel. A feedthrough repeater in the
-middle of each slice would allow minimum-width wire, but it adds 2,190
-ports to each of two slices and needs a band across the slice for 1,095
+minimum width's resistance (section Repeater spacing). A third header
+station over a slice is not possible because no bus runs through a
+partition, and a station in the east channel overflowed that channel. A
+feedthrough repeater in the middle of each slice would allow minimum-width
+wire, but it adds 2,190 ports to each of two slices and needs a band across the slice for 1,095
 wires on M2 and M4, since the memory columns block M1 to M4 over their
 whole height. That is an architecture change and is not made.
 
@@ -1038,12 +1039,12 @@ register to an output pin, so its ports are budgeted at 460 ps of input delay
 and 430 ps of output delay against the mean clock arrival, in both modes.
 Repeated minimum-width M6 or M7 wire costs about 0.85 ps a micron at SS
 with derates, and M2 about 1.07 ps. The farthest hops over the four slice
-placements, as the bus plan check reads run F13, are 305 um from the header
-station into hin\_ (about 260 ps), 344 um for the freed tags (about
-290 ps) and 309 um from the result station into res0\_ (about 265 ps), all
+placements, as the bus plan check reads run F16, are 304 um from the header
+station into hin\_ (about 260 ps), 349 um for the freed tags (about
+295 ps) and 314 um from the result station into res0\_ (about 265 ps), all
 within the top's 460 ps. A result bus that runs straight from a far slice
 into the partition has a register at both ends, which leaves 230 ps for the
-top's wire, and its longest bit (115 um) takes about 100 ps.
+top's wire, and its longest bit (116 um) takes about 100 ps.
 
 Clock arrival at the port registers
 -----------------------------------
@@ -1129,9 +1130,9 @@ FF, so the fast corner's hold checks set it. A shorter tree widens the
 windows by 0.1 ps for every picosecond less of M.
 
 The tree is built for the top's registers alone, so that its skew limit keeps
-the port registers together (within -7 to +13 ps at SS and -6 to +6 ps at FF
-on the routed top of run T2). Each partition's clock pin then gets a branch
-of its own from the tree, ending in delay buffers that bring the partition's
+the port registers together. On run F16 they lie from -12.1 to +7.6 ps of M
+at SS and from -8.6 to +9.6 ps at FF, with M at 578.7 ps and 405.3 ps. Each
+partition's clock pin then gets a branch of its own from the tree, ending in delay buffers that bring the partition's
 registers to the top's mean. The header's input registers are behind the
 ingress clock gate, and the tree builder hangs a gate on a leaf as if it were
 a register, so its own subtree (108 ps at SS) came on top and those
@@ -1156,6 +1157,10 @@ top therefore ends with an ECO on the routed database. At each end that
 misses setup it removes hold buffers, largest first, while their delay at
 FF stays within the end's hold slack less the 10 ps margin, routes the
 merged nets again and repairs setup, hold and limits on extracted wires.
+A stage after the ECO repairs hold with the shift mode's constraints,
+because the flow's other repairs time the functional mode alone, which left
+55 of the AXI4-Lite inputs 46.8 ps short of hold at FF in shift mode (run
+record One layout pass for four port and meter faults).
 
 Power and scan
 --------------
@@ -1181,25 +1186,29 @@ strap. The M6 straps are therefore 576 nm wide, and the ingress logic keeps
 10 um off the west edge with two free sites beside every cell, which
 spreads it over about 240 um of height rather than 150 (run record of the
 top's drop). The sign-off of run F6 read 1.78% (VDD) and 1.60% (VSS), and
-that of run F7 1.75% and 1.72%.
+that of run F7 1.75% and 1.72%. The M6 straps stop 1 um short of u_encap's
+west edge, a halo of the partition's macro grid. Straps that ran up to the
+edge ended in front of the partition's header pins, and the first build of
+the top for run F16 left 116 router markers there (run record One layout
+pass for four port and meter faults).
 
-The channels between the slices need more. A 12 um channel holds at most
-one M9 strap, and its M6 straps end at its edges, so the other rail
-reaches it only where M8 crosses it. On run F12 the VSS strap grazed the
-centre channel's edge, its stacks met the channel's M6 straps over 94 nm,
-and the header station and the clock tree's trunk buffers there dropped
-3.19% of VSS and 2.51% of VDD. Since run F13 each channel between the
-slices has four pairs of 576 nm M7 straps, tied to every M6 strap they
-cross and to the M8 straps, the top's M5 straps stand every 5.4 um instead
-of 10.8 um, so that no cell is more than about 3 um of rail from one, and
-M8 runs every 25 um for each rail instead of 50 um. The mesh starts
+The channels between the slices need more. A 12 um channel holds at most one
+M9 strap, and its M6 straps end at its edges, so the other rail reaches it
+only where M8 crosses it. On run F12 the VSS strap grazed the centre
+channel's edge, its stacks met the channel's M6 straps over 94 nm, and the
+header station and the clock tree's trunk buffers there dropped 3.19% of VSS
+and 2.51% of VDD. Each channel between the slices therefore has four pairs
+of 576 nm M7 straps, tied to every M6 strap they cross and to the M8 straps.
+The top's M5 straps stand every 5.4 um, so that no cell is more than about
+3 um of rail from one, and M8 runs every 25 um for each rail. The mesh starts
 11.5 um in: the first VSS strap (x = 11.2 um) and VDD strap (36.2 um) lie
 over the ingress logic, the centre channel holds a VSS strap wholly
-(311.2 um), and a VDD strap (786.2 um) stands at the west edge of the east
-arm, where the output stage had been fed from 45 um away because the M8
-straps stop at u_encap. The sign-off of run F13 reads 1.52% of VDD, at the clock tree's trunk
-buffers in the centre channel, and 0.83% of VSS, with the 19 M9 straps of
-each rail as the only sources (run record of the top's supply at 62%).
+(311.2 um), and a VDD strap (786.2 um) stands at the west edge of the east arm,
+where the output stage had been fed from 45 um away because the M8 straps
+stop at u_encap. The sign-off of run F13 reads 1.52% of VDD, at the clock
+tree's trunk buffers in the centre channel, and 0.83% of VSS, with the 19 M9
+straps of each rail as the only sources and the partitions at no power (run
+record of the top's supply at 62%). [F16 sign-off]
 
 The static drop limit of 3% is shared as 2.0% for the top and 1.0% for each
 partition, at the SS corner, with each memory at the power that the
@@ -1232,9 +1241,9 @@ are 359 to 372 um.
 SLVT cells are at most 25% of each level's cells. Repair takes them where
 they gain, and at the end of the routed ECO a recovery pass swaps every
 SLVT logic cell whose paths keep the ECO's margins to the RVT or LVT cell of
-the same footprint. The routed slice then has 13.5% SLVT cells (run F11),
-the partition 2.5% (run F2) and the top 22.6% (run F13), and the engine,
-with four slices, 14.1% (``make layout-targets`` on those runs).
+the same footprint. The routed slice has 17.8% SLVT cells (run F14), the
+partition 2.2% (run F15) and the top 17.6% (run F16), and the engine, with
+four slices, 15.8% (``make layout-targets`` on those runs).
 
 RTL freeze
 ----------

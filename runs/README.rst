@@ -720,3 +720,52 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 0
      - 441,087 um2 die, 72.1% of the L core, SLVT 22.6%, engine 14.1%,
        drop 1.52% (VDD) and 0.83% (VSS)
+   * - S1
+     - gtpu_slice
+     - working tree after 211f1ee, refresh with its compare in the issue
+       path, draws 0 and 2
+     - draw 0 (48,230 cells) stopped in global routing by pipe 1's context
+       banks; draw 2 (46,499) routed globally and was stopped, its refresh
+       compare reaching the context banks' enable
+     - -205 (global route, draw 2)
+     - \-
+     - \-
+     - 4,235 tracks (draw 0)
+     - \-
+     - \-
+   * - S2
+     - gtpu_slice
+     - working trees, compare registered, with and without the token mux
+     - draws 2, 5 and 10 stopped in global routing; draw 5 routed with
+       1 marker and ended the ECO 128 ps short; the empty-pipe refresh with
+       the token mux left 350 markers
+     - -128.0 (draw 5, ECO, 153 ends)
+     - -2,206.6
+     - \-
+     - 1,764 to 6,719 tracks where stopped
+     - 1 to 350
+     - \-
+   * - F14
+     - gtpu_slice
+     - 9dd9cbd (draw 1)
+     - refresh into an empty pipe, written back only when due; routed,
+       ECO and further passes, views; whole sign-off SIGNOFF OPEN
+       (27 passed, open: setup at SS); draws 8 and 9 left 150 markers and
+       stopped in global routing
+     - -24.3 (sign-off, 80 ends), -31.8 (flow)
+     - -456 (sign-off)
+     - +2.3 (FF, sign-off), +0.2 (flow)
+     - 10 edges with no free track, left to detailed routing
+     - 0
+     - 62.1%, 59,922 cells, SLVT 17.8%, die 54,530 um2, drop 0.74%
+   * - F15
+     - gtpu_encap
+     - 3958094
+     - window decode of the word offset; routed by make, views; whole
+       sign-off SIGNOFF PASS (28 passed) with the partition's own bench
+     - +14.3 (sign-off), +10.6 (flow)
+     - 0
+     - +7.9 (FF, sign-off)
+     - \-
+     - 0
+     - 62.5%, 48,754 cells, SLVT 2.2%, die 29,002 um2, drop 0.83%

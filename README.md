@@ -125,7 +125,8 @@ Python 3 with pytest, and Rumur (`make model` only) are also used.
 
 ## Use
 
-    make test          # reference model tests, RTL lint, and the bench at every level
+    make test          # reference model tests, RTL lint, the bench at every level, and the idle run
+    make bench-idle    # the bench's idle and refresh cases, which set the slices' time base from outside
     make mutants       # mutants at every level
     make coverage      # coverage at every level
     make place         # every level to a placed database, with the floorplan checks
@@ -173,9 +174,15 @@ without a colon. The main open items are:
   the crossings.
 Weaknesses known from the work:
 
-- Mutants that still survive are slice 28 and 95, partition 3, 12, 15, 21,
-  90 and 98, and top 4, 24 and 26. The run record on the bench names what
-  each changes. For top 4 and 26 the specification gives no outcome at the
+- Mutants that still survive are slice 29, 30 and 95, partition 3, 12, 15,
+  21, 90 and 98, and top 4, 24 and 26 (runs F14, F15 and F13). Slice 29
+  lets the refresh issue into a pipe that is not empty; the idle run's
+  refresh cases catch it (`make bench-idle`), which the sign-off's bench
+  cannot hold, since they set the slice's refresh timer from outside. The
+  partition reaches 26 of 30 only with its own bench of the partition
+  alone, which catches 28; by the engine's bench alone, which is what a
+  release counts, it is 25 of 30. The run record on the bench names what
+  each older survivor changes. For top 4 and 26 the specification gives no outcome at the
   ports that differs. The slice zeroes the ports of a packet that is
   neither TCP nor UDP again, and an inverted quiet indication only moves a
   status bit by one AXI cycle in simulation.
@@ -189,8 +196,22 @@ Weaknesses known from the work:
   not its routed length.
 - The ECO counts every clock branch's delay buffers at the delay of one
   sampled buffer.
-- No run asserts the core reset in each cycle of a COMMIT, for which the
-  interface gives no outcome.
+- No run asserts the core reset in each cycle of a COMMIT, whose outcome
+  the interface gives (OKAY or SLVERR, and nothing of the commit after the
+  sweep).
+- The slice's cell count moves by up to 2,300 cells with the synthesizer's
+  draw at the same area, and at 62% the slice routes clean only with the
+  lighter draws; the synthesis script fixes the slice's draw (run record of
+  the fault pass, section The slice's refresh at 62%).
+- A window write of a session's word 1 that issues within seven cycles
+  after that session's refresh writes back the word 0 from before the
+  refresh, so the session waits for the next pass. The bound on the last
+  update time's lag assumes this does not repeat at every pass.
+- The idle run and the refresh cases drive slice 0 with two session pipes
+  only. The idle run starts its registers at 0: started from unknown values
+  in the four-state simulator, the bench's AXI4-Lite handshakes stay unknown
+  after the resets, on the RTL of 12ad5e3 as now (not investigated; the
+  four-state reset simulation of every level passes).
 - No scan chain has a lockup element, and chains 3 and 4 step between
   clk_axi and clk flops (design review, row R-24).
 - The top's drop counts the partitions at no power, because their
