@@ -289,18 +289,19 @@ between the slices. The slices bring their supply up to M5 straps and the
 partition to M6, and the top drops via stacks onto them. The chip must
 feed VDD and VSS from bumps on the 50 um grid of each rail, over the M9
 straps. The static drop limit of 3% at SS is shared as 2.0% for the top and
-1.0% for each partition. The sign-off runs read 0.74% in the slice (F14),
-0.83% in the partition (F15) and 1.52% (VDD) and 0.83% (VSS) in the top
-(F13), so the levels add to at most 2.35% against 3%. [F16 sign-off] The
-top's sign-off gives each partition its GDS and the power of its own run,
-so the partitions' current through the top's straps to their pins counts in
-the top's figure. Run F13's figure above counts the partitions at no
-power. [F16 sign-off]
+1.0% for each partition. The sign-off runs read 0.74% in the slice (F14) and
+0.83% in the partition (F15). The top's sign-off gives each partition its
+GDS and the power of its own run, but draws each copy's whole current from
+one node at the copy's centre, where the top has no metal, so its reading
+on run F16 (28.9% of VDD, 32.7% of VSS, at those nodes) is not the drop of
+the grid. The top's drop with the partitions' current is therefore not
+known. With the partitions at no power, run F13 read 1.52% of VDD and
+0.83% of VSS.
 
 Power at SS, as each sign-off run's power check reads it with the bench's
 activity, is 174.2 mW for a slice, 227.5 mW for the partition (runs F14 and
-F15) and 37.5 mW for the top's own cells (run F13), about 960 mW for the
-whole engine. [F16 sign-off] Every figure that includes a memory is an
+F15) and 37.6 mW for the top's own cells, 961.8 mW for the whole engine
+with each copy at its own run's power (run F16). Every figure that includes a memory is an
 estimate, because the memories' power is only what their Liberty views
 state.
 

@@ -995,8 +995,8 @@ against that spacing.
      - 145 um
 
 On run F16 both header hops break the spacing (273 and 287 um, section
-Bus plan). The pins over the slew limit in the top's sign-off of run F13 are
-on the header (1,665 pins at SS). [F16 sign-off] The scan enable's tree in
+Bus plan). The pins over the slew limit in the top's sign-off of run F16 are
+on the header (1,767 pins at SS, worst 611.6 ps). The scan enable's tree in
 the east arm, with 59 pins over the limit on run F7, is repaired at the end
 of the ECO with the enable freed, since mission mode's constant gives it no
 slew in the flow's timer (run record Slice at 62%: further ECO passes).
@@ -1205,10 +1205,15 @@ The top's M5 straps stand every 5.4 um, so that no cell is more than about
 over the ingress logic, the centre channel holds a VSS strap wholly
 (311.2 um), and a VDD strap (786.2 um) stands at the west edge of the east arm,
 where the output stage had been fed from 45 um away because the M8 straps
-stop at u_encap. The sign-off of run F13 reads 1.52% of VDD, at the clock
-tree's trunk buffers in the centre channel, and 0.83% of VSS, with the 19 M9
-straps of each rail as the only sources and the partitions at no power (run
-record of the top's supply at 62%). [F16 sign-off]
+stop at u_encap. With the partitions at no power the sign-off of run F13 read 1.52% of
+VDD, at the clock tree's trunk buffers in the centre channel, and 0.83% of
+VSS, with the 19 M9 straps of each rail as the only sources (run record of
+the top's supply at 62%). The top's sign-off gives each partition the power
+of its own run, but its analysis draws each copy's whole current from one
+node at the copy's centre, where the top has no metal, so its reading on
+run F16 (28.9% of VDD at u_slice3, 32.7% of VSS at u_encap) is not the drop
+of the grid, and the drop with the partitions' current is not measured
+(run record of the fault pass).
 
 The static drop limit of 3% is shared as 2.0% for the top and 1.0% for each
 partition, at the SS corner, with each memory at the power that the

@@ -145,6 +145,49 @@ The top's flow ends at -4.7 ps setup at SS on one end (hdr_in_valid into
 the tag pool's count) and +10.2 ps hold at FF. Its die is 959.8 um by
 460.1 um (441,583 um2 against 445,000 um2).
 
+The top's whole sign-off
+------------------------
+
+The whole run (``--record -j 10``, build/signoff/gtpu_top, at commit
+d234eef with the flow of 3f574e4) ends SIGNOFF FAIL in 1 h 50 min: 25 checks pass, ir and slack fail,
+and electrical and levels are open (the slice's run says OPEN). The
+pending rows of the drop and of the slices' minimum period were written
+after the run, from its report, so the run counts them as failures. DRC passes on
+903 windows (397,239 markers in 17 stock-block rules), LVS passes with the
+partitions traced to their pins, and mutants, gatesim, the bench,
+coverage, equivalence, crossings, the grid, power and the timing audits
+pass. The AXI4-Lite and irq ports meet their budgets against clk_axi_out
+(the closest, awready, by 308 ps at SS). Setup at SS misses by 59.1 ps on
+108 ends. A timing session on the sign-off's SS parasitics puts about 100
+of them on the input registers' hop to the header station over the fall
+and u_slice2 (worst -59.1 ps), 5 on the station's hop into u_encap's hin
+pins (worst -11.6 ps) and one on hdr_in_valid into the tag pool (-3.5 ps).
+Slew is over the limit at 1,767 pins at SS, all on the header's slice
+crossings (worst 611.6 ps at u_encap/hin_data[626]). The slices' clock
+pins read a minimum period 31.8 ps over 680 ps, which is the slice's own
+setup miss in its timing view.
+
+The static drop fails at the partitions' centres::
+
+    FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 28.906 % (at most 2), 182 mV at u_slice3 (441.42, 112.32)
+          fail drop/VSS: 32.69 % (at most 2), 206 mV at u_encap (680.346, 173.143)
+
+With the partitions' GDS in the top's configuration each copy counts with
+its own run's power (the power check's notes: 174.2 mW a slice, 227.5 mW
+the partition). The worst points are the copies' centres: the analysis
+draws each copy's whole current from one node there, where the top has no
+metal, through the nearest rails of the top's cells, while the current
+enters a slice over its 45 M5 straps and the partition over its 50 M6
+straps. The router's own analyzer, given the same powers and an activity
+of 0.15 for the top's cells, attaches the copies the same way: 3.2 to
+7.2% of VDD at the slices' nodes and 14.6% at u_encap's, 3.2 to 7.5% and
+8.3% of VSS, and 4.3% of VDD and 5.6% of VSS at the top's cells beside
+those nodes (u_cfg_station_east at 565.8, 210.3 um, and a configuration turn
+repeater at 442.7, 225.7 um). So neither reading gives the drop of the
+real grid, which stays unmeasured; it stands in the pending list with a
+reason that starts with "tool:".
+
 Project checks
 --------------
 
@@ -166,3 +209,35 @@ Project checks
      - fails on 3 of 22 hops, as on F13: the header's two slice crossings
        (273 and 287 um against 180 um) and the configuration hop (147 um
        against 145 um)
+
+.. list-table:: The top's sign-off, run F16 against F13
+   :header-rows: 1
+
+   * - Figure
+     - F13
+     - F16
+   * - setup at SS, functional
+     - -63.0 ps, 218 ends
+     - -59.1 ps, 108 ends
+   * - hold at FF, functional and shift
+     - +6.3 ps
+     - +7.2 and +5.9 ps
+   * - slew pins over the limit at SS
+     - 1,665
+     - 1,767
+   * - static drop
+     - 1.52% VDD, 0.83% VSS, partitions at no power
+     - 28.9% VDD, 32.7% VSS at the partitions' centre nodes
+   * - power
+     - 37.5 mW, the top's own cells
+     - 961.8 mW with each copy at its own run's power
+   * - DRC, LVS
+     - no verdict (run killed), LVS pass
+     - pass, pass
+   * - die
+     - 441,087 um2
+     - 441,583 um2
+
+What was not run: no release run of any level, no further run of the top
+after the two pending rows were added, and no check of the project's own
+for the top's drop with the partitions' current.

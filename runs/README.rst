@@ -769,3 +769,18 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - 62.5%, 48,754 cells, SLVT 2.2%, die 29,002 um2, drop 0.83%
+   * - F16
+     - gtpu_top
+     - 3f574e4
+     - routed by make on F14's and F15's views with the partition's west
+       halo of M6 straps and the shift-mode hold stage, GDS, hand-off;
+       whole sign-off SIGNOFF FAIL (25 passed; failed: ir at the
+       partitions' centre nodes, slack with the slices' minimum period;
+       open: electrical, levels)
+     - -59.1 (sign-off, 108 ends; -4.7 in the flow)
+     - -1,491 (sign-off)
+     - +37.2 (SS), +7.2 (FF), +5.9 (FF, shift)
+     - 205 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 441,583 um2 die, 72.4% of the L core, SLVT 17.6%, engine 15.8%,
+       power 961.8 mW with the partitions

@@ -8,56 +8,50 @@ One engine holds 3,072 sessions and takes one header per cycle at 1.47 GHz.
 It is built on ASAP7 as four hardened slices, one hardened encapsulation
 partition and the top, with 93 SRAM macros.
 
-![Routed top, run F13](runs/pictures/gtpu_top_routed.png)
+![Routed top, run F16](runs/pictures/gtpu_top_routed.png)
 
 The design is **not signed off**. The figures below come from the
-databases that `make` builds from commit 9f92097 and later: the slice of run F11,
-the encapsulation partition of run F2 (its final DEF, netlist and SPEF
-unchanged since commit 7904986) and the top of run F13. Every level is
-routed to GDS with no router marker.
+databases that `make` builds from commit 3f574e4 and later: the slice of
+run F14, the encapsulation partition of run F15 and the top of run F16.
+Every level is routed to GDS with no router marker.
 
-- gtpu_slice: **SIGNOFF PASS** in its whole sign-off run (F11) and in its
-  release run on the same database, at 62.0% utilization and a 54,458 um2
-  die against the 54,700 um2 goal.
-- gtpu_encap: **SIGNOFF PASS** in its whole sign-off run and in its release
-  run (F2), at 62.6% utilization and a 29,017 um2 die against 29,400 um2.
-- gtpu_top: not signed off. The whole sign-off of run F13 was killed for
-  lack of memory before it ended, so it has no verdict (run record of the
-  top's supply at 62%). Of its checks rtl, equiv, the bench and gatesim,
-  coverage, mutants, crossings, the grid, parasitics, corners, power and
-  macros pass, and runs of their own pass LVS and the static drop (1.52% of
-  VDD, 0.83% of VSS, against 2.0%). Hold passes in every mode and corner.
-  It misses setup at SS by 63.0 ps, on 197 of its 218 ends over the
-  header's slice crossings, and the slew limit at 1,665 pins, all on those
-  crossings. DRC, routing, exceptions, constraints, clocks, the SDC and the
-  goals have no verdict on F13; its die (441,087 um2) is under the
-  445,000 um2 goal.
+- gtpu_slice: **SIGNOFF OPEN** in its whole sign-off run (F14): 27 checks
+  pass and setup at SS misses by 24.3 ps on 80 ends, at 62.1% utilization
+  and a 54,530 um2 die against the 54,700 um2 goal. Run F11, before the
+  session pipes refreshed idle sessions, passed.
+- gtpu_encap: **SIGNOFF PASS** in its whole sign-off run (F15), at 62.5%
+  utilization and a 29,002 um2 die against 29,400 um2.
+- gtpu_top: **SIGNOFF FAIL** in its whole sign-off run (F16): 25 checks
+  pass, DRC and LVS among them. Setup at SS misses by 59.1 ps on 108 ends,
+  all but one on the header's slice crossings, and the slew limit at
+  1,767 pins on the same crossings (both listed). The slices' clock pins
+  read a minimum period 31.8 ps over the clock, which is the slice's own
+  miss. The static drop reads 28.9% of VDD and 32.7% of VSS at the
+  partitions' centres, where the analysis draws each copy's whole current
+  from one node; the drop of the grid with the partitions' current is not
+  measured. The rows of those two failures were added to the pending list
+  after the run, which took 1 h 50 min. Hold passes in every mode and
+  corner, and the die (441,583 um2) is under the 445,000 um2 goal.
 
 Release 1.0 is commit ea2313d. It records the release runs
 (`signoff run --release`) on the databases of that time: the slice of run
 F1 (60% utilization, SIGNOFF FAIL on its die goal), F2 (PASS) and the top of
-run F7 (FAIL on the open items). Main has since taken the slice to 62%
-(run F11, whose release run passes) and rebuilt the top on it (runs F12
-and F13), and no release run of the top was made on these databases.
+run F7 (FAIL on the open items). No release run was made on F14, F15 or
+F16.
 
-The slice reached 62% with its area taken out of the north band, and with
-further passes after the routed ECO: setup repairs that go on until setup
-keeps the ECO's 10 ps margin, an even-out of the routed clock tree with
-useful skew where that is needed, a repair of the scan enable's tree, and
-the removal of hold padding from input port paths short of the margin.
-Mission mode holds scan_en at 0, and the flow's timer then gives the whole
-enable tree no slew, so no repair after placement had seen it (run record
-Slice at 62%: further ECO passes). The top's clock tree now waits where the
-new, shorter tree could not reach a partition's clock pin in time, and
-every partition branch starts early and ends on delay buffers.
-
-Run F13 rebuilt every level on a new machine and fixed the top's drop at
-its cause: a 12 um channel holds at most one M9 strap, and the centre
-channel had reached its other rail over a 94 nm sliver and thin rails.
-Each channel now has M7 straps of both rails, M5 and M8 are twice as
-dense and the mesh moved 5 um east (run record of the top's supply at
-62%). The top's ECO also reads the SDC again after its branch changes, so
-that its repair and the final stage count from the same reference.
+This pass mended four faults that bench tests showed, each with its test
+(run record of the fault pass): hdr_in_ready and the AXI4-Lite readies
+close as rst_n asserts, the partition's window ignores address bits 1:0, a
+read that has waited while a write was answered goes before the next
+write, and each session pipe refreshes idle sessions so that the meter's
+32-bit elapsed time never wraps. The refresh issues only into an empty
+pipe and writes back only where the last update lies 2^31 time units or
+more back. Its logic sits beside the slice's context banks, where the
+slice's routing is tightest at 62%, and of the draws of its synthesis only
+the lightest routed clean, 24.3 ps short of setup. The AXI4-Lite and irq
+budgets count from clk_axi_out at its pin, the top's static drop gives each
+hardened copy its own run's power, and the top's electrical pending row
+covers only slew.
 
 The header's two slice crossings remain. No minimum-width stage spans a
 slice at the slew limit, and the sign-off's extraction gives a wider wire
@@ -71,28 +65,28 @@ specification, section RTL freeze.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input to output | at most 27 cycles | 24 cycles on every slice and direction, also on the final netlists | bench test=latency |
+| Latency, input to output | at most 27 cycles | 25 cycles at most (24 on every slice and direction but slice 3 uplink), also on the final netlists | bench test=latency |
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn | bench test=peak |
 | Path switch order | end marker first, no half switch | 0 order faults, 0 half-switch faults | bench test=switch, test=counterexamples |
-| Setup at SS, sign-off | 0 ps | slice +2.7, partition +17.0, top -63.0 (218 ends: 197 on the header's slice crossings, 21 header input ports at -2.4; +6.7 in the flow) | runs F11, F2, F13 |
-| Hold at FF, sign-off | 0 ps | slice +4.3, partition +9.3, top +6.3 | runs F11, F2, F13 |
-| Slice size | about 60,000 cells | 59,211 routed, SESSION_PIPES 2 | run F11 |
-| Partition size | about 45,000 cells | 48,640 routed | run F2 |
-| Partition utilization | 62% | slice 62.0%, partition 62.6% | runs F11, F2, `make layout-targets` |
-| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,458, partition 29,017, top 441,087 | runs F11, F2, F13 |
-| SLVT share | at most 25% of cells | slice 13.5%, partition 2.5%, top 22.6%, engine 14.1% | `make layout-targets` on F11, F2, F13 |
-| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73% (VDD) and 0.70% (VSS), partition 0.83%; top 1.52% (VDD) and 0.83% (VSS) (the top counts the partitions at no power) | runs F11, F2, F13 |
-| Power at SS | | slice 173.6 mW, partition 227.5 mW, top 37.5 mW of its own cells; engine about 960 mW with four slices (estimate: memories at their Liberty powers) | runs F11, F2, F13 |
-| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; LVS passes on the top, whose DRC has no verdict on F13 (its whole run was killed with 271 of 903 windows done; F12's passed) | runs F11, F2, F13 |
-| Mutants | 26 of 30 and 14 of 20 | slice 29/30 and 19/20, partition 26/30 and 18/20, top 27/30 and 20/20 | sign-off mutants groups |
-| Equivalence of the last netlists | proved | `make equiv` proves all three levels on F11, F2 and F13; rtl and equiv of the sign-off pass at every level | runs F11, F2, F13 |
-| Flat timing, extracted, SS and FF | met | misses SS functional setup by 5.4 ps on 243 header input paths into the input registers; FF hold +9.8 ps (func) and +10.0 ps (shift); SS shift met; every partition interface met | run F13, `make flat-timing` |
-| Port registers' clock window | -12 to +13 ps of the mean at FF | -9.4 to +14.4 ps (input and output registers over by up to 1.4 ps); partitions' registers within 9.6 ps of the top's mean | run F13, `make layout-targets` |
-| Scan shift through every chain | every chain | passes, chains of 10,226 to 10,522 flops | run F13, `make scan-sim` |
+| Setup at SS, sign-off | 0 ps | slice -24.3 (80 ends, the window's response path; -31.8 in the flow), partition +14.3, top -59.1 (108 ends: about 105 on the header's slice crossings, one header input path at -3.5; -4.7 in the flow) | runs F14, F15, F16 |
+| Hold at FF, sign-off | 0 ps | slice +2.3, partition +7.9, top +5.9 (shift) and +7.2 (functional) | runs F14, F15, F16 |
+| Slice size | about 60,000 cells | 59,922 routed, SESSION_PIPES 2 | run F14 |
+| Partition size | about 45,000 cells | 48,754 routed | run F15 |
+| Partition utilization | 62% | slice 62.1%, partition 62.5% | runs F14, F15, `make layout-targets` |
+| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,530, partition 29,002, top 441,583 | runs F14, F15, F16 |
+| SLVT share | at most 25% of cells | slice 17.8%, partition 2.2%, top 17.6%, engine 15.8% | `make layout-targets` on F14, F15, F16 |
+| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.74%, partition 0.83%; top not measured with the partitions' current: the sign-off reads 28.9% of VDD and 32.7% of VSS at the partitions' centres, where it draws each copy's current from one node (run record of the fault pass); 1.52% and 0.83% on run F13 with the partitions at no power | runs F14, F15, F16 |
+| Power at SS | | slice 174.2 mW, partition 227.5 mW, top 37.6 mW of its own cells; engine 961.8 mW in the top's sign-off, each copy at its own run's power (memories at their Liberty powers, an estimate) | runs F14, F15, F16 |
+| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; DRC (903 windows, 397,239 markers in 17 stock-block rules) and LVS pass on the top | runs F14, F15, F16 |
+| Mutants | 26 of 30 and 14 of 20 | slice 28/30 and 19/20, partition 26/30 (25/30 by the engine's bench alone) and 18/20, top 27/30 and 19/20 | sign-off mutants groups |
+| Equivalence of the last netlists | proved | `make equiv` proves all three levels on F14, F15 and F16; rtl and equiv of the sign-off pass at every level | runs F14, F15, F16 |
+| Flat timing, extracted, SS and FF | met | misses SS functional setup by 31.8 ps on 113 ends, all inside the slices (the slice's own miss); FF hold +10.05 ps in both modes; SS shift met; every partition interface and port path met | run F16, `make flat-timing` |
+| Port registers' clock window | -12 to +13 ps of the mean at FF | -8.6 to +9.6 ps; partitions' registers within 10.8 ps of the top's mean | run F16, `make layout-targets` |
+| Scan shift through every chain | every chain | passes, chains of 10,258 to 10,554 flops | run F16, `make scan-sim` |
 | Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` |
-| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (274 and 288 um against 180 um on M6) and configuration station to station (149 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F13, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases (F11, F2, F13), `make handoff-check` passes (manifest of commit 9f92097) | run F13 |
+| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (273 and 287 um against 180 um on M6) and configuration station to station (147 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F16, `make top-check-bus-plan TOP_STAGE=final` |
+| Hand-off views from one database | every view | 27 views from the three final databases (F14, F15, F16), `make handoff-check` passes (manifest of commit HANDOFF_COMMIT) | run F16 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -154,28 +148,37 @@ the sign-off command are listed under `LEVEL:CHECK`, and those of the
 project's own checks (flat timing, layout targets, bus plan) under keys
 without a colon. The main open items are:
 
-- The header's two slice crossings (274 and 288 um between repeaters on
-  run F13), which no minimum-width stage can span at the slew limit. They
-  give most of the top's setup miss (-63.0 ps) and all of its 1,665 slew
-  pins in the sign-off, and the bus plan check's header misses. A wider
-  wire is not credited by the sign-off's extraction (specification, section
-  Repeater spacing). The fix is a repeater inside every slice, an
-  architecture change that is not made.
-- On run F13 the header's input registers, behind the ingress clock gate's
-  605 um branch, are clocked up to 21.5 ps before the top's mean at SS, and
-  their input paths carry up to seven hold buffers. The sign-off reads 21 of
-  those paths 2.4 ps short, flat timing 243 of them 5.4 ps short, while the
-  flow's final stage reads them at +6.7 ps. The same registers and some
-  output registers stand up to 14.4 ps after the mean at FF, 1.4 ps over the
-  port window. The first build of the same flow (trial t6) met both, so
-  the figures move with the tree that each placement gives.
-- The configuration stations' hop, 4 um over the M2 repeater spacing even
+- The slice's setup at SS (-24.3 ps on 80 ends in its sign-off, F14). The
+  session pipes' refresh adds about 70 flops and their logic beside the
+  context banks, and at 62% only the lightest synthesis draws route; the
+  draw that routed clean ends short of setup. The top's sign-off reads the
+  same miss as a minimum period at the slices' clock pins, and flat timing
+  as -31.8 ps inside the slices.
+- The header's two slice crossings (273 and 287 um between repeaters on
+  run F16), which no minimum-width stage can span at the slew limit. They
+  give all but one of the top's setup ends (-59.1 ps) and all of its
+  1,767 slew pins in the sign-off, and the bus plan check's header misses.
+  A wider wire is not credited by the sign-off's extraction
+  (specification, section Repeater spacing). The fix is a repeater inside
+  every slice, an architecture change that is not made.
+- The configuration stations' hop, 2 um over the M2 repeater spacing even
   with a repeater halfway, because the stations' regions reach 20 um past
   the crossings.
+- The top's static drop with the partitions' current. The sign-off gives
+  each copy its own run's power but draws it from one node at the copy's
+  centre, where the top has no metal, and the router's analyzer does the
+  same, so neither reads the grid as it is (28.9% of VDD and 32.7% of VSS
+  at those nodes in the sign-off). The pending row starts with "tool:", and
+  no check of the project's own that spreads a copy's current over its
+  supply pins stands in for it yet.
 Weaknesses known from the work:
 
 - Mutants that still survive are slice 29, 30 and 95, partition 3, 12, 15,
-  21, 90 and 98, and top 4, 24 and 26 (runs F14, F15 and F13). Slice 29
+  21, 90 and 98, and top 4, 24, 26 and 90 (runs F14, F15 and F16). Top 90 holds a pipe's
+  context request on where no header is ready, which repeats the last
+  window command in idle slots; no bench run yet writes a session's
+  context through the window and then counts its traffic before reading it
+  back, which would show it. Slice 29
   lets the refresh issue into a pipe that is not empty; the idle run's
   refresh cases catch it (`make bench-idle`), which the sign-off's bench
   cannot hold, since they set the slice's refresh timer from outside. The
@@ -214,6 +217,3 @@ Weaknesses known from the work:
   four-state reset simulation of every level passes).
 - No scan chain has a lockup element, and chains 3 and 4 step between
   clk_axi and clk flops (design review, row R-24).
-- The top's drop counts the partitions at no power, because their
-  configuration entries give no GDS, so their current through the top's
-  straps is not judged (run record of the top's drop).
