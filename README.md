@@ -86,7 +86,7 @@ specification, section RTL freeze.
 | Scan shift through every chain | every chain | passes, chains of 10,258 to 10,554 flops | run F16, `make scan-sim` |
 | Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` |
 | Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (273 and 287 um against 180 um on M6) and configuration station to station (147 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F16, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases (F14, F15, F16), `make handoff-check` passes (manifest of commit HANDOFF_COMMIT) | run F16 |
+| Hand-off views from one database | every view | 27 views from the three final databases (F14, F15, F16), `make handoff-check` passes (manifest of commit 5149443 on a clean tree) | run F16 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
