@@ -47,8 +47,8 @@ write, and each session pipe refreshes idle sessions so that the meter's
 32-bit elapsed time never wraps. The refresh issues only into an empty
 pipe and writes back only where the last update lies 2^31 time units or
 more back. Its logic sits beside the slice's context banks, where the
-slice's routing is tightest at 62%, and of the draws of its synthesis only
-the lightest routed clean, 24.3 ps short of setup. The AXI4-Lite and irq
+slice's routing is tightest at 62%; of the synthesis draws laid out, one
+routed clean, and it ends 24.3 ps short of setup. The AXI4-Lite and irq
 budgets count from clk_axi_out at its pin, the top's static drop gives each
 hardened copy its own run's power, and the top's electrical pending row
 covers only slew.
