@@ -542,26 +542,40 @@ Because ``now`` is the issue cycle, the exact refill depends on queueing. The
 bench bounds it by the cycles in which the header entered and left.
 
 Each session pipe also refreshes its own sessions in turn, in session index
-order. A refresh is due 64 clk cycles after the previous one and issues in a
-slot in which no header or window command is waiting and no operation of the
-pipe is in flight, so an idle slice refreshes every session within 34,000
-clk cycles with two pipes and 68,000 with one. A refresh that has waited
-65,536 cycles holds the headers back until the pipe has drained and then
-issues. Window commands still go first. A refresh reads both words of the
-session and writes back only when (now - last) mod 2^32 is 2^31 units or
-more. It then leaves word 0 as a header that takes no tokens would, with the
-refill for the elapsed time clamped to the bucket sizes and last = now, and
-writes word 1 back unchanged. Otherwise it writes nothing. A refresh
-produces no result, counts nothing and takes no tokens, and splitting the
-refill at a refresh loses at most one rounding below a token. A window read
-of word 0 can show the refill and last update time of a refresh. A word 1
-write that issues within seven cycles after a refresh of its session writes
-word 0 back as it was before the refresh, and the session is then refreshed
-on the next pass. Every session is refreshed at least once every 2^22 time
-units with two pipes and 2^23 with one, so short of such writes last is
-never more than 2^31 + 2^23 units behind now. A session that stays idle long
-enough for its refill to reach the bucket sizes therefore finds both buckets
-full, however long the silence.
+order. A refresh is due 64 clk cycles after the previous one ended. It reads
+word 0 of the session in a cycle in which the pipe neither reads nor writes
+that session's bank pair, so it takes no issue slot from headers or window
+commands, and it ends two cycles later unless it has to write. An idle slice
+refreshes every session within 34,400 clk cycles with two pipes and 68,700
+with one.
+
+The refresh compares the top eight bits of now and last. When now's are
+ahead by more than 128 (mod 256), which happens only while last lies more
+than 2^31 units behind and always once it lies 2^31 + 2^24 units behind, the
+refresh writes word 0 back, again in a cycle in which the pair is idle. last
+is advanced by 2^31 units, and the tokens get what those units refill:
+Tc = min(Tc + CIR * 2^27, CBS) and Tp = min(Tp + PIR * 2^27, PBS). With the
+meter off only last moves. Word 1 is never written, and a refresh produces no
+result and counts nothing. A header after a refresh therefore gets exactly
+the tokens that it would have got without it. A window read of word 0 can
+show a refresh's update.
+
+An operation of the session that is in flight when the refresh reads, or
+that issues before the refresh writes, cancels the write. A header brings
+last up to date itself, and after a window command the session is refreshed
+on its next turn.
+
+The sessions of a bank pair are those of the pipe whose index agrees in bit 1
+with two pipes, and in bits 1 and 0 with one. A pipe whose operations all go
+to sessions of one bank pair leaves that pair no idle cycle at one header
+every two cycles. A refresh that has been due while bit 18 of now changed
+twice (2^22 to 2^23 cycles) therefore holds the headers back until it ends,
+which costs at most four header slots. Window commands still go first. A pass over a pipe's sessions
+thus takes less than 2^28 + 2^12 time units with two pipes and 2^29 + 2^13
+with one, and unless window commands cancel two refreshes of a session in a
+row, last is never more than 2^31 + 2^30 + 2^25 units behind now. A session
+that stays idle long enough for its refill to reach the bucket sizes
+therefore finds both buckets full, however long the silence.
 
 QoS filter, 256 bits
 ^^^^^^^^^^^^^^^^^^^^

@@ -79,19 +79,33 @@ carries the other word from that word's match and writes both back. The
 reference applies each command to its own copy of the contexts in issue order,
 in the cycle it issues.
 
-The pipe refreshes its sessions in idle slots. In the model a refresh of
-either session can be tried in any cycle in which no command waits or is
-offered. It issues under the same slot rules as a command and only into an
-empty pipe, with no operation in stages 2 to 6, and a refresh that cannot
-issue leaves the slot idle. A refresh reads both words from the memory, which
-then holds every older update, and is never a match for later operations. A
-younger operation of the session therefore reads the words from before the
-refresh and overwrites the refresh's write-back with its own. The pipe writes
-back only a session whose last update lies 2^31 time units or more back, with
-the refill and last-update time that a header taking no tokens would leave.
-No later outcome changes, so the model lets each refresh either write back
-the words it read or write nothing, and the reference leaves the context as
-it is.
+The pipe refreshes one session at a time beside the issue, and it uses the
+pair only in cycles with neither an issue nor a write-back. In the model a
+refresh of either session can fall due between any two cycles. A probe reads
+word 0 in the first such cycle. In the next cycle the last-update time read
+is registered and the session is compared with stages 1 to 7. In the cycle
+after that the refresh ends if it found an operation of its session there, if
+the operation in stage 1 is of its session, or if the word is not stale.
+Otherwise it reads word 0 again in the next idle cycle and writes it back
+aged in the cycle after that if the pair is still idle, or else reads it once
+more later. An operation of its session in stage 1 ends it with no write in
+every cycle up to the write. The refresh never touches word 1, takes no issue
+slot and is never a match. A waiting refresh can become forced at any time,
+and it then holds headers back until it ends, while configuration commands
+still issue.
+
+Half the model's time range, four cycles, stands for 2^31 time units. A word
+is stale when its last-update time lies four cycles or more back, and aging
+adds four cycles to the last-update time and their refill of two tokens to the
+bucket. The refill splits exactly, as in the pipe, so a header after the
+refresh finds the tokens it would have found without it. The reference ages
+its own copy in the cycle of the write, as one step. The refresh decides on
+the probe's word but ages the word it read again, so at the write the model
+also asserts that no operation of the session is in flight and that the word
+read again is the probe's. Without these checks a header's fresh update,
+aged by 2^31 units, would match a reference aged in the same way. A refresh
+that wrote back the word it read unchanged would be caught only where it
+undoes an update.
 
 The context is kept small. Word 0 holds a token count (0 to 3) and the
 last-update time (modulo 8). Word 1 holds a packet counter and the sequence
@@ -104,42 +118,46 @@ counter and the sequence number.
 
 Sizes: two sessions in one bank pair, seven cycles from read to write-back with
 up to four operations in flight, a one-entry queue in front of the pipe, eight
-command kinds, a refresh of either session that writes back or not, and runs
-of up to five operations from the reset contents, refreshes included. The two
-sessions are a scalarset, so the checker keeps one of every two states that
-differ only by swapping them.
+command kinds, a refresh of either session that may become forced, and runs
+of up to five operations from the reset contents, a refresh counting as one.
+The two sessions are a scalarset, so the checker keeps one of every two
+states that differ only by swapping them.
 
 Checks:
 
 * Data. Each header's color and sequence number, each configuration read and
-  each write-back, a refresh's included, equal the reference. The memory of a
-  session with no write-back in flight equals the reference (an invariant), so
-  a write-back that undoes an update is caught even where nothing reads the
-  session again.
+  each write-back equal the reference. The memory of a session with no
+  write-back in flight equals the reference (an invariant), so a write that
+  undoes an update is caught even where nothing reads the session again. At
+  a refresh's write no operation of the session is in flight, and the word
+  read again equals the probe's. A header four to seven cycles after the
+  last update gets the same refill from the aged word as from the word it
+  replaced.
 * Order. Write-backs come in issue order.
-* Ownership. Each bank of the pair has at most one access in a cycle.
+* Ownership. Each bank of the pair has at most one access in a cycle, the
+  refresh's probe, read and write of word 0 included.
 * Timing. Forwarded words are present when the dependent stage starts.
-* Deadlock freedom. From every state a waiting command can issue (a liveness
-  property).
+* Deadlock freedom. From every state a waiting command can issue, a header
+  held back by a forced refresh included (a liveness property).
 
 The figures are from the runs of ``make model`` and ``make model-faults`` made
 with this version of the model on the development machine (15 cores, the
-checker at four threads). The passing run explored 16,817,752 states in 111 s,
-68 s of them for the search and the rest for the liveness proof, and the whole
-target took 120 s. Each of the nine faults was caught within 199,719 states
-and 1 s, and the whole fault target took 56 s. The number of states before a
-fault is caught varies between runs, and in another run fault 7 took
-2,342,104 states and 8 s.
+checker at four threads). The passing run explored 36,425,634 states in 202 s,
+114 s of them for the search and the rest for the liveness proof, and the whole
+target took 209 s, which leaves about 90 s of the limit. Each of the thirteen
+faults was caught within 889,541 states and 3 s, and the whole fault target
+took 81 s. The number of states before a fault is caught varies between runs,
+and in a second run fault 5 took 5,451 states, where the first had taken
+889,541.
 
 A run is bounded to five operations, and a refresh counts as one, so the runs
 without a refresh are the five-command runs of the model before the refresh.
-Before the refresh, six commands took the checker through 58 million states in
-229 s, and it was still proving the liveness property when it was stopped at
-300 s. Five commands and one refresh on top took 60,482,320 states and 471 s.
-With refreshes outside the bound the search had passed 85 million states when
-it was stopped at 600 s. Four operations fill the pipe, so every overlap of
-operations in flight, refreshes among them, is covered, but context values are
-only those reachable by five operations from reset.
+Six commands took an earlier version of the model through 58 million states
+in 229 s, and it was still proving the liveness property when it was stopped
+at 300 s. Five commands and one refresh on top took 168,054,544 states and
+1,173 s, 637 s of them for the search. Four commands fill the pipe, so every
+overlap of commands in flight is covered with a refresh beside them, but
+context values are only those reachable by five operations from reset.
 
 Decisions for the specification
 -------------------------------
@@ -192,14 +210,21 @@ Context pipe:
    match's update, or the memory's when there is none.
 #. Configuration commands take header issue slots, so they count against the
    one-in-two-cycles rate.
-#. A refresh issues only into an empty pipe, with no operation in stages 2
-   to 6. It takes no forwarded words and is not a match for later
-   operations. It writes back nothing, or words that no outcome tells from
-   the ones it read.
-#. A word 1 write that issues after a refresh of its session, and before the
-   refresh writes back, writes back the word 0 it read and so undoes the
-   refresh's update. The update changes no outcome, and the session, still
-   behind, is refreshed again on its next turn.
+#. A refresh reads and writes word 0 only, each time in a cycle in which the
+   pipe neither issues into nor writes back to the session's bank pair. It
+   takes no issue slot and no forwarded words, and it is not a match for
+   later operations.
+#. The compare in the cycle after the probe covers stages 1 to 7, stage 7
+   included because its write-back comes after the probe. Every operation of
+   the session counts, a configuration read included.
+#. From the cycle after that compare up to the write, the refresh ends with
+   no write whenever stage 1 holds an operation of its session, whether or
+   not the pair is idle. This catches every operation issued after the
+   probe, because in its own issue cycle the pair is busy and the refresh
+   can neither read nor write.
+#. The word written is the one read in the cycle before. A refresh that
+   finds the pair busy in the cycle of its write reads the word again,
+   because the memory output then no longer holds it.
 
 What the models leave out
 -------------------------
@@ -233,18 +258,29 @@ pipe as built.
   response is not checked, and the model lets configuration commands overlap,
   which the window never does.
 * End markers. They take an issue slot and neither read nor write the
-  context, so idle cycles stand for them.
-* The refresh timer, the turn order, the test for 2^31 idle units and the
-  change to word 0. A refresh of either session may be tried in any free
-  cycle, which covers the turn order, whether it writes back is left open,
-  and the change is taken as an identity. A refresh that goes ahead of a
-  waiting header, or has waited 65,536 cycles and holds the headers back
-  until the pipe drains, leaves the pipe as a later offer of those headers
-  would. That a refresh gives no result, no done signal and no QoS entry is
-  not checked.
-* The compare at a refresh's issue. The pipe gives a refresh the match flags
-  of the compare made for the queue head or a command, which are clear
-  because stages 2 to 6 are empty. The model takes the memory's words.
+  context, so idle cycles stand for them. An end marker of the session in
+  flight also ends a refresh at the compare after its probe, which costs only
+  the write.
+* The refresh timer, the turn order and the forced bound. A refresh of
+  either session may fall due between any two cycles, which covers the turn
+  order and the 64 cycles between refreshes, and a waiting one may become
+  forced at any time. Five operations cannot keep the pair busy for long, so
+  the model checks only that headers held back by a forced refresh still
+  issue. The wait of 2^22 to 2^23 cycles and the cost of at most four header
+  slots are not checked.
+* The stale test and the aged word at full width. The pipe compares only the
+  top eight bits of now and the last-update time, and the model the whole
+  time. The pipe refills 2^27 tokens at a rate of 1 and fills the bucket at
+  any higher rate, and with the meter off it moves only the last-update time.
+  None of this is checked. Neither is the bound on how far the last-update
+  time falls behind, because the model's time wraps every eight cycles.
+* The pair test. With one pair in the model, every issue and every
+  write-back keeps the refresh off the banks. That the pipe tests the
+  session's own pair, and so may refresh one pair while it works on another,
+  is not checked.
+* A proof that every refresh ends. The environment can always leave the pair
+  idle, so such a proof says little, and as a second liveness property it
+  took the run over five minutes.
 * The reset sweep, the result credit and the choice between a waiting header
   and a waiting command.
 
@@ -342,39 +378,63 @@ A at 4. The header at 4 takes word 0 from the header at 0 and word 1 from the
 write, and must carry sequence number 0. With word 1 taken from the word 0
 match it got the first header's counters and sequence number 1.
 
-The refresh cases are the run ``+test=refresh`` of ``make bench-idle``, whose
-responder may reach inside the design. It holds the refresh timer of A's pipe
-at 0, and one cycle ahead of the cycle named it sets the timer to 63 and the
-refresh index to A's. From the cycle named on, the refresh of A is due and
-the timer is left alone until the refresh issues. The responder reports the
-issues of A, the cycle in which the refresh issued and whether it wrote back.
-A case fails if the refresh was not tried in its cycle, that is, if the slot
-was taken there or the refresh gave way to a header or command. No session
-of the cases is idle for 2^31 time units, so every refresh must write nothing.
-The configuration read is made once the pipe is idle. It finds what a read in
-the cycle named would, because in between only refreshes, which write
-nothing, reach A.
+The refresh cases belong to the run ``+test=refresh`` of ``make bench-idle``,
+whose responder may reach inside the design. It holds off every other refresh
+of the pipe, makes the refresh of the session named fall due in the cycle
+named, and reports the issues of A and B and the cycles in which the refresh
+probed, read again, wrote and ended. Cycles count from the first event of the
+case. A session is stale when a word 0 write has set its last-update time
+more than 2^31 units behind the time of the case, and fresh otherwise. Both
+sessions' words are read once the pipe is idle and must equal the reference,
+which ages a stale session's word 0 only where the case says the refresh
+writes.
 
-CP-8, refresh over a word 1 write (``FAULT`` 7). H A at cycle 0, W1 A at 2, the
-refresh of A tried at 8 and R A at 16. At 8 the header has written back and
-only the write is in flight, so the refresh must wait and issue at 10, after
-the write's write-back of cycle 9. With the fault it issued at 8, read counter
-1 and sequence number 1, and wrote them back at 15 over the write's zeros.
-The read at 16 must return counter 0 and sequence number 0. The write reaches
-the pipe on clk_axi, so the bench sends the header one cycle later in each
-round until the write issues two cycles behind it.
+CP-8, refresh compare blind to stage 7 (``FAULT`` 8, and ``FAULT`` 7). A
+stale, H A at cycle 0 and the refresh of A due at 6. The probe reads at 6,
+and the header writes back at 7 while the refresh compares, so the refresh
+must end at 8 with no write. With the fault it read A's word 0 again at 9,
+by then the header's update, and wrote it at 10 with the last-update time
+moved on by 2^31 units. The next header of A would have been refilled for
+about 2^31 units.
 
-CP-9, refresh over a header and as a match (``FAULT`` 8). H A at cycle 0, the
-refresh of A tried at 2 and H A at 4. The refresh must wait, let the second
-header go first and issue at 12, once both headers have written back. With
-the fault it issued at 2, read the reset contents and wrote them back at 9
-over the first header's update. Where it wrote nothing, the header at 4 took
-its words and carried sequence number 0 instead of 1. Note that a refresh
-that is a match but issues only into an empty pipe passes the model, because
-its words are then the memory's.
+CP-9, refresh blind to operations in flight (``FAULT`` 7). A stale, H A at
+cycle 0 and the refresh of A due at 1. The probe reads at 1, and the refresh
+must end at 3 because the header is in flight. With the fault it read again
+at 4 and wrote at 5 while the header was in flight. The header's write-back
+at 7 then replaced the word, so only the responder's report shows the write.
 
-CP-10, empty test short of stage 6 (``FAULT`` 9). H A at cycle 0, the refresh
-of A tried at 6 and R A at 14. The header is in stage 6 at 6 and writes back
-at 7, so the refresh must issue at 8. With the fault it issued at 6, read the
-reset contents and wrote them back at 13. The read at 14 must return one
-token, counter 1 and sequence number 1.
+CP-10, no cancel on a stage 1 clash (``FAULT`` 9). A stale and the pipe
+empty. The refresh of A falls due at cycle 0 and probes at 0, and H A issues
+at 2, in the cycle in which the refresh decides, which it passes because
+stage 1 is empty. The refresh must end at 3 with no write. With the fault it
+read again at 3 and wrote at 4 while the header was in flight. Had the pair
+stayed busy until after the header's write-back at 9, the refresh would have
+aged the header's update.
+
+CP-11, refresh blind to a write-back (``FAULT`` 10). Two rounds. In the
+first, H B issues at cycle 0 and the refresh of A, fresh, falls due at 7.
+B's write-back holds the pair at 7, so the probe must read at 8 and the
+refresh end at 10. In the second, A is stale, H B issues at 0 and again at 8,
+and the refresh of A falls due at 3. It probes at 3 and reads again at 6, B's
+write-back holds the pair at 7 and B's second header at 8, so it must read
+again at 9 and write at 10. With the fault the refresh took bank 0 at 7 in
+both rounds.
+
+CP-12, refresh blind to the issue (``FAULT`` 11). The refresh of A, fresh,
+and H B both at cycle 0, with A and B holding different token counts. The
+header issues at 0, so the probe must read at 1 and the refresh end at 3.
+With the fault both read bank 0 at 0. B's header must be metered from B's
+own word 0.
+
+CP-13, refresh writes from a stale memory output (``FAULT`` 13). The second
+round of CP-11, with A and B holding different token counts. With the fault
+the refresh kept the word read at 6 through the busy cycle at 7, and B's
+header at 8 replaced the memory output with B's word 0, which the refresh
+wrote into A's at 9, aged. A's word 0 must read back as A's own, aged.
+
+CP-14, refresh writes word 1 too (``FAULT`` 12). A stale, with counter 1 and
+sequence number 1 left by an earlier header, and the pipe empty. The refresh
+of A falls due at cycle 0, probes at 0, reads again at 3 and writes at 4.
+Word 0 must read back with the last-update time moved on by 2^31 units and
+the buckets refilled for them, and word 1 unchanged. With the fault word 1
+took bits of the aged word 0.

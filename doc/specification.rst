@@ -256,24 +256,33 @@ cycles between headers of one pipe. A counter read from the window goes
 through the same compare.
 
 Each pipe also refreshes its own sessions in turn, so that the 32-bit
-elapsed time never wraps however long a session stays idle. A refresh takes
-an idle issue slot at most every 64 cycles and only into an empty pipe, with
-no operation in stages 2 to 6. It then reads the memory as every older
-operation left it, so it needs no compare, and it is never a match for later
-operations. One that has waited 65,536 cycles holds the headers back until
-the pipe has drained. The refresh goes through the meter like a header of
-length 0 that is never counted, numbered, colored or answered, and it writes
-back only when the session's elapsed time is 2^31 units or more. The test is
-the top bit of the elapsed-time subtract, carried to the write-back stage.
-Word 0 then gets the refill and last update time of a header that takes no
-tokens, and word 1 is written back unchanged, so the refill stays as exact as
-a header's, short of one rounding below a token at most once per 2^31 idle
-units. An operation that issues within seven cycles after a refresh reads the
-memory from before it and writes back after it, which is harmless because
-the refresh only refills. A pipe passes all its sessions in 512 refreshes
-with two pipes and 1,024 with one, each at most about 65,600 cycles after the
-last, which take less than 2^22 and 2^23 time units even with every slot
-busy, so the last update time lags now by less than 2^31 + 2^23 units.
+elapsed time never wraps however long a session stays idle. A refresh uses
+only cycles in which the pipe neither reads nor writes the session's bank
+pair, so it takes no issue slot. A probe reads word 0, and the top eight bits of its
+last-update time are registered and compared with now's in the next cycle.
+Only if now's are ahead by more than 128, so that last lies more than 2^31
+units behind, is word 0 read again and, in the
+next cycle if the pair is still idle, written back with last advanced by 2^31
+units and the refill of those units (rate times 2^27 tokens, clamped to the
+bucket), which needs no multiplier. Word 1 is never written. Splitting the
+refill this way is exact, because 2^31 units refill a whole number of tokens,
+so a header after a refresh gets what it would have got without it. Memory
+outputs are used only in the cycle after their read, as the pipe's own reads
+are. An operation of the session in flight at the probe, or issued at any
+time after it, ends the refresh without a write, because its own write-back
+carries the session's state and a later write of the refresh would undo it.
+A header brings last up to date itself, and a session left stale by a window
+command is refreshed on its next turn.
+
+With headers spread over both bank pairs, a pipe at its peak leaves each pair
+idle in about half its cycles, and a refresh ends within a few cycles of being
+due. A pipe whose operations all go to one bank pair leaves that pair no idle
+cycle at one header every two cycles, so a refresh that has been due while
+bit 18 of now changed twice (2^22 to 2^23 cycles) holds the headers back until
+it ends, while the write-backs already in flight drain. A pass over a pipe's sessions therefore takes less than 2^28 + 2^12
+time units with two pipes and 2^29 + 2^13 with one, and last lags now by
+less than 2^31 + 2^30 + 2^25 units even when a window command cancels a
+session's refresh once.
 
 Rates
 ^^^^^
@@ -281,14 +290,13 @@ Rates
 A slice is rated at three quarters of the engine's traffic with two pipes and
 three eighths with one. That is three quarters of its pipes' peak, and the
 rest covers uneven loading of its two pipes by sessions. Full rate holds
-while no pipe is offered more than one header in any two cycles. With the
-pipe of each header drawn at random, a slice at three quarters takes about
+while no pipe is offered more than one header in any two cycles. The refresh
+of idle sessions takes no issue slot from it, except in a pipe whose headers
+have all gone to one bank pair for 2^22 to 2^23 cycles, where a refresh takes up to
+four. With the pipe of each header drawn at random, a slice at three quarters takes about
 0.96 of full rate (0.94 to 0.97 in the testbench's workload test with
 ``+random_pipe``, seeds 1 to 8). Each pipe has a queue behind the lookup. A full
-queue stops the lookup front end, which stops returning credits. A refresh
-takes at most one issue slot per 64 cycles of a pipe, and only idle ones
-unless it has waited 65,536 cycles. Such a refresh waits for the pipe to
-drain, which costs up to four header slots.
+queue stops the lookup front end, which stops returning credits.
 
 Encapsulation partition
 -----------------------
@@ -407,6 +415,9 @@ contention, for the farthest slice.
    * - total
      -
      - 24
+
+The session refresh uses only cycles in which a pipe leaves the bank pair
+idle, so it adds no cycle to a header (section Session pipes).
 
 The limit is 27. The plan had 22 cycles. The two cycles of the refill
 product are the first entry taken from the five spare cycles, which are kept

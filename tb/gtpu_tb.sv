@@ -31,19 +31,30 @@ module gtpu_tb;
   logic [35:0] time_base_value = '0;
   bit time_base_done = 0;
 
-  // A refresh of one session of slice 0, asked of the same responder and
-  // tried a set number of cycles after the session's next header issues.
-  // The responder reports the session's issues from the request on, with
-  // their cycles counted from that header, and what became of the refresh.
+  // A refresh of one session of slice 0, asked of the same responder. Its
+  // first read is tried a set number of cycles after the next header of an
+  // anchor session in the same pipe issues, and the anchor may be the session
+  // itself. The responder reports the issues of both from that header on,
+  // with their cycles counted from it, the issue time of the session's last
+  // header, and the cycles of the refresh's first read and first write. A
+  // write in a cycle in which the pipe used the pair is flagged.
   bit refresh_request = 0;
   int refresh_session = 0;
+  int refresh_anchor = 0;
   int refresh_offset = 0;
   bit refresh_done = 0;
   string refresh_trace = "";
+  string refresh_anchor_trace = "";
   string refresh_outcome = "";
+  int refresh_issue_at = -1;
+  int refresh_read_at = -1;
+  int refresh_write_at = -1;
+  int refresh_writes = 0;
+  bit refresh_write_busy = 0;
+  logic [31:0] refresh_header_time = '0;
 
-  // Write-backs of slice 0's refreshes by session, as the same responder saw
-  // them: their count and the issue time of the last, in time units.
+  // Word 0 writes of slice 0's refreshes by session, as the same responder saw
+  // them: their count and the time unit of the last.
   int refresh_write_count [1024];
   logic [31:0] refresh_write_time [1024];
 
@@ -1640,6 +1651,7 @@ module gtpu_tb;
       "counterexamples": run.test_counterexamples();
       "idle": run.test_idle();
       "refresh": run.test_refresh();
+      "sustain": run.test_sustain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -141,10 +141,12 @@ class scenario;
     return 0;
   endfunction
 
-  function automatic int free_session(int slice, int pipe);
+  // a free session of the pipe, or with the given two low bits (pipe and bank pair)
+  function automatic int free_session(int slice, int pipe, int low = -1);
     for (int attempt = 0; attempt < 100000; attempt++) begin
       int s = $urandom_range(1023, 0);
       if (session_pipes == 2 && pipe >= 0 && s[0] != pipe[0]) continue;
+      if (low >= 0 && s[1:0] != low[1:0]) continue;
       if (!session_used[slice][s]) begin
         session_used[slice][s] = 1;
         return s;
@@ -177,9 +179,9 @@ class scenario;
   endfunction
 
   task automatic install_session(int slice, int pipe, int meter_kind, int rule_set, output session_info_t info,
-                                 input int endpoint = -1);
+                                 input int endpoint = -1, int low = -1);
     info.slice = slice;
-    info.session = free_session(slice, pipe);
+    info.session = free_session(slice, pipe, low);
     info.ue = find_key(slice, 0, info.dl_way, info.dl_row);
     info.local_teid = find_key(slice, 1, info.ul_way, info.ul_row);
     info.remote_teid = $urandom();
@@ -2521,15 +2523,34 @@ class scenario;
     if (!time_base_done) fail("no responder set the time base, which only the idle target compiles");
   endtask
 
-  // Buckets of 128 bytes at the slowest rates are emptied by a burst and
-  // refill by no more than a few tokens during the run. The slice's time base
-  // then moves 2^31 units and a little past the burst, rests there for one
-  // background refresh of every session, and moves on to 2^32 + 1,000 units
-  // past it, where the next header must find both buckets full. The refresh
-  // must write back once, with full buckets and its own issue time.
+  // word 0 after a refresh write: last 2^31 units on, with those units' refill
+  function automatic logic [127:0] aged_word(logic [127:0] word);
+    longint committed_size = reference::bucket_size(word[123:120]);
+    longint peak_size = reference::bucket_size(word[127:124]);
+    longint committed = longint'(word[27:0]) + (longint'(word[103:88]) << 27);
+    longint peak = longint'(word[55:28]) + (longint'(word[119:104]) << 27);
+    logic [127:0] aged = word;
+    aged[87:56] = word[87:56] + 32'h8000_0000;
+    if (word[123:120] != 4'd15) begin
+      aged[27:0] = 28'(committed < committed_size ? committed : committed_size);
+      aged[55:28] = 28'(peak < peak_size ? peak : peak_size);
+    end
+    return aged;
+  endfunction
+
+  // The committed bucket holds 128 bytes and the peak bucket has the largest
+  // size, with 128 bytes in it, both at rate 1. A burst empties them, and
+  // they refill by a few tokens during the run. The slice's time base then moves 2^31
+  // units and 2^25 more past the burst and rests there for one background
+  // refresh pass. The refresh must write word 0 once, with last moved on by
+  // exactly 2^31 units, the committed bucket full and 2^27 tokens added to
+  // the peak bucket. The time base then moves on to 2^32 + 1,000 units past
+  // the burst, where the next header must find both buckets full.
   task automatic test_idle();
     session_info_t info;
     logic [255:0] value;
+    logic [127:0] burst_word;
+    logic [127:0] expected;
     logic [31:0] burst;
     longint size = reference::bucket_size(0);
     longint forwarded;
@@ -2539,9 +2560,9 @@ class scenario;
     int writes;
 
     bring_up();
-    refresh_cycles = session_pipes == 1 ? 68000 : 34000;
+    refresh_cycles = session_pipes == 1 ? 68700 : 34400;
     install_session(0, 0, 0, 0, info);
-    table_write(0, TARGET_CTX0, info.session, {128'h0, reference::meter_word(size, size, 0, 1, 1, 0, 0)}, 4);
+    table_write(0, TARGET_CTX0, info.session, {128'h0, reference::meter_word(size, size, 0, 1, 1, 0, 15)}, 4);
 
     // three 40-byte headers take 7,680 of the 8,192 tokens, and the fourth is red
     red = status_count[ST_RED];
@@ -2549,28 +2570,30 @@ class scenario;
     wait_idle();
     if (status_count[ST_RED] != red + 1) fail("the burst did not end with a red header");
     table_read(0, TARGET_CTX0, info.session, 4, value);
-    burst = value[87:56];
-    $display("bench: buckets emptied at time unit %0d, tokens %0d and %0d", burst, value[27:0], value[55:28]);
+    burst_word = value[127:0];
+    burst = burst_word[87:56];
+    $display("bench: buckets emptied at time unit %0d, tokens %0d and %0d", burst, burst_word[27:0], burst_word[55:28]);
 
     // one refresh pass past half the range
     writes = refresh_write_count[info.session];
-    set_time_base(0, burst + 32'h8000_0040);
+    set_time_base(0, burst + 32'h8200_0000);
     if (!time_base_done) return;
     wait_cycles(refresh_cycles);
     table_read(0, TARGET_CTX0, info.session, 4, value);
-    $display("bench: %0d refresh write-backs of the session in the pass, the last issued at time unit %0d",
-             refresh_write_count[info.session] - writes, refresh_write_time[info.session]);
+    expected = aged_word(burst_word);
+    $display("bench: %0d refresh writes of the session in the pass, the last at time unit %0d, word 0 %032h",
+             refresh_write_count[info.session] - writes, refresh_write_time[info.session], value[127:0]);
     if (refresh_write_count[info.session] != writes + 1)
-      fail($sformatf("the refresh pass wrote the session back %0d times, not once", refresh_write_count[info.session] - writes));
-    else if (value[87:56] !== refresh_write_time[info.session] || value[27:0] != size || value[55:28] != size)
-      fail($sformatf("after the refresh pass the meter holds time %0d and tokens %0d and %0d, not time %0d and full buckets",
-                     value[87:56], value[27:0], value[55:28], refresh_write_time[info.session]));
+      fail($sformatf("the refresh pass wrote the session %0d times, not once", refresh_write_count[info.session] - writes));
+    else if (value[127:0] !== expected)
+      fail($sformatf("after the refresh pass the meter holds time %0d and tokens %0d and %0d, not time %0d and tokens %0d and %0d",
+                     value[87:56], value[27:0], value[55:28], expected[87:56], expected[27:0], expected[55:28]));
 
     // The model counts time in bench cycles, which the jumps do not move, so
     // it is given the full buckets that the refresh promises.
     set_time_base(0, burst + 32'd1000);
     if (!time_base_done) return;
-    sessions[0][info.session].set_meter(reference::meter_word(size, size, 0, 1, 1, 0, 0));
+    sessions[0][info.session].set_meter(reference::meter_word(size, reference::bucket_size(15), 0, 1, 1, 0, 15));
     forwarded = status_count[ST_FORWARD];
     green = color_count[GREEN];
     red = status_count[ST_RED];
@@ -2583,18 +2606,23 @@ class scenario;
     table_read(0, TARGET_CTX0, info.session, 4, value);
     if (32'(value[87:56] - burst) < 1000 || 32'(value[87:56] - burst) > 1100)
       fail($sformatf("the last header issued %0d time units after the burst, not about 1,000", 32'(value[87:56] - burst)));
+    if (value[55:28] != 28'(reference::bucket_size(15) - 64 * 40))
+      fail($sformatf("the last header left %0d peak tokens, not a full bucket less its own", value[55:28]));
+    check_context(0, info.session);
   endtask
 
   //--------------------------------------------------------------------------
-  // Refresh counterexamples of the context pipe model
+  // Refresh cases
   //--------------------------------------------------------------------------
 
-  // a refresh of the session, tried offset cycles after its next header issues
-  task automatic arm_refresh(session_info_t info, int offset);
+  // a refresh of the session, tried offset cycles after the anchor's next header issues
+  task automatic arm_refresh(int session, int anchor, int offset);
     @(negedge clk);
-    refresh_session = info.session;
+    refresh_session = session;
+    refresh_anchor = anchor;
     refresh_offset = offset;
     refresh_trace = "";
+    refresh_anchor_trace = "";
     refresh_outcome = "";
     refresh_done = 0;
     refresh_request = 1;
@@ -2605,116 +2633,283 @@ class scenario;
     while (!refresh_done && cycle - start < 2000) @(negedge clk);
     refresh_request = 0;
     if (!refresh_done) fail($sformatf("%s: no responder reported the refresh, which only the idle target compiles", name));
-    $display("bench: %s issues %s, refresh %s", name, refresh_trace, refresh_outcome);
+    $display("bench: %s anchor issues %s, session issues %s, refresh %s", name,
+             refresh_anchor == refresh_session ? "the same" : refresh_anchor_trace, refresh_trace, refresh_outcome);
   endtask
 
-  // The refresh must have been tried in its cycle, or the case proves nothing,
-  // and then issue and write back as the case says.
-  function automatic void check_refresh(string name, string trace, string outcome);
-    if (refresh_trace != trace)
-      fail($sformatf("%s: the session issued %s, not %s", name, refresh_trace, trace));
-    else if (refresh_outcome == "not tried")
-      fail($sformatf("%s: the refresh was not tried %0d cycles after the header", name, refresh_offset));
-    else if (refresh_outcome != outcome)
-      fail($sformatf("%s: the refresh tried at %0d was %s, where it must be %s", name, refresh_offset, refresh_outcome,
-                     outcome));
+  // Whatever the case, a refresh writes at most once, after its read, in a
+  // cycle in which the pipe leaves the pair idle, and never once an
+  // operation of the session has issued after the read. The refresh must
+  // also have read in the cycle tried, or the case proves nothing.
+  function automatic bit refresh_tried(string name);
+    if (refresh_writes > 1)
+      fail($sformatf("%s: the refresh wrote word 0 %0d times", name, refresh_writes));
+    if (refresh_write_busy)
+      fail($sformatf("%s: the refresh wrote in a cycle in which the pipe used the pair", name));
+    if (refresh_writes > 0 && refresh_issue_at >= 0 && refresh_issue_at > refresh_read_at &&
+        refresh_write_at >= refresh_issue_at)
+      fail($sformatf("%s: the refresh wrote at %0d after the session issued at %0d", name, refresh_write_at,
+                     refresh_issue_at));
+    return refresh_outcome != "not tried";
   endfunction
 
-  // both context words read through the window, the tokens after the case's 200-byte headers
-  task automatic check_words(string name, session_info_t info, int headers, int packets, int sequence_number);
+  // Word 0 of a session of slice 0 with its last update 2^31 + 2^25 units
+  // behind. The time base first moves on by 2^20 units, so that the other
+  // sessions stay well short of 2^31.
+  task automatic make_stale(int session, logic [127:0] word, inout logic [31:0] base, output logic [127:0] stale);
+    base += 32'h0010_0000;
+    set_time_base(0, base);
+    stale = word;
+    stale[87:56] = base - 32'h8200_0000;
+    table_write(0, TARGET_CTX0, session, {128'h0, stale}, 4);
+  endtask
+
+  // word 0 read back whole, then shown to the model
+  task automatic check_word0(string name, int session, logic [127:0] expected);
     logic [255:0] value;
-    longint tokens = reference::bucket_size(14) - 64 * 200 * headers;
-    table_read(0, TARGET_CTX0, info.session, 4, value);
-    if (longint'(value[27:0]) != tokens || longint'(value[55:28]) != tokens)
-      fail($sformatf("%s: tokens %0d and %0d read back, expected %0d", name, value[27:0], value[55:28], tokens));
-    keep_explained(0, info.session, 0, value[127:0]);
+    table_read(0, TARGET_CTX0, session, 4, value);
+    if (value[127:0] !== expected)
+      fail($sformatf("%s: word 0 read back as %032h, expected %032h", name, value[127:0], expected));
+    keep_explained(0, session, 0, value[127:0]);
+  endtask
+
+  // the counters of one forwarded 200-byte downlink header
+  task automatic check_one_header(string name, session_info_t info);
+    logic [255:0] value;
     table_read(0, TARGET_CTX1, info.session, 4, value);
-    if (value[39:16] != 24'(packets) || value[15:0] != 16'(sequence_number))
-      fail($sformatf("%s: counter %0d and sequence number %0d read back, expected %0d and %0d", name, value[39:16],
-                     value[15:0], packets, sequence_number));
+    if (value[39:16] != 24'd1 || value[71:40] != 32'd200 || value[15:0] != 16'd1)
+      fail($sformatf("%s: packets %0d, bytes %0d and sequence number %0d read back, expected 1, 200 and 1", name,
+                     value[39:16], value[71:40], value[15:0]));
     keep_explained(0, info.session, 1, value[127:0]);
   endtask
 
-  // A session of slice 0 starts each case with a full bucket, no refill and
-  // counters 0. The responder holds every other refresh of its pipe off. No
-  // session is idle for 2^31 time units, so the refresh must write nothing.
+  // Sessions A and B of slice 0 take headers and lie in the two bank pairs of
+  // pipe 1. C takes none and lies in B's pair. The responder holds every
+  // other refresh of the pipe off while a case runs. A and C have their last
+  // update 2^31 + 2^25 units back when a case starts, so their refresh must
+  // write unless it is cancelled.
   task automatic test_refresh();
     session_info_t a;
-    logic [127:0] full = reference::meter_word(reference::bucket_size(14), reference::bucket_size(14), 0, 0, 0, 14, 14);
-    string numbers = "";
-    bit settled = 0;
+    session_info_t b;
+    session_info_t c;
+    longint size = reference::bucket_size(14);
+    logic [127:0] full = reference::meter_word(size, size, 0, 0, 0, 14, 14);
+    logic [127:0] rated = reference::meter_word(0, 5000, 0, 1, 1, 9, 15);
+    logic [127:0] stale;
+    logic [127:0] usage;
+    logic [31:0] base = 0;
+    bit seen [2:3];
     bit hit = 0;
+    int writes;
 
     bring_up();
     if (session_pipes != 2) begin
       fail("the refresh cases name the pipes of a slice with two session pipes");
       return;
     end
-    install_session(0, 1, 2, 0, a);
+    install_session(0, 1, 2, 0, a, -1, 1);
+    install_session(0, 1, 2, 0, b, -1, 3);
+    c.slice = 0;
+    c.session = free_session(0, 1, 3);
 
-    // CP-8: H A at 0, W1 A at 2 and the refresh tried at 8, which must wait
-    // for the write to drain and issue at 10. The command reaches the pipe on
-    // clk_axi, so the header is sent one cycle later in each round until the
-    // write issues two cycles behind it.
-    for (int delay = 0; delay < 24 && !hit; delay++) begin
-      table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
+    // RF-1: an operation of the session in flight when the refresh reads
+    // cancels its write. H A at 0 and the read at 1 to 6, while the header is
+    // in stages 1 to 6. Word 0 must hold the header's update.
+    for (int offset = 1; offset <= 6; offset++) begin
       table_write(0, TARGET_CTX1, a.session, '0, 4);
-      arm_refresh(a, 8);
+      arm_refresh(a.session, a.session, offset);
+      make_stale(a.session, full, base, stale);
+      send(fixed_header(a, 0, 200, 0));
+      wait_refresh("RF-1");
+      wait_idle();
+      if (!refresh_tried("RF-1"))
+        fail($sformatf("RF-1: not tried, the refresh did not read %0d cycles after the header", offset));
+      else if (refresh_writes > 0)
+        fail($sformatf("RF-1: the refresh read at %0d with the header in flight and wrote at %0d", offset, refresh_write_at));
+      check_word0("RF-1", a.session, reference::meter_word(size - 64 * 200, size - 64 * 200, refresh_header_time, 0, 0, 14, 14));
+      check_one_header("RF-1", a);
+      check_context(0, a.session);
+    end
+
+    // RF-2: a header of the session that issues after the read and before
+    // the write cancels it. H B at 0, the read of A at 1 and H A at 2 or 3,
+    // which the gap between the two headers at the input moves. A round in
+    // which the refresh wrote ahead of H A proves nothing. Word 0 must hold
+    // the header's update in every round.
+    seen[2] = 0;
+    seen[3] = 0;
+    for (int gap = 0; gap < 4; gap++) begin
+      table_write(0, TARGET_CTX1, a.session, '0, 4);
+      arm_refresh(a.session, b.session, 1);
+      make_stale(a.session, full, base, stale);
+      send(fixed_header(b, 0, 200, 0));
+      send(fixed_header(a, 0, 200, gap));
+      wait_refresh("RF-2");
+      wait_idle();
+      if (refresh_tried("RF-2") && (refresh_issue_at == 2 || refresh_issue_at == 3) &&
+          (refresh_writes == 0 || refresh_write_at >= refresh_issue_at))
+        seen[refresh_issue_at] = 1;
+      check_word0("RF-2", a.session, reference::meter_word(size - 64 * 200, size - 64 * 200, refresh_header_time, 0, 0, 14, 14));
+      check_one_header("RF-2", a);
+      check_context(0, a.session);
+    end
+    if (!seen[2]) fail("RF-2: not tried, H A never issued in the cycle after the read ahead of a write");
+    if (!seen[3]) fail("RF-2: not tried, H A never issued two cycles after the read ahead of a write");
+    check_context(0, b.session);
+
+    // RF-3: a word 1 write of the session between the read and the write
+    // cancels the write, and the session is refreshed on its next turn. H A
+    // at 0, the read of C at 1 and W1 C at 2 or 3, ahead of any write. Word
+    // 0 must stay as it was, and the next refresh pass must write it once.
+    // The command reaches the pipe on clk_axi, so the header is sent one
+    // cycle later in each round until the write issues there.
+    for (int delay = 0; delay < 32 && !hit; delay++) begin
+      usage = {32'(delay), 96'h0000_0005_0000_0000_0003_0007};
+      arm_refresh(c.session, a.session, 1);
+      make_stale(c.session, rated, base, stale);
+      set_wdata(0, {128'h0, usage}, 4);
       fork
-        table_write(0, TARGET_CTX1, a.session, '0, 4);
+        table_write(0, TARGET_CTX1, c.session, {128'h0, usage}, 4);
         begin
           wait_cycles(delay);
           send(fixed_header(a, 0, 200, 0));
         end
       join
-      wait_refresh("CP-8");
+      wait_refresh("RF-3");
       wait_idle();
-      hit = refresh_trace == "H@0 W1@2";
-      if (hit) begin
-        check_refresh("CP-8", "H@0 W1@2", "issued at 10, wrote nothing");
-        check_words("CP-8", a, 1, 0, 0);
-      end
-      check_context(0, a.session);
+      hit = refresh_tried("RF-3") && refresh_trace == $sformatf("W1@%0d", refresh_issue_at) &&
+            (refresh_issue_at == 2 || refresh_issue_at == 3) && (refresh_writes == 0 || refresh_write_at >= refresh_issue_at);
+      check_word0("RF-3", c.session, refresh_writes > 0 ? aged_word(stale) : stale);
     end
-    if (!hit) fail("CP-8: the word 1 write never issued two cycles behind the header");
+    if (!hit) begin
+      fail("RF-3: not tried, the word 1 write never issued in the two cycles after the read ahead of a write");
+    end else begin
+      check_context(0, c.session);
+      writes = refresh_write_count[c.session];
+      wait_cycles(34400);
+      if (refresh_write_count[c.session] != writes + 1)
+        fail($sformatf("RF-3: the next refresh pass wrote C %0d times, not once", refresh_write_count[c.session] - writes));
+      check_word0("RF-3", c.session, aged_word(stale));
+      sessions[0][c.session].set_meter(aged_word(stale));
+      check_context(0, c.session);
+    end
 
-    // CP-9: H A at 0, the refresh tried at 2 and H A at 4. The refresh must
-    // wait for both headers to drain and issue at 12, and the second header
-    // carry sequence number 1.
-    table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
-    table_write(0, TARGET_CTX1, a.session, '0, 4);
-    arm_refresh(a, 2);
-    fork
-      begin
-        send(fixed_header(a, 0, 200, 0));
-        send(fixed_header(a, 0, 200, 3));
-        wait_refresh("CP-9");
-        wait_idle();
-        settled = 1;
-      end
-      while (!settled) begin
-        @(posedge strobe);
-        if (hdr_out_valid === 1'b1 && hdr_out_ready && hdr_out_meta[47:38] == a.session && hdr_out_meta[3:1] == ST_FORWARD)
-          numbers = {numbers, numbers == "" ? "" : " ", $sformatf("%0d", reference::get_half(hdr_out_data, 36))};
-      end
-    join
-    check_refresh("CP-9", "H@0 H@4", "issued at 12, wrote nothing");
-    if (numbers != "0 1") fail($sformatf("CP-9: the forwarded headers carried sequence numbers '%s', not 0 and 1", numbers));
-    check_words("CP-9", a, 2, 2, 2);
-    check_context(0, a.session);
-
-    // CP-10: H A at 0 and the refresh tried at 6, a cycle before the header
-    // writes back. The refresh must issue at 8, and the read find the header's
-    // update.
-    table_write(0, TARGET_CTX0, a.session, {128'h0, full}, 4);
-    table_write(0, TARGET_CTX1, a.session, '0, 4);
-    arm_refresh(a, 6);
+    // RF-4: a stale session with no clash is written once, with last 2^31
+    // units on and the tokens refilled for them. H A at 0 in the other pair
+    // and the read of C at 2. Then H B at 0 and 2 in C's pair and the read
+    // at 5, where the write must keep clear of B's write-backs at 7 and 9.
+    arm_refresh(c.session, a.session, 2);
+    make_stale(c.session, rated, base, stale);
     send(fixed_header(a, 0, 200, 0));
-    wait_refresh("CP-10");
+    wait_refresh("RF-4");
     wait_idle();
-    check_refresh("CP-10", "H@0", "issued at 8, wrote nothing");
-    check_words("CP-10", a, 1, 1, 1);
+    if (!refresh_tried("RF-4")) fail("RF-4: not tried, the refresh of C did not read 2 cycles after H A");
+    else if (refresh_writes != 1) fail($sformatf("RF-4: the refresh of C wrote %0d times, not once", refresh_writes));
+    check_word0("RF-4", c.session, aged_word(stale));
+    sessions[0][c.session].set_meter(aged_word(stale));
+    arm_refresh(c.session, b.session, 5);
+    make_stale(c.session, rated, base, stale);
+    send(fixed_header(b, 0, 200, 0));
+    send(fixed_header(b, 0, 200, 0));
+    wait_refresh("RF-4");
+    wait_idle();
+    if (refresh_anchor_trace != "H@0 H@2")
+      fail($sformatf("RF-4: B issued '%s', not 'H@0 H@2'", refresh_anchor_trace));
+    if (!refresh_tried("RF-4")) fail("RF-4: not tried, the refresh of C did not read 5 cycles after H B");
+    else if (refresh_writes != 1) fail($sformatf("RF-4: the refresh of C wrote %0d times, not once", refresh_writes));
+    check_word0("RF-4", c.session, aged_word(stale));
+    sessions[0][c.session].set_meter(aged_word(stale));
+    check_context(0, c.session);
+    check_context(0, b.session);
     check_context(0, a.session);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // One slice at its pipes' peak for several refresh periods
+  //--------------------------------------------------------------------------
+
+  // Every header goes to slice 0 and the pipes take turns, so that each pipe
+  // is offered one header every two cycles. The sessions of each pipe lie in
+  // both of its bank pairs. An idle session in one of the loaded pairs has
+  // its last update 2^31 + 2^25 units behind when the run starts, and the
+  // refresh must move it on during the run.
+  task automatic test_sustain();
+    localparam int CYCLES = 200000;
+    session_info_t info;
+    logic [255:0] value;
+    logic [127:0] stale;
+    logic [31:0] base = 32'h4000_0000;
+    logic [31:0] start_time;
+    int idle_session;
+    int pipe = 0;
+    int writes;
+    longint base_cycle;
+    longint start = -1;
+    longint first_input;
+    longint accepted;
+    longint stalls = 0;
+    longint first_stall = -1;
+
+    cycle_limit = 400000;
+    bring_up();
+    for (int i = 0; i < 16; i++) install_session(0, i % 2, 0, 0, info, -1, i % 4);
+
+    // the idle session, in pair 1 of pipe 0
+    idle_session = free_session(0, 0, 2);
+    set_time_base(0, base);
+    if (!time_base_done) return;
+    base_cycle = cycle;
+    stale = reference::meter_word(0, 5000, base - 32'h8200_0000, 1, 1, 9, 15);
+    table_write(0, TARGET_CTX0, idle_session, {128'h0, stale}, 4);
+    writes = refresh_write_count[idle_session];
+
+    // The queue is topped up in every cycle, so that the source offers a
+    // header in every cycle whichever of its processes runs first.
+    ready_mode = 0;
+    while (start < 0 || cycle - start < CYCLES) begin
+      while (source_queue.size() < 4) begin
+        send(traffic_header(0, pipe, 0));
+        pipe = session_pipes == 2 ? 1 - pipe : 0;
+      end
+      @(posedge strobe);
+      if (start >= 0 && hdr_in_valid && hdr_in_ready !== 1'b1) begin
+        if (first_stall < 0) first_stall = cycle;
+        stalls++;
+      end
+      if (start < 0 && hdr_in_valid && hdr_in_ready === 1'b1) begin
+        start = cycle;
+        first_input = input_count;
+      end
+      @(negedge clk);
+    end
+    accepted = input_count - first_input;
+    start_time = base + 32'((start - base_cycle) / 16);
+    wait_idle();
+    $display("bench: %0d headers in %0d cycles from cycle %0d, %0d cycles with a header waiting and hdr_in_ready low",
+             accepted, CYCLES, start, stalls);
+    $display("FIGURE sustain_headers_per_cycle %0.4f", real'(accepted) / CYCLES);
+    if (stalls > 0)
+      fail($sformatf("hdr_in_ready low with a header waiting in %0d cycles, the first at cycle %0d, %0d cycles into the run",
+                     stalls, first_stall, first_stall - start));
+
+    // the idle session, written once while the headers ran
+    table_read(0, TARGET_CTX0, idle_session, 4, value);
+    if (refresh_write_count[idle_session] != writes)
+      $display("bench: %0d refresh writes of idle session %0d, the last at time unit %0d, about %0d cycles into the run",
+               refresh_write_count[idle_session] - writes, idle_session, refresh_write_time[idle_session],
+               16 * longint'($signed(refresh_write_time[idle_session] - start_time)));
+    if (refresh_write_count[idle_session] != writes + 1) begin
+      fail($sformatf("the refresh wrote the idle session %0d times, not once", refresh_write_count[idle_session] - writes));
+    end else if ($signed(refresh_write_time[idle_session] - start_time) <= 0) begin
+      fail("the refresh wrote the idle session before the headers started, which proves nothing");
+    end
+    if (value[127:0] !== aged_word(stale)) begin
+      fail($sformatf("the idle session's word 0 read back as %032h, expected %032h", value[127:0], aged_word(stale)));
+    end else begin
+      sessions[0][idle_session].set_meter(aged_word(stale));
+      check_context(0, idle_session);
+    end
+    foreach (infos[i]) check_context(infos[i].slice, infos[i].session);
   endtask
 
 endclass

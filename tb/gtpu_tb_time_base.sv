@@ -1,4 +1,4 @@
-// Time-base jumps, refresh tries and refresh write-backs of the idle run
+// Time-base jumps, refresh tries and refresh writes of the idle runs
 module gtpu_tb_time_base;
   timeunit 1ns;
   timeprecision 1ps;
@@ -16,31 +16,46 @@ module gtpu_tb_time_base;
   end
 
   // Refresh tries in the pipes of slice 0. While a request is open the pipe's
-  // refresh timer is held at 0, so that no other refresh takes a slot, except
-  // that it is set to 63 one cycle ahead of the try and left alone from the
-  // try until the refresh fires. The refresh is then due from the try on. A
-  // try whose slot is taken, or in which the refresh gives way to a header or
-  // command, is not tried and proves nothing.
+  // refresh timer is held at 0, so that no other refresh starts, except that
+  // it is set to 63 one cycle ahead of the try and left alone from the try
+  // until the refresh ends, which the refresh index moving on shows. The
+  // refresh is then due from the try on. A try in which the pair is busy, so
+  // that the first read slips to a later cycle, is not tried and proves
+  // nothing.
+  //
+  // The refresh's accesses are taken from the pipe's word 0 bank ports: a
+  // read of the session's row in a cycle in which the pipe neither issues
+  // into the session's bank pair nor writes it back, and a write of that row
+  // other than the session's own write-back. A write in a cycle in which the
+  // pipe uses the pair is reported as such.
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_refresh
     wire        issue_valid = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.issue_valid;
     wire [2:0]  issue_kind = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.issue.kind;
     wire [9:0]  issue_session = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.issue_session;
     wire [31:0] issue_time = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.issue.issue_time;
-    wire        slot_free = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.slot_free;
-    wire        wanted = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_wanted;
-    wire        fire = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_fire;
     wire        write_back = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.write_back_now;
+    wire [9:0]  write_back_session = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.stage[7].session;
+    wire        sweep = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.sweep;
+    wire [31:0] now = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.now;
+    wire [9:0]  session = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_session;
+    wire        pair = session[1];
+    wire        word0_enable = pair ? gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_ce[2]
+                                    : gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_ce[0];
+    wire        word0_write = pair ? gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_we[2]
+                                   : gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_we[0];
+    wire [7:0]  word0_row = pair ? gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_addr[2]
+                                 : gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_addr[0];
+    wire        pipe_reads = issue_valid && issue_kind != gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.OP_MARKER &&
+                             issue_session[1] == pair;
+    wire        pipe_writes = write_back && write_back_session[1] == pair;
+    wire        refresh_read = !sweep && word0_enable && !word0_write && word0_row == session[9:2] &&
+                               !pipe_reads && !pipe_writes;
+    wire        refresh_write = !sweep && word0_enable && word0_write && word0_row == session[9:2] &&
+                                !(write_back && write_back_session == session);
     bit         active = 0;
-    bit         tried;
-    bit         wrote;
     int         count;
-    int         header;
-    int         fired;
-    int         issue_cycles [$];
-    string      issue_names [$];
-    int         pending_session = -1;
-    int         pending_age;
-    logic [31:0] pending_time;
+    int         anchor;
+    bit         ended;
 
     function automatic string kind_name(logic [2:0] kind);
       case (kind)
@@ -52,19 +67,15 @@ module gtpu_tb_time_base;
       endcase
     endfunction
 
-    // write-backs of every refresh, seven cycles after it fires
+    function automatic string joined(string trace, string name, int at);
+      return {trace, trace == "" ? "" : " ", name, "@", $sformatf("%0d", at)};
+    endfunction
+
+    // word 0 writes of every refresh
     always @(negedge gtpu_tb.clk) begin
-      if (pending_session >= 0 && ++pending_age == 7) begin
-        if (write_back) begin
-          gtpu_tb.refresh_write_count[pending_session]++;
-          gtpu_tb.refresh_write_time[pending_session] = pending_time;
-        end
-        pending_session = -1;
-      end
-      if (fire) begin
-        pending_session = issue_session;
-        pending_time = issue_time;
-        pending_age = 0;
+      if (refresh_write) begin
+        gtpu_tb.refresh_write_count[session]++;
+        gtpu_tb.refresh_write_time[session] = now;
       end
     end
 
@@ -75,50 +86,65 @@ module gtpu_tb_time_base;
         if (!active) begin
           active = 1;
           count = 0;
-          header = -1;
-          fired = -1;
-          tried = 0;
-          wrote = 0;
-          issue_cycles.delete();
-          issue_names.delete();
+          anchor = -1;
+          ended = 0;
+          gtpu_tb.refresh_trace = "";
+          gtpu_tb.refresh_anchor_trace = "";
+          gtpu_tb.refresh_issue_at = -1;
+          gtpu_tb.refresh_read_at = -1;
+          gtpu_tb.refresh_write_at = -1;
+          gtpu_tb.refresh_writes = 0;
+          gtpu_tb.refresh_write_busy = 0;
         end else begin
           count++;
         end
 
-        // the session's issues, the refresh's own apart
-        if (issue_valid && issue_session == 10'(gtpu_tb.refresh_session) && !fire) begin
-          if (header < 0 && kind_name(issue_kind) == "H") header = count;
-          issue_cycles.push_back(count);
-          issue_names.push_back(kind_name(issue_kind));
+        // issues of the session and the anchor, from the anchor's first header on
+        if (issue_valid && anchor < 0 && issue_session == 10'(gtpu_tb.refresh_anchor) && kind_name(issue_kind) == "H")
+          anchor = count;
+        if (issue_valid && anchor >= 0 && issue_session == 10'(gtpu_tb.refresh_session)) begin
+          gtpu_tb.refresh_trace = joined(gtpu_tb.refresh_trace, kind_name(issue_kind), count - anchor);
+          if (gtpu_tb.refresh_issue_at < 0) gtpu_tb.refresh_issue_at = count - anchor;
+          if (kind_name(issue_kind) == "H") gtpu_tb.refresh_header_time = issue_time;
+        end
+        if (issue_valid && anchor >= 0 && issue_session == 10'(gtpu_tb.refresh_anchor) &&
+            gtpu_tb.refresh_anchor != gtpu_tb.refresh_session)
+          gtpu_tb.refresh_anchor_trace = joined(gtpu_tb.refresh_anchor_trace, kind_name(issue_kind), count - anchor);
+
+        // the first read, the writes and the end
+        if (anchor >= 0 && count - anchor >= gtpu_tb.refresh_offset && !ended) begin
+          if (session != 10'(gtpu_tb.refresh_session)) begin
+            ended = gtpu_tb.refresh_read_at >= 0;
+          end else begin
+            if (gtpu_tb.refresh_read_at < 0 && refresh_read) gtpu_tb.refresh_read_at = count - anchor;
+            if (gtpu_tb.refresh_read_at >= 0 && refresh_write) begin
+              if (gtpu_tb.refresh_writes == 0) gtpu_tb.refresh_write_at = count - anchor;
+              gtpu_tb.refresh_writes++;
+              if (pipe_reads || pipe_writes) gtpu_tb.refresh_write_busy = 1;
+            end
+          end
         end
 
-        // the try, the fire and the write-back
-        if (header >= 0 && count - header == gtpu_tb.refresh_offset && slot_free && wanted) tried = 1;
-        if (header >= 0 && count - header >= gtpu_tb.refresh_offset && fired < 0 && fire) fired = count - header;
-        if (fired >= 0 && count - header == fired + 7) wrote = write_back;
-
-        // The timer is left alone from the try until the refresh fires, since
+        // The timer is left alone from the try until the refresh ends, since
         // a write there would take the refresh back before the clock edge.
-        if (header >= 0 && count - header == gtpu_tb.refresh_offset - 1) begin
-          gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_timer = 17'd63;
+        if (anchor >= 0 && count - anchor == gtpu_tb.refresh_offset - 1) begin
+          gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_timer = 7'd63;
           gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_index = 9'(gtpu_tb.refresh_session / 2);
-        end else if (header < 0 || count - header < gtpu_tb.refresh_offset || (fired >= 0 && count - header > fired)) begin
+        end else if (anchor < 0 || count - anchor < gtpu_tb.refresh_offset || ended) begin
           gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_timer = '0;
         end
 
-        // report, a cycle past the write-back or 64 cycles past the try
-        if (header >= 0 && ((fired >= 0 && count - header == fired + 8) ||
-                            (fired < 0 && count - header == gtpu_tb.refresh_offset + 64))) begin
-          gtpu_tb.refresh_trace = "";
-          foreach (issue_cycles[i])
-            gtpu_tb.refresh_trace = {gtpu_tb.refresh_trace, i > 0 ? " " : "", issue_names[i], "@",
-                                     $sformatf("%0d", issue_cycles[i] - header)};
-          if (!tried)
+        // report once the refresh has ended, or 64 cycles past the try
+        if (anchor >= 0 && (ended || (gtpu_tb.refresh_read_at < 0 && count - anchor == gtpu_tb.refresh_offset + 64))) begin
+          if (gtpu_tb.refresh_read_at != gtpu_tb.refresh_offset)
             gtpu_tb.refresh_outcome = "not tried";
-          else if (fired < 0)
-            gtpu_tb.refresh_outcome = "not issued";
+          else if (gtpu_tb.refresh_writes == 0)
+            gtpu_tb.refresh_outcome = $sformatf("read at %0d, no write", gtpu_tb.refresh_read_at);
           else
-            gtpu_tb.refresh_outcome = $sformatf("issued at %0d, %s", fired, wrote ? "wrote back" : "wrote nothing");
+            gtpu_tb.refresh_outcome = $sformatf("read at %0d, written at %0d%s%s", gtpu_tb.refresh_read_at,
+                                                gtpu_tb.refresh_write_at,
+                                                gtpu_tb.refresh_writes > 1 ? $sformatf(" and %0d times more", gtpu_tb.refresh_writes - 1) : "",
+                                                gtpu_tb.refresh_write_busy ? " with the pair busy" : "");
           gtpu_tb.refresh_done = 1;
         end
       end

@@ -1,18 +1,14 @@
--- One session pipe, cycle by cycle, with the single-ported context banks of two
--- sessions. Each command reads at issue, has its dependent stage four and five
--- cycles after issue and writes back seven cycles after issue. Word 0 and word
--- 1 each come from the youngest older command of the session that updates that
--- word, and every command is checked against a reference that applies commands
--- in issue order. Refreshes issue into an empty pipe, read both words of a
--- session and write them back unchanged or not at all.
+-- One session pipe and its refresh, cycle by cycle, against a reference
 
 const
   -- 0 correct, 1 forward the oldest match, 2 take the last-update time from
   -- the memory read, 3 dependent stage of three cycles, 4 no stall for a
   -- write-back slot, 5 configuration commands skip the compare, 6 word 1
-  -- taken from the word 0 match, 7 refresh issues over a word 1 write, 8
-  -- refresh issues over any operation and is a match, 9 refresh's empty test
-  -- misses stage 6
+  -- taken from the word 0 match, 7 refresh ignores operations in flight at
+  -- the probe, 8 refresh compare at the probe misses stage 7, 9 no cancel on
+  -- a stage 1 clash, 10 refresh idle test misses the write-back, 11 refresh
+  -- idle test misses the issue, 12 refresh writes word 1 too, 13 refresh
+  -- writes from a stale memory output instead of reading again
   FAULT : 0;
 
   LATENCY : 7;
@@ -22,6 +18,7 @@ const
   CAP : 3;
   SIZE : 2;
   TIME_MOD : 8;
+  HALF : 4;
   SEQ_MOD : 4;
   COUNT_MOD : 4;
   WRITE_LAST : 0;
@@ -36,7 +33,9 @@ type
   age_t : 0..LATENCY;
   word_t : 0..1;
   serial_t : 0..3;
-  kind_t : enum { HEADER, CONFIG_READ, CONFIG_WRITE0, CONFIG_WRITE1, REFRESH };
+  kind_t : enum { HEADER, CONFIG_READ, CONFIG_WRITE0, CONFIG_WRITE1 };
+  phase_t : enum { REFRESH_IDLE, REFRESH_DUE, REFRESH_PROBED, REFRESH_DECIDING, REFRESH_WAITING,
+                   REFRESH_FETCHED };
 
   -- word 0 holds tokens and last, word 1 packets and seq
   context_t : record
@@ -44,6 +43,11 @@ type
     last : time_t;
     packets : packets_t;
     seq : seq_t;
+  end;
+
+  meter_t : record
+    tokens : tokens_t;
+    last : time_t;
   end;
 
   result_t : record
@@ -54,7 +58,6 @@ type
   command_t : record
     kind : kind_t;
     session : session_t;
-    writes : boolean;
   end;
 
   -- source: distance to the match that still owes the word, 0 once it is here
@@ -62,7 +65,6 @@ type
     valid : boolean;
     kind : kind_t;
     session : session_t;
-    writes : boolean;
     issue : time_t;
     serial : serial_t;
     last_in : time_t;
@@ -83,6 +85,14 @@ var
   pending : command_t;
   operations_left : 0..OPERATIONS;
 
+  -- refresh
+  refresh_phase : phase_t;
+  refresh_session : session_t;
+  refresh_forced : boolean;
+  refresh_word : meter_t;
+  refresh_in_flight : boolean;
+  bank_output : meter_t;
+
   -- reference
   reference : array [session_t] of context_t;
   issue_serial : serial_t;
@@ -90,25 +100,31 @@ var
 
 -- meter, counters and sequence number of one header
 
+function refilled(tokens : tokens_t; elapsed : time_t) : tokens_t;
+var
+  total : 0..CAP + TIME_MOD;
+begin
+  total := tokens + elapsed / 2;
+  if total > CAP then
+    return CAP;
+  endif;
+  return total;
+end;
+
 procedure update(var context : context_t; var result : result_t; issue : time_t; last : time_t);
 var
-  elapsed : time_t;
-  refilled : 0..CAP + TIME_MOD;
+  tokens : tokens_t;
 begin
-  elapsed := (issue + TIME_MOD - last) % TIME_MOD;
-  refilled := context.tokens + elapsed / 2;
-  if refilled > CAP then
-    refilled := CAP;
-  endif;
+  tokens := refilled(context.tokens, (issue + TIME_MOD - last) % TIME_MOD);
   context.last := issue;
-  if refilled >= SIZE then
-    context.tokens := refilled - SIZE;
+  if tokens >= SIZE then
+    context.tokens := tokens - SIZE;
     result.green := true;
     result.seq := context.seq;
     context.seq := (context.seq + 1) % SEQ_MOD;
     context.packets := (context.packets + 1) % COUNT_MOD;
   else
-    context.tokens := refilled;
+    context.tokens := tokens;
     result.green := false;
     result.seq := 0;
   endif;
@@ -125,6 +141,19 @@ begin
   endif;
 end;
 
+-- HALF stands for 2^31 units and refills HALF / 2 tokens
+
+procedure age(var tokens : tokens_t; var last : time_t);
+begin
+  tokens := refilled(tokens, HALF);
+  last := (last + HALF) % TIME_MOD;
+end;
+
+function stale(word : meter_t) : boolean;
+begin
+  return (now + TIME_MOD - word.last) % TIME_MOD >= HALF;
+end;
+
 function writes_back(kind : kind_t) : boolean;
 begin
   return kind != CONFIG_READ;
@@ -132,14 +161,13 @@ end;
 
 function updates(kind : kind_t; w : word_t) : boolean;
 begin
-  return kind = HEADER | (w = 0 & kind = CONFIG_WRITE0) | (w = 1 & kind = CONFIG_WRITE1)
-    | (FAULT = 8 & kind = REFRESH);
+  return kind = HEADER | (w = 0 & kind = CONFIG_WRITE0) | (w = 1 & kind = CONFIG_WRITE1);
 end;
 
 function in_flight(s : session_t) : boolean;
 begin
   for a := 0 to LATENCY - 1 do
-    if stage[a].valid & stage[a].session = s & stage[a].writes then
+    if stage[a].valid & stage[a].session = s & writes_back(stage[a].kind) then
       return true;
     endif;
   endfor;
@@ -164,6 +192,25 @@ begin
   stage[a].valid := false;
 end;
 
+procedure end_refresh();
+begin
+  refresh_phase := REFRESH_IDLE;
+  refresh_forced := false;
+  undefine refresh_session;
+  undefine refresh_word;
+  undefine refresh_in_flight;
+end;
+
+-- bank 0 output, needed only by fault 13
+
+procedure read_bank(s : session_t);
+begin
+  if FAULT = 13 then
+    bank_output.tokens := memory[s].tokens;
+    bank_output.last := memory[s].last;
+  endif;
+end;
+
 startstate
 begin
   now := 0;
@@ -180,6 +227,8 @@ begin
   pending_valid := false;
   undefine pending;
   operations_left := OPERATIONS;
+  end_refresh();
+  undefine bank_output;
   issue_serial := 0;
   writeback_serial := 0;
 end;
@@ -191,10 +240,12 @@ var
   reads : array [word_t] of 0..2;
   writes : array [word_t] of 0..2;
   wrote : boolean;
-  allowed : boolean;
+  busy : boolean;
+  clash : boolean;
   done_age : age_t;
   found : array [word_t] of age_t;
   result : result_t;
+  aged : meter_t;
 begin
   for w : word_t do
     reads[w] := 0;
@@ -210,7 +261,7 @@ begin
   clear_stage(0);
 
   -- write-back, both words
-  if stage[LATENCY].valid & stage[LATENCY].writes then
+  if stage[LATENCY].valid & writes_back(stage[LATENCY].kind) then
     assert stage[LATENCY].serial = writeback_serial "write-back out of issue order";
     assert stage[LATENCY].out = stage[LATENCY].expect "write-back differs from the reference";
     memory[stage[LATENCY].session] := stage[LATENCY].out;
@@ -262,12 +313,14 @@ begin
     assert stage[LATENCY].out = stage[LATENCY].expect "configuration read differs from the reference";
   endif;
 
-  -- issue: one every second cycle, never on a write-back cycle
-  if pending_valid & !stage[1].valid & (!wrote | FAULT = 4) then
+  -- issue: one every second cycle, never on a write-back cycle, and no header
+  -- while a refresh is forced
+  if pending_valid & !stage[1].valid & (!wrote | FAULT = 4)
+     & !(refresh_forced & pending.kind = HEADER) then
     -- youngest older operation of the session that updates each word
     for w : word_t do
       found[w] := 0;
-      if !(FAULT = 5 & pending.kind != HEADER & pending.kind != REFRESH) then
+      if !(FAULT = 5 & pending.kind != HEADER) then
         for a := 1 to LATENCY - 1 do
           if stage[a].valid & stage[a].session = pending.session & updates(stage[a].kind, w) then
             if found[w] = 0 | FAULT = 1 then
@@ -277,63 +330,40 @@ begin
         endfor;
       endif;
     endfor;
-
-    -- A refresh takes no forwarded words, so it issues only with no operation
-    -- in flight. Stage 1 is empty here, and an operation in stage 7 has
-    -- written back or writes nothing.
-    allowed := true;
-    if pending.kind = REFRESH & FAULT != 8 then
-      for a := 2 to LATENCY - (FAULT = 9 ? 2 : 1) do
-        if stage[a].valid & !(FAULT = 7 & stage[a].kind = CONFIG_WRITE1) then
-          allowed := false;
-        endif;
-      endfor;
-    endif;
     if FAULT = 6 then
       found[1] := found[0];
     endif;
-  else
-    allowed := false;
-  endif;
 
-  if pending_valid & allowed then
     for w : word_t do
       reads[w] := reads[w] + 1;
     endfor;
+    read_bank(pending.session);
 
     stage[0].valid := true;
     stage[0].kind := pending.kind;
     stage[0].session := pending.session;
-    stage[0].writes := pending.writes;
     stage[0].issue := now;
-    if pending.kind = REFRESH then
-      for w : word_t do
+    for w : word_t do
+      if found[w] = 0 then
         take(stage[0], w, memory[pending.session]);
-      endfor;
-      stage[0].last_out := memory[pending.session].last;
-    else
-      for w : word_t do
-        if found[w] = 0 then
-          take(stage[0], w, memory[pending.session]);
-        elsif found[w] >= done_age then
-          take(stage[0], w, stage[found[w]].out);
-        else
-          stage[0].source[w] := found[w];
-        endif;
-      endfor;
-
-      if found[0] = 0 | FAULT = 2 then
-        stage[0].last_in := memory[pending.session].last;
+      elsif found[w] >= done_age then
+        take(stage[0], w, stage[found[w]].out);
       else
-        stage[0].last_in := stage[found[0]].last_out;
+        stage[0].source[w] := found[w];
       endif;
-      switch pending.kind
-      case HEADER:
-        stage[0].last_out := now;
-      case CONFIG_WRITE0:
-        stage[0].last_out := WRITE_LAST;
-      endswitch;
+    endfor;
+
+    if found[0] = 0 | FAULT = 2 then
+      stage[0].last_in := memory[pending.session].last;
+    else
+      stage[0].last_in := stage[found[0]].last_out;
     endif;
+    switch pending.kind
+    case HEADER:
+      stage[0].last_out := now;
+    case CONFIG_WRITE0:
+      stage[0].last_out := WRITE_LAST;
+    endswitch;
 
     -- reference, applied in issue order
     if pending.kind = HEADER then
@@ -344,10 +374,7 @@ begin
     endif;
     stage[0].expect := reference[pending.session];
 
-    if pending.kind = REFRESH then
-      operations_left := operations_left - 1;
-    endif;
-    if pending.writes then
+    if writes_back(pending.kind) then
       stage[0].serial := issue_serial;
       issue_serial := (issue_serial + 1) % 4;
     endif;
@@ -356,11 +383,85 @@ begin
     undefine pending;
   endif;
 
-  -- a refresh that did not issue is dropped
-  if pending_valid & pending.kind = REFRESH then
-    pending_valid := false;
-    undefine pending;
-  endif;
+  -- Refresh. Both sessions share the pair, so any issue or write-back keeps
+  -- the refresh off the banks.
+  busy := (stage[0].valid & FAULT != 11) | (wrote & FAULT != 10);
+  clash := refresh_phase != REFRESH_IDLE & stage[1].valid & stage[1].session = refresh_session
+    & FAULT != 9;
+  switch refresh_phase
+  case REFRESH_DUE:
+    if !busy then
+      reads[0] := reads[0] + 1;
+      read_bank(refresh_session);
+      refresh_word.tokens := memory[refresh_session].tokens;
+      refresh_word.last := memory[refresh_session].last;
+      refresh_phase := REFRESH_PROBED;
+    endif;
+
+  case REFRESH_PROBED:
+    refresh_in_flight := false;
+    if FAULT != 7 then
+      for a := 1 to LATENCY - (FAULT = 8 ? 1 : 0) do
+        if stage[a].valid & stage[a].session = refresh_session then
+          refresh_in_flight := true;
+        endif;
+      endfor;
+    endif;
+    refresh_phase := REFRESH_DECIDING;
+
+  case REFRESH_DECIDING:
+    if refresh_in_flight | clash | !stale(refresh_word) then
+      end_refresh();
+    else
+      refresh_phase := REFRESH_WAITING;
+      undefine refresh_in_flight;
+    endif;
+
+  case REFRESH_WAITING:
+    if clash then
+      end_refresh();
+    elsif !busy then
+      reads[0] := reads[0] + 1;
+      read_bank(refresh_session);
+      refresh_phase := REFRESH_FETCHED;
+    endif;
+
+  case REFRESH_FETCHED:
+    if clash then
+      end_refresh();
+    elsif busy then
+      refresh_phase := FAULT = 13 ? REFRESH_FETCHED : REFRESH_WAITING;
+    else
+      -- the word read in the previous cycle
+      if FAULT = 13 then
+        aged := bank_output;
+      else
+        aged.tokens := memory[refresh_session].tokens;
+        aged.last := memory[refresh_session].last;
+      endif;
+      for a := 0 to LATENCY do
+        assert !(stage[a].valid & stage[a].session = refresh_session)
+          "refresh writes with an operation of its session in flight";
+      endfor;
+      assert aged = refresh_word "refresh writes a word other than the one it probed";
+
+      age(aged.tokens, aged.last);
+      for elapsed := HALF to TIME_MOD - 1 do
+        assert refilled(aged.tokens, elapsed - HALF) = refilled(refresh_word.tokens, elapsed)
+          "aged word changes a later header's refill";
+      endfor;
+      memory[refresh_session].tokens := aged.tokens;
+      memory[refresh_session].last := aged.last;
+      writes[0] := writes[0] + 1;
+      if FAULT = 12 then
+        memory[refresh_session].packets := aged.tokens;
+        memory[refresh_session].seq := aged.last % SEQ_MOD;
+        writes[1] := writes[1] + 1;
+      endif;
+      age(reference[refresh_session].tokens, reference[refresh_session].last);
+      end_refresh();
+    endif;
+  endswitch;
 
   for w : word_t do
     assert reads[w] + writes[w] <= 1 "two accesses to one context bank in a cycle";
@@ -382,35 +483,37 @@ end;
 
 ruleset s : session_t; k : kind_t do
   rule "offer"
-    k != REFRESH & !pending_valid & operations_left > 0
+    !pending_valid & operations_left > 0
   ==>
   begin
     operations_left := operations_left - 1;
     pending_valid := true;
     pending.kind := k;
     pending.session := s;
-    pending.writes := writes_back(k);
     cycle();
   end;
 end;
 
--- A refresh is tried only in a cycle with no command waiting or offered. A
--- refresh that goes ahead of a waiting header leaves the pipe as a later offer
--- of that header would. Whether it writes back is left open, because the pipe
--- writes back only a session that has been idle for 2^31 time units, with
--- words that no outcome tells from the ones it read.
+-- The refresh timer and the turn order are left open, so a refresh of either
+-- session can fall due between any two cycles, and a waiting one can become
+-- forced. Neither takes a cycle.
 
-ruleset s : session_t; writes : boolean do
-  rule "refresh"
-    !pending_valid & operations_left > 0
+ruleset s : session_t do
+  rule "refresh due"
+    refresh_phase = REFRESH_IDLE & operations_left > 0
   ==>
   begin
-    pending_valid := true;
-    pending.kind := REFRESH;
-    pending.session := s;
-    pending.writes := writes;
-    cycle();
+    operations_left := operations_left - 1;
+    refresh_phase := REFRESH_DUE;
+    refresh_session := s;
   end;
+end;
+
+rule "refresh forced"
+  refresh_phase != REFRESH_IDLE & !refresh_forced
+==>
+begin
+  refresh_forced := true;
 end;
 
 invariant "memory equals the reference with no write-back in flight"

@@ -1,6 +1,6 @@
 // Session pipe: meter, counters and sequence number of one half of the sessions
 //
-// An operation (header, end marker, context command or refresh) issues at most
+// An operation (header, end marker or context command) issues at most
 // every second cycle and never in a write-back cycle, reads both context words
 // of its session, and writes them back seven cycles later. At issue it is compared
 // with every older operation of its session in flight, separately for word 0
@@ -9,10 +9,11 @@
 // two cycles after the read, and the dependent update (refill add and clamp,
 // then the compares, subtracts and counter increments) takes the two cycles
 // that follow, so a match two cycles ahead delivers its words as the new
-// operation's dependent stage starts. In idle slots the pipe refreshes its
-// sessions in turn: a session whose last update lies 2^31 time units or more
-// back gets the refill and last-update time of a header that takes nothing,
-// so the 32-bit elapsed time never wraps however long a session stays idle.
+// operation's dependent stage starts. Beside the issue the pipe refreshes its
+// sessions in turn, reading word 0 in a cycle in which the session's bank pair
+// is idle: a session whose last update lies 2^31 time units or more back gets
+// last moved on by 2^31 units with those units' refill, so the 32-bit elapsed
+// time never wraps however long a session stays idle.
 module gtpu_slice_pipe
   import gtpu_pkg::*;
 #(
@@ -83,7 +84,6 @@ module gtpu_slice_pipe
   localparam logic [2:0] OP_READ = 3'd3;
   localparam logic [2:0] OP_WRITE0 = 3'd4;
   localparam logic [2:0] OP_WRITE1 = 3'd5;
-  localparam logic [2:0] OP_REFRESH = 3'd6;
 
   // An end marker whose old downlink entry was not valid carries this color,
   // and the partition then sends it with win_bytes 0.
@@ -139,11 +139,6 @@ module gtpu_slice_pipe
     return is_header(kind) || (kind == OP_WRITE1);
   endfunction
 
-  // a refresh meters like a header, and writes back only where it is due
-  function automatic logic meters(input logic [2:0] kind);
-    return is_header(kind) || (kind == OP_REFRESH);
-  endfunction
-
   function automatic logic writes_back(input logic [2:0] kind);
     return is_header(kind) || (kind == OP_WRITE0) || (kind == OP_WRITE1);
   endfunction
@@ -176,6 +171,30 @@ module gtpu_slice_pipe
     return (exponent == 4'd15) ? 30'h30000000 : ~((30'd1 << (exponent + 5'd13)) - 30'd1);
   endfunction
 
+  // The refill of 2^31 units is rate * 2^27 tokens. That fills any bucket at a
+  // rate of 2 or more, and at a rate of 1 adds 2^27.
+  function automatic logic [27:0] refill_half(input logic [27:0] tokens, input logic [15:0] rate,
+                                              input logic [3:0] exponent);
+    logic [29:0] total;
+    total = {2'b0, tokens} + ((rate == 16'd1) ? 30'h08000000 : 30'd0);
+    if ((rate[15:1] != '0) || ((total & over_mask_of(exponent)) != 30'd0)) return bucket_of(exponent);
+    return total[27:0];
+  endfunction
+
+  // word 0 moved on by 2^31 units, the tokens untouched with the meter off
+  function automatic logic [127:0] aged_of(input logic [127:0] word);
+    meter_t meter;
+    logic [127:0] aged;
+    meter = meter_of(word[127:56]);
+    aged = word;
+    aged[87:56] = meter.last + 32'h80000000;
+    if (meter.committed_exponent != 4'd15) begin
+      aged[27:0] = refill_half(word[27:0], meter.committed_rate, meter.committed_exponent);
+      aged[55:28] = refill_half(word[55:28], meter.peak_rate, meter.peak_exponent);
+    end
+    return aged;
+  endfunction
+
   op_t          stage [1:7];
 
   // issue
@@ -193,22 +212,6 @@ module gtpu_slice_pipe
   logic         issue_valid;
   logic [4:0]   wait_count;
   logic         command_first;
-  logic         other_first;
-  logic [9:0]   other_session;
-  logic [16:0]  refresh_timer;
-  logic [REFRESH_BITS-1:0] refresh_index;
-  logic [9:0]   refresh_session;
-  logic         refresh_due;
-  logic         refresh_forced;
-  logic         refresh_wanted;
-  logic         refresh_first;
-  logic         refresh_block;
-  logic         refresh_fire;
-  logic         pipe_empty;
-  logic         stale4;
-  logic         stale5;
-  logic         stale6;
-  logic         stale7;
   op_t          issue;
   logic [9:0]   issue_session;
   logic [9:0]   candidate_session [3];
@@ -223,6 +226,33 @@ module gtpu_slice_pipe
   logic [2:0]   word0_distance;
   logic         word1_found;
   logic [2:0]   word1_distance;
+
+  // refresh
+  logic [6:0]   refresh_timer;
+  logic         refresh_epoch;
+  logic [1:0]   refresh_waited;
+  logic [REFRESH_BITS-1:0] refresh_index;
+  logic [9:0]   refresh_session;
+  logic [PAIR_BITS-1:0] refresh_pair;
+  logic         refresh_due;
+  logic         refresh_forced;
+  logic         refresh_block;
+  logic         refresh_pair_busy;
+  logic         refresh_probe;
+  logic         refresh_probed;
+  logic         refresh_deciding;
+  logic         refresh_waiting;
+  logic         refresh_read;
+  logic         refresh_fetched;
+  logic         refresh_in_flight;
+  logic         refresh_in_flight_q;
+  logic [7:0]   refresh_last;
+  logic         refresh_clash;
+  logic         refresh_stale;
+  logic         refresh_write;
+  logic         refresh_end;
+  logic [127:0] refresh_aged [PAIRS];
+  logic         refresh_fill [PAIRS];
 
   // read and forwarding
   logic [PAIR_BITS-1:0] read_pair;
@@ -329,18 +359,13 @@ module gtpu_slice_pipe
   assign head = queue_empty ? sel_entry : queue_head;
 
   // one issue every second cycle, none while a write-back holds the banks
-  assign write_back_now = stage[7].valid && (writes_back(stage[7].kind) || ((stage[7].kind == OP_REFRESH) && stale7));
+  assign write_back_now = stage[7].valid && writes_back(stage[7].kind);
   assign slot_free = !sweep && !stage[1].valid && !write_back_now;
   assign header_ready = head_valid && result_space;
   assign command_first = ctx_request && ((wait_count == 5'(WAIT_LIMIT)) || !header_ready);
-  assign refresh_wanted = refresh_due && !ctx_request && (refresh_forced || !header_ready);
-  assign refresh_first = refresh_wanted && pipe_empty;
-  assign refresh_block = refresh_forced && !ctx_request;
-  assign other_first = command_first || refresh_first;
   assign issue_command = slot_free && command_first;
-  assign refresh_fire = slot_free && refresh_first;
   assign issue_head = slot_free && header_ready && !command_first && !refresh_block;
-  assign issue_valid = issue_command || refresh_fire || issue_head;
+  assign issue_valid = issue_command || issue_head;
   assign ctx_slot = issue_command;
 
   always_ff @(posedge clk) begin
@@ -353,45 +378,12 @@ module gtpu_slice_pipe
     end
   end
 
-  // Refresh: one of the pipe's sessions in turn, in an idle slot at most every
-  // 64 cycles. It issues only into an empty pipe, so it reads the memory as
-  // every older operation left it and needs no compare, and it is no match
-  // for later operations. One that has waited 65,536 cycles holds the
-  // headers back until the pipe drains.
-  if (PAIRS > 2) begin : g_refresh_all
-    assign refresh_session = refresh_index;
-  end else begin : g_refresh_half
-    assign refresh_session = {refresh_index, 1'(PIPE)};
-  end
-
-  assign refresh_due = refresh_timer[16:6] != '0;
-  assign refresh_forced = refresh_timer[16];
-
-  // Stages 1 to 5 now are stages 2 to 6 in the next cycle, where an issue
-  // would find them.
-  always_ff @(posedge clk) begin
-    pipe_empty <= !(stage[1].valid || stage[2].valid || stage[3].valid || stage[4].valid || stage[5].valid);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      refresh_timer <= '0;
-      refresh_index <= '0;
-    end else if (refresh_fire) begin
-      refresh_timer <= '0;
-      refresh_index <= refresh_index + 1'b1;
-    end else if (!refresh_forced) begin
-      refresh_timer <= refresh_timer + 1'b1;
-    end
-  end
-
-  assign other_session = ctx_request ? ctx_session : refresh_session;
-  assign issue_session = other_first ? other_session : head.session;
+  assign issue_session = command_first ? ctx_session : head.session;
 
   always_comb begin
     issue.valid = issue_valid;
-    if (other_first) begin
-      issue.kind = !ctx_request ? OP_REFRESH : (ctx_write ? (ctx_word ? OP_WRITE1 : OP_WRITE0) : OP_READ);
+    if (command_first) begin
+      issue.kind = ctx_write ? (ctx_word ? OP_WRITE1 : OP_WRITE0) : OP_READ;
       issue.tag = '0;
       issue.length = '0;
       issue.teid = '0;
@@ -497,6 +489,99 @@ module gtpu_slice_pipe
     end
   end
 
+  // Refresh: one of the pipe's sessions in turn, due 64 cycles after the last.
+  // A probe reads word 0 in a cycle in which the pipe neither reads nor writes
+  // the session's bank pair, and the last-update time is registered and tested
+  // a cycle later. A stale word is read again in such a cycle and written back
+  // aged in the next one if the pair is still idle, or read once more later.
+  // Memory outputs are used only in the cycle after their read, as the pipe's
+  // own reads are. An operation of the session in flight at the probe, or
+  // issued any time after it, ends the refresh without a write, since its own
+  // write-back would otherwise be lost. A pipe whose slots all go to one bank
+  // pair leaves no idle cycle, so a refresh that has been due while bit 18 of
+  // now changed twice, 2^22 to 2^23 cycles, holds the headers back until it
+  // ends. Only the top eight bits of last are tested, which finds every
+  // session more than 2^31 + 2^24 units behind and none less than 2^31.
+  if (PAIRS > 2) begin : g_refresh_all
+    assign refresh_session = refresh_index;
+  end else begin : g_refresh_half
+    assign refresh_session = {refresh_index, 1'(PIPE)};
+  end
+
+  assign refresh_pair = pair_of(refresh_session[1:0]);
+  assign refresh_due = refresh_timer[6];
+  assign refresh_forced = refresh_waited[1];
+  assign refresh_block = refresh_forced && !ctx_request;
+
+  assign refresh_pair_busy = sweep ||
+                             (issue_valid && reads_context(issue.kind) && (pair_of(issue_session[1:0]) == refresh_pair)) ||
+                             (write_back_now && (pair_of(stage[7].session[1:0]) == refresh_pair));
+
+  always_comb begin
+    refresh_in_flight = 1'b0;
+    for (int age = 1; age <= 7; age++) begin
+      if (stage[age].valid && (stage[age].session == refresh_session)) refresh_in_flight = 1'b1;
+    end
+  end
+
+  assign refresh_clash = stage[1].valid && (stage[1].session == refresh_session);
+  assign refresh_stale = 8'(now[31:24] - refresh_last) > 8'd128;
+
+  // Each pair ages its own read data, so no wide select sits on the path. Its
+  // word 0 write data are chosen from registers alone: the refresh's while it
+  // may write, unless the pipe writes the pair back.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_refresh_aged
+    assign refresh_aged[pair] = aged_of(bank_rdata[2*pair]);
+    assign refresh_fill[pair] = refresh_fetched && (refresh_pair == PAIR_BITS'(pair)) &&
+                                !(write_back_now && (pair_of(stage[7].session[1:0]) == PAIR_BITS'(pair)));
+  end
+
+  assign refresh_probe = refresh_due && !refresh_probed && !refresh_deciding && !refresh_waiting && !refresh_fetched &&
+                         !refresh_pair_busy;
+  assign refresh_read = refresh_waiting && !refresh_clash && !refresh_pair_busy;
+  assign refresh_write = refresh_fetched && !refresh_clash && !refresh_pair_busy;
+  assign refresh_end = (refresh_deciding && (refresh_in_flight_q || refresh_clash || !refresh_stale)) ||
+                       (refresh_waiting && refresh_clash) ||
+                       (refresh_fetched && (refresh_clash || refresh_write));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      refresh_probed <= 1'b0;
+      refresh_deciding <= 1'b0;
+      refresh_waiting <= 1'b0;
+      refresh_fetched <= 1'b0;
+      refresh_timer <= '0;
+      refresh_waited <= '0;
+      refresh_index <= '0;
+    end else begin
+      refresh_probed <= refresh_probe;
+      refresh_deciding <= refresh_probed;
+      refresh_fetched <= refresh_read;
+      refresh_waiting <= (refresh_deciding && !refresh_end) ||
+                         (refresh_waiting && !refresh_end && !refresh_read) ||
+                         (refresh_fetched && !refresh_end);
+      if (refresh_end) begin
+        refresh_timer <= '0;
+        refresh_waited <= '0;
+        refresh_index <= refresh_index + 1'b1;
+      end else begin
+        if (!refresh_due) refresh_timer <= refresh_timer + 1'b1;
+        if (refresh_due && (now[18] != refresh_epoch) && !refresh_forced) refresh_waited <= refresh_waited + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    refresh_epoch <= now[18];
+  end
+
+  always_ff @(posedge clk) begin
+    if (refresh_probed) begin
+      refresh_last <= bank_rdata[2*refresh_pair][87:80];
+      refresh_in_flight_q <= refresh_in_flight;
+    end
+  end
+
   // context banks
 
   always_comb begin
@@ -505,7 +590,7 @@ module gtpu_slice_pipe
         bank_ce[2*pair+word] = 1'b0;
         bank_we[2*pair+word] = 1'b0;
         bank_addr[2*pair+word] = issue_session[9:2];
-        bank_wdata[2*pair+word] = (word == 0) ? final0[7] : final1[7];
+        bank_wdata[2*pair+word] = (word == 1) ? final1[7] : (refresh_fill[pair] ? refresh_aged[pair] : final0[7]);
         if (sweep) begin
           bank_ce[2*pair+word] = 1'b1;
           bank_we[2*pair+word] = 1'b1;
@@ -517,6 +602,13 @@ module gtpu_slice_pipe
           bank_addr[2*pair+word] = stage[7].session[9:2];
         end else begin
           bank_ce[2*pair+word] = issue_valid && reads_context(issue.kind) && (pair_of(issue_session[1:0]) == PAIR_BITS'(pair));
+        end
+
+        // the refresh only where the pipe leaves the pair idle
+        if ((word == 0) && (refresh_pair == PAIR_BITS'(pair)) && (refresh_probe || refresh_read || refresh_write)) begin
+          bank_ce[2*pair+word] = 1'b1;
+          bank_we[2*pair+word] = refresh_write;
+          bank_addr[2*pair+word] = refresh_session[9:2];
         end
       end
     end
@@ -611,7 +703,6 @@ module gtpu_slice_pipe
   // 16 or nothing, and the tokens join in the dependent stage.
   always_ff @(posedge clk) begin
     meter4 <= meter3;
-    stale4 <= elapsed3[1][31];
     direct4 <= direct3;
     committed_sum4 <= committed_sum;
     committed_carry4 <= committed_carry;
@@ -655,11 +746,10 @@ module gtpu_slice_pipe
     end
   end
 
-  assign meter_on4 = meters(stage[4].kind) && (meter4.committed_exponent != 4'd15);
+  assign meter_on4 = is_header(stage[4].kind) && (meter4.committed_exponent != 4'd15);
 
   always_ff @(posedge clk) begin
     meter5 <= meter4;
-    stale5 <= stale4;
     meter_on5 <= meter_on4;
     if (!meter_on4) begin
       committed5 <= direct4 ? committed_in4 : committed_base;
@@ -716,7 +806,7 @@ module gtpu_slice_pipe
     update0 = {meter5.peak_exponent, meter5.committed_exponent, meter5.peak_rate, meter5.committed_rate,
                meter5.last, peak5, committed5};
     update1 = word1_5;
-    if (meters(stage[5].kind)) begin
+    if (is_header(stage[5].kind)) begin
       update0[87:56] = stage[5].issue_time;
       update0[55:28] = peak_left;
       update0[27:0] = committed_left;
@@ -769,8 +859,6 @@ module gtpu_slice_pipe
 
   always_ff @(posedge clk) begin
     result_data <= result;
-    stale6 <= stale5;
-    stale7 <= stale6;
     final0[6] <= update0;
     final1[6] <= update1;
     final0[7] <= final0[6];
@@ -784,7 +872,7 @@ module gtpu_slice_pipe
     if (!reset_n) begin
       ctx_done <= 1'b0;
     end else begin
-      ctx_done <= stage[6].valid && !is_header(stage[6].kind) && (stage[6].kind != OP_MARKER) && (stage[6].kind != OP_REFRESH);
+      ctx_done <= stage[6].valid && !is_header(stage[6].kind) && (stage[6].kind != OP_MARKER);
     end
   end
 
