@@ -310,16 +310,18 @@ module gtpu_ingress
 
   // tags
   gtpu_tag_pool u_tag_pool (
-    .clk             (clk),
-    .reset_n         (reset_q),
-    .allocate        (accept || admit),
-    .candidate       (tag_candidate),
-    .candidate_valid (tag_candidate_valid),
-    .second_valid    (tag_second_valid),
-    .free_valid      (freed_valid_q),
-    .free_tag        (freed_tag_q),
-    .drain_request   (drain_request),
-    .drain_busy      (drain_busy)
+    .clk               (clk),
+    .reset_n           (reset_q),
+    .allocate_valid    (hdr_in_valid),
+    .allocate_if_valid (port_ready || admit),
+    .allocate_if_idle  (admit),
+    .candidate         (tag_candidate),
+    .candidate_valid   (tag_candidate_valid),
+    .second_valid      (tag_second_valid),
+    .free_valid        (freed_valid_q),
+    .free_tag          (freed_tag_q),
+    .drain_request     (drain_request),
+    .drain_busy        (drain_busy)
   );
 
   // drain request from the configuration path

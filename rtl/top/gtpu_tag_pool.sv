@@ -1,7 +1,9 @@
 // Pool of 64 tags kept as a list of free tags
 //
-// Freed tags are appended to the list and an allocation takes its head, so the
-// late allocate input only moves the head pointer and two count flags. After
+// Freed tags are appended to the list and an allocation takes its head. The
+// header port's valid comes late from the west edge, so the allocation is given
+// for both of its values and the valid only picks one, to move the head
+// pointer and the two count flags. After
 // reset the list is filled with every tag, one a cycle, which ends long before
 // the slices finish their sweep. The in-use map behind DRAIN is marked from a
 // register one cycle after the allocation. The drain snapshot copies it, and
@@ -12,7 +14,9 @@ module gtpu_tag_pool
   input  logic                clk,
   input  logic                reset_n,
 
-  input  logic                allocate,
+  input  logic                allocate_valid,
+  input  logic                allocate_if_valid,
+  input  logic                allocate_if_idle,
   output logic [TAG_BITS-1:0] candidate,
   output logic                candidate_valid,
   output logic                second_valid,
@@ -42,6 +46,11 @@ module gtpu_tag_pool
   logic [TAGS-1:0]       drain_pending_q;
   logic                  drain_busy_q;
 
+  logic                  allocate;
+  logic                  one_if_valid;
+  logic                  one_if_idle;
+  logic                  two_if_valid;
+  logic                  two_if_idle;
   logic                  push;
   logic [TAG_BITS-1:0]   push_tag;
   logic [COUNT_BITS-1:0] count_sum;
@@ -83,7 +92,12 @@ module gtpu_tag_pool
   // Pointers and count. The count takes an allocation a cycle late, from the
   // register that also marks the in-use map, so allocate itself only moves
   // the head and selects the two count flags.
+  assign allocate = allocate_valid ? allocate_if_valid : allocate_if_idle;
   assign count_sum = count_q + COUNT_BITS'(push) - COUNT_BITS'(allocated_valid_q);
+  assign one_if_valid = allocate_if_valid ? count_sum >= COUNT_BITS'(2) : count_sum >= COUNT_BITS'(1);
+  assign one_if_idle = allocate_if_idle ? count_sum >= COUNT_BITS'(2) : count_sum >= COUNT_BITS'(1);
+  assign two_if_valid = allocate_if_valid ? count_sum >= COUNT_BITS'(3) : count_sum >= COUNT_BITS'(2);
+  assign two_if_idle = allocate_if_idle ? count_sum >= COUNT_BITS'(3) : count_sum >= COUNT_BITS'(2);
 
   always_ff @(posedge clk) begin
     if (!reset_q) begin
@@ -100,8 +114,8 @@ module gtpu_tag_pool
         head_q <= head_q + 1'b1;
       end
       count_q <= count_sum;
-      count_one_q <= allocate ? count_sum >= COUNT_BITS'(2) : count_sum >= COUNT_BITS'(1);
-      count_two_q <= allocate ? count_sum >= COUNT_BITS'(3) : count_sum >= COUNT_BITS'(2);
+      count_one_q <= allocate_valid ? one_if_valid : one_if_idle;
+      count_two_q <= allocate_valid ? two_if_valid : two_if_idle;
     end
   end
 
