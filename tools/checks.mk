@@ -6,14 +6,15 @@ CHECK_SIMULATE_OPTIONS := -nospecify --timescale 1ns/1ps
 check_simulate_top = --top $(1)
 
 # The bench's runs that reach inside the design, each its own simulation: the
-# idle case and the refresh cases, with the responder that sets the slices'
-# time base and the pipes' refresh timers. Their registers start at 0 as in
+# idle case, the refresh cases and one slice at its pipes' peak for 200,000
+# cycles, with the responder that sets the slices' time base and steers the
+# pipes' refresh. Their registers start at 0 as in
 # the sign-off's bench runs, because from X the AXI handshakes stay unknown
 # after the resets and the bench stops. The simulator exits 0 on a BENCH
 # FAIL, so the verdict is read from each log.
 BENCH_IDLE_OPTIONS := $(CHECK_SIMULATE_OPTIONS) --x-initial 0
 BENCH_IDLE_FILES := tb/gtpu_tb_pkg.sv tb/gtpu_axi_master.sv tb/gtpu_tb.sv tb/gtpu_tb_time_base.sv
-BENCH_IDLE_TESTS := idle refresh
+BENCH_IDLE_TESTS := idle refresh sustain
 
 bench-idle:
 	@mkdir -p $(CHECK_BUILD)/bench-idle
