@@ -570,7 +570,9 @@ with two pipes, and in bits 1 and 0 with one. A pipe whose operations all go
 to sessions of one bank pair leaves that pair no idle cycle at one header
 every two cycles. A refresh that has been due while bit 18 of now changed
 twice (2^22 to 2^23 cycles) therefore holds the headers back until it ends,
-which costs at most four header slots. Window commands still go first. A pass over a pipe's sessions
+which costs at most four header slots. While a window command waits, the
+refresh holds nothing, and headers and the command issue as usual until the
+command has gone. A pass over a pipe's sessions
 thus takes less than 2^28 + 2^12 time units with two pipes and 2^29 + 2^13
 with one, and unless window commands cancel two refreshes of a session in a
 row, last is never more than 2^31 + 2^30 + 2^25 units behind now. A session

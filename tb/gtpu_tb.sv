@@ -31,26 +31,40 @@ module gtpu_tb;
   logic [35:0] time_base_value = '0;
   bit time_base_done = 0;
 
-  // A refresh of one session of slice 0, asked of the same responder. Its
-  // first read is tried a set number of cycles after the next header of an
-  // anchor session in the same pipe issues, and the anchor may be the session
-  // itself. The responder reports the issues of both from that header on,
-  // with their cycles counted from it, the issue time of the session's last
-  // header, and the cycles of the refresh's first read and first write. A
-  // write in a cycle in which the pipe used the pair is flagged.
+  // A refresh of one session of slice 0, asked of the same responder. It falls
+  // due a set number of cycles after the next header of an anchor session in
+  // the same pipe issues, plus an origin from which the case counts its
+  // cycles, and the anchor may be the session itself. The responder reports
+  // the issues of the session, the anchor and one other session, the cycles
+  // of the anchor's headers and first command, the issue time of the
+  // session's last header, and the refresh's reads, writes and end. Accesses in a cycle in which the pipe used the pair, and writes of
+  // the session's word 1, are flagged. Where asked, it moves the slice's time
+  // base so that the refresh becomes forced.
   bit refresh_request = 0;
   int refresh_session = 0;
   int refresh_anchor = 0;
   int refresh_offset = 0;
+  int refresh_origin = 0;
+  int refresh_other = -1;
+  int refresh_force_at = -1;
   bit refresh_done = 0;
   string refresh_trace = "";
   string refresh_anchor_trace = "";
-  string refresh_outcome = "";
+  string refresh_other_trace = "";
+  string refresh_steps = "";
+  int refresh_anchor_headers [$];
+  int refresh_anchor_command_at = -1;
   int refresh_issue_at = -1;
   int refresh_read_at = -1;
   int refresh_write_at = -1;
+  int refresh_end_at = -1;
+  int refresh_forced_at = -1;
+  int refresh_reads = 0;
   int refresh_writes = 0;
+  bit refresh_read_busy = 0;
   bit refresh_write_busy = 0;
+  int refresh_word1_writes = 0;
+  bit refresh_command_waiting = 0;
   logic [31:0] refresh_header_time = '0;
 
   // Word 0 writes of slice 0's refreshes by session, as the same responder saw

@@ -2615,15 +2615,23 @@ class scenario;
   // Refresh cases
   //--------------------------------------------------------------------------
 
-  // a refresh of the session, tried offset cycles after the anchor's next header issues
-  task automatic arm_refresh(int session, int anchor, int offset);
+  // A refresh of the session, due offset cycles after the origin, which lies
+  // origin cycles after the anchor's next header issues. The responder also
+  // traces the issues of the other session, and with force_at it moves the
+  // time base in that cycle and the next, so that the refresh is forced from
+  // two cycles after it if still due.
+  task automatic arm_refresh(int session, int anchor, int offset, int origin = 0, int other = -1, int force_at = -1);
     @(negedge clk);
     refresh_session = session;
     refresh_anchor = anchor;
     refresh_offset = offset;
+    refresh_origin = origin;
+    refresh_other = other;
+    refresh_force_at = force_at;
     refresh_trace = "";
     refresh_anchor_trace = "";
-    refresh_outcome = "";
+    refresh_other_trace = "";
+    refresh_steps = "";
     refresh_done = 0;
     refresh_request = 1;
   endtask
@@ -2633,24 +2641,36 @@ class scenario;
     while (!refresh_done && cycle - start < 2000) @(negedge clk);
     refresh_request = 0;
     if (!refresh_done) fail($sformatf("%s: no responder reported the refresh, which only the idle target compiles", name));
-    $display("bench: %s anchor issues %s, session issues %s, refresh %s", name,
-             refresh_anchor == refresh_session ? "the same" : refresh_anchor_trace, refresh_trace, refresh_outcome);
+    $display("bench: %s anchor issues %s, session issues %s%s, refresh %s", name,
+             refresh_anchor == refresh_session ? "the same" : refresh_anchor_trace, refresh_trace,
+             refresh_other >= 0 ? {", other issues ", refresh_other_trace} : "", refresh_steps);
   endtask
 
-  // Whatever the case, a refresh writes at most once, after its read, in a
-  // cycle in which the pipe leaves the pair idle, and never once an
-  // operation of the session has issued after the read. The refresh must
-  // also have read in the cycle tried, or the case proves nothing.
+  // Whatever the case, a refresh reads and writes only in cycles in which
+  // the pipe leaves the pair idle, writes word 0 at most once and word 1
+  // never, and never writes once an operation of the session has issued
+  // after its probe. The probe must also have read in the cycle in which the
+  // refresh fell due, or the case proves nothing.
   function automatic bit refresh_tried(string name);
     if (refresh_writes > 1)
       fail($sformatf("%s: the refresh wrote word 0 %0d times", name, refresh_writes));
+    if (refresh_read_busy)
+      fail($sformatf("%s: the refresh read in a cycle in which the pipe used the pair", name));
     if (refresh_write_busy)
       fail($sformatf("%s: the refresh wrote in a cycle in which the pipe used the pair", name));
+    if (refresh_word1_writes > 0)
+      fail($sformatf("%s: the refresh wrote word 1 %0d times", name, refresh_word1_writes));
     if (refresh_writes > 0 && refresh_issue_at >= 0 && refresh_issue_at > refresh_read_at &&
         refresh_write_at >= refresh_issue_at)
       fail($sformatf("%s: the refresh wrote at %0d after the session issued at %0d", name, refresh_write_at,
                      refresh_issue_at));
-    return refresh_outcome != "not tried";
+    return refresh_read_at == refresh_offset;
+  endfunction
+
+  // the refresh's reads, writes and end, cycle by cycle
+  function automatic void expect_steps(string name, string expected);
+    if (refresh_steps != expected)
+      fail($sformatf("%s: refresh %s, expected %s", name, refresh_steps, expected));
   endfunction
 
   // Word 0 of a session of slice 0 with its last update 2^31 + 2^25 units
@@ -2662,6 +2682,15 @@ class scenario;
     stale = word;
     stale[87:56] = base - 32'h8200_0000;
     table_write(0, TARGET_CTX0, session, {128'h0, stale}, 4);
+  endtask
+
+  // the same with the last update at the new time base
+  task automatic make_fresh(int session, logic [127:0] word, inout logic [31:0] base, output logic [127:0] fresh);
+    base += 32'h0010_0000;
+    set_time_base(0, base);
+    fresh = word;
+    fresh[87:56] = base;
+    table_write(0, TARGET_CTX0, session, {128'h0, fresh}, 4);
   endtask
 
   // word 0 read back whole, then shown to the model
@@ -2683,11 +2712,42 @@ class scenario;
     keep_explained(0, info.session, 1, value[127:0]);
   endtask
 
+  // the anchor's headers that issued from one cycle to another, both included
+  function automatic int anchor_headers_between(int first, int last);
+    int count = 0;
+    foreach (refresh_anchor_headers[i])
+      if (refresh_anchor_headers[i] >= first && refresh_anchor_headers[i] <= last) count++;
+    return count;
+  endfunction
+
+  // C stale, H B at 0 and 8 and the refresh of C due at 3, where it probes.
+  // The gap ahead of B's second header moves it until it issues at 8, so
+  // that B's write-back at 7 and B's header at 8 take the pair after the
+  // refresh has read again at 6. It must read again at 9 and write at 10.
+  task automatic refresh_held_write(string name, session_info_t b, int c, logic [127:0] word, inout logic [31:0] base);
+    logic [127:0] stale;
+    bit hit = 0;
+    for (int gap = 4; gap < 10 && !hit; gap++) begin
+      arm_refresh(c, b.session, 3);
+      make_stale(c, word, base, stale);
+      send(fixed_header(b, 0, 200, 0));
+      send(fixed_header(b, 0, 200, gap));
+      wait_refresh(name);
+      wait_idle();
+      void'(refresh_tried(name));
+      hit = refresh_anchor_trace == "H@0 H@8";
+      if (hit) expect_steps(name, "probe@3 read@6 read@9 write@10 end@10");
+      check_word0(name, c, refresh_writes > 0 ? aged_word(stale) : stale);
+      if (refresh_writes > 0) sessions[0][c].set_meter(aged_word(stale));
+    end
+    if (!hit) fail($sformatf("%s: not tried, B's second header never issued at 8", name));
+  endtask
+
   // Sessions A and B of slice 0 take headers and lie in the two bank pairs of
   // pipe 1. C takes none and lies in B's pair. The responder holds every
-  // other refresh of the pipe off while a case runs. A and C have their last
-  // update 2^31 + 2^25 units back when a case starts, so their refresh must
-  // write unless it is cancelled.
+  // other refresh of the pipe off while a case runs. A stale session has its
+  // last update 2^31 + 2^25 units back when a case starts, so its refresh
+  // must write unless it ends early.
   task automatic test_refresh();
     session_info_t a;
     session_info_t b;
@@ -2696,6 +2756,7 @@ class scenario;
     logic [127:0] full = reference::meter_word(size, size, 0, 0, 0, 14, 14);
     logic [127:0] rated = reference::meter_word(0, 5000, 0, 1, 1, 9, 15);
     logic [127:0] stale;
+    logic [127:0] fresh;
     logic [127:0] usage;
     logic [31:0] base = 0;
     bit seen [2:3];
@@ -2712,22 +2773,28 @@ class scenario;
     c.slice = 0;
     c.session = free_session(0, 1, 3);
 
-    // RF-1: an operation of the session in flight when the refresh reads
-    // cancels its write. H A at 0 and the read at 1 to 6, while the header is
-    // in stages 1 to 6. Word 0 must hold the header's update.
+    // RF-1, CP-9 and CP-8: an operation of the session in flight at the
+    // probe ends the refresh at its decision, with no write. H A at 0 and the
+    // probe at 1 to 6, while the header is in stages 1 to 6, so that the
+    // compare a cycle later finds it in stages 2 to 7. CP-9 probes with the
+    // header in stage 1, and in CP-8 the compare finds it in stage 7 as it
+    // writes back. Word 0 must hold the header's update.
     for (int offset = 1; offset <= 6; offset++) begin
+      string name = offset == 1 ? "CP-9" : (offset == 6 ? "CP-8" : "RF-1");
       table_write(0, TARGET_CTX1, a.session, '0, 4);
       arm_refresh(a.session, a.session, offset);
       make_stale(a.session, full, base, stale);
       send(fixed_header(a, 0, 200, 0));
-      wait_refresh("RF-1");
+      wait_refresh(name);
       wait_idle();
-      if (!refresh_tried("RF-1"))
-        fail($sformatf("RF-1: not tried, the refresh did not read %0d cycles after the header", offset));
+      if (!refresh_tried(name))
+        fail($sformatf("%s: not tried, the refresh did not read %0d cycles after the header", name, offset));
       else if (refresh_writes > 0)
-        fail($sformatf("RF-1: the refresh read at %0d with the header in flight and wrote at %0d", offset, refresh_write_at));
-      check_word0("RF-1", a.session, reference::meter_word(size - 64 * 200, size - 64 * 200, refresh_header_time, 0, 0, 14, 14));
-      check_one_header("RF-1", a);
+        fail($sformatf("%s: the refresh read at %0d with the header in flight and wrote at %0d", name, offset, refresh_write_at));
+      else
+        expect_steps(name, $sformatf("probe@%0d end@%0d", offset, offset + 2));
+      check_word0(name, a.session, reference::meter_word(size - 64 * 200, size - 64 * 200, refresh_header_time, 0, 0, 14, 14));
+      check_one_header(name, a);
       check_context(0, a.session);
     end
 
@@ -2757,12 +2824,36 @@ class scenario;
     if (!seen[3]) fail("RF-2: not tried, H A never issued two cycles after the read ahead of a write");
     check_context(0, b.session);
 
+    // CP-10: an operation of the session issued after the probe ends the
+    // refresh once it stands in stage 1. A stale and its pair empty, the
+    // refresh due at 0 and H A at 2, in the cycle of the decision, which
+    // passes because stage 1 is still empty. The refresh must end at 3 with
+    // no write. H B at -1 sets the cycles, and the gap ahead of H A moves it
+    // until it issues at 2.
+    hit = 0;
+    for (int gap = 0; gap < 6 && !hit; gap++) begin
+      table_write(0, TARGET_CTX1, a.session, '0, 4);
+      arm_refresh(a.session, b.session, 0, 1);
+      make_stale(a.session, full, base, stale);
+      send(fixed_header(b, 0, 200, 0));
+      send(fixed_header(a, 0, 200, gap));
+      wait_refresh("CP-10");
+      wait_idle();
+      hit = refresh_tried("CP-10") && refresh_trace == "H@2";
+      if (hit) expect_steps("CP-10", "probe@0 end@3");
+      check_word0("CP-10", a.session, reference::meter_word(size - 64 * 200, size - 64 * 200, refresh_header_time, 0, 0, 14, 14));
+      check_one_header("CP-10", a);
+      check_context(0, a.session);
+    end
+    if (!hit) fail("CP-10: not tried, H A never issued two cycles after the probe");
+
     // RF-3: a word 1 write of the session between the read and the write
     // cancels the write, and the session is refreshed on its next turn. H A
     // at 0, the read of C at 1 and W1 C at 2 or 3, ahead of any write. Word
     // 0 must stay as it was, and the next refresh pass must write it once.
     // The command reaches the pipe on clk_axi, so the header is sent one
     // cycle later in each round until the write issues there.
+    hit = 0;
     for (int delay = 0; delay < 32 && !hit; delay++) begin
       usage = {32'(delay), 96'h0000_0005_0000_0000_0003_0007};
       arm_refresh(c.session, a.session, 1);
@@ -2822,6 +2913,145 @@ class scenario;
     check_context(0, c.session);
     check_context(0, b.session);
     check_context(0, a.session);
+
+    // CP-11: a write-back into the pair keeps the refresh off the banks.
+    // First H B at 0 and the refresh of C, fresh, due at 7, where B writes
+    // back, so that the probe must read at 8 and the refresh end at 10. Then
+    // the refresh of a stale C with B's write-back at 7 between its second
+    // read and its write.
+    arm_refresh(c.session, b.session, 7);
+    make_fresh(c.session, rated, base, fresh);
+    send(fixed_header(b, 0, 200, 0));
+    wait_refresh("CP-11");
+    wait_idle();
+    void'(refresh_tried("CP-11"));
+    if (refresh_anchor_trace != "H@0")
+      fail($sformatf("CP-11: not tried, B issued '%s', not 'H@0'", refresh_anchor_trace));
+    else
+      expect_steps("CP-11", "probe@8 end@10");
+    check_word0("CP-11", c.session, fresh);
+    refresh_held_write("CP-11", b, c.session, rated, base);
+
+    // CP-12: an issue into the pair keeps the refresh off the banks. H A at
+    // -2 sets the cycles, and H B and the refresh of C, fresh, both come at
+    // 0, with C's buckets far below B's. B's header takes the pair, so the
+    // probe must read at 1 and the refresh end at 3, and the header must be
+    // metered from B's own word 0, green.
+    arm_refresh(c.session, a.session, 0, 2, b.session);
+    make_fresh(c.session, rated, base, fresh);
+    send(fixed_header(a, 0, 200, 0));
+    send(fixed_header(b, 0, 200, 0));
+    wait_refresh("CP-12");
+    wait_idle();
+    void'(refresh_tried("CP-12"));
+    if (refresh_other_trace != "H@0")
+      fail($sformatf("CP-12: not tried, B issued '%s', not 'H@0'", refresh_other_trace));
+    else
+      expect_steps("CP-12", "probe@1 end@3");
+    check_word0("CP-12", c.session, fresh);
+    check_context(0, b.session);
+
+    // CP-13: a refresh whose write is held off reads the word again, since
+    // the memory output no longer holds it. The second part of CP-11, where
+    // B's header at 8 leaves B's word 0 on the memory output, and B's
+    // buckets differ from C's. C's word 0 must read back as its own, aged.
+    refresh_held_write("CP-13", b, c.session, rated, base);
+    check_context(0, c.session);
+    check_context(0, b.session);
+
+    // CP-14: a refresh writes word 0 alone. A stale, with counter 1 and
+    // sequence number 1 from one header, the pipe empty and the refresh due
+    // at 0, eight cycles after H B, so that B's word 1 sits in the
+    // write-back register. It probes at 0, reads again at 3 and writes at 4.
+    // Word 0 must read back aged, its buckets refilled for 2^31 units, and
+    // word 1 unchanged, and no write may reach A's row of word 1.
+    table_write(0, TARGET_CTX1, a.session, '0, 4);
+    send(fixed_header(a, 0, 200, 0));
+    wait_idle();
+    arm_refresh(a.session, b.session, 0, 8);
+    make_stale(a.session, rated, base, stale);
+    send(fixed_header(b, 0, 200, 0));
+    wait_refresh("CP-14");
+    wait_idle();
+    if (!refresh_tried("CP-14")) fail("CP-14: not tried, the refresh of A did not read 8 cycles after H B");
+    else expect_steps("CP-14", "probe@0 read@3 write@4 end@4");
+    check_word0("CP-14", a.session, aged_word(stale));
+    sessions[0][a.session].set_meter(aged_word(stale));
+    check_one_header("CP-14", a);
+    check_context(0, a.session);
+    check_context(0, b.session);
+
+    // RF-5: a forced refresh holds the headers back until it ends, and the
+    // held headers then issue. B's headers come every second cycle from 0,
+    // so that from 7 on B's issues and write-backs take C's pair in every
+    // cycle. The refresh of C, stale, falls due at 8, and the time base moves
+    // 2^22 cycles on at 8 and again at 9, so that bit 18 of now changes twice
+    // and the refresh is forced from 10. No header may issue from then until
+    // the refresh has written C and ended at 17, and B's headers must go on
+    // at 18, after four lost slots.
+    arm_refresh(c.session, b.session, 8, 0, -1, 8);
+    make_stale(c.session, rated, base, stale);
+    for (int i = 0; i < 16; i++) send(fixed_header(b, 0, 200, 0));
+    wait_refresh("RF-5");
+    wait_idle();
+    void'(refresh_tried("RF-5"));
+    if (refresh_anchor_trace.substr(0, 18) != "H@0 H@2 H@4 H@6 H@8") begin
+      fail($sformatf("RF-5: not tried, B issued '%s', not every second cycle from 0 to 8", refresh_anchor_trace));
+    end else begin
+      expect_steps("RF-5", "forced@10 probe@10 read@14 read@16 write@17 end@17");
+      if (anchor_headers_between(10, 17) > 0)
+        fail("RF-5: a header issued while the forced refresh ran");
+      if (anchor_headers_between(18, 18) != 1)
+        fail("RF-5: B's held headers did not go on at 18");
+    end
+    check_word0("RF-5", c.session, refresh_writes > 0 ? aged_word(stale) : stale);
+    if (refresh_writes > 0) sessions[0][c.session].set_meter(aged_word(stale));
+
+    // RF-6: a window command still issues while a forced refresh holds the
+    // headers back. As in RF-5, with a counter read of B waiting in the pipe
+    // as the refresh becomes forced at 10. The read must issue before the
+    // refresh ends, the refresh must write C once, no header may issue from
+    // the read until the end, and B's headers must go on within three cycles
+    // of it. Headers that issue between the force and the read are counted
+    // in the report.
+    // The read reaches the pipe on clk_axi, so it is started one cycle later
+    // in each round until it waits there at 10.
+    hit = 0;
+    for (int delay = 0; delay < 16 && !hit; delay++) begin
+      arm_refresh(c.session, b.session, 8, 0, -1, 8);
+      make_stale(c.session, rated, base, stale);
+      fork
+        for (int i = 0; i < 16; i++) send(fixed_header(b, 0, 200, 0));
+        begin
+          wait_cycles(delay);
+          counter_read_in_traffic(0, b.session);
+        end
+      join
+      wait_refresh("RF-6");
+      wait_idle();
+      void'(refresh_tried("RF-6"));
+      hit = refresh_forced_at == 10 && refresh_command_waiting && refresh_anchor_command_at > refresh_forced_at;
+      if (hit) begin
+        $display("bench: RF-6 %0d headers issued from the force at %0d to the read at %0d",
+                 anchor_headers_between(refresh_forced_at, refresh_anchor_command_at), refresh_forced_at,
+                 refresh_anchor_command_at);
+        if (refresh_end_at < refresh_anchor_command_at)
+          fail($sformatf("RF-6: the read issued at %0d, after the refresh ended at %0d", refresh_anchor_command_at,
+                         refresh_end_at));
+        else if (anchor_headers_between(refresh_anchor_command_at, refresh_end_at) > 0)
+          fail($sformatf("RF-6: a header issued between the read at %0d and the end at %0d", refresh_anchor_command_at,
+                         refresh_end_at));
+        if (refresh_writes != 1)
+          fail($sformatf("RF-6: the refresh of C wrote %0d times, not once", refresh_writes));
+        if (anchor_headers_between(refresh_end_at + 1, refresh_end_at + 3) == 0)
+          fail($sformatf("RF-6: B's held headers did not go on within three cycles of the end at %0d", refresh_end_at));
+      end
+      check_word0("RF-6", c.session, refresh_writes > 0 ? aged_word(stale) : stale);
+      if (refresh_writes > 0) sessions[0][c.session].set_meter(aged_word(stale));
+    end
+    if (!hit) fail("RF-6: not tried, the read never waited in the pipe as the refresh became forced");
+    check_context(0, c.session);
+    check_context(0, b.session);
   endtask
 
   //--------------------------------------------------------------------------

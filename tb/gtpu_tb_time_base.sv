@@ -1,4 +1,4 @@
-// Time-base jumps, refresh tries and refresh writes of the idle runs
+// Time-base jumps, refresh tries and refresh accesses of the idle runs
 module gtpu_tb_time_base;
   timeunit 1ns;
   timeprecision 1ps;
@@ -15,19 +15,18 @@ module gtpu_tb_time_base;
     end
   end
 
-  // Refresh tries in the pipes of slice 0. While a request is open the pipe's
-  // refresh timer is held at 0, so that no other refresh starts, except that
-  // it is set to 63 one cycle ahead of the try and left alone from the try
-  // until the refresh ends, which the refresh index moving on shows. The
-  // refresh is then due from the try on. A try in which the pair is busy, so
-  // that the first read slips to a later cycle, is not tried and proves
-  // nothing.
+  // Refresh tries in the pipes of slice 0. Cycles count from the anchor's
+  // header plus the origin. While a request is open the pipe's refresh timer
+  // is held at 0, so that no other refresh starts, except that it is set to
+  // 63 one cycle ahead of the try and left alone from the try until the
+  // refresh ends, which the refresh index moving on shows. The refresh is
+  // then due from the try on.
   //
-  // The refresh's accesses are taken from the pipe's word 0 bank ports: a
-  // read of the session's row in a cycle in which the pipe neither issues
-  // into the session's bank pair nor writes it back, and a write of that row
-  // other than the session's own write-back. A write in a cycle in which the
-  // pipe uses the pair is reported as such.
+  // The refresh's accesses are taken from the pipe's bank ports: an access
+  // to the session's row that the pipe's own issue or write-back in that
+  // cycle does not explain. One in a cycle in which the pipe uses the pair is
+  // flagged, and so is any write of the session's word 1 other than its own
+  // write-back.
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_refresh
     wire        issue_valid = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.issue_valid;
     wire [2:0]  issue_kind = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.issue.kind;
@@ -36,6 +35,8 @@ module gtpu_tb_time_base;
     wire        write_back = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.write_back_now;
     wire [9:0]  write_back_session = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.stage[7].session;
     wire        sweep = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.sweep;
+    wire        forced = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_forced;
+    wire        command_waiting = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.ctx_request;
     wire [31:0] now = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.now;
     wire [9:0]  session = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_session;
     wire        pair = session[1];
@@ -45,17 +46,27 @@ module gtpu_tb_time_base;
                                    : gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_we[0];
     wire [7:0]  word0_row = pair ? gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_addr[2]
                                  : gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_addr[0];
+    wire        word1_enable = pair ? gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_ce[3]
+                                    : gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_ce[1];
+    wire        word1_write = pair ? gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_we[3]
+                                   : gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_we[1];
+    wire [7:0]  word1_row = pair ? gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_addr[3]
+                                 : gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.bank_addr[1];
     wire        pipe_reads = issue_valid && issue_kind != gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.OP_MARKER &&
                              issue_session[1] == pair;
     wire        pipe_writes = write_back && write_back_session[1] == pair;
-    wire        refresh_read = !sweep && word0_enable && !word0_write && word0_row == session[9:2] &&
-                               !pipe_reads && !pipe_writes;
-    wire        refresh_write = !sweep && word0_enable && word0_write && word0_row == session[9:2] &&
-                                !(write_back && write_back_session == session);
+    wire        own_read = pipe_reads && issue_session == session;
+    wire        own_write = pipe_writes && write_back_session == session;
+    wire        refresh_read = !sweep && word0_enable && !word0_write && word0_row == session[9:2] && !own_read;
+    wire        refresh_write = !sweep && word0_enable && word0_write && word0_row == session[9:2] && !own_write;
+    wire        word1_stray = !sweep && word1_enable && word1_write && word1_row == session[9:2] && !own_write;
     bit         active = 0;
     int         count;
     int         anchor;
+    int         at;
     bit         ended;
+    bit         was_forced;
+    bit         command_seen;
 
     function automatic string kind_name(logic [2:0] kind);
       case (kind)
@@ -88,63 +99,104 @@ module gtpu_tb_time_base;
           count = 0;
           anchor = -1;
           ended = 0;
+          was_forced = 0;
+          command_seen = 0;
           gtpu_tb.refresh_trace = "";
           gtpu_tb.refresh_anchor_trace = "";
+          gtpu_tb.refresh_other_trace = "";
+          gtpu_tb.refresh_steps = "";
+          gtpu_tb.refresh_anchor_headers.delete();
+          gtpu_tb.refresh_anchor_command_at = -1;
           gtpu_tb.refresh_issue_at = -1;
           gtpu_tb.refresh_read_at = -1;
           gtpu_tb.refresh_write_at = -1;
+          gtpu_tb.refresh_end_at = -1;
+          gtpu_tb.refresh_forced_at = -1;
+          gtpu_tb.refresh_reads = 0;
           gtpu_tb.refresh_writes = 0;
+          gtpu_tb.refresh_read_busy = 0;
           gtpu_tb.refresh_write_busy = 0;
+          gtpu_tb.refresh_word1_writes = 0;
+          gtpu_tb.refresh_command_waiting = 0;
         end else begin
           count++;
         end
 
-        // issues of the session and the anchor, from the anchor's first header on
+        // issues of the session, the anchor and the other session, from the anchor's first header on
         if (issue_valid && anchor < 0 && issue_session == 10'(gtpu_tb.refresh_anchor) && kind_name(issue_kind) == "H")
           anchor = count;
+        at = count - anchor - gtpu_tb.refresh_origin;
         if (issue_valid && anchor >= 0 && issue_session == 10'(gtpu_tb.refresh_session)) begin
-          gtpu_tb.refresh_trace = joined(gtpu_tb.refresh_trace, kind_name(issue_kind), count - anchor);
-          if (gtpu_tb.refresh_issue_at < 0) gtpu_tb.refresh_issue_at = count - anchor;
+          if (gtpu_tb.refresh_trace == "") gtpu_tb.refresh_issue_at = at;
+          gtpu_tb.refresh_trace = joined(gtpu_tb.refresh_trace, kind_name(issue_kind), at);
           if (kind_name(issue_kind) == "H") gtpu_tb.refresh_header_time = issue_time;
         end
         if (issue_valid && anchor >= 0 && issue_session == 10'(gtpu_tb.refresh_anchor) &&
-            gtpu_tb.refresh_anchor != gtpu_tb.refresh_session)
-          gtpu_tb.refresh_anchor_trace = joined(gtpu_tb.refresh_anchor_trace, kind_name(issue_kind), count - anchor);
+            gtpu_tb.refresh_anchor != gtpu_tb.refresh_session) begin
+          gtpu_tb.refresh_anchor_trace = joined(gtpu_tb.refresh_anchor_trace, kind_name(issue_kind), at);
+          if (kind_name(issue_kind) == "H") begin
+            gtpu_tb.refresh_anchor_headers.push_back(at);
+          end else if (!command_seen) begin
+            gtpu_tb.refresh_anchor_command_at = at;
+            command_seen = 1;
+          end
+        end
+        if (issue_valid && anchor >= 0 && issue_session == 10'(gtpu_tb.refresh_other))
+          gtpu_tb.refresh_other_trace = joined(gtpu_tb.refresh_other_trace, kind_name(issue_kind), at);
 
-        // the first read, the writes and the end
-        if (anchor >= 0 && count - anchor >= gtpu_tb.refresh_offset && !ended) begin
+        // reads, writes and the end, from the try on
+        if (anchor >= 0 && at >= gtpu_tb.refresh_offset && !ended) begin
           if (session != 10'(gtpu_tb.refresh_session)) begin
-            ended = gtpu_tb.refresh_read_at >= 0;
+            ended = 1;
+            if (gtpu_tb.refresh_reads > 0) begin
+              gtpu_tb.refresh_end_at = at - 1;
+              gtpu_tb.refresh_steps = joined(gtpu_tb.refresh_steps, "end", at - 1);
+            end
           end else begin
-            if (gtpu_tb.refresh_read_at < 0 && refresh_read) gtpu_tb.refresh_read_at = count - anchor;
-            if (gtpu_tb.refresh_read_at >= 0 && refresh_write) begin
-              if (gtpu_tb.refresh_writes == 0) gtpu_tb.refresh_write_at = count - anchor;
+            if (forced && !was_forced) begin
+              was_forced = 1;
+              gtpu_tb.refresh_forced_at = at;
+              gtpu_tb.refresh_command_waiting = command_waiting;
+              gtpu_tb.refresh_steps = joined(gtpu_tb.refresh_steps, "forced", at);
+            end
+            if (refresh_read) begin
+              if (gtpu_tb.refresh_reads == 0) gtpu_tb.refresh_read_at = at;
+              gtpu_tb.refresh_reads++;
+              if (pipe_reads || pipe_writes) gtpu_tb.refresh_read_busy = 1;
+              gtpu_tb.refresh_steps = joined(gtpu_tb.refresh_steps, gtpu_tb.refresh_reads == 1 ? "probe" : "read", at);
+            end
+            if (refresh_write) begin
+              if (gtpu_tb.refresh_writes == 0) gtpu_tb.refresh_write_at = at;
               gtpu_tb.refresh_writes++;
               if (pipe_reads || pipe_writes) gtpu_tb.refresh_write_busy = 1;
+              gtpu_tb.refresh_steps = joined(gtpu_tb.refresh_steps, "write", at);
+            end
+            if (word1_stray) begin
+              gtpu_tb.refresh_word1_writes++;
+              gtpu_tb.refresh_steps = joined(gtpu_tb.refresh_steps, "word1", at);
             end
           end
         end
 
         // The timer is left alone from the try until the refresh ends, since
         // a write there would take the refresh back before the clock edge.
-        if (anchor >= 0 && count - anchor == gtpu_tb.refresh_offset - 1) begin
+        if (anchor >= 0 && at == gtpu_tb.refresh_offset - 1) begin
           gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_timer = 7'd63;
           gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_index = 9'(gtpu_tb.refresh_session / 2);
-        end else if (anchor < 0 || count - anchor < gtpu_tb.refresh_offset || ended) begin
+        end else if (anchor < 0 || at < gtpu_tb.refresh_offset || ended) begin
           gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.refresh_timer = '0;
         end
 
-        // report once the refresh has ended, or 64 cycles past the try
-        if (anchor >= 0 && (ended || (gtpu_tb.refresh_read_at < 0 && count - anchor == gtpu_tb.refresh_offset + 64))) begin
-          if (gtpu_tb.refresh_read_at != gtpu_tb.refresh_offset)
-            gtpu_tb.refresh_outcome = "not tried";
-          else if (gtpu_tb.refresh_writes == 0)
-            gtpu_tb.refresh_outcome = $sformatf("read at %0d, no write", gtpu_tb.refresh_read_at);
-          else
-            gtpu_tb.refresh_outcome = $sformatf("read at %0d, written at %0d%s%s", gtpu_tb.refresh_read_at,
-                                                gtpu_tb.refresh_write_at,
-                                                gtpu_tb.refresh_writes > 1 ? $sformatf(" and %0d times more", gtpu_tb.refresh_writes - 1) : "",
-                                                gtpu_tb.refresh_write_busy ? " with the pair busy" : "");
+        // Two steps of 2^22 cycles change bit 18 of now twice, which forces
+        // a refresh that is due in both cycles.
+        if (anchor >= 0 && gtpu_tb.refresh_force_at >= 0 && !ended &&
+            (at == gtpu_tb.refresh_force_at || at == gtpu_tb.refresh_force_at + 1))
+          gtpu_tb.dut.u_slice0.cycle_count = gtpu_tb.dut.u_slice0.cycle_count + 36'h40_0000;
+
+        // report three cycles after the refresh has ended, or 64 cycles past the try
+        if (anchor >= 0 && ((ended && (gtpu_tb.refresh_reads == 0 || at == gtpu_tb.refresh_end_at + 3)) ||
+                            (gtpu_tb.refresh_reads == 0 && at == gtpu_tb.refresh_offset + 64))) begin
+          if (gtpu_tb.refresh_reads == 0) gtpu_tb.refresh_steps = "no read";
           gtpu_tb.refresh_done = 1;
         end
       end
