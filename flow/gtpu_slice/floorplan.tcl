@@ -5,7 +5,7 @@
 # comes out of the height (north band below), since a narrower core crowded
 # the streets between stacked memories and the routed ECO ended 109 to
 # 132 ps short of setup.
-set utilization 0.6015
+set utilization 0.6025
 set core_margin 2.16
 
 # Memory columns from west to east, each a table pattern, its master, the
@@ -17,11 +17,13 @@ set core_margin 2.16
 # channels' east-west wires crowded into the south band, and global routing
 # detoured them by up to 366 ps; 6 um gave 212 ps and a twentieth of the
 # failing total. Where two columns stand back to back, streets that meet
-# offset at their shared edge leave the router no room to jog: at 62% the
-# uplink ways' streets left 341 markers there, and two abutting pairs of
-# uplink ways, whose one street lines up with the downlink column's, left 2.
+# offset at their shared edge leave the router no room to jog. The lookup's
+# results cross from the downlink channel to the uplink one at mid-height,
+# and where the two streets met only at a corner, that corner held up to 150
+# router markers. The downlink ways' street is therefore 12 um, so that the
+# uplink ways' middle street opens into it along its whole height.
 set memory_columns {
-  {*dl_way*   fakeram_256x128 2 6.0}
+  {*dl_way*   fakeram_256x128 2 12.0}
   {*ul_way*   fakeram_256x64  4 {6.0 6.0 6.0}}
   {*qos*      fakeram7_64x256 2 6.0}
   {*ctx_bank* fakeram_256x128 2 6.0}

@@ -98,3 +98,46 @@ foreach column $columns width $widths gaps $streets {
   set x [expr {$x + $width}]
   incr index
 }
+
+# A street that ends against the back of the next column leaves its wires
+# only a turn along that column's edge. Cells at the end of the street take
+# the tracks of that turn, and at 62% the router left markers at every such
+# end, so global placement puts no cells into the last 4 um of those streets.
+# The blockages are soft, since the rows' end caps stand in them.
+set street_end 4.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set boxes {}
+foreach column $columns {
+  foreach inst $column {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+foreach column $columns {
+  set upper ""
+  foreach inst $column {
+    set box [$inst getBBox]
+    if {$upper ne ""} {
+      set bottom [$box yMax]
+      set top [[$upper getBBox] yMin]
+      foreach side {west east} {
+        set edge [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+        set facing [expr {$side eq "west" ? 2 : 0}]
+        foreach other $boxes {
+          if {[lindex $other $facing] == $edge && [lindex $other 1] < $top && [lindex $other 3] > $bottom} {
+            set depth [expr {round($street_end * $dbu)}]
+            set near [expr {$side eq "west" ? $edge : $edge - $depth}]
+            set far [expr {$side eq "west" ? $edge + $depth : $edge}]
+            set blockage [odb::dbBlockage_create $block $near $bottom $far $top]
+            $blockage setSoft
+            puts [format "street end blocked: %.2f %.2f %.2f %.2f um" \
+              [expr {double($near) / $dbu}] [expr {double($bottom) / $dbu}] \
+              [expr {double($far) / $dbu}] [expr {double($top) / $dbu}]]
+          }
+        }
+      }
+    }
+    set upper $inst
+  }
+}
