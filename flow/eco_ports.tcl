@@ -27,8 +27,14 @@ read_extraction $build/eco_ports/before.spef
 # reads them against the top's own arrival, so at the ports that keep less
 # setup than the ECO's margin the padding comes out down to no hold slack
 # in the flow.
+#
+# On the slice of run F17 sign-off read them up to 8.2 ps worse than the flow
+# instead (key_data[88] at -7.6 ps against +0.6 ps), because its reference
+# register's clock arrived 21 ps before the port registers', so the slice
+# keeps 10 ps of hold in the flow.
+set port_hold_margin [expr {$design eq "gtpu_slice" ? 10 : 0}]
 set ends [setup_ends $eco_setup_margin -from [all_inputs]]
-set removed [hold_buffers_out $ends 0]
+set removed [hold_buffers_out $ends $port_hold_margin]
 if {![llength $removed]} {
   puts "eco ports: no hold buffer to take out at [llength $ends] input port ends under $eco_setup_margin ps"
   file copy -force $build/eco_scan/$design.odb $build/eco_ports/$design.odb
