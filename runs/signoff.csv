@@ -30,7 +30,7 @@ gtpu_encap,timed_endpoints,50906
 gtpu_encap,wire_length_um,691199
 gtpu_slice,bench_half_switch_faults,0
 gtpu_slice,bench_hot_slice_share,0.75
-gtpu_slice,bench_latency_cycles,25
+gtpu_slice,bench_latency_cycles,24
 gtpu_slice,bench_latency_slice0_downlink_cycles,24
 gtpu_slice,bench_latency_slice0_uplink_cycles,24
 gtpu_slice,bench_latency_slice1_downlink_cycles,24
@@ -38,25 +38,25 @@ gtpu_slice,bench_latency_slice1_uplink_cycles,24
 gtpu_slice,bench_latency_slice2_downlink_cycles,24
 gtpu_slice,bench_latency_slice2_uplink_cycles,24
 gtpu_slice,bench_latency_slice3_downlink_cycles,24
-gtpu_slice,bench_latency_slice3_uplink_cycles,25
+gtpu_slice,bench_latency_slice3_uplink_cycles,24
 gtpu_slice,bench_marker_order_faults,0
 gtpu_slice,bench_peak_slice_share,1
 gtpu_slice,bench_peak_throughput_gpps,1.4706
 gtpu_slice,bench_switch_end_markers,14
-gtpu_slice,bench_switch_headers_across_commits,108
+gtpu_slice,bench_switch_headers_across_commits,107
 gtpu_slice,bench_throughput_gpps,1.4706
-gtpu_slice,cell_area_um2,9666.64
-gtpu_slice,core_area_um2,52529.5
-gtpu_slice,die_area_um2,54530.3
+gtpu_slice,cell_area_um2,9899.09
+gtpu_slice,core_area_um2,52600.5
+gtpu_slice,die_area_um2,54602.7
 gtpu_slice,excepted_endpoints,0
 gtpu_slice,exceptions,4
-gtpu_slice,hold_slack_ns,0.002272
+gtpu_slice,hold_slack_ns,0.001906
 gtpu_slice,period_ns,0.68
-gtpu_slice,power_mw,174.179
-gtpu_slice,setup_slack_ns,-0.024311
-gtpu_slice,synth_cells,46602
+gtpu_slice,power_mw,174.062
+gtpu_slice,setup_slack_ns,-0.091822
+gtpu_slice,synth_cells,47752
 gtpu_slice,timed_endpoints,60138
-gtpu_slice,wire_length_um,855653
+gtpu_slice,wire_length_um,878930
 gtpu_top,bench_half_switch_faults,0
 gtpu_top,bench_hot_slice_share,0.75
 gtpu_top,bench_latency_cycles,25
