@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F16; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F18; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F16 (ps)
+.. list-table:: gtpu_slice, flat timing of run F18 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,50 +11,50 @@
    * - key_valid, key_data
      - in
      - 460
-     - 118.1, 134.0, 105.8, 127.6
-     - 61.5
+     - 129.8, 144.0, 125.7, 162.1
+     - 68.0
    * - key_credit
      - out
      - 430
-     - 223.8, 208.1, 123.0, 40.2
-     - 90.0
+     - 199.7, 30.4, 212.3, 68.6
+     - 106.7
    * - res_valid, res_data
      - out
      - 430
-     - 55.6, 104.2, 112.4, 124.3
-     - 18.9
+     - 16.1, 106.9, 133.0, 131.5
+     - 16.4
    * - res_credit
      - in
      - 460
-     - 212.1, 167.1, 201.3, 168.1
-     - 106.4
+     - 176.7, 117.7, 176.3, 155.4
+     - 117.8
    * - cfg_req\_
      - in
      - 460
-     - 128.5, 126.1, 119.3, 121.0
-     - 103.7
+     - 127.1, 95.4, 135.2, 114.1
+     - 98.2
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 26.3, 18.1, 97.1, 30.6
-     - 46.5
+     - 26.6, 168.3, 59.7, 138.3
+     - 66.0
    * - rst_n
      - in
      - 460
-     - 141.7, 151.5, 133.3, 146.1
-     - 178.4
+     - 154.2, 136.6, 157.5, 155.5
+     - 148.3
    * - scan_in
      - in
      - 460
-     - 95.3, 78.4, 25.9, 69.4
-     - 35.0
+     - 88.4, 104.9, 74.9, 32.2
+     - 28.6
    * - scan_out
      - out
      - 430
-     - 78.4, 25.9, 69.4, 32.5
-     - 176.2
+     - 104.9, 74.9, 32.2, 30.5
+     - 148.7
 
-.. list-table:: gtpu_encap, flat timing of run F16 (ps)
+.. list-table:: gtpu_encap, flat timing of run F18 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,57 +65,57 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 88.1
-     - 139.1
+     - 87.0
+     - 131.8
    * - res0\_ to res3\_ valid and data
      - in
      - 460
-     - 37.6, 104.2, 59.1, 124.3
-     - 51.6
+     - 79.0, 106.9, 92.1, 131.5
+     - 49.9
    * - res0_credit to res3_credit
      - out
      - 430
-     - 107.2, 167.1, 92.6, 168.1
-     - 125.7
+     - 35.9, 117.7, 50.5, 155.4
+     - 137.6
    * - hout_valid, hout_data
      - out
      - 430
-     - 52.8
-     - 29.8
+     - 89.1
+     - 39.6
    * - hout_credit
      - in
      - 460
-     - 325.2
-     - 45.5
+     - 356.6
+     - 51.2
    * - tag_valid, tag_id
      - out
      - 430
-     - 97.7
-     - 161.0
+     - 80.3
+     - 155.8
    * - cfg_req\_
      - in
      - 460
-     - 167.0
-     - 85.5
+     - 185.0
+     - 100.2
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 88.9
-     - 64.0
+     - 60.6
+     - 73.8
    * - rst_n
      - in
      - 460
-     - 233.7
-     - 112.6
+     - 229.3
+     - 133.2
    * - scan_in
      - in
      - 460
-     - 32.5
-     - 179.0
+     - 30.5
+     - 183.8
    * - scan_out
      - out
      - 430
-     - 231.9
-     - 75.3
+     - 217.6
+     - 74.3
 
-In shift mode every path through these pins meets setup by at least 7552.6 ps and hold by at least 70.9 ps at SS and 18.9 ps at FF.
+In shift mode every path through these pins meets setup by at least 7544.4 ps and hold by at least 66.5 ps at SS and 16.4 ps at FF.

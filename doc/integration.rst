@@ -7,8 +7,8 @@ macro, built from four copies of the hardened slice, one hardened
 encapsulation partition and the top's own logic. The ports and registers are
 in the interface document (Conesus-GTPU interface), and the floorplan,
 clocking and budgets in the specification (Conesus-GTPU specification).
-Figures below come from the routed top of run F16 and the routed partitions
-of runs F14 and F15 in the runs table, unless another run is named.
+Figures below come from the routed top of run F18 and the routed partitions
+of runs F17 and F15 in the runs table, unless another run is named.
 
 Placement and pins
 ------------------
@@ -199,7 +199,7 @@ minimum-width M6 and 1.07 ps for M2 at SS with derates, the longest,
 about 100 ps of their 230 ps, so the wire fits every budget in all four
 placements.
 
-Flat timing of runs F14, F15 and F16 (``make flat-timing`` with extracted
+Flat timing of runs F17, F15 and F18 (``make flat-timing`` with extracted
 wires at every level) confirms both sides of every partition interface. The
 figures below are the worst path through each interface's partition pins, in
 ps, as ``make flat-timing`` writes them for each session (file
@@ -210,13 +210,11 @@ written from those files by ``flow/interface_tables.py``.
 
 Every interface meets setup at SS and hold at FF in both modes, and so does
 every path from or to the engine's ports. The whole flat run meets hold at
-FF by 10.05 ps in both modes and setup at SS in shift mode, but misses
-functional setup at SS by 31.8 ps on 113 ends, all inside the slices. This
-is the slice's own miss. Its flow ends 31.8 ps short at SS, and its sign-off
-reads -24.3 ps on 80 ends (run F14). The top's own flow ends 4.7 ps short at
-SS on one end, hdr_in_valid into the tag pool's count register, which flat
-timing meets. The partitions' registers lie within 10.8 ps of the top's
-mean (u_slice3 at -10.8 ps, FF).
+both corners in both modes (+10.15 ps at FF) and setup at SS in shift mode,
+but misses functional setup at SS by 74.69 ps on 451 ends, all inside the
+slices. This is the slice's own miss. Its flow ends 74.69 ps short at SS, and
+its sign-off reads -91.8 ps on 132 ends (run F17). The top's own flow meets
+setup at SS by 0.26 ps.
 
 Scan
 ----
@@ -231,7 +229,7 @@ the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
 and shifts at 10 ns, and the functional mode holds both low. The scan shift
 simulation of the routed netlists (``make scan-sim``, on the netlists of runs
-F14, F15 and F16) passes every chain:
+F17, F15 and F18) passes every chain:
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +287,7 @@ between the slices. The slices bring their supply up to M5 straps and the
 partition to M6, and the top drops via stacks onto them. The chip must
 feed VDD and VSS from bumps on the 50 um grid of each rail, over the M9
 straps. The static drop limit of 3% at SS is shared as 2.0% for the top and
-1.0% for each partition. The sign-off runs read 0.74% in the slice (F14) and
+1.0% for each partition. The sign-off runs read 0.73% in the slice (F17) and
 0.83% in the partition (F15). The top's sign-off gives each partition its
 GDS and the power of its own run, but draws each copy's whole current from
 one node at the copy's centre, where the top has no metal, so its reading
@@ -299,7 +297,7 @@ known. With the partitions at no power, run F13 read 1.52% of VDD and
 0.83% of VSS.
 
 Power at SS, as each sign-off run's power check reads it with the bench's
-activity, is 174.2 mW for a slice, 227.5 mW for the partition (runs F14 and
+activity, is 174.1 mW for a slice, 227.5 mW for the partition (runs F17 and
 F15) and 37.6 mW for the top's own cells, 961.8 mW for the whole engine
 with each copy at its own run's power (run F16). Every figure that includes a memory is an
 estimate, because the memories' power is only what their Liberty views
@@ -428,7 +426,7 @@ the hand-off with one filler removed from the slice's database):
    ...
    handoff-check: 27 views, 3 databases, 18 files read by sign-off and flat timing, 11 failures: FAIL
 
-On the databases of runs F14, F15 and F16 every view and database matches, and
+On the databases of runs F17, F15 and F18 every view and database matches, and
 the check passes: 27 views from 3 databases, and the 18 files that the
 top's sign-off and flat timing read are the hand-off's own. The views of
 run T2 had been written without the partitions' wires and failed it.

@@ -493,8 +493,9 @@ west to the first in the east. Its 1,090 pins take two M5 tracks each,
 the built outline gives the row 128 um or more.
 
 The outline follows the partitions' real sizes. The routed slice is
-239.6 um by 219.2 um at 62.1% utilization, in a 243.9 um by 223.6 um die
-(54,530 um2 against the 54,700 um2 goal, run F14). A narrower core at 62%
+239.9 um by 219.2 um, in a 244.2 um by 223.6 um die (54,603 um2 against the
+54,700 um2 goal, run F17), with the netlist placed at 60.25% of the core. A
+narrower core at 62%
 crowds the streets between stacked memories, and global routing then leads
 the wires that cross the memory columns round, so setup missed by 132 ps (run record Slice at 62%
 utilization, and SLVT recovery). The slice therefore keeps the channels'
@@ -517,6 +518,16 @@ column on each outer side edge with its pins facing inward, and back-to-back
 pairs between them, with a channel of about 20 um in front of every pin edge.
 Pins on the north edge could only face the neighbouring memory, and the two
 side edges alone give 488 um of height.
+
+Wires cross a column through the streets between its stacked memories. Where
+two columns stand back to back, a street that ends against the other
+column's back leaves its wires only a turn along that edge, so global
+placement keeps cells out of the last 4 um of such a street. The lookup's
+results cross from the downlink channel to the uplink one at mid-height, so
+the downlink ways' street is 12 um and the uplink ways' middle street opens
+into it along its whole height. With 6 um the two met at a corner, which
+held up to 135 router markers (run record The refresh in idle cycles of its
+bank pair).
 
 The partition's park is placed in two rows of four columns, two register files
 high, with a 21 um band of logic between the rows. Columns pair back to back

@@ -784,3 +784,50 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 0
      - 441,583 um2 die, 72.4% of the L core, SLVT 17.6%, engine 15.8%,
        power 961.8 mW with the partitions
+   * - D7
+     - gtpu_slice
+     - 83156b4 (draw 7)
+     - refresh beside the issue; F14's floorplan at 60.15%; detailed route
+       left markers at the memory columns' back edges
+     - \-
+     - \-
+     - \-
+     - all edges with free tracks
+     - 154
+     - die 54,687 um2
+   * - B7, B13, V4, U9, U13, S0, S9
+     - gtpu_slice
+     - 83156b4 (draws 7, 13, 0, 9)
+     - floorplan trials (street-end blockages, a wider QoS street, 60.25%,
+       12 um downlink street); global routing short of tracks
+     - \-
+     - \-
+     - \-
+     - 32 to 42 edges short (204% at the context column in V4)
+     - \-
+     - \-
+   * - U0, T0, T9
+     - gtpu_slice
+     - 83156b4 (draws 0, 9)
+     - 60.25% with blockages (U0), 15 um downlink and 3, 12, 3 um uplink
+       streets (T0, T9); T9 through the further passes
+     - -79.85 (T9, flow)
+     - -16,000 (T9, flow)
+     - +1.5 (T9, FF, flow)
+     - all edges with free tracks
+     - 550 (U0), 49 (T0), 0 (T9)
+     - \-
+   * - F17
+     - gtpu_slice
+     - 4e44299 (draw 7, trial S7)
+     - 12 um downlink street, street-end blocks, 60.25%; routed, ECO,
+       further passes with 10 ps of hold kept at the input ports, views;
+       whole sign-off SIGNOFF OPEN (27 passed, open: setup at SS and TT).
+       Before the port change a first sign-off read hold at FF -7.6 ps on
+       120 key_data ports (+0.6 ps in the flow) and was stopped
+     - -91.8 (sign-off, 132 ends), -15.9 (TT, 5 ends), -74.69 (flow)
+     - -3,340 (sign-off)
+     - +1.9 (FF, sign-off), +10.0 (flow)
+     - all edges with free tracks
+     - 0
+     - 62.5%, 62,861 cells, SLVT 19.1%, die 54,603 um2, drop 0.73%
