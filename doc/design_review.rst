@@ -8,8 +8,9 @@ R-1 to R-6 come from a second reading, R-7 to R-9 from the moved header
 output, R-10 to R-19 from the revised header route (a wide wire over the
 slices, which was dropped because the sign-off's extraction does not
 credit it, and repeater spacing by layer, which the bus plan check now
-applies), and R-20 to R-24 from the moved scan pins and chains, the header
-output entry and the exact partition origins. Each row gives the failing
+applies), R-20 to R-24 from the moved scan pins and chains, the header
+output entry and the exact partition origins, and R-25 to R-32 from the
+session refresh that runs beside the issue. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A row whose fix is not made stays open in this table, and
 its sign-off or bus plan miss, if any, in the pending list.
@@ -284,3 +285,63 @@ its sign-off or bus plan miss, if any, in the pending list.
      - none; shift-mode hold across those steps is timed by flat timing and
        the sign-off's shift mode at FF
      - flat timing, FF shift hold
+   * - R-25
+     - a refresh that writes needs its pair idle in two adjacent cycles (the
+       second read and the write); with a pipe's slots in the pair order B,
+       B, B, A, A, A, A, pair A is idle in 43% of the cycles but never in two
+       adjacent ones, so a stale pair-A session waits until it is forced
+     - medium
+     - open: registering the aged word so that it can be written in any
+       later idle cycle would need 128 flops a pipe, which the slice's die
+       goal did not allow on run F17; the specification states the case
+     - steered bench cases CP-11 and CP-13 (a held-off write reads again)
+   * - R-26
+     - a forced refresh in R-25's pattern holds the fourth header of a burst
+       for up to 8 cycles, so that header takes 32 cycles against the 27 of
+       the requirements, and at one header every two cycles into one pair
+       the lost slots are never made up
+     - medium
+     - open, with R-25; the specification's latency and rates sections state
+       it
+     - RF-5 (four slots lost, headers resume); no run of 2^22 cycles
+   * - R-27
+     - a window read of a stale session's word 1 every 2 ms, in R-25's
+       traffic, cancels each of its refreshes, so last falls 2^32 units
+       behind after about 47 s and the next header is wrongly red
+     - medium
+     - open; the interface's bound names the cancels it assumes
+     - RF-3 and CP-10 (a command or header after the probe cancels)
+   * - R-28
+     - a window write of word 0 sets last to any value, and no register
+       gives now, so software can write a lag that the refresh never
+       mends, and the state of now after rst_n is not stated
+     - medium
+     - open; the interface says that a written last counts as written
+     - none
+   * - R-29
+     - a forced refresh released by a waiting context command and forced
+       again takes up to seven header slots, not four
+     - low
+     - the interface gives seven with a command
+     - RF-6 (read first)
+   * - R-30
+     - the refresh writes from the memory's output in the cycle after the
+       read, through the aging logic, a path of one cycle that no budget names
+     - low
+     - none needed; the path is timed in the slice's flow and sign-off like
+       any other
+     - sign-off slack of the slice
+   * - R-31
+     - a pass in which every session needs a write takes 69 cycles a session,
+       35,328 cycles with two pipes, above the 34,400 the interface gave
+     - low
+     - the interface gives 35,400 and 70,700 cycles
+     - idle case of ``make bench-idle``
+   * - R-32
+     - wording: the elapsed-time rule said that it never wraps without the
+       refresh's exceptions, "in flight when the refresh reads" could mean
+       the second read, and "both bank pairs" excludes one pipe's four
+     - low
+     - the interface and specification say "at the probe" and "every bank
+       pair" and point to the exceptions
+     - none

@@ -521,7 +521,8 @@ header issues into its session pipe, and all counters modulo their width.
 
 1. elapsed = (now - last) mod 2^32, which is the time since the session's
    last update by a header or a refresh however long the session was idle,
-   because the refresh below keeps last less than 2^32 units behind now;
+   because the refresh below keeps last less than 2^32 units behind now
+   within the limits that it gives;
    Tc1 = min(Tc + (CIR * elapsed) / 16, CBS); Tp1 = min(Tp + (PIR *
    elapsed) / 16, PBS), with integer division and CBS and PBS in 1/64 byte;
    last = now. The refill is exact for every elapsed time, so a bucket is
@@ -547,7 +548,8 @@ word 0 of the session in a cycle in which the pipe neither reads nor writes
 that session's bank pair, so it takes no issue slot from headers or window
 commands, and it ends two cycles later unless it has to write. An idle slice
 refreshes every session within 34,400 clk cycles with two pipes and 68,700
-with one.
+with one when no session needs a write, and within 35,400 and 70,700 when
+every session does.
 
 The refresh compares the top eight bits of now and last. When now's are
 ahead by more than 128 (mod 256), which happens only while last lies more
@@ -560,8 +562,10 @@ result and counts nothing. A header after a refresh therefore gets exactly
 the tokens that it would have got without it. A window read of word 0 can
 show a refresh's update.
 
-An operation of the session that is in flight when the refresh reads, or
-that issues before the refresh writes, cancels the write. A header brings
+An operation of the session that is in flight at the refresh's probe, or
+that issues after it and before the refresh writes, cancels the write. A
+window write of word 0 sets last as written, and a last written more than
+2^31 units behind now is not mended. A header brings
 last up to date itself, and after a window command the session is refreshed
 on its next turn.
 
@@ -572,7 +576,9 @@ every two cycles. A refresh that has been due while bit 18 of now changed
 twice (2^22 to 2^23 cycles) therefore holds the headers back until it ends,
 which costs at most four header slots. While a window command waits, the
 refresh holds nothing, and headers and the command issue as usual until the
-command has gone. A pass over a pipe's sessions
+command has gone, so with a command the hold can cost seven. A refresh that
+writes also needs two adjacent idle cycles of its pair, which some orders of
+headers in both pairs never leave, and it is then forced as well. A pass over a pipe's sessions
 thus takes less than 2^28 + 2^12 time units with two pipes and 2^29 + 2^13
 with one, and unless window commands cancel two refreshes of a session in a
 row, last is never more than 2^31 + 2^30 + 2^25 units behind now. A session

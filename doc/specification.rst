@@ -274,10 +274,12 @@ carries the session's state and a later write of the refresh would undo it.
 A header brings last up to date itself, and a session left stale by a window
 command is refreshed on its next turn.
 
-With headers spread over both bank pairs, a pipe at its peak leaves each pair
-idle in about half its cycles, and a refresh ends within a few cycles of being
-due. A pipe whose operations all go to one bank pair leaves that pair no idle
-cycle at one header every two cycles, so a refresh that has been due while
+With headers spread at random over the bank pairs, a pipe at its peak leaves
+each pair idle in about half its cycles, and a refresh ends within a few
+cycles of being due. A refresh that writes needs two adjacent idle cycles of
+its pair, which some orders of headers never leave (three in one pair and
+four in the other, repeated), and a pipe whose operations all go to one bank
+pair leaves that pair no idle cycle at all. So a refresh that has been due while
 bit 18 of now changed twice (2^22 to 2^23 cycles) holds the headers back until
 it ends, while the write-backs already in flight drain. A pass over a pipe's sessions therefore takes less than 2^28 + 2^12
 time units with two pipes and 2^29 + 2^13 with one, and last lags now by
@@ -291,9 +293,12 @@ A slice is rated at three quarters of the engine's traffic with two pipes and
 three eighths with one. That is three quarters of its pipes' peak, and the
 rest covers uneven loading of its two pipes by sessions. Full rate holds
 while no pipe is offered more than one header in any two cycles. The refresh
-of idle sessions takes no issue slot from it, except in a pipe whose headers
-have all gone to one bank pair for 2^22 to 2^23 cycles, where a refresh takes up to
-four. With the pipe of each header drawn at random, a slice at three quarters takes about
+of idle sessions takes no issue slot from it, except where a pipe leaves a
+stale session's bank pair no two adjacent idle cycles for 2^22 to 2^23
+cycles, as all its headers in one pair do, and so do some orders of headers
+in both. There a forced refresh takes up to four slots, or seven if a window
+command waits, and the slots are not made up (design review, rows R-25 and
+R-26). With the pipe of each header drawn at random, a slice at three quarters takes about
 0.96 of full rate (0.94 to 0.97 in the testbench's workload test with
 ``+random_pipe``, seeds 1 to 8). Each pipe has a queue behind the lookup. A full
 queue stops the lookup front end, which stops returning credits.
@@ -417,7 +422,9 @@ contention, for the farthest slice.
      - 24
 
 The session refresh uses only cycles in which a pipe leaves the bank pair
-idle, so it adds no cycle to a header (section Session pipes).
+idle, so it adds no cycle to a header unless it is forced (section Session
+pipes). A forced refresh can hold a header for up to 8 cycles, which would
+take it to 32 cycles (design review, row R-26).
 
 The limit is 27. The plan had 22 cycles. The two cycles of the refill
 product are the first entry taken from the five spare cycles, which are kept

@@ -165,4 +165,11 @@ made again on the mended database with the TT row added to the pending list.
 The mutants that survive on F17 are five of the refresh's own terms and one
 of the lookup's (11, 13, 90, 93, 96 in the pipe, 100 in the lookup). The
 sign-off's bench runs no refresh case, because those steer the pipe from
-outside, and whether ``make bench-idle`` catches each of them was not run.
+outside. Each pipe mutant was applied to a copy of the pipe and run through
+``make bench-idle``'s three cases: with the change in both pipes each is
+caught (13 and 93 by all three runs, 90 by the refresh and sustained cases,
+11 and 96 by RF-5's forced refresh). With the change in the named pipe
+alone, survivor 11 (pipe 0, the forced wait never counts) is caught by
+none, because the forced case runs in pipe 1. Survivor 100 lets the lookup
+write an uplink entry for a commit's second beat that arrives with no first
+beat, which the dispatch rules never send, and no bench run catches it.
