@@ -173,3 +173,48 @@ alone, survivor 11 (pipe 0, the forced wait never counts) is caught by
 none, because the forced case runs in pipe 1. Survivor 100 lets the lookup
 write an uplink entry for a commit's second beat that arrives with no first
 beat, which the dispatch rules never send, and no bench run catches it.
+
+Run F18: the top on F17's slices
+--------------------------------
+
+The top was laid out again by ``make`` on the views of F17 and F15 with the
+tag pool's change (commit d271bda). Its flow ends at +0.26 ps setup at SS
+and +10.15 ps hold at FF with no router marker, on a 960.9 um by 460.1 um
+die (442,080 um2).
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 3577 s
+         fail rule/M4.S.2: 48 of 'Min. horizontal spacing between M4 : 40nm' at (392.93, 147.53) in gtpu_top, ... stock blocks have none
+   OPEN  electrical   7 of 13 items passed, 3586 s
+         fail slew/func/SS: 1715 pins over; worst header_turn_2180/A 0.6187 ns (at most 0.32) [open]
+   FAIL  slack        39 of 42 items passed, 3589 s
+         fail min_period/func/TT: -0.010924 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss, by 0.0437 ns in all
+         fail setup/func/SS: -0.023246 ns (at least 0), u_ingress.in_data_q[704]$_DFF_P_/QN to u_header_station.header_data_q[704]$_DFF_P_/D; 39 of 36940 endpoints miss, by 0.3013 ns in all [open]
+         fail min_period/func/SS: -0.074692 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss, by 0.2988 ns in all [open]
+   OPEN  ir           0 of 2 items passed, 6536 s
+
+The header crossings miss by 23.2 ps on 37 ends, against 59.1 ps on about
+105 on F16. The tag pool's count flags now meet, but hdr_in_valid still
+misses into two other registers of the accept term, reserved_q[0] by 18.9 ps
+and ready_q by 8.6 ps, which the flow had met. Item 3 of the pass is
+therefore not done.
+
+The slices' timing views give their TT miss as a minimum period 10.9 ps
+over the clock, which no pending row named when the run started. The deck
+found 48 M4 spacing markers inside the slices' layout, along the pin edge of
+the uplink ways at the slice's x = 72.6 um, in every copy that its windows
+reached. The slice's own sign-off had run its deck on 115 of 575 windows
+and reached none of them, and the router reported no marker there. Both got
+pending rows after the run. The static drop reads the partitions' centre
+nodes as on F16 (28.9% of VDD, 33.1% of VSS), the row with a reason that
+starts with "tool:".
+
+The levels check failed because the partition's sign-off of run F15 is older
+than this pass's changes of the slice's and the top's RTL, which the
+partition's engine bench runs. Its layout did not change, and its sign-off
+was not run again in this pass. The run took 2 h 0 min.
+
+.. code-block:: text
+
+   SIGNOFF FAIL gtpu_top (not signed off): 24 passed; failed: drc, slack, levels; open: ir, electrical

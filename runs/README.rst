@@ -831,3 +831,18 @@ runs are the other files in this folder, and excerpts of reports stand in
      - all edges with free tracks
      - 0
      - 62.5%, 62,861 cells, SLVT 19.1%, die 54,603 um2, drop 0.73%
+   * - F18
+     - gtpu_top
+     - 4e44299
+     - routed by make on F17's and F15's views with the tag pool's change,
+       GDS, hand-off; whole sign-off SIGNOFF FAIL (24 passed; failed: drc
+       with 48 M4 spacing markers inside the slices' layout, slack with the
+       slices' minimum period at TT, levels with the partition's sign-off
+       older than the RTL; open: ir, electrical)
+     - -23.2 (sign-off, 39 ends; +0.26 in the flow)
+     - -301 (sign-off)
+     - +2.1 (FF, sign-off), +10.15 (FF, flow)
+     - all edges with free tracks
+     - 0
+     - 442,080 um2 die, SLVT 22.8%, engine 17.8%, power 961.4 mW with the
+       partitions

@@ -59,7 +59,7 @@ gtpu_slice,timed_endpoints,60138
 gtpu_slice,wire_length_um,878930
 gtpu_top,bench_half_switch_faults,0
 gtpu_top,bench_hot_slice_share,0.75
-gtpu_top,bench_latency_cycles,25
+gtpu_top,bench_latency_cycles,24
 gtpu_top,bench_latency_slice0_downlink_cycles,24
 gtpu_top,bench_latency_slice0_uplink_cycles,24
 gtpu_top,bench_latency_slice1_downlink_cycles,24
@@ -67,23 +67,23 @@ gtpu_top,bench_latency_slice1_uplink_cycles,24
 gtpu_top,bench_latency_slice2_downlink_cycles,24
 gtpu_top,bench_latency_slice2_uplink_cycles,24
 gtpu_top,bench_latency_slice3_downlink_cycles,24
-gtpu_top,bench_latency_slice3_uplink_cycles,25
+gtpu_top,bench_latency_slice3_uplink_cycles,24
 gtpu_top,bench_marker_order_faults,0
 gtpu_top,bench_peak_slice_share,1
 gtpu_top,bench_peak_throughput_gpps,1.4706
 gtpu_top,bench_switch_end_markers,14
-gtpu_top,bench_switch_headers_across_commits,108
+gtpu_top,bench_switch_headers_across_commits,107
 gtpu_top,bench_throughput_gpps,1.4706
-gtpu_top,cell_area_um2,13568.7
-gtpu_top,core_area_um2,440051
-gtpu_top,die_area_um2,441583
+gtpu_top,cell_area_um2,12609.1
+gtpu_top,core_area_um2,440546
+gtpu_top,die_area_um2,442080
 gtpu_top,excepted_endpoints,40
 gtpu_top,exceptions,8
-gtpu_top,hold_slack_ns,0.005923
+gtpu_top,hold_slack_ns,0.002124
 gtpu_top,max_delays_ns,10.68
 gtpu_top,period_ns,0.68
-gtpu_top,power_mw,961.798
-gtpu_top,setup_slack_ns,-0.05912
-gtpu_top,synth_cells,42695
+gtpu_top,power_mw,961.392
+gtpu_top,setup_slack_ns,-0.023246
+gtpu_top,synth_cells,42498
 gtpu_top,timed_endpoints,76178
-gtpu_top,wire_length_um,2.00544e+06
+gtpu_top,wire_length_um,1.98795e+06

@@ -8,85 +8,78 @@ One engine holds 3,072 sessions and takes one header per cycle at 1.47 GHz.
 It is built on ASAP7 as four hardened slices, one hardened encapsulation
 partition and the top, with 93 SRAM macros.
 
-![Routed top, run F16](runs/pictures/gtpu_top_routed.png)
+![Routed top, run F18](runs/pictures/gtpu_top_routed.png)
 
 The design is **not signed off**. The figures below come from the
-databases that `make` builds from commit 3f574e4 and later: the slice of
-run F14, the encapsulation partition of run F15 and the top of run F16.
-Every level is routed to GDS with no router marker.
+databases that `make` builds from the main branch: the slice of run F17,
+the encapsulation partition of run F15 and the top of run F18, built on
+them. Every level is routed to GDS with no router marker.
 
-- gtpu_slice: **SIGNOFF OPEN** in its whole sign-off run (F14): 27 checks
-  pass and setup at SS misses by 24.3 ps on 80 ends, at 62.1% utilization
-  and a 54,530 um2 die against the 54,700 um2 goal. Run F11, before the
-  session pipes refreshed idle sessions, passed.
+- gtpu_slice: **SIGNOFF OPEN** in its whole sign-off run (F17): 27 checks
+  pass, and setup misses by 91.8 ps at SS on 132 ends and by 15.9 ps at TT
+  on 5 ends (both listed). The die is 54,603 um2 against the 54,700 um2
+  goal at 62.5% utilization. The slice passed on run F11, before the
+  session pipes refreshed idle sessions.
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run (F15), at 62.5%
-  utilization and a 29,002 um2 die against 29,400 um2.
-- gtpu_top: **SIGNOFF FAIL** in its whole sign-off run (F16): 25 checks
-  pass, DRC and LVS among them. Setup at SS misses by 59.1 ps on 108 ends,
-  all but one on the header's slice crossings, and the slew limit at
-  1,767 pins on the same crossings (both listed). The slices' clock pins
-  read a minimum period 31.8 ps over the clock, which is the slice's own
-  miss. The static drop reads 28.9% of VDD and 32.7% of VSS at the
-  partitions' centres, where the analysis draws each copy's whole current
-  from one node; the drop of the grid with the partitions' current is not
-  measured. The rows of those two failures were added to the pending list
-  after the run, which took 1 h 50 min. Hold passes in every mode and
-  corner, and the die (441,583 um2) is under the 445,000 um2 goal.
+  utilization and a 29,002 um2 die against 29,400 um2. Its layout is
+  unchanged, but its sign-off was not run again on this pass's RTL, whose
+  engine bench it runs.
+- gtpu_top: **SIGNOFF FAIL** in its whole sign-off run (F18): 24 checks
+  pass, LVS, routing and hold among them. It failed on DRC (48 M4 spacing
+  markers inside the slices' layout, along the uplink ways' pin edge), on
+  the slices' minimum period at TT (their own TT miss) and on levels,
+  because the partition's sign-off (F15) is older than this pass's RTL;
+  those got pending rows or stay open after the run. Open: setup at SS
+  (-23.2 ps on 39 ends, 37 on the header's slice crossings and 2 from
+  hdr_in_valid into the ingress's accept registers), the slices' minimum
+  period at SS, slew on the header crossings (1,715 pins) and the static
+  drop at the partitions' centre nodes. The die (442,080 um2) is under the
+  445,000 um2 goal.
+
+Each session pipe refreshes its idle sessions in cycles in which it leaves
+their bank pair idle, so the meter's 32-bit elapsed time does not wrap and a
+pipe keeps one header every two cycles while its headers leave a pair two
+adjacent idle cycles. A review of this refresh (design review, rows R-25 to
+R-28) found orders of headers that leave none, where a forced refresh costs
+slots and up to 8 cycles of latency, and window traffic that can cancel a
+session's refresh every time; these stay open. The
+header's two slice crossings need a repeater inside every slice, which is
+an architecture change that is not made (run record of the header crossings
+and wide wires). Each miss is listed with its figure in the pending list.
+The RTL is frozen at the commit named in the specification, section RTL
+freeze.
 
 Release 1.0 is commit ea2313d. It records the release runs
 (`signoff run --release`) on the databases of that time: the slice of run
 F1 (60% utilization, SIGNOFF FAIL on its die goal), F2 (PASS) and the top of
-run F7 (FAIL on the open items). No release run was made on F14, F15 or
-F16.
-
-This pass mended four faults that bench tests showed, each with its test
-(run record of the fault pass): hdr_in_ready and the AXI4-Lite readies
-close as rst_n asserts, the partition's window ignores address bits 1:0, a
-read that has waited while a write was answered goes before the next
-write, and each session pipe refreshes idle sessions so that the meter's
-32-bit elapsed time never wraps. The refresh issues only into an empty
-pipe and writes back only where the last update lies 2^31 time units or
-more back. Its logic sits beside the slice's context banks, where the
-slice's routing is tightest at 62%; of the synthesis draws laid out, one
-routed clean, and it ends 24.3 ps short of setup. The AXI4-Lite and irq
-budgets count from clk_axi_out at its pin, the top's static drop gives each
-hardened copy its own run's power, and the top's electrical pending row
-covers only slew.
-
-The header's two slice crossings remain. No minimum-width stage spans a
-slice at the slew limit, and the sign-off's extraction gives a wider wire
-the minimum-width resistance (run record of the header crossings and wide
-wires). Only a repeater inside every slice would split them, and that is
-an architecture change that is not made. Each miss is listed with its
-figure in the pending list. The RTL is frozen at the commit named in the
-specification, section RTL freeze.
+run F7 (FAIL on the open items). No release run was made since.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input to output | at most 27 cycles | 25 cycles at most (24 on every slice and direction but slice 3 uplink), also on the final netlists | bench test=latency |
+| Latency, input to output | at most 27 cycles | 24 cycles on every slice and direction, also on the final netlists; a refresh adds none unless it is forced, and a forced one can add 8 (design review, R-26) | bench test=latency, sign-off bench and gatesim of F17 |
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload |
-| One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn | bench test=peak |
+| One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn; 200,000 headers in 200,000 cycles on one slice with no stalled cycle | bench test=peak, `make bench-idle` test=sustain |
 | Path switch order | end marker first, no half switch | 0 order faults, 0 half-switch faults | bench test=switch, test=counterexamples |
-| Setup at SS, sign-off | 0 ps | slice -24.3 (80 ends, the window's response path; -31.8 in the flow), partition +14.3, top -59.1 (108 ends: about 105 on the header's slice crossings, one header input path at -3.5; -4.7 in the flow) | runs F14, F15, F16 |
-| Hold at FF, sign-off | 0 ps | slice +2.3, partition +7.9, top +5.9 (shift) and +7.2 (functional) | runs F14, F15, F16 |
-| Slice size | about 60,000 cells | 59,922 routed, SESSION_PIPES 2 | run F14 |
+| Setup at SS, sign-off | 0 ps | slice -91.8 (132 ends; -74.69 in the flow) and -15.9 at TT (5 ends), partition +14.3, top -23.2 (39 ends: 37 on the header's slice crossings, and 2 from hdr_in_valid into the ingress's accept registers, -18.9 and -8.6; +0.26 in the flow) | runs F17, F15, F18 |
+| Hold at FF, sign-off | 0 ps | slice +1.9, partition +7.9, top +2.1 (functional and shift) | runs F17, F15, F18 |
+| Slice size | about 60,000 cells | 62,861 routed, SESSION_PIPES 2 | run F17 |
 | Partition size | about 45,000 cells | 48,754 routed | run F15 |
-| Partition utilization | 62% | slice 62.1%, partition 62.5% | runs F14, F15, `make layout-targets` |
-| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,530, partition 29,002, top 441,583 | runs F14, F15, F16 |
-| SLVT share | at most 25% of cells | slice 17.8%, partition 2.2%, top 17.6%, engine 15.8% | `make layout-targets` on F14, F15, F16 |
-| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.74%, partition 0.83%; top not measured with the partitions' current: the sign-off reads 28.9% of VDD and 32.7% of VSS at the partitions' centres, where it draws each copy's current from one node (run record of the fault pass); 1.52% and 0.83% on run F13 with the partitions at no power | runs F14, F15, F16 |
-| Power at SS | | slice 174.2 mW, partition 227.5 mW, top 37.6 mW of its own cells; engine 961.8 mW in the top's sign-off, each copy at its own run's power (memories at their Liberty powers, an estimate) | runs F14, F15, F16 |
-| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; DRC (903 windows, 397,239 markers in 17 stock-block rules) and LVS pass on the top | runs F14, F15, F16 |
-| Mutants | 26 of 30 and 14 of 20 | slice 28/30 and 19/20, partition 26/30 (25/30 by the engine's bench alone) and 18/20, top 27/30 and 19/20 | sign-off mutants groups |
-| Equivalence of the last netlists | proved | `make equiv` proves all three levels on F14, F15 and F16; rtl and equiv of the sign-off pass at every level | runs F14, F15, F16 |
-| Flat timing, extracted, SS and FF | met | misses SS functional setup by 31.8 ps on 113 ends, all inside the slices (the slice's own miss); FF hold +10.05 ps in both modes; SS shift met; every partition interface and port path met | run F16, `make flat-timing` |
-| Port registers' clock window | -12 to +13 ps of the mean at FF | -8.6 to +9.6 ps; partitions' registers within 10.8 ps of the top's mean | run F16, `make layout-targets` |
-| Scan shift through every chain | every chain | passes, chains of 10,258 to 10,554 flops | run F16, `make scan-sim` |
-| Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` |
-| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (273 and 287 um against 180 um on M6) and configuration station to station (147 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F16, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases (F14, F15, F16), `make handoff-check` passes (manifest of commit 5149443 on a clean tree) | run F16 |
+| Partition utilization | 62% | slice 62.5%, partition 62.5% | runs F17, F15, `make layout-targets` |
+| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,603, partition 29,002, top 442,080 | runs F17, F15, F18 |
+| SLVT share | at most 25% of cells | slice 19.1%, partition 2.2%, top 22.8%, engine 17.8% | `make layout-targets` on F17, F15, F18 |
+| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73%, partition 0.83%; top not measured with the partitions' current: the sign-off reads 28.9% of VDD and 33.1% of VSS at the partitions' centres, where it draws each copy's current from one node (listed with a reason that starts with tool:); 1.52% and 0.83% on run F13 with the partitions at no power | runs F17, F15, F18 |
+| Power at SS | | slice 174.1 mW, partition 227.5 mW, top 961.4 mW for the engine in its sign-off, each copy at its own run's power (memories at their Liberty powers, an estimate) | runs F17, F15, F18 |
+| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; LVS passes on the top, and DRC fails on 48 M4 spacing markers inside the slices' layout (912 of 4,559 windows; 393,620 markers in 16 stock-block rules not judged) | runs F17, F15, F18 |
+| Mutants | 26 of 30 and 14 of 20 | slice 28/30 and 16/20, partition 26/30 (25/30 by the engine's bench alone) and 18/20, top 27/30 and 17/20 | sign-off mutants groups |
+| Equivalence of the last netlists | proved | `make equiv` proves all three levels on F17, F15 and F18; rtl and equiv of the sign-off pass at every level | runs F17, F15, F18 |
+| Flat timing, extracted, SS and FF | met | misses SS functional setup by 74.69 ps on 451 ends, all inside the slices (the slice's own miss); hold met at both corners in both modes (+10.15 ps at FF); SS shift met; every partition interface and port path met | run F18, `make flat-timing` |
+| Port registers' clock window | -12 to +13 ps of the mean at FF | -8.4 to +16.9 ps (listed) | run F18, `make layout-targets` |
+| Scan shift through every chain | every chain | passes, chains of 10,258 to 10,554 flops | run F18, `make scan-sim` |
+| Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` on F17, F15, F18 |
+| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 4 of 22 hops: both header hops (294 and 288 um against 180 um on M6), configuration station to station (149 um) and result station to the partition (161 um) against 145 um on M2; lengths, stations, exact partition origins and pins on tracks pass | run F18, `make top-check-bus-plan TOP_STAGE=final` |
+| Hand-off views from one database | every view | 27 views from the three final databases (F17, F15, F18), `make handoff-check` passes (manifest of commit 34b045c on a clean tree) | run F18 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -119,8 +112,8 @@ Python 3 with pytest, and Rumur (`make model` only) are also used.
 
 ## Use
 
-    make test          # reference model tests, RTL lint, the bench at every level, and the idle run
-    make bench-idle    # the bench's idle and refresh cases, which set the slices' time base from outside
+    make test          # reference model tests, RTL lint, the bench at every level, and the bench-idle runs
+    make bench-idle    # the bench's idle, refresh and sustained peak cases, which steer the slices from outside
     make mutants       # mutants at every level
     make coverage      # coverage at every level
     make place         # every level to a placed database, with the floorplan checks
@@ -148,22 +141,33 @@ the sign-off command are listed under `LEVEL:CHECK`, and those of the
 project's own checks (flat timing, layout targets, bus plan) under keys
 without a colon. The main open items are:
 
-- The slice's setup at SS (-24.3 ps on 80 ends in its sign-off, F14). The
-  session pipes' refresh adds about 70 flops and their logic beside the
-  context banks, and at 62% only the lightest synthesis draws route; the
-  draw that routed clean ends short of setup. The top's sign-off reads the
-  same miss as a minimum period at the slices' clock pins, and flat timing
-  as -31.8 ps inside the slices.
-- The header's two slice crossings (273 and 287 um between repeaters on
-  run F16), which no minimum-width stage can span at the slew limit. They
-  give all but one of the top's setup ends (-59.1 ps) and all of its
-  1,767 slew pins in the sign-off, and the bus plan check's header misses.
+- The slice's setup: -91.8 ps at SS on 132 ends and -15.9 ps at TT on 5
+  ends in its sign-off (F17). With the refresh that runs beside the issue
+  every synthesis draw is 0.3% to 0.9% larger than F14's, and at 62% within
+  the die goal eleven layouts overflowed or left router markers at the
+  memory columns' back edges. The one that routed clean needed a wider
+  street through the downlink ways, which lengthened the lookup's paths
+  (run record The refresh in idle cycles of its bank pair). The top's
+  sign-off reads the slice's miss as a minimum period at the slices' clock
+  pins, and flat timing as -74.69 ps inside the slices.
+- The header's two slice crossings (294 and 288 um between repeaters on
+  run F18), which no minimum-width stage can span at the slew limit. They
+  give 37 of the top's 39 setup ends (-23.2 ps) and all of its 1,715 slew
+  pins in the sign-off, and the bus plan check's header misses.
+- hdr_in_valid into the ingress's accept registers (reserved_q -18.9 ps,
+  ready_q -8.6 ps at SS in the top's sign-off of F18, +0.26 ps in its
+  flow), after the tag pool's count flags were taken off that path.
+- M4 spacing markers inside the slices' layout along the uplink ways' pin
+  edge (48 in the top's run F18). The slice's own sign-off ran its deck on
+  a fifth of its windows and did not reach them.
   A wider wire is not credited by the sign-off's extraction
   (specification, section Repeater spacing). The fix is a repeater inside
   every slice, an architecture change that is not made.
-- The configuration stations' hop, 2 um over the M2 repeater spacing even
-  with a repeater halfway, because the stations' regions reach 20 um past
-  the crossings.
+- The configuration stations' hop (149 um) and the result station's hop
+  into the partition (161 um), over the 145 um M2 repeater spacing, because
+  the stations' regions reach 20 um past the crossings (run F18).
+- The top's port registers' clock window at FF, -8.4 to +16.9 ps against
+  -12/+13 ps on run F18 (F16 passed at -8.6 to +9.6 ps).
 - The top's static drop with the partitions' current. The sign-off gives
   each copy its own run's power but draws it from one node at the copy's
   centre, where the top has no metal, and the router's analyzer does the
@@ -171,17 +175,19 @@ without a colon. The main open items are:
   at those nodes in the sign-off). The pending row starts with "tool:", and
   no check of the project's own that spreads a copy's current over its
   supply pins stands in for it yet.
+
 Weaknesses known from the work:
 
-- Mutants that still survive are slice 29, 30 and 95, partition 3, 12, 15,
-  21, 90 and 98, and top 4, 24, 26 and 90 (runs F14, F15 and F16). Top 90 holds a pipe's
-  context request on where no header is ready, which repeats the last
-  window command in idle slots; no bench run yet writes a session's
-  context through the window and then counts its traffic before reading it
-  back, which would show it. Slice 29
-  lets the refresh issue into a pipe that is not empty; the idle run's
-  refresh cases catch it (`make bench-idle`), which the sign-off's bench
-  cannot hold, since they set the slice's refresh timer from outside. The
+- Mutants that still survive the sign-off's bench are slice 11, 13, 90,
+  93, 96 and 100 (run F17), partition 3, 12, 15, 21, 90 and 98 (F15), and
+  top 4, 24, 26, 90, 100 and 104 (F18). Top 90, 100 and 104 are terms of
+  the slices' refresh, which the sign-off's bench does not steer, and the
+  refresh cases of `make bench-idle` drive slice 0 only. The five slice survivors in the refresh are
+  caught by `make bench-idle` when the change is in both pipes, but 11 in
+  pipe 0 alone is caught by nothing, since the forced case runs in pipe 1.
+  Slice 100 needs a commit's second dispatch beat without its first, which
+  the dispatch rules never send (run record of the refresh in idle
+  cycles). The
   partition reaches 26 of 30 only with its own bench of the partition
   alone, which catches 28; by the engine's bench alone, which is what a
   release counts, it is 25 of 30. The run record on the bench names what
@@ -202,16 +208,23 @@ Weaknesses known from the work:
 - No run asserts the core reset in each cycle of a COMMIT, whose outcome
   the interface gives (OKAY or SLVERR, and nothing of the commit after the
   sweep).
-- The slice's cell count moves by up to 2,300 cells with the synthesizer's
-  draw at the same area, and at 62% the slice routes clean only with the
-  lighter draws; the synthesis script fixes the slice's draw (run record of
-  the fault pass, section The slice's refresh at 62%).
-- A window write of a session's word 1 that issues within seven cycles
-  after that session's refresh writes back the word 0 from before the
-  refresh, so the session waits for the next pass. The bound on the last
-  update time's lag assumes this does not repeat at every pass.
-- The idle run and the refresh cases drive slice 0 with two session pipes
-  only. The idle run starts its registers at 0: started from unknown values
+- The slice's cell count and area move with the synthesizer's draw, and at
+  62% within the die goal only draw 7 of draws 0 to 15 fits and routes
+  clean; the synthesis script fixes the draw.
+- A window command of a session between its refresh's probe and write
+  cancels the refresh, so the session waits for the next pass. The bound on
+  the last update time's lag assumes this does not happen twice in a row,
+  and periodic window reads can break it (design review, R-27). A forced
+  refresh holds no header while a window command waits.
+- A refresh that writes needs two adjacent idle cycles of its bank pair,
+  which some orders of headers never leave (R-25); the forced refresh then
+  costs up to four slots and 8 cycles of a header's latency (R-26). A
+  window write of word 0 can set a last that the refresh never mends (R-28).
+- The refresh's forced case (a pipe whose headers all go to one bank pair
+  for 2^22 to 2^23 cycles) is covered by steered bench cases only, not by a
+  run of that length.
+- The idle run, the sustained case and the refresh cases drive slice 0
+  with two session pipes only. The idle run starts its registers at 0: started from unknown values
   in the four-state simulator, the bench's AXI4-Lite handshakes stay unknown
   after the resets, on the RTL of 12ad5e3 as now (not investigated; the
   four-state reset simulation of every level passes).
