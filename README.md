@@ -18,7 +18,9 @@ them. Every level is routed to GDS with no router marker.
 - gtpu_slice: **SIGNOFF OPEN** in its whole sign-off run (F17): 27 checks
   pass, and setup misses by 91.8 ps at SS on 132 ends and by 15.9 ps at TT
   on 5 ends (both listed). The die is 54,603 um2 against the 54,700 um2
-  goal at 62.5% utilization. The slice passed on run F11, before the
+  goal at 62.5% utilization. The top's run found 48 M4 spacing markers in
+  the slice's layout that the slice's own deck, run on a fifth of its
+  windows, did not reach (listed). The slice passed on run F11, before the
   session pipes refreshed idle sessions.
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run (F15), at 62.5%
   utilization and a 29,002 um2 die against 29,400 um2. Its layout is
@@ -29,7 +31,7 @@ them. Every level is routed to GDS with no router marker.
   markers inside the slices' layout, along the uplink ways' pin edge), on
   the slices' minimum period at TT (their own TT miss) and on levels,
   because the partition's sign-off (F15) is older than this pass's RTL;
-  those got pending rows or stay open after the run. Open: setup at SS
+  each of those got a pending row after the run. Open: setup at SS
   (-23.2 ps on 39 ends, 37 on the header's slice crossings and 2 from
   hdr_in_valid into the ingress's accept registers), the slices' minimum
   period at SS, slew on the header crossings (1,715 pins) and the static
