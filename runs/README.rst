@@ -846,3 +846,15 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 0
      - 442,080 um2 die, SLVT 22.8%, engine 17.8%, power 961.4 mW with the
        partitions
+   * - F15 again
+     - gtpu_encap
+     - 50ae54c
+     - F15's unchanged database signed off again on this pass's RTL
+       (its engine bench runs the slice and top RTL); SIGNOFF PASS
+       (28 passed)
+     - as F15
+     - as F15
+     - as F15
+     - \-
+     - 0
+     - as F15

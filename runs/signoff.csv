@@ -1,7 +1,7 @@
 name,figure,value
 gtpu_encap,bench_half_switch_faults,0
 gtpu_encap,bench_hot_slice_share,0.75
-gtpu_encap,bench_latency_cycles,25
+gtpu_encap,bench_latency_cycles,24
 gtpu_encap,bench_latency_slice0_downlink_cycles,24
 gtpu_encap,bench_latency_slice0_uplink_cycles,24
 gtpu_encap,bench_latency_slice1_downlink_cycles,24
@@ -9,12 +9,12 @@ gtpu_encap,bench_latency_slice1_uplink_cycles,24
 gtpu_encap,bench_latency_slice2_downlink_cycles,24
 gtpu_encap,bench_latency_slice2_uplink_cycles,24
 gtpu_encap,bench_latency_slice3_downlink_cycles,24
-gtpu_encap,bench_latency_slice3_uplink_cycles,25
+gtpu_encap,bench_latency_slice3_uplink_cycles,24
 gtpu_encap,bench_marker_order_faults,0
 gtpu_encap,bench_peak_slice_share,1
 gtpu_encap,bench_peak_throughput_gpps,1.4706
 gtpu_encap,bench_switch_end_markers,14
-gtpu_encap,bench_switch_headers_across_commits,108
+gtpu_encap,bench_switch_headers_across_commits,107
 gtpu_encap,bench_throughput_gpps,1.4706
 gtpu_encap,cell_area_um2,7469.39
 gtpu_encap,core_area_um2,27518.6
@@ -23,7 +23,7 @@ gtpu_encap,excepted_endpoints,0
 gtpu_encap,exceptions,4
 gtpu_encap,hold_slack_ns,0.007942
 gtpu_encap,period_ns,0.68
-gtpu_encap,power_mw,227.498
+gtpu_encap,power_mw,227.406
 gtpu_encap,setup_slack_ns,0.014338
 gtpu_encap,synth_cells,34416
 gtpu_encap,timed_endpoints,50906

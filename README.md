@@ -24,8 +24,9 @@ them. Every level is routed to GDS with no router marker.
   session pipes refreshed idle sessions.
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run (F15), at 62.5%
   utilization and a 29,002 um2 die against 29,400 um2. Its layout is
-  unchanged, but its sign-off was not run again on this pass's RTL, whose
-  engine bench it runs.
+  unchanged, and its whole sign-off run again on this pass's RTL, whose
+  engine bench it runs, gives SIGNOFF PASS (28 passed) after the top's run
+  F18 had failed its levels check on the older report.
 - gtpu_top: **SIGNOFF FAIL** in its whole sign-off run (F18): 24 checks
   pass, LVS, routing and hold among them. It failed on DRC (48 M4 spacing
   markers inside the slices' layout, along the uplink ways' pin edge), on
