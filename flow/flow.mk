@@ -6,6 +6,13 @@ PARTITIONS := slice encap
 slice_DESIGN := gtpu_slice
 encap_DESIGN := gtpu_encap
 
+# Stages that only the slice runs: its memories' pin edges meet the M5 straps,
+# and its flops take SLVT at the ends of late paths.
+slice_EXTRA_STAGES := power_clearance eco_flops
+
+# $(3) where partition $(1) runs extra stage $(2), else nothing
+extra_stage = $(if $(filter $(2),$($(1)_EXTRA_STAGES)),$(3))
+
 # sources, packages first
 common_RTL := rtl/common/gtpu_pkg.sv $(filter-out rtl/common/gtpu_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
 partition_rtl = $(common_RTL) $(sort $(wildcard rtl/$(1)/*_pkg.sv)) \
@@ -62,17 +69,18 @@ endef
 
 # Layout stage $(2) of partition $(1), which reads the output of stage $(3)
 # and the design's own settings $(4), with any further inputs $(5), and
-# writes build/NAME/$(2)/NAME.odb.
+# writes build/NAME/$(2)/NAME.odb. Its script is flow/$(2).tcl unless $(6)
+# names another.
 define stage_rules
 $(1)_$(2)_DB := $$($(1)_BUILD)/$(2)/$$($(1)_DESIGN).odb
 
 $$($(1)_BUILD)/stamps/$(2).sum: $$($(1)_$(3)_DB) FORCE
-	$$(call content_stamp,$$($(1)_$(3)_DB) flow/$(2).tcl $(FLOW_COMMON) $$($(1)_SDC) \
+	$$(call content_stamp,$$($(1)_$(3)_DB) $(or $(6),flow/$(2).tcl) $(FLOW_COMMON) $$($(1)_SDC) \
 	  $$(addprefix flow/$$($(1)_DESIGN)/,$(4)) $(5),$$(LAYOUT))
 
 $$($(1)_$(2)_DB): $$($(1)_BUILD)/stamps/$(2).sum
 	@mkdir -p $$(@D)
-	$$(call logged,$$($(1)_BUILD)/logs/$(2).log,env $$($(1)_ENV) $$(LAYOUT) flow/$(2).tcl)
+	$$(call logged,$$($(1)_BUILD)/logs/$(2).log,env $$($(1)_ENV) $$(LAYOUT) $(or $(6),flow/$(2).tcl))
 
 $(1)-$(subst _,-,$(2)): $$($(1)_$(2)_DB)
 .PHONY: $(1)-$(subst _,-,$(2))
@@ -137,7 +145,7 @@ $(call synth_rules,$(1))
 $(1)_synth_DB := $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v
 $(call stage_rules,$(1),floorplan,synth,floorplan.tcl floorplan_macros.tcl floorplan_pins.tcl)
 $(call stage_rules,$(1),scan_swap,floorplan,)
-$(call stage_rules,$(1),power,scan_swap,power.tcl)
+$(call stage_rules,$(1),power,scan_swap,power.tcl,$(call extra_stage,$(1),power_clearance,flow/power.tcl),$(call extra_stage,$(1),power_clearance,flow/power_clearance.tcl))
 $(call stage_rules,$(1),global_place,power,place.tcl)
 $(call stage_rules,$(1),scan_stitch,global_place,floorplan.tcl)
 $(call stage_rules,$(1),place,scan_stitch,place.tcl,$(LAYOUT_OPTIONS))
@@ -147,7 +155,8 @@ $(call stage_rules,$(1),detailed_route,global_route,place.tcl,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),antenna,detailed_route,place.tcl,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),fill,antenna,,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),eco,fill,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS) flow/slvt_recovery.tcl)
-$(call eco_pass_rules,$(1),eco_setup1,eco,setup)
+$(if $(call extra_stage,$(1),eco_flops,1),$(call stage_rules,$(1),eco_flops,eco,clock_tree.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS)))
+$(call eco_pass_rules,$(1),eco_setup1,$(or $(call extra_stage,$(1),eco_flops,eco_flops),eco),setup)
 $(call eco_pass_rules,$(1),eco_setup2,eco_setup1,setup)
 $(call eco_pass_rules,$(1),eco_skew,eco_setup2,skew)
 $(call eco_pass_rules,$(1),eco_setup3,eco_skew,setup)
