@@ -8,10 +8,12 @@
 # and a flop whose hold slack at the fast corner would fall below the hold
 # margin keeps its old threshold.
 source flow/load.tcl
-read_db $build/eco/$design.odb
+read_db $build/power_clearance/$design.odb
 set ::clock_tree_built 1
 read_corner_timing
 source $design_dir/clock_tree.tcl
+# The vias that the step before took out carry supply alone, so the ECO's
+# extraction still holds.
 foreach corner $timing_corners { read_spef -corner $corner $build/eco/after.spef }
 
 set slow [lindex $timing_corners 0]

@@ -6,8 +6,8 @@ PARTITIONS := slice encap
 slice_DESIGN := gtpu_slice
 encap_DESIGN := gtpu_encap
 
-# Stages that only the slice runs: its memories' pin edges meet the M5 straps,
-# and its flops take SLVT at the ends of late paths.
+# Stages that only the slice runs on its routed level: the supply vias at its
+# memories' pin edges go, and its flops take SLVT at the ends of late paths.
 slice_EXTRA_STAGES := power_clearance eco_flops
 
 # $(3) where partition $(1) runs extra stage $(2), else nothing
@@ -145,7 +145,7 @@ $(call synth_rules,$(1))
 $(1)_synth_DB := $$($(1)_BUILD)/synth/$$($(1)_DESIGN).v
 $(call stage_rules,$(1),floorplan,synth,floorplan.tcl floorplan_macros.tcl floorplan_pins.tcl)
 $(call stage_rules,$(1),scan_swap,floorplan,)
-$(call stage_rules,$(1),power,scan_swap,power.tcl,$(call extra_stage,$(1),power_clearance,flow/power.tcl),$(call extra_stage,$(1),power_clearance,flow/power_clearance.tcl))
+$(call stage_rules,$(1),power,scan_swap,power.tcl)
 $(call stage_rules,$(1),global_place,power,place.tcl)
 $(call stage_rules,$(1),scan_stitch,global_place,floorplan.tcl)
 $(call stage_rules,$(1),place,scan_stitch,place.tcl,$(LAYOUT_OPTIONS))
@@ -155,7 +155,8 @@ $(call stage_rules,$(1),detailed_route,global_route,place.tcl,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),antenna,detailed_route,place.tcl,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),fill,antenna,,$(LAYOUT_OPTIONS))
 $(call stage_rules,$(1),eco,fill,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS) flow/slvt_recovery.tcl)
-$(if $(call extra_stage,$(1),eco_flops,1),$(call stage_rules,$(1),eco_flops,eco,clock_tree.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS)))
+$(if $(call extra_stage,$(1),power_clearance,1),$(call stage_rules,$(1),power_clearance,eco,))
+$(if $(call extra_stage,$(1),eco_flops,1),$(call stage_rules,$(1),eco_flops,$(or $(call extra_stage,$(1),power_clearance,power_clearance),eco),clock_tree.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS)))
 $(call eco_pass_rules,$(1),eco_setup1,$(or $(call extra_stage,$(1),eco_flops,eco_flops),eco),setup)
 $(call eco_pass_rules,$(1),eco_setup2,eco_setup1,setup)
 $(call eco_pass_rules,$(1),eco_skew,eco_setup2,skew)

@@ -1,12 +1,14 @@
-# Power grid, with the supply vias kept clear of the memories' signal pins
+# Supply vias kept clear of the memories' signal pins, on the routed level
 
 # A memory's M4 supply bars end 51 nm inside its pin edge, 27 nm from the
 # signal pins there. Where an M5 strap crosses that edge, the grid's via onto
 # the bar draws its M4 enclosure within the 40 nm spacing of the pins, which
 # the router does not see because the memory's abstract blocks the area. Such
-# vias are taken out. Each bar still meets the straps that cross the memory
+# vias are taken out once the level is routed, so that placement and routing
+# stay as they were. Each bar still meets the straps that cross the memory
 # further in.
-source flow/power.tcl
+source flow/load.tcl
+read_db $build/eco/$design.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -78,4 +80,5 @@ foreach net [$block getNets] {
 }
 puts "power clearance: $removed supply vias within [expr {double($clearance) / $dbu}] um of $pins memory pins taken out"
 
-write_db $build/power/$design.odb
+file mkdir $build/power_clearance
+write_db $build/power_clearance/$design.odb
