@@ -96,7 +96,10 @@ module gtpu_ingress
   logic                    hold;
   logic                    queue_ok_accept;
   logic                    queue_ok_idle;
-  logic                    ready_next;
+  logic [RESERVE_BITS-1:0] reserved_idle;
+  logic [RESERVE_BITS-1:0] reserved_valid;
+  logic                    ready_idle;
+  logic                    ready_valid;
   logic [1:0]              token_pick;
   logic [TAG_BITS-1:0]     tag_candidate;
   logic                    tag_candidate_valid;
@@ -401,32 +404,33 @@ module gtpu_ingress
     end
   end
 
-  // key queue reservations
+  // Key queue reservations and ready. Both are registered, so each is
+  // computed for both values of the valid input, resets included, and the
+  // input only picks one at the end: its port delay leaves little of the
+  // cycle.
   assign reserved_base = reserved_q - RESERVE_BITS'(released);
-
-  always_ff @(posedge clk) begin
-    if (!reset_q) begin
-      reserved_q <= '0;
-    end else begin
-      reserved_q <= reserved_base + RESERVE_BITS'(accept) + (admit ? RESERVE_BITS'(2) : '0);
-    end
-  end
-
-  // Ready is registered, so it is computed for both outcomes of this cycle's
-  // handshake and the valid input only picks one at the end.
   assign hold = token_state_q == TOKEN_STOP || (token_state_q == TOKEN_IDLE && |token_valid_q);
   assign queue_ok_accept = reserved_base <= RESERVE_TWO_LEFT;
   assign queue_ok_idle = reserved_base <= RESERVE_ONE_LEFT;
-  assign ready_next = engine_ready_q && !hold && (accept ? (queue_ok_accept && tag_second_valid) : (queue_ok_idle && tag_candidate_valid));
+
+  always_comb begin
+    reserved_idle = reserved_base + (admit ? RESERVE_BITS'(2) : '0);
+    reserved_valid = reserved_idle + RESERVE_BITS'(port_ready);
+    if (!reset_q) begin
+      reserved_idle = '0;
+      reserved_valid = '0;
+    end
+  end
 
   // engine_ready_q already holds ready low through the pipelined reset, so only
   // the local synchronizer is needed here.
+  assign ready_idle = port_reset_n && engine_ready_q && !hold && queue_ok_idle && tag_candidate_valid;
+  assign ready_valid = port_reset_n && engine_ready_q && !hold &&
+                       (port_ready ? (queue_ok_accept && tag_second_valid) : (queue_ok_idle && tag_candidate_valid));
+
   always_ff @(posedge clk) begin
-    if (!port_reset_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= ready_next;
-    end
+    reserved_q <= hdr_in_valid ? reserved_valid : reserved_idle;
+    ready_q <= hdr_in_valid ? ready_valid : ready_idle;
   end
 
   // ready_q clears only on the edge after rst_n asserts, so the synchronizer
