@@ -7,8 +7,9 @@ slice_DESIGN := gtpu_slice
 encap_DESIGN := gtpu_encap
 
 # Stages that only the slice runs on its routed level: the supply vias at its
-# memories' pin edges go, and its flops take SLVT at the ends of late paths.
-slice_EXTRA_STAGES := power_clearance eco_flops
+# memories' pin edges go, its flops take SLVT at the ends of late paths, and
+# late ends whose own paths have slack take a later clock.
+slice_EXTRA_STAGES := power_clearance eco_flops eco_clock_delay
 
 # $(3) where partition $(1) runs extra stage $(2), else nothing
 extra_stage = $(if $(filter $(2),$($(1)_EXTRA_STAGES)),$(3))
@@ -161,7 +162,8 @@ $(call eco_pass_rules,$(1),eco_setup1,$(or $(call extra_stage,$(1),eco_flops,eco
 $(call eco_pass_rules,$(1),eco_setup2,eco_setup1,setup)
 $(call eco_pass_rules,$(1),eco_skew,eco_setup2,skew)
 $(call eco_pass_rules,$(1),eco_setup3,eco_skew,setup)
-$(call eco_pass_rules,$(1),eco_scan,eco_setup3,scan)
+$(if $(call extra_stage,$(1),eco_clock_delay,1),$(call stage_rules,$(1),eco_clock_delay,eco_setup3,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS)))
+$(call eco_pass_rules,$(1),eco_scan,$(or $(call extra_stage,$(1),eco_clock_delay,eco_clock_delay),eco_setup3),scan)
 $(call stage_rules,$(1),eco_ports,eco_scan,place.tcl clock_tree.tcl route.tcl,$(LAYOUT_OPTIONS) $(PARTITION_SETTINGS) flow/hold_buffers.tcl)
 $(call stage_rules,$(1),final,eco_ports,,$(LAYOUT_OPTIONS))
 $(call gds_rules,$(1))
