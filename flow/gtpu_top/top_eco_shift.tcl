@@ -14,6 +14,13 @@ set ::env(SDC_FILE) [file join [file dirname $::env(SDC_FILE)] shift.sdc]
 read_corner_timing
 source $design_dir/partitions.tcl
 read_partition_corner_timing
+
+# The header ports have the same hold budget in both modes, from the mean
+# arrival of clk, so the ECO has padded them already. Padded again at the
+# same margin, hdr_in_valid into ready_q went from 8.9 to 20.2 ps of hold at
+# FF and from +13.3 to -14.8 ps of setup at SS (run F20), so their hold
+# paths are left out of this repair.
+set_false_path -hold -from [get_ports {hdr_in_valid hdr_in_data[*] hdr_in_meta[*] hdr_out_ready}]
 source $design_dir/place.tcl
 source $design_dir/clock_tree.tcl
 source $design_dir/route.tcl
