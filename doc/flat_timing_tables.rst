@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F18; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F20; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F18 (ps)
+.. list-table:: gtpu_slice, flat timing of run F20 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,50 +11,50 @@
    * - key_valid, key_data
      - in
      - 460
-     - 129.8, 144.0, 125.7, 162.1
-     - 68.0
+     - 118.4, 154.1, 91.8, 155.5
+     - 74.8
    * - key_credit
      - out
      - 430
-     - 199.7, 30.4, 212.3, 68.6
-     - 106.7
+     - 293.6, 272.0, 345.2, 217.0
+     - 43.1
    * - res_valid, res_data
      - out
      - 430
-     - 16.1, 106.9, 133.0, 131.5
-     - 16.4
+     - 147.9, 123.3, 206.0, 116.3
+     - 52.2
    * - res_credit
      - in
      - 460
-     - 176.7, 117.7, 176.3, 155.4
-     - 117.8
+     - 189.4, 182.2, 165.9, 115.9
+     - 117.0
    * - cfg_req\_
      - in
      - 460
-     - 127.1, 95.4, 135.2, 114.1
-     - 98.2
+     - 138.8, 121.1, 136.9, 122.7
+     - 111.8
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 26.6, 168.3, 59.7, 138.3
-     - 66.0
+     - 23.8, 40.8, 81.5, 41.9
+     - 58.9
    * - rst_n
      - in
      - 460
-     - 154.2, 136.6, 157.5, 155.5
-     - 148.3
+     - 188.2, 132.3, 189.6, 133.8
+     - 144.9
    * - scan_in
      - in
      - 460
-     - 88.4, 104.9, 74.9, 32.2
-     - 28.6
+     - 122.0, 76.5, 61.7, 94.6
+     - 21.3
    * - scan_out
      - out
      - 430
-     - 104.9, 74.9, 32.2, 30.5
-     - 148.7
+     - 76.5, 61.7, 94.6, 49.2
+     - 168.7
 
-.. list-table:: gtpu_encap, flat timing of run F18 (ps)
+.. list-table:: gtpu_encap, flat timing of run F20 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,57 +65,57 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 87.0
-     - 131.8
+     - 53.5
+     - 144.6
    * - res0\_ to res3\_ valid and data
      - in
      - 460
-     - 79.0, 106.9, 92.1, 131.5
-     - 49.9
+     - 98.4, 123.3, 112.5, 116.3
+     - 61.4
    * - res0_credit to res3_credit
      - out
      - 430
-     - 35.9, 117.7, 50.5, 155.4
-     - 137.6
+     - 68.7, 182.2, 57.4, 115.9
+     - 133.2
    * - hout_valid, hout_data
      - out
      - 430
-     - 89.1
-     - 39.6
+     - 69.3
+     - 41.3
    * - hout_credit
      - in
      - 460
-     - 356.6
-     - 51.2
+     - 346.9
+     - 50.2
    * - tag_valid, tag_id
      - out
      - 430
-     - 80.3
-     - 155.8
+     - 68.5
+     - 166.3
    * - cfg_req\_
      - in
      - 460
-     - 185.0
-     - 100.2
+     - 160.0
+     - 100.0
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 60.6
-     - 73.8
+     - 85.0
+     - 78.8
    * - rst_n
      - in
      - 460
-     - 229.3
-     - 133.2
+     - 174.4
+     - 154.9
    * - scan_in
      - in
      - 460
-     - 30.5
-     - 183.8
+     - 49.2
+     - 181.2
    * - scan_out
      - out
      - 430
-     - 217.6
-     - 74.3
+     - 257.6
+     - 82.3
 
-In shift mode every path through these pins meets setup by at least 7544.4 ps and hold by at least 66.5 ps at SS and 16.4 ps at FF.
+In shift mode every path through these pins meets setup by at least 7577.9 ps and hold by at least 61.6 ps at SS and 21.3 ps at FF.

@@ -501,7 +501,7 @@ the built outline gives the row 128 um or more.
 
 The outline follows the partitions' real sizes. The routed slice is
 239.9 um by 219.2 um, in a 244.2 um by 223.6 um die (54,603 um2 against the
-54,700 um2 goal, run F17), with the netlist placed at 60.25% of the core. A
+54,700 um2 goal, runs F17 and F19), with the netlist placed at 60.25% of the core. A
 narrower core at 62%
 crowds the streets between stacked memories, and global routing then leads
 the wires that cross the memory columns round, so setup missed by 132 ps (run record Slice at 62%
@@ -535,6 +535,18 @@ the downlink ways' street is 12 um and the uplink ways' middle street opens
 into it along its whole height. With 6 um the two met at a corner, which
 held up to 135 router markers (run record The refresh in idle cycles of its
 bank pair).
+
+Those detours make the lookup's and the window's paths long, but most of the
+registers and memories that end them have slack on their own paths out.
+After the routed ECO the slice therefore gives the flops at both ends of a
+late path their SLVT twin, and then clocks each late end whose paths out
+keep 15 ps later by a buffer in front of its clock pin, in rounds, while its
+paths in keep the hold margin at FF. Port registers move only while they stay
+within 20 ps of the registers' mean arrival, from which the port budgets
+count. On run F19 this took setup at SS from -74.69 to -8.27 ps in the flow
+and from -91.8 to -25.1 ps in sign-off (run record The routed slice's later
+clocks). The same stage list takes out the supply vias at the memories' pin
+edges, whose M4 enclosure came within 27 nm of the signal pins' wires there.
 
 The partition's park is placed in two rows of four columns, two register files
 high, with a 21 um band of logic between the rows. Columns pair back to back
@@ -1275,9 +1287,11 @@ are 359 to 372 um.
 SLVT cells are at most 25% of each level's cells. Repair takes them where
 they gain, and at the end of the routed ECO a recovery pass swaps every
 SLVT logic cell whose paths keep the ECO's margins to the RVT or LVT cell of
-the same footprint. The routed slice has 17.8% SLVT cells (run F14), the
-partition 2.2% (run F15) and the top 17.6% (run F16), and the engine, with
-four slices, 15.8% (``make layout-targets`` on those runs).
+the same footprint. Repair never resizes a scan flop, so the slice's flops at
+the ends of late paths take SLVT in a step of their own (section Floorplan).
+The routed slice has 19.2% SLVT cells (run F19), the partition 2.2% (run
+F15) and the top 21.4% (run F20), and the engine, with four slices, 17.5%
+(``make layout-targets`` on those runs).
 
 RTL freeze
 ----------

@@ -858,3 +858,50 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - as F15
+   * - T1, T2
+     - gtpu_slice
+     - f502d5f (T1), a trial branch of RTL (T2)
+     - T1: F17 with the memories' pin-edge supply vias taken out before
+       placement; T2: the lookup's memory ports from registers alone, sweep
+       and time copies (cells +0.55%, die 54,893 um2 over the goal)
+     - \-
+     - \-
+     - \-
+     - T1 2, T2 short of tracks at the downlink-uplink street corner
+     - \-
+     - \-
+   * - t1b, t1d, t1e
+     - gtpu_slice
+     - 5b030b1's stage, settings as named in the run record
+     - F17's routed ECO with SLVT flops and later clocks: port registers on
+       the tree (t1b), every end under 20 ps late (t1d), wires judged 1.3
+       times (t1e)
+     - -15.08, -31.68, -23.21 (flow)
+     - -45, -370, -284 (flow)
+     - +4.1, +0.8, +3.2 (FF, flow)
+     - as F17
+     - 0
+     - as F17
+   * - F19
+     - gtpu_slice
+     - 5b030b1 (draw 7, F17's placement and routing)
+     - F17's routed ECO, supply vias off the uplink ways' pin edge, SLVT
+       flops and later clocks at late ends, further passes, views; whole
+       sign-off SIGNOFF OPEN (27 passed, open: setup at SS)
+     - -25.1 (sign-off, 10 ends), +30.0 (TT), -8.27 (flow, 12 ends)
+     - -48 (sign-off)
+     - +4.4 (FF, sign-off), +4.07 (flow)
+     - all edges with free tracks
+     - 0
+     - 62.5%, 62,988 cells, SLVT 19.2%, die 54,603 um2, drop 0.73%
+   * - F15 again (2)
+     - gtpu_encap
+     - 9aba3d6
+     - F15's unchanged database signed off again after the ingress change;
+       SIGNOFF PASS (28 passed)
+     - as F15
+     - as F15
+     - as F15
+     - \-
+     - 0
+     - as F15
