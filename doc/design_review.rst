@@ -303,7 +303,8 @@ its sign-off or bus plan miss, if any, in the pending list.
      - medium
      - open, with R-25; the specification's latency and rates sections state
        it
-     - RF-5 (four slots lost, headers resume); no run of 2^22 cycles
+     - RF-5 and RF-7, in pipes 1 and 0 (four slots lost, headers resume);
+       no run of 2^22 cycles
    * - R-27
      - a window read of a stale session's word 1 every 2 ms, in R-25's
        traffic, cancels each of its refreshes, so last falls 2^32 units

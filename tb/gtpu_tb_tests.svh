@@ -2743,15 +2743,46 @@ class scenario;
     if (!hit) fail($sformatf("%s: not tried, B's second header never issued at 8", name));
   endtask
 
+  // C stale and in B's pair, and B's headers every second cycle from 0, so
+  // that from 7 on B's issues and write-backs take C's pair in every cycle.
+  // The refresh of C falls due at 8, and the time base moves 2^22 cycles on
+  // at 8 and again at 9, so that bit 18 of now changes twice and the refresh
+  // is forced from 10. No header may issue from then until the refresh has
+  // written C and ended at 17, and B's headers must go on at 18, after four
+  // lost slots.
+  task automatic refresh_forced_hold(string name, session_info_t b, int c, logic [127:0] word, inout logic [31:0] base);
+    logic [127:0] stale;
+    arm_refresh(c, b.session, 8, 0, -1, 8);
+    make_stale(c, word, base, stale);
+    for (int i = 0; i < 16; i++) send(fixed_header(b, 0, 200, 0));
+    wait_refresh(name);
+    wait_idle();
+    void'(refresh_tried(name));
+    if (refresh_anchor_trace.substr(0, 18) != "H@0 H@2 H@4 H@6 H@8") begin
+      fail($sformatf("%s: not tried, B issued '%s', not every second cycle from 0 to 8", name, refresh_anchor_trace));
+    end else begin
+      expect_steps(name, "forced@10 probe@10 read@14 read@16 write@17 end@17");
+      if (anchor_headers_between(10, 17) > 0)
+        fail($sformatf("%s: a header issued while the forced refresh ran", name));
+      if (anchor_headers_between(18, 18) != 1)
+        fail($sformatf("%s: B's held headers did not go on at 18", name));
+    end
+    check_word0(name, c, refresh_writes > 0 ? aged_word(stale) : stale);
+    if (refresh_writes > 0) sessions[0][c].set_meter(aged_word(stale));
+  endtask
+
   // Sessions A and B of slice 0 take headers and lie in the two bank pairs of
-  // pipe 1. C takes none and lies in B's pair. The responder holds every
-  // other refresh of the pipe off while a case runs. A stale session has its
-  // last update 2^31 + 2^25 units back when a case starts, so its refresh
-  // must write unless it ends early.
+  // pipe 1. C takes none and lies in B's pair. D and E take the roles of B
+  // and C in pair 0 of pipe 0. The responder holds every other refresh of
+  // the pipe off while a case runs. A stale session has its last update
+  // 2^31 + 2^25 units back when a case starts, so its refresh must write
+  // unless it ends early.
   task automatic test_refresh();
     session_info_t a;
     session_info_t b;
     session_info_t c;
+    session_info_t d;
+    session_info_t e;
     longint size = reference::bucket_size(14);
     logic [127:0] full = reference::meter_word(size, size, 0, 0, 0, 14, 14);
     logic [127:0] rated = reference::meter_word(0, 5000, 0, 1, 1, 9, 15);
@@ -2772,6 +2803,9 @@ class scenario;
     install_session(0, 1, 2, 0, b, -1, 3);
     c.slice = 0;
     c.session = free_session(0, 1, 3);
+    install_session(0, 0, 2, 0, d, -1, 0);
+    e.slice = 0;
+    e.session = free_session(0, 0, 0);
 
     // RF-1, CP-9 and CP-8: an operation of the session in flight at the
     // probe ends the refresh at its decision, with no write. H A at 0 and the
@@ -2982,30 +3016,8 @@ class scenario;
     check_context(0, b.session);
 
     // RF-5: a forced refresh holds the headers back until it ends, and the
-    // held headers then issue. B's headers come every second cycle from 0,
-    // so that from 7 on B's issues and write-backs take C's pair in every
-    // cycle. The refresh of C, stale, falls due at 8, and the time base moves
-    // 2^22 cycles on at 8 and again at 9, so that bit 18 of now changes twice
-    // and the refresh is forced from 10. No header may issue from then until
-    // the refresh has written C and ended at 17, and B's headers must go on
-    // at 18, after four lost slots.
-    arm_refresh(c.session, b.session, 8, 0, -1, 8);
-    make_stale(c.session, rated, base, stale);
-    for (int i = 0; i < 16; i++) send(fixed_header(b, 0, 200, 0));
-    wait_refresh("RF-5");
-    wait_idle();
-    void'(refresh_tried("RF-5"));
-    if (refresh_anchor_trace.substr(0, 18) != "H@0 H@2 H@4 H@6 H@8") begin
-      fail($sformatf("RF-5: not tried, B issued '%s', not every second cycle from 0 to 8", refresh_anchor_trace));
-    end else begin
-      expect_steps("RF-5", "forced@10 probe@10 read@14 read@16 write@17 end@17");
-      if (anchor_headers_between(10, 17) > 0)
-        fail("RF-5: a header issued while the forced refresh ran");
-      if (anchor_headers_between(18, 18) != 1)
-        fail("RF-5: B's held headers did not go on at 18");
-    end
-    check_word0("RF-5", c.session, refresh_writes > 0 ? aged_word(stale) : stale);
-    if (refresh_writes > 0) sessions[0][c.session].set_meter(aged_word(stale));
+    // held headers then issue, here in pipe 1 with B as the anchor.
+    refresh_forced_hold("RF-5", b, c.session, rated, base);
 
     // RF-6: a window command still issues while a forced refresh holds the
     // headers back. As in RF-5, with a counter read of B waiting in the pipe
@@ -3052,6 +3064,11 @@ class scenario;
     if (!hit) fail("RF-6: not tried, the read never waited in the pipe as the refresh became forced");
     check_context(0, c.session);
     check_context(0, b.session);
+
+    // RF-7: RF-5 in pipe 0, with D as the anchor and E stale in D's pair.
+    refresh_forced_hold("RF-7", d, e.session, rated, base);
+    check_context(0, e.session);
+    check_context(0, d.session);
   endtask
 
   //--------------------------------------------------------------------------
