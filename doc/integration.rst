@@ -7,14 +7,14 @@ macro, built from four copies of the hardened slice, one hardened
 encapsulation partition and the top's own logic. The ports and registers are
 in the interface document (Conesus-GTPU interface), and the floorplan,
 clocking and budgets in the specification (Conesus-GTPU specification).
-Figures below come from the routed top of run F18 and the routed partitions
-of runs F17 and F15 in the runs table, unless another run is named.
+Figures below come from the routed top of run F20 and the routed partitions
+of runs F19 and F15 in the runs table, unless another run is named.
 
 Placement and pins
 ------------------
 
-The block is L-shaped, 959.796 um by 460.080 um, with the egress traffic
-manager's notch in the northeast corner from x = 575.856 um and
+The block is L-shaped, 960.876 um by 460.080 um, with the egress traffic
+manager's notch in the northeast corner from x = 576.504 um and
 y = 253.260 um. The traffic manager needs its buffer beside our output, so
 the header output row lies on the north-facing edge beneath the notch, and
 the parser abuts the west edge of the north arm, where the header input
@@ -199,7 +199,7 @@ minimum-width M6 and 1.07 ps for M2 at SS with derates, the longest,
 about 100 ps of their 230 ps, so the wire fits every budget in all four
 placements.
 
-Flat timing of runs F17, F15 and F18 (``make flat-timing`` with extracted
+Flat timing of runs F19, F15 and F20 (``make flat-timing`` with extracted
 wires at every level) confirms both sides of every partition interface. The
 figures below are the worst path through each interface's partition pins, in
 ps, as ``make flat-timing`` writes them for each session (file
@@ -208,13 +208,15 @@ written from those files by ``flow/interface_tables.py``.
 
 .. include:: flat_timing_tables.rst
 
-Every interface meets setup at SS and hold at FF in both modes, and so does
-every path from or to the engine's ports. The whole flat run meets hold at
-both corners in both modes (+10.15 ps at FF) and setup at SS in shift mode,
-but misses functional setup at SS by 74.69 ps on 451 ends, all inside the
-slices. This is the slice's own miss. Its flow ends 74.69 ps short at SS, and
-its sign-off reads -91.8 ps on 132 ends (run F17). The top's own flow meets
-setup at SS by 0.26 ps.
+Every interface meets setup at SS and hold at FF in both modes. The whole
+flat run meets hold at both corners in both modes (+5.62 ps at FF in shift
+mode) and setup at SS in shift mode, but misses functional setup at SS by
+5.65 ps on 372 ends. 344 of them are the top's header input registers,
+which the top's own flow meets by 4.9 ps: flat timing counts the port
+budgets from the mean clock arrival of every register of the engine, and
+the slices' registers sit 1.9 to 7.4 ps after the top's mean at SS. The
+other 28 are the slice's own miss, seven in each copy. The slice's flow ends
+8.27 ps short at SS, and its sign-off reads -25.1 ps on 10 ends (run F19).
 
 Scan
 ----
@@ -229,7 +231,7 @@ the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
 and shifts at 10 ns, and the functional mode holds both low. The scan shift
 simulation of the routed netlists (``make scan-sim``, on the netlists of runs
-F17, F15 and F18) passes every chain:
+F19, F15 and F20) passes every chain:
 
 .. list-table::
    :header-rows: 1
@@ -287,19 +289,19 @@ between the slices. The slices bring their supply up to M5 straps and the
 partition to M6, and the top drops via stacks onto them. The chip must
 feed VDD and VSS from bumps on the 50 um grid of each rail, over the M9
 straps. The static drop limit of 3% at SS is shared as 2.0% for the top and
-1.0% for each partition. The sign-off runs read 0.73% in the slice (F17) and
+1.0% for each partition. The sign-off runs read 0.73% in the slice (F19) and
 0.83% in the partition (F15). The top's sign-off gives each partition its
 GDS and the power of its own run, but draws each copy's whole current from
 one node at the copy's centre, where the top has no metal, so its reading
-on run F16 (28.9% of VDD, 32.7% of VSS, at those nodes) is not the drop of
+on run F20 (28.9% of VDD, 33.1% of VSS, at those nodes) is not the drop of
 the grid. The top's drop with the partitions' current is therefore not
 known. With the partitions at no power, run F13 read 1.52% of VDD and
 0.83% of VSS.
 
 Power at SS, as each sign-off run's power check reads it with the bench's
-activity, is 174.1 mW for a slice, 227.5 mW for the partition (runs F17 and
-F15) and 37.6 mW for the top's own cells, 961.8 mW for the whole engine
-with each copy at its own run's power (run F16). Every figure that includes a memory is an
+activity, is 174.3 mW for a slice, 227.4 mW for the partition (runs F19 and
+F15) and 961.7 mW for the whole engine with each copy at its own run's power
+(run F20). Every figure that includes a memory is an
 estimate, because the memories' power is only what their Liberty views
 state.
 
@@ -426,7 +428,7 @@ the hand-off with one filler removed from the slice's database):
    ...
    handoff-check: 27 views, 3 databases, 18 files read by sign-off and flat timing, 11 failures: FAIL
 
-On the databases of runs F17, F15 and F18 every view and database matches, and
+On the databases of runs F19, F15 and F20 every view and database matches, and
 the check passes: 27 views from 3 databases, and the 18 files that the
 top's sign-off and flat timing read are the hand-off's own. The views of
 run T2 had been written without the partitions' wires and failed it.

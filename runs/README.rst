@@ -905,3 +905,19 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - 0
      - as F15
+   * - F20
+     - gtpu_top
+     - 52dc433
+     - routed by make on F19's and F15's views with the ingress change and
+       the shift stage leaving the header ports' hold alone, GDS, hand-off;
+       whole sign-off SIGNOFF OPEN (25 passed; open: ir, slack, electrical,
+       levels). A first build, before the shift stage's change, ended the
+       flow at -14.75 ps on hdr_in_valid into ready_q
+     - -69.2 (sign-off, 296 ends, all on the header crossings; +4.85 in the
+       flow)
+     - -5,488 (sign-off)
+     - +4.4 (FF, sign-off), +8.91 (FF, flow)
+     - all edges with free tracks
+     - 0
+     - 442,080 um2 die, SLVT 21.4%, engine 17.5%, power 961.7 mW with the
+       partitions

@@ -8,36 +8,35 @@ One engine holds 3,072 sessions and takes one header per cycle at 1.47 GHz.
 It is built on ASAP7 as four hardened slices, one hardened encapsulation
 partition and the top, with 93 SRAM macros.
 
-![Routed top, run F18](runs/pictures/gtpu_top_routed.png)
+![Routed top, run F20](runs/pictures/gtpu_top_routed.png)
 
 The design is **not signed off**. The figures below come from the
-databases that `make` builds from the main branch: the slice of run F17,
-the encapsulation partition of run F15 and the top of run F18, built on
+databases that `make` builds from the main branch: the slice of run F19,
+the encapsulation partition of run F15 and the top of run F20, built on
 them. Every level is routed to GDS with no router marker.
 
-- gtpu_slice: **SIGNOFF OPEN** in its whole sign-off run (F17): 27 checks
-  pass, and setup misses by 91.8 ps at SS on 132 ends and by 15.9 ps at TT
-  on 5 ends (both listed). The die is 54,603 um2 against the 54,700 um2
-  goal at 62.5% utilization. The top's run found 48 M4 spacing markers in
-  the slice's layout that the slice's own deck, run on a fifth of its
-  windows, did not reach (listed). The slice passed on run F11, before the
-  session pipes refreshed idle sessions.
+- gtpu_slice: **SIGNOFF OPEN** in its whole sign-off run (F19): 27 checks
+  pass, and setup at SS misses by 25.1 ps on 10 ends (listed); TT and FF
+  meet. F19 is F17's placement and routing with three stages after the
+  routed ECO: the supply vias at the memories' pin edges come out, the flops
+  at the ends of late paths take SLVT, and late ends whose own paths have
+  slack take a later clock (run record of the routed slice's later clocks).
+  The die is 54,603 um2 against the 54,700 um2 goal at 62.5% utilization.
+  The slice passed on run F11, before the session pipes refreshed idle
+  sessions.
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run (F15), at 62.5%
   utilization and a 29,002 um2 die against 29,400 um2. Its layout is
   unchanged, and its whole sign-off run again on this pass's RTL, whose
-  engine bench it runs, gives SIGNOFF PASS (28 passed) after the top's run
-  F18 had failed its levels check on the older report.
-- gtpu_top: **SIGNOFF FAIL** in its whole sign-off run (F18): 24 checks
-  pass, LVS, routing and hold among them. It failed on DRC (48 M4 spacing
-  markers inside the slices' layout, along the uplink ways' pin edge), on
-  the slices' minimum period at TT (their own TT miss) and on levels,
-  because the partition's sign-off (F15) is older than this pass's RTL;
-  each of those got a pending row after the run. Open: setup at SS
-  (-23.2 ps on 39 ends, 37 on the header's slice crossings and 2 from
-  hdr_in_valid into the ingress's accept registers), the slices' minimum
-  period at SS, slew on the header crossings (1,715 pins) and the static
-  drop at the partitions' centre nodes. The die (442,080 um2) is under the
-  445,000 um2 goal.
+  engine bench it runs, gives SIGNOFF PASS (28 passed).
+- gtpu_top: **SIGNOFF OPEN** in its whole sign-off run (F20): 25 checks
+  pass, DRC, LVS, routing and hold among them; DRC now covers the slices'
+  uplink pin edges with no marker. Open: setup at SS (-69.2 ps on 296 ends,
+  all on the header's two slice crossings, +4.85 ps in the flow), slew on
+  the same crossings (2,103 pins), the slices' minimum period at SS (their
+  own register miss, 5.3 ps), the static drop at the partitions' centre
+  nodes and the levels check, since the slice's report is OPEN.
+  hdr_in_valid into the ingress's accept registers now meets. The die
+  (442,080 um2) is under the 445,000 um2 goal.
 
 Each session pipe refreshes its idle sessions in cycles in which it leaves
 their bank pair idle, so the meter's 32-bit elapsed time does not wrap and a
@@ -61,28 +60,28 @@ run F7 (FAIL on the open items). No release run was made since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input to output | at most 27 cycles | 24 cycles on every slice and direction, also on the final netlists; a refresh adds none unless it is forced, and a forced one can add 8 (design review, R-26) | bench test=latency, sign-off bench and gatesim of F17 |
+| Latency, input to output | at most 27 cycles | 24 cycles on every slice and direction, also on the final netlists; a refresh adds none unless it is forced, and a forced one can add 8 (design review, R-26) | bench test=latency, sign-off bench and gatesim of F19 |
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn; 200,000 headers in 200,000 cycles on one slice with no stalled cycle | bench test=peak, `make bench-idle` test=sustain |
 | Path switch order | end marker first, no half switch | 0 order faults, 0 half-switch faults | bench test=switch, test=counterexamples |
-| Setup at SS, sign-off | 0 ps | slice -91.8 (132 ends; -74.69 in the flow) and -15.9 at TT (5 ends), partition +14.3, top -23.2 (39 ends: 37 on the header's slice crossings, and 2 from hdr_in_valid into the ingress's accept registers, -18.9 and -8.6; +0.26 in the flow) | runs F17, F15, F18 |
-| Hold at FF, sign-off | 0 ps | slice +1.9, partition +7.9, top +2.1 (functional and shift) | runs F17, F15, F18 |
-| Slice size | about 60,000 cells | 62,861 routed, SESSION_PIPES 2 | run F17 |
+| Setup at SS, sign-off | 0 ps | slice -25.1 (10 ends; -8.27 in the flow), +30.0 at TT; partition +14.3; top -69.2 (296 ends, all on the header's two slice crossings; +4.85 in the flow); hdr_in_valid into the ingress's accept registers meets | runs F19, F15, F20 |
+| Hold at FF, sign-off | 0 ps | slice +4.4, partition +7.9, top +4.4 (functional and shift) | runs F19, F15, F20 |
+| Slice size | about 60,000 cells | 62,988 routed, SESSION_PIPES 2 | run F19 |
 | Partition size | about 45,000 cells | 48,754 routed | run F15 |
-| Partition utilization | 62% | slice 62.5%, partition 62.5% | runs F17, F15, `make layout-targets` |
-| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,603, partition 29,002, top 442,080 | runs F17, F15, F18 |
-| SLVT share | at most 25% of cells | slice 19.1%, partition 2.2%, top 22.8%, engine 17.8% | `make layout-targets` on F17, F15, F18 |
-| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73%, partition 0.83%; top not measured with the partitions' current: the sign-off reads 28.9% of VDD and 33.1% of VSS at the partitions' centres, where it draws each copy's current from one node (listed with a reason that starts with tool:); 1.52% and 0.83% on run F13 with the partitions at no power | runs F17, F15, F18 |
-| Power at SS | | slice 174.1 mW, partition 227.5 mW, top 961.4 mW for the engine in its sign-off, each copy at its own run's power (memories at their Liberty powers, an estimate) | runs F17, F15, F18 |
-| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; LVS passes on the top, and DRC fails on 48 M4 spacing markers inside the slices' layout (912 of 4,559 windows; 393,620 markers in 16 stock-block rules not judged) | runs F17, F15, F18 |
+| Partition utilization | 62% | slice 62.5%, partition 62.5% | runs F19, F15, `make layout-targets` |
+| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,603, partition 29,002, top 442,080 | runs F19, F15, F20 |
+| SLVT share | at most 25% of cells | slice 19.2%, partition 2.2%, top 21.4%, engine 17.5% | `make layout-targets` on F19, F15, F20 |
+| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73%, partition 0.83%; top not measured with the partitions' current: the sign-off reads 28.9% of VDD and 33.1% of VSS at the partitions' centres, where it draws each copy's current from one node (listed with a reason that starts with tool:); 1.52% and 0.83% on run F13 with the partitions at no power | runs F19, F15, F20 |
+| Power at SS | | slice 174.3 mW, partition 227.4 mW, top 961.7 mW for the engine in its sign-off, each copy at its own run's power (memories at their Liberty powers, an estimate) | runs F19, F15, F20 |
+| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; DRC passes on the top (912 of 4,559 windows; 398,716 markers in 15 stock-block rules not judged), and LVS passes | runs F19, F15, F20 |
 | Mutants | 26 of 30 and 14 of 20 | slice 28/30 and 16/20, partition 26/30 (25/30 by the engine's bench alone) and 18/20, top 27/30 and 17/20 | sign-off mutants groups |
-| Equivalence of the last netlists | proved | `make equiv` proves all three levels on F17, F15 and F18; rtl and equiv of the sign-off pass at every level | runs F17, F15, F18 |
-| Flat timing, extracted, SS and FF | met | misses SS functional setup by 74.69 ps on 451 ends, all inside the slices (the slice's own miss); hold met at both corners in both modes (+10.15 ps at FF); SS shift met; every partition interface and port path met | run F18, `make flat-timing` |
-| Port registers' clock window | -12 to +13 ps of the mean at FF | -8.4 to +16.9 ps (listed) | run F18, `make layout-targets` |
-| Scan shift through every chain | every chain | passes, chains of 10,258 to 10,554 flops | run F18, `make scan-sim` |
-| Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` on F17, F15, F18 |
-| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 4 of 22 hops: both header hops (294 and 288 um against 180 um on M6), configuration station to station (149 um) and result station to the partition (161 um) against 145 um on M2; lengths, stations, exact partition origins and pins on tracks pass | run F18, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases (F17, F15, F18), `make handoff-check` passes (manifest of commit 34b045c on a clean tree) | run F18 |
+| Equivalence of the last netlists | proved | `make equiv` proves all three levels on F19, F15 and F20; rtl and equiv of the sign-off pass at every level | runs F19, F15, F20 |
+| Flat timing, extracted, SS and FF | met | misses SS functional setup by 5.65 ps on 372 ends: 344 at the top's header input registers, which the top's own flow meets by 4.9 ps but flat timing counts from the engine's mean clock, which the slices' registers move 2 to 7 ps later, and 28 inside the slices (the slice's own miss); hold met at both corners in both modes (+5.62 ps at FF); SS shift met; every partition interface met | run F20, `make flat-timing` |
+| Port registers' clock window | -12 to +13 ps of the mean at FF | -10.8 to +18.4 ps, the late ends being the header's input registers behind the ingress clock gate (listed) | run F20, `make layout-targets` |
+| Scan shift through every chain | every chain | passes, chains of 10,258 to 10,554 flops | run F20, `make scan-sim` |
+| Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` on F19, F15, F20 |
+| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (273 and 289 um against 180 um on M6) and configuration station to station (150 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F20, `make top-check-bus-plan TOP_STAGE=final` |
+| Hand-off views from one database | every view | 27 views from the three final databases (F19, F15, F20), `make handoff-check` passes (manifest of commit ab0c4fa on a clean tree) | run F20 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -144,33 +143,35 @@ the sign-off command are listed under `LEVEL:CHECK`, and those of the
 project's own checks (flat timing, layout targets, bus plan) under keys
 without a colon. The main open items are:
 
-- The slice's setup: -91.8 ps at SS on 132 ends and -15.9 ps at TT on 5
-  ends in its sign-off (F17). With the refresh that runs beside the issue
-  every synthesis draw is 0.3% to 0.9% larger than F14's, and at 62% within
-  the die goal eleven layouts overflowed or left router markers at the
-  memory columns' back edges. The one that routed clean needed a wider
-  street through the downlink ways, which lengthened the lookup's paths
-  (run record The refresh in idle cycles of its bank pair). The top's
-  sign-off reads the slice's miss as a minimum period at the slices' clock
-  pins, and flat timing as -74.69 ps inside the slices.
-- The header's two slice crossings (294 and 288 um between repeaters on
-  run F18), which no minimum-width stage can span at the slew limit. They
-  give 37 of the top's 39 setup ends (-23.2 ps) and all of its 1,715 slew
-  pins in the sign-off, and the bus plan check's header misses.
-- hdr_in_valid into the ingress's accept registers (reserved_q -18.9 ps,
-  ready_q -8.6 ps at SS in the top's sign-off of F18, +0.26 ps in its
-  flow), after the tag pool's count flags were taken off that path.
-- M4 spacing markers inside the slices' layout along the uplink ways' pin
-  edge (48 in the top's run F18). The slice's own sign-off ran its deck on
-  a fifth of its windows and did not reach them.
-  A wider wire is not credited by the sign-off's extraction
-  (specification, section Repeater spacing). The fix is a repeater inside
-  every slice, an architecture change that is not made.
-- The configuration stations' hop (149 um) and the result station's hop
-  into the partition (161 um), over the 145 um M2 repeater spacing, because
-  the stations' regions reach 20 um past the crossings (run F18).
-- The top's port registers' clock window at FF, -8.4 to +16.9 ps against
-  -12/+13 ps on run F18 (F16 passed at -8.6 to +9.6 ps).
+- The slice's setup: -25.1 ps at SS on 10 ends in its sign-off (F19),
+  -8.27 ps in its flow. The worst, the sweep's row address into u_ul_way0,
+  reads 21 ps worse in sign-off than in the flow, on two long nets; the
+  rest are the window's request registers at their input budget and the
+  downlink ways' ports from the lookup's issue logic. At 62% within the die
+  goal the memory columns make the lookup's and the window's wires run
+  round them, and the routed ECO's later clocks and SLVT flops took the
+  miss from -91.8 ps (F17) to this figure. A change of the lookup's RTL
+  that took the pipes' room flags off the memory ports grew the netlist
+  past the die goal and was not kept (run record of the routed slice's
+  later clocks). The top's sign-off reads the slice's own register miss as
+  a minimum period at the slices' clock pins, 5.3 ps over the clock.
+- The header's two slice crossings (273 and 289 um between repeaters on
+  run F20), which no minimum-width stage can span at the slew limit. They
+  give all 296 of the top's setup ends (-69.2 ps, against -23.2 ps on run
+  F18's layout) and all of its 2,103 slew pins in the sign-off, and the bus
+  plan check's header misses. A wider wire is not credited by the
+  sign-off's extraction (specification, section Repeater spacing). The fix
+  is a repeater inside every slice, an architecture change that is not
+  made.
+- The configuration stations' hop (150 um), over the 145 um M2 repeater
+  spacing, because the stations' regions reach 20 um past the crossings
+  (run F20).
+- The top's port registers' clock window at FF, -10.8 to +18.4 ps against
+  -12/+13 ps on run F20: the header's input registers behind the ingress
+  clock gate come out late at FF.
+- Flat timing: -5.65 ps at the top's header input registers, which flat
+  timing times from the engine's mean clock, and the slice's own miss
+  inside the slices (run F20).
 - The top's static drop with the partitions' current. The sign-off gives
   each copy its own run's power but draws it from one node at the copy's
   centre, where the top has no metal, and the router's analyzer does the
@@ -182,12 +183,13 @@ without a colon. The main open items are:
 Weaknesses known from the work:
 
 - Mutants that still survive the sign-off's bench are slice 11, 13, 90,
-  93, 96 and 100 (run F17), partition 3, 12, 15, 21, 90 and 98 (F15), and
-  top 4, 24, 26, 90, 100 and 104 (F18). Top 90, 100 and 104 are terms of
+  93, 96 and 100 (run F19), partition 3, 12, 15, 21, 90 and 98 (F15), and
+  top 4, 24, 26, 90, 100 and 104 (F20). Top 90, 100 and 104 are terms of
   the slices' refresh, which the sign-off's bench does not steer, and the
   refresh cases of `make bench-idle` drive slice 0 only. The five slice survivors in the refresh are
-  caught by `make bench-idle` when the change is in both pipes, but 11 in
-  pipe 0 alone is caught by nothing, since the forced case runs in pipe 1.
+  caught by `make bench-idle` when the change is in both pipes, and 11 in
+  pipe 0 alone by its case RF-7, which runs the forced refresh in pipe 0 as
+  RF-5 does in pipe 1.
   Slice 100 needs a commit's second dispatch beat without its first, which
   the dispatch rules never send (run record of the refresh in idle
   cycles). The
@@ -213,7 +215,14 @@ Weaknesses known from the work:
   sweep).
 - The slice's cell count and area move with the synthesizer's draw, and at
   62% within the die goal only draw 7 of draws 0 to 15 fits and routes
-  clean; the synthesis script fixes the draw.
+  clean; the synthesis script fixes the draw. Any change of the slice's
+  netlist or placement is a new draw of its routing: taking 100 supply
+  vias out before placement instead of after routing left global routing
+  two edges short.
+- The slice's later clocks put its port registers up to 26.9 ps from its
+  mean at SS (sign-off's clock check allows 34 ps), and sign-off reads the
+  slice's two longest nets into u_ul_way0 21 ps slower than the flow, which
+  was not traced.
 - A window command of a session between its refresh's probe and write
   cancels the refresh, so the session waits for the next pass. The bound on
   the last update time's lag assumes this does not happen twice in a row,
