@@ -149,8 +149,8 @@ without a colon. The main open items are:
   rest are the window's request registers at their input budget and the
   downlink ways' ports from the lookup's issue logic. At 62% within the die
   goal the memory columns make the lookup's and the window's wires run
-  round them, and the routed ECO's later clocks and SLVT flops took the
-  miss from -91.8 ps (F17) to this figure. A change of the lookup's RTL
+  round them, and this is what is left after the routed ECO's later clocks
+  and SLVT flops. A change of the lookup's RTL
   that took the pipes' room flags off the memory ports grew the netlist
   past the die goal and was not kept (run record of the routed slice's
   later clocks). The top's sign-off reads the slice's own register miss as
