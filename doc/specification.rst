@@ -544,8 +544,9 @@ keep 15 ps later by a buffer in front of its clock pin, in rounds, while its
 paths in keep the hold margin at FF. Port registers move only while they stay
 within 20 ps of the registers' mean arrival, from which the port budgets
 count. The slice of run F19 then ends at -8.27 ps of setup at SS in the flow
-and -25.1 ps in sign-off (run record The routed slice's later clocks). The same stage list takes out the supply vias at the memories' pin
-edges, whose M4 enclosure came within 27 nm of the signal pins' wires there.
+and -25.1 ps in sign-off (run record The routed slice's later clocks). The
+same stage list takes out the supply vias at the memories' pin edges, whose
+M4 enclosure came within 27 nm of the signal pins' wires there.
 
 The partition's park is placed in two rows of four columns, two register files
 high, with a 21 um band of logic between the rows. Columns pair back to back
