@@ -562,12 +562,17 @@ result and counts nothing. A header after a refresh therefore gets exactly
 the tokens that it would have got without it. A window read of word 0 can
 show a refresh's update.
 
-An operation of the session that is in flight at the refresh's probe, or
-that issues after it and before the refresh writes, cancels the write. A
-window write of word 0 sets last as written, and a last written more than
-2^31 units behind now is not mended. A header brings
-last up to date itself, and after a window command the session is refreshed
-on its next turn.
+A header of the session that is in flight at the refresh's probe, or that
+issues after it and before the refresh writes, ends the refresh without a
+write, since the header brings last up to date itself. A window write of the
+session (word 0 or word 1) at those times ends only that try. The refresh
+then probes the same session again in the next cycle in which it is still
+due and the pair is idle, with the same deadline, and it never writes while
+such a command is in flight, so the command's write-back is never undone.
+Window reads and end markers write nothing back and never affect a
+refresh, so window commands can delay a session's refresh but never make it
+wait for another turn. A window write of word 0 sets last as written, and a
+last written more than 2^31 units behind now is not mended.
 
 The sessions of a bank pair are those of the pipe whose index agrees in bit 1
 with two pipes, and in bits 1 and 0 with one. A pipe whose operations all go
@@ -578,10 +583,13 @@ which costs at most four header slots. While a window command waits, the
 refresh holds nothing, and headers and the command issue as usual until the
 command has gone, so with a command the hold can cost seven. A refresh that
 writes also needs two adjacent idle cycles of its pair, which some orders of
-headers in both pairs never leave, and it is then forced as well. A pass over a pipe's sessions
+headers in both pairs never leave, and it is then forced as well. A forced
+refresh that a window write of its session restarts probes again once the
+command has written back, and it ends before the slice can take its next
+context command, which waits for the response to this one. A pass over a pipe's sessions
 thus takes less than 2^28 + 2^12 time units with two pipes and 2^29 + 2^13
-with one, and unless window commands cancel two refreshes of a session in a
-row, last is never more than 2^31 + 2^30 + 2^25 units behind now. A session
+with one, and last is never more than 2^31 + 2^30 + 2^25 units behind now
+from the session's last window write of word 0 on. A session
 that stays idle long enough for its refill to reach the bucket sizes
 therefore finds both buckets full, however long the silence.
 

@@ -268,11 +268,13 @@ bucket), which needs no multiplier. Word 1 is never written. Splitting the
 refill this way is exact, because 2^31 units refill a whole number of tokens,
 so a header after a refresh gets what it would have got without it. Memory
 outputs are used only in the cycle after their read, as the pipe's own reads
-are. An operation of the session in flight at the probe, or issued at any
-time after it, ends the refresh without a write, because its own write-back
-carries the session's state and a later write of the refresh would undo it.
-A header brings last up to date itself, and a session left stale by a window
-command is refreshed on its next turn.
+are. A header of the session in flight at the probe, or issued at any time
+after it, ends the refresh without a write, because the header's own
+write-back brings last up to date and a later write of the refresh would
+undo it. A window write of the session at those times ends only the try,
+and the session is probed again with the same deadline once the command has
+written back, so window commands never make a session wait for another
+turn. Window reads and end markers write nothing back and are ignored.
 
 With headers spread at random over the bank pairs, a pipe at its peak leaves
 each pair idle in about half its cycles, and a refresh ends within a few
@@ -283,8 +285,8 @@ pair leaves that pair no idle cycle at all. So a refresh that has been due while
 bit 18 of now changed twice (2^22 to 2^23 cycles) holds the headers back until
 it ends, while the write-backs already in flight drain. A pass over a pipe's sessions therefore takes less than 2^28 + 2^12
 time units with two pipes and 2^29 + 2^13 with one, and last lags now by
-less than 2^31 + 2^30 + 2^25 units even when a window command cancels a
-session's refresh once.
+less than 2^31 + 2^30 + 2^25 units from the session's last window write of
+word 0 on.
 
 Rates
 ^^^^^

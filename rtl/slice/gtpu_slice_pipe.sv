@@ -147,6 +147,10 @@ module gtpu_slice_pipe
     return kind != OP_MARKER;
   endfunction
 
+  function automatic logic is_window_write(input logic [2:0] kind);
+    return (kind == OP_WRITE0) || (kind == OP_WRITE1);
+  endfunction
+
   function automatic logic [PAIR_BITS-1:0] pair_of(input logic [1:0] session_low);
     return (PAIRS > 2) ? PAIR_BITS'(session_low) : PAIR_BITS'(session_low[1]);
   endfunction
@@ -244,11 +248,19 @@ module gtpu_slice_pipe
   logic         refresh_waiting;
   logic         refresh_read;
   logic         refresh_fetched;
-  logic         refresh_in_flight;
-  logic         refresh_in_flight_q;
+  logic         refresh_match [1:7];
+  logic         refresh_header_in_flight;
+  logic         refresh_header_in_flight_q;
+  logic         refresh_command_in_flight;
+  logic         refresh_command_in_flight_q;
+  logic         refresh_command_next;
+  logic         refresh_command_pending;
   logic [7:0]   refresh_last;
   logic         refresh_clash;
   logic         refresh_stale;
+  logic         refresh_active;
+  logic         refresh_skip;
+  logic         refresh_restart;
   logic         refresh_write;
   logic         refresh_end;
   logic [127:0] refresh_aged [PAIRS];
@@ -495,13 +507,18 @@ module gtpu_slice_pipe
   // a cycle later. A stale word is read again in such a cycle and written back
   // aged in the next one if the pair is still idle, or read once more later.
   // Memory outputs are used only in the cycle after their read, as the pipe's
-  // own reads are. An operation of the session in flight at the probe, or
-  // issued any time after it, ends the refresh without a write, since its own
-  // write-back would otherwise be lost. A pipe whose slots all go to one bank
-  // pair leaves no idle cycle, so a refresh that has been due while bit 18 of
-  // now changed twice, 2^22 to 2^23 cycles, holds the headers back until it
-  // ends. Only the top eight bits of last are tested, which finds every
-  // session more than 2^31 + 2^24 units behind and none less than 2^31.
+  // own reads are. A header of the session in flight at the probe, or issued
+  // any time after it, ends the refresh without a write, since the header's
+  // own write-back brings last up to date. A window write of the session at
+  // those times ends only the try, because its write-back carries a word 0
+  // that the refresh would otherwise undo or have decided on stale data. The
+  // session is then probed again with the same deadline, so that window
+  // commands never skip a session's turn. Window reads and end markers write
+  // nothing back and are ignored. A pipe whose slots all go to one bank pair
+  // leaves no idle cycle, so a refresh that has been due while bit 18 of now
+  // changed twice, 2^22 to 2^23 cycles, holds the headers back until it ends.
+  // Only the top eight bits of last are tested, which finds every session
+  // more than 2^31 + 2^24 units behind and none less than 2^31.
   if (PAIRS > 2) begin : g_refresh_all
     assign refresh_session = refresh_index;
   end else begin : g_refresh_half
@@ -518,13 +535,23 @@ module gtpu_slice_pipe
                              (write_back_now && (pair_of(stage[7].session[1:0]) == refresh_pair));
 
   always_comb begin
-    refresh_in_flight = 1'b0;
+    refresh_header_in_flight = 1'b0;
+    refresh_command_in_flight = 1'b0;
+    refresh_command_next = issue_command && ctx_write && (ctx_session == refresh_session);
     for (int age = 1; age <= 7; age++) begin
-      if (stage[age].valid && (stage[age].session == refresh_session)) refresh_in_flight = 1'b1;
+      refresh_match[age] = stage[age].valid && (stage[age].session == refresh_session);
+      if (refresh_match[age] && is_header(stage[age].kind)) refresh_header_in_flight = 1'b1;
+      if (refresh_match[age] && is_window_write(stage[age].kind)) refresh_command_in_flight = 1'b1;
+      if ((age < 7) && refresh_match[age] && is_window_write(stage[age].kind)) refresh_command_next = 1'b1;
     end
   end
 
-  assign refresh_clash = stage[1].valid && (stage[1].session == refresh_session);
+  // window writes of the session in stages 1 to 7, registered a cycle ahead
+  always_ff @(posedge clk) begin
+    refresh_command_pending <= refresh_command_next;
+  end
+
+  assign refresh_clash = refresh_match[1] && is_header(stage[1].kind);
   assign refresh_stale = 8'(now[31:24] - refresh_last) > 8'd128;
 
   // Each pair ages its own read data, so no wide select sits on the path. Its
@@ -538,11 +565,14 @@ module gtpu_slice_pipe
 
   assign refresh_probe = refresh_due && !refresh_probed && !refresh_deciding && !refresh_waiting && !refresh_fetched &&
                          !refresh_pair_busy;
-  assign refresh_read = refresh_waiting && !refresh_clash && !refresh_pair_busy;
-  assign refresh_write = refresh_fetched && !refresh_clash && !refresh_pair_busy;
-  assign refresh_end = (refresh_deciding && (refresh_in_flight_q || refresh_clash || !refresh_stale)) ||
-                       (refresh_waiting && refresh_clash) ||
-                       (refresh_fetched && (refresh_clash || refresh_write));
+  assign refresh_active = refresh_deciding || refresh_waiting || refresh_fetched;
+  assign refresh_skip = (refresh_deciding && (refresh_header_in_flight_q || !refresh_stale)) ||
+                        (refresh_active && refresh_clash);
+  assign refresh_restart = refresh_active && !refresh_skip &&
+                           (refresh_command_pending || (refresh_deciding && refresh_command_in_flight_q));
+  assign refresh_read = refresh_waiting && !refresh_skip && !refresh_restart && !refresh_pair_busy;
+  assign refresh_write = refresh_fetched && !refresh_skip && !refresh_restart && !refresh_pair_busy;
+  assign refresh_end = refresh_skip || refresh_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -557,9 +587,9 @@ module gtpu_slice_pipe
       refresh_probed <= refresh_probe;
       refresh_deciding <= refresh_probed;
       refresh_fetched <= refresh_read;
-      refresh_waiting <= (refresh_deciding && !refresh_end) ||
-                         (refresh_waiting && !refresh_end && !refresh_read) ||
-                         (refresh_fetched && !refresh_end);
+      refresh_waiting <= (refresh_deciding && !refresh_end && !refresh_restart) ||
+                         (refresh_waiting && !refresh_end && !refresh_restart && !refresh_read) ||
+                         (refresh_fetched && !refresh_end && !refresh_restart);
       if (refresh_end) begin
         refresh_timer <= '0;
         refresh_waited <= '0;
@@ -578,7 +608,8 @@ module gtpu_slice_pipe
   always_ff @(posedge clk) begin
     if (refresh_probed) begin
       refresh_last <= bank_rdata[2*refresh_pair][87:80];
-      refresh_in_flight_q <= refresh_in_flight;
+      refresh_header_in_flight_q <= refresh_header_in_flight;
+      refresh_command_in_flight_q <= refresh_command_in_flight;
     end
   end
 
