@@ -301,8 +301,16 @@ its sign-off or bus plan miss, if any, in the pending list.
        the requirements, and at one header every two cycles into one pair
        the lost slots are never made up
      - medium
-     - open, with R-25; the specification's latency and rates sections state
-       it
+     - open, with R-25. A pipe that sends four or more sessions of one pair
+       in turn at one header every two cycles reads or writes both banks of
+       the pair in every cycle, since each header reads both words at issue
+       and writes both at write-back, so no refresh can reach the pair
+       without costing slots. Bounding the lag without a slot would take
+       per-session age state outside the banks (two bits a session, 2,048
+       scan flops a slice, whose 750 um2 alone take over 1,200 um2 of die at
+       62%, with less than 100 um2 left under the slice's goal) or banks
+       with a second port. The specification's latency and rates sections
+       state the case
      - RF-5 and RF-7, in pipes 1 and 0 (four slots lost, headers resume);
        no run of 2^22 cycles
    * - R-27
@@ -310,8 +318,12 @@ its sign-off or bus plan miss, if any, in the pending list.
        traffic, cancels each of its refreshes, so last falls 2^32 units
        behind after about 47 s and the next header is wrongly red
      - medium
-     - open; the interface's bound names the cancels it assumes
-     - RF-3 and CP-10 (a command or header after the probe cancels)
+     - a window write of the session ends only the try, and the refresh
+       probes the same session again with the same deadline once the command
+       has written back; window reads and end markers never affect a
+       refresh, and the interface's bound has no exception for commands
+     - RF-3, RF-8 and RF-9, and the context pipe model's faults for the
+       restart
    * - R-28
      - a window write of word 0 sets last to any value, and no register
        gives now, so software can write a lag that the refresh never

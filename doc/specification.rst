@@ -271,10 +271,12 @@ outputs are used only in the cycle after their read, as the pipe's own reads
 are. A header of the session in flight at the probe, or issued at any time
 after it, ends the refresh without a write, because the header's own
 write-back brings last up to date and a later write of the refresh would
-undo it. A window write of the session at those times ends only the try,
-and the session is probed again with the same deadline once the command has
-written back, so window commands never make a session wait for another
-turn. Window reads and end markers write nothing back and are ignored.
+undo it. A window write of the session at those times ends only the try.
+The refresh goes on probing the same session with the same deadline, and a
+try whose probe still finds the command in flight ends in the same way, so
+the refresh writes only after the command's write-back and window commands
+never make a session wait for another turn. Window reads and end markers
+write nothing back and are ignored.
 
 With headers spread at random over the bank pairs, a pipe at its peak leaves
 each pair idle in about half its cycles, and a refresh ends within a few

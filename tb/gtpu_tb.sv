@@ -39,7 +39,10 @@ module gtpu_tb;
   // of the anchor's headers and first command, the issue time of the
   // session's last header, and the refresh's reads, writes and end. Accesses in a cycle in which the pipe used the pair, and writes of
   // the session's word 1, are flagged. Where asked, it moves the slice's time
-  // base so that the refresh becomes forced.
+  // base so that the refresh becomes forced. It also keeps the cycles of the
+  // session's headers and window writes, counts the refresh's probes, and
+  // counts the anchor's headers that issue while the forced refresh holds
+  // them back.
   bit refresh_request = 0;
   int refresh_session = 0;
   int refresh_anchor = 0;
@@ -60,12 +63,20 @@ module gtpu_tb;
   int refresh_end_at = -1;
   int refresh_forced_at = -1;
   int refresh_reads = 0;
+  int refresh_tries = 0;
+  int refresh_probe_at = -1;
+  int refresh_header_issues [$];
+  int refresh_window_writes [$];
+  int refresh_held_issues = 0;
   int refresh_writes = 0;
   bit refresh_read_busy = 0;
   bit refresh_write_busy = 0;
   int refresh_word1_writes = 0;
   bit refresh_command_waiting = 0;
   logic [31:0] refresh_header_time = '0;
+
+  // cycles from a context operation's issue to its write-back
+  localparam int WRITE_BACK_CYCLES = 7;
 
   // Word 0 writes of slice 0's refreshes by session, as the same responder saw
   // them: their count and the time unit of the last.

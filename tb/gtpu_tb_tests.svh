@@ -2640,7 +2640,10 @@ class scenario;
     longint start = cycle;
     while (!refresh_done && cycle - start < 2000) @(negedge clk);
     refresh_request = 0;
-    if (!refresh_done) fail($sformatf("%s: no responder reported the refresh, which only the idle target compiles", name));
+    if (!refresh_done && refresh_reads > 0)
+      fail($sformatf("%s: the refresh read %0d times and had not ended 2,000 cycles later", name, refresh_reads));
+    else if (!refresh_done)
+      fail($sformatf("%s: no responder reported the refresh, which only the idle target compiles", name));
     $display("bench: %s anchor issues %s, session issues %s%s, refresh %s", name,
              refresh_anchor == refresh_session ? "the same" : refresh_anchor_trace, refresh_trace,
              refresh_other >= 0 ? {", other issues ", refresh_other_trace} : "", refresh_steps);
@@ -2648,9 +2651,10 @@ class scenario;
 
   // Whatever the case, a refresh reads and writes only in cycles in which
   // the pipe leaves the pair idle, writes word 0 at most once and word 1
-  // never, and never writes once an operation of the session has issued
-  // after its probe. The probe must also have read in the cycle in which the
-  // refresh fell due, or the case proves nothing.
+  // never. It never writes once a header of the session has issued after its
+  // first probe, nor while a window write of the session is in flight. The
+  // first probe must also have read in the cycle in which the refresh fell
+  // due, or the case proves nothing.
   function automatic bit refresh_tried(string name);
     if (refresh_writes > 1)
       fail($sformatf("%s: the refresh wrote word 0 %0d times", name, refresh_writes));
@@ -2660,11 +2664,37 @@ class scenario;
       fail($sformatf("%s: the refresh wrote in a cycle in which the pipe used the pair", name));
     if (refresh_word1_writes > 0)
       fail($sformatf("%s: the refresh wrote word 1 %0d times", name, refresh_word1_writes));
-    if (refresh_writes > 0 && refresh_issue_at >= 0 && refresh_issue_at > refresh_read_at &&
-        refresh_write_at >= refresh_issue_at)
-      fail($sformatf("%s: the refresh wrote at %0d after the session issued at %0d", name, refresh_write_at,
-                     refresh_issue_at));
+    foreach (refresh_header_issues[i])
+      if (refresh_writes > 0 && refresh_header_issues[i] > refresh_read_at && refresh_write_at >= refresh_header_issues[i])
+        fail($sformatf("%s: the refresh wrote at %0d after a header of the session issued at %0d", name, refresh_write_at,
+                       refresh_header_issues[i]));
+    foreach (refresh_window_writes[i])
+      if (refresh_writes > 0 && refresh_write_at >= refresh_window_writes[i] &&
+          refresh_write_at <= refresh_window_writes[i] + WRITE_BACK_CYCLES)
+        fail($sformatf("%s: the refresh wrote at %0d while the window write of the session issued at %0d was in flight",
+                       name, refresh_write_at, refresh_window_writes[i]));
     return refresh_read_at == refresh_offset;
+  endfunction
+
+  // a window write of the session in flight at the first probe or issued
+  // after it, ahead of the refresh's write or its end
+  function automatic bit restarting(int issued);
+    int last = refresh_writes > 0 ? refresh_write_at : refresh_end_at;
+    return refresh_reads > 0 && issued + WRITE_BACK_CYCLES >= refresh_read_at && (last < 0 || issued < last);
+  endfunction
+
+  function automatic int restarting_writes();
+    int count = 0;
+    foreach (refresh_window_writes[i]) if (restarting(refresh_window_writes[i])) count++;
+    return count;
+  endfunction
+
+  function automatic string restarting_cycles();
+    string cycles = "";
+    foreach (refresh_window_writes[i])
+      if (restarting(refresh_window_writes[i]))
+        cycles = {cycles, cycles == "" ? "" : " and ", $sformatf("%0d", refresh_window_writes[i])};
+    return cycles;
   endfunction
 
   // the refresh's reads, writes and end, cycle by cycle
@@ -2700,6 +2730,15 @@ class scenario;
     if (value[127:0] !== expected)
       fail($sformatf("%s: word 0 read back as %032h, expected %032h", name, value[127:0], expected));
     keep_explained(0, session, 0, value[127:0]);
+  endtask
+
+  // word 1 read back whole, then shown to the model
+  task automatic check_word1(string name, int session, logic [127:0] expected);
+    logic [255:0] value;
+    table_read(0, TARGET_CTX1, session, 4, value);
+    if (value[127:0] !== expected)
+      fail($sformatf("%s: word 1 read back as %032h, expected %032h", name, value[127:0], expected));
+    keep_explained(0, session, 1, value[127:0]);
   endtask
 
   // the counters of one forwarded 200-byte downlink header
@@ -2792,7 +2831,9 @@ class scenario;
     logic [31:0] base = 0;
     bit seen [2:3];
     bit hit = 0;
-    int writes;
+    int write_back;
+    int restarts;
+    longint start;
 
     bring_up();
     if (session_pipes != 2) begin
@@ -2882,11 +2923,16 @@ class scenario;
     if (!hit) fail("CP-10: not tried, H A never issued two cycles after the probe");
 
     // RF-3: a word 1 write of the session between the read and the write
-    // cancels the write, and the session is refreshed on its next turn. H A
-    // at 0, the read of C at 1 and W1 C at 2 or 3, ahead of any write. Word
-    // 0 must stay as it was, and the next refresh pass must write it once.
-    // The command reaches the pipe on clk_axi, so the header is sent one
-    // cycle later in each round until the write issues there.
+    // ends only that try. H A at 0, the probe of C at 1 and W1 C at 2 or 3,
+    // ahead of any write. The refresh must probe C again and write it once,
+    // after the command's write-back and at most six cycles after it, with
+    // word 0 aged and word 1 as the command wrote it. The latest probe that
+    // can still find the command in flight reads in the cycle before the
+    // write-back and its try ends two cycles later. An idle pair then takes
+    // the next probe, the read three cycles on and the write, six cycles
+    // after the write-back. The command reaches the pipe on clk_axi, so the
+    // header is sent one cycle later in each round until the write issues
+    // there.
     hit = 0;
     for (int delay = 0; delay < 32 && !hit; delay++) begin
       usage = {32'(delay), 96'h0000_0005_0000_0000_0003_0007};
@@ -2903,21 +2949,24 @@ class scenario;
       wait_refresh("RF-3");
       wait_idle();
       hit = refresh_tried("RF-3") && refresh_trace == $sformatf("W1@%0d", refresh_issue_at) &&
-            (refresh_issue_at == 2 || refresh_issue_at == 3) && (refresh_writes == 0 || refresh_write_at >= refresh_issue_at);
+            (refresh_issue_at == 2 || refresh_issue_at == 3);
+      if (hit) begin
+        write_back = refresh_issue_at + WRITE_BACK_CYCLES;
+        $display("bench: RF-3 %0d tries, W1 C written back at %0d, %s", refresh_tries, write_back,
+                 refresh_writes > 0 ? $sformatf("C written at %0d", refresh_write_at) : "C not written");
+        if (refresh_writes != 1)
+          fail($sformatf("RF-3: the refresh of C wrote %0d times after W1 C at %0d, not once", refresh_writes,
+                         refresh_issue_at));
+        else if (refresh_write_at <= write_back || refresh_write_at > write_back + 6)
+          fail($sformatf("RF-3: the refresh wrote C at %0d, not within six cycles after the write-back at %0d",
+                         refresh_write_at, write_back));
+      end
       check_word0("RF-3", c.session, refresh_writes > 0 ? aged_word(stale) : stale);
+      if (refresh_writes > 0) sessions[0][c.session].set_meter(aged_word(stale));
+      check_word1("RF-3", c.session, usage);
     end
-    if (!hit) begin
-      fail("RF-3: not tried, the word 1 write never issued in the two cycles after the read ahead of a write");
-    end else begin
-      check_context(0, c.session);
-      writes = refresh_write_count[c.session];
-      wait_cycles(34400);
-      if (refresh_write_count[c.session] != writes + 1)
-        fail($sformatf("RF-3: the next refresh pass wrote C %0d times, not once", refresh_write_count[c.session] - writes));
-      check_word0("RF-3", c.session, aged_word(stale));
-      sessions[0][c.session].set_meter(aged_word(stale));
-      check_context(0, c.session);
-    end
+    if (!hit) fail("RF-3: not tried, the word 1 write never issued in the two cycles after the read ahead of a write");
+    check_context(0, c.session);
 
     // RF-4: a stale session with no clash is written once, with last 2^31
     // units on and the tokens refilled for them. H A at 0 in the other pair
@@ -3069,6 +3118,94 @@ class scenario;
     refresh_forced_hold("RF-7", d, e.session, rated, base);
     check_context(0, e.session);
     check_context(0, d.session);
+
+    // RF-8: a counter read of the session never affects its refresh. In the
+    // first round H A comes at 0, the read of C at 1 to 5 and the probe at 6,
+    // with the read in flight. In the second the probe comes at 1 and the
+    // read at 2 or 3, ahead of the write. Each time the refresh must write
+    // word 0 once in its first try, aged, at the times that an idle pair
+    // gives. The read reaches the pipe on clk_axi, so the header is sent one
+    // cycle later in each round until the read issues where it should.
+    for (int round = 0; round < 2; round++) begin
+      int offset = round == 0 ? 6 : 1;
+      hit = 0;
+      for (int delay = 0; delay < 32 && !hit; delay++) begin
+        arm_refresh(c.session, a.session, offset);
+        make_stale(c.session, rated, base, stale);
+        fork
+          counter_read_in_traffic(0, c.session);
+          begin
+            wait_cycles(delay);
+            send(fixed_header(a, 0, 200, 0));
+          end
+        join
+        wait_refresh("RF-8");
+        wait_idle();
+        hit = refresh_tried("RF-8") && refresh_trace == $sformatf("R@%0d", refresh_issue_at) &&
+              (round == 0 ? refresh_issue_at >= 1 && refresh_issue_at <= 5 : refresh_issue_at == 2 || refresh_issue_at == 3);
+        if (hit)
+          expect_steps("RF-8", $sformatf("probe@%0d read@%0d write@%0d end@%0d", offset, offset + 3, offset + 4, offset + 4));
+        check_word0("RF-8", c.session, refresh_writes > 0 ? aged_word(stale) : stale);
+        if (refresh_writes > 0) sessions[0][c.session].set_meter(aged_word(stale));
+      end
+      if (!hit && round == 0) fail("RF-8: not tried, the read of C never issued in the five cycles ahead of the probe");
+      if (!hit && round == 1) fail("RF-8: not tried, the read of C never issued in the two cycles after the probe");
+    end
+    check_context(0, c.session);
+
+    // RF-9: window writes of the session restart a forced refresh but never
+    // starve it. As in RF-5, C is stale in B's pair, B's headers come every
+    // second cycle from 0 and the refresh is forced from 10, while the window
+    // sends W1 C back to back. A round counts once a W1 C was in flight at a
+    // probe or issued after one. The refresh must then write C once, never
+    // while a W1 C is in flight, before the next W1 C issues and within 2,000
+    // cycles of the force. From the force to the end a header may issue only
+    // while a command waits, and B's headers must go on within three cycles
+    // of the end. The commands reach the pipe on clk_axi, so they start one
+    // cycle later in each round until one restarts the refresh.
+    hit = 0;
+    usage = 128'h0000_0900_0000_0000_0000_0900_0000_0009;
+    for (int delay = 0; delay < 64 && !hit; delay++) begin
+      arm_refresh(c.session, b.session, 8, 0, -1, 8);
+      make_stale(c.session, rated, base, stale);
+      set_wdata(0, {128'h0, usage}, 4);
+      fork
+        for (int i = 0; i < 32; i++) send(fixed_header(b, 0, 200, 0));
+        begin
+          wait_cycles(delay);
+          start = cycle;
+          while (!refresh_done && cycle - start < 2500) table_write(0, TARGET_CTX1, c.session, {128'h0, usage}, 4);
+        end
+      join
+      wait_refresh("RF-9");
+      wait_idle();
+      void'(refresh_tried("RF-9"));
+      restarts = restarting_writes();
+      hit = refresh_forced_at == 10 && restarts > 0;
+      if (hit) begin
+        $display("bench: RF-9 %0d tries, restarted by W1 C at %s, %s, end at %0d, %0d headers of B from the force to the end",
+                 refresh_tries, restarting_cycles(), refresh_writes > 0 ? $sformatf("C written at %0d", refresh_write_at) :
+                 "C not written", refresh_end_at, anchor_headers_between(refresh_forced_at, refresh_end_at));
+        if (refresh_end_at < 0 || refresh_end_at - refresh_forced_at > 2000)
+          fail("RF-9: the forced refresh of C had not ended 2,000 cycles after the force");
+        if (refresh_writes != 1)
+          fail($sformatf("RF-9: the refresh of C wrote %0d times, not once", refresh_writes));
+        else if (restarts != 1)
+          fail($sformatf("RF-9: %0d window writes of C issued from the first restart to the refresh's write, not one",
+                         restarts));
+        if (refresh_held_issues > 0)
+          fail($sformatf("RF-9: %0d headers of B issued while the forced refresh held them and no command waited",
+                         refresh_held_issues));
+        if (refresh_end_at >= 0 && anchor_headers_between(refresh_end_at + 1, refresh_end_at + 3) == 0)
+          fail($sformatf("RF-9: B's held headers did not go on within three cycles of the end at %0d", refresh_end_at));
+      end
+      check_word0("RF-9", c.session, refresh_writes > 0 ? aged_word(stale) : stale);
+      if (refresh_writes > 0) sessions[0][c.session].set_meter(aged_word(stale));
+      check_word1("RF-9", c.session, usage);
+    end
+    if (!hit) fail("RF-9: not tried, no window write of C restarted the forced refresh");
+    check_context(0, c.session);
+    check_context(0, b.session);
   endtask
 
   //--------------------------------------------------------------------------

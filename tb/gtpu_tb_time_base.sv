@@ -26,7 +26,11 @@ module gtpu_tb_time_base;
   // to the session's row that the pipe's own issue or write-back in that
   // cycle does not explain. One in a cycle in which the pipe uses the pair is
   // flagged, and so is any write of the session's word 1 other than its own
-  // write-back.
+  // write-back. A read is a probe when it is the refresh's first, or when a
+  // window write of the session was in flight at the latest probe or issued
+  // after it, since that write ended the try. Every other read is the one
+  // ahead of a write. Headers of the anchor that issue while a forced refresh
+  // runs and no window command waits are counted.
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_refresh
     wire        issue_valid = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.issue_valid;
     wire [2:0]  issue_kind = gtpu_tb.dut.u_slice0.g_two_pipes.g_pipe[pipe].u_pipe.issue.kind;
@@ -67,6 +71,7 @@ module gtpu_tb_time_base;
     bit         ended;
     bit         was_forced;
     bit         command_seen;
+    bit         probe;
 
     function automatic string kind_name(logic [2:0] kind);
       case (kind)
@@ -80,6 +85,12 @@ module gtpu_tb_time_base;
 
     function automatic string joined(string trace, string name, int at);
       return {trace, trace == "" ? "" : " ", name, "@", $sformatf("%0d", at)};
+    endfunction
+
+    function automatic bit try_ended(int probe_at);
+      foreach (gtpu_tb.refresh_window_writes[i])
+        if (gtpu_tb.refresh_window_writes[i] + gtpu_tb.WRITE_BACK_CYCLES >= probe_at) return 1;
+      return 0;
     endfunction
 
     // word 0 writes of every refresh
@@ -113,6 +124,11 @@ module gtpu_tb_time_base;
           gtpu_tb.refresh_end_at = -1;
           gtpu_tb.refresh_forced_at = -1;
           gtpu_tb.refresh_reads = 0;
+          gtpu_tb.refresh_tries = 0;
+          gtpu_tb.refresh_probe_at = -1;
+          gtpu_tb.refresh_header_issues.delete();
+          gtpu_tb.refresh_window_writes.delete();
+          gtpu_tb.refresh_held_issues = 0;
           gtpu_tb.refresh_writes = 0;
           gtpu_tb.refresh_read_busy = 0;
           gtpu_tb.refresh_write_busy = 0;
@@ -129,7 +145,12 @@ module gtpu_tb_time_base;
         if (issue_valid && anchor >= 0 && issue_session == 10'(gtpu_tb.refresh_session)) begin
           if (gtpu_tb.refresh_trace == "") gtpu_tb.refresh_issue_at = at;
           gtpu_tb.refresh_trace = joined(gtpu_tb.refresh_trace, kind_name(issue_kind), at);
-          if (kind_name(issue_kind) == "H") gtpu_tb.refresh_header_time = issue_time;
+          if (kind_name(issue_kind) == "H") begin
+            gtpu_tb.refresh_header_time = issue_time;
+            gtpu_tb.refresh_header_issues.push_back(at);
+          end
+          if (kind_name(issue_kind) == "W0" || kind_name(issue_kind) == "W1")
+            gtpu_tb.refresh_window_writes.push_back(at);
         end
         if (issue_valid && anchor >= 0 && issue_session == 10'(gtpu_tb.refresh_anchor) &&
             gtpu_tb.refresh_anchor != gtpu_tb.refresh_session) begin
@@ -159,11 +180,19 @@ module gtpu_tb_time_base;
               gtpu_tb.refresh_command_waiting = command_waiting;
               gtpu_tb.refresh_steps = joined(gtpu_tb.refresh_steps, "forced", at);
             end
+            if (was_forced && issue_valid && issue_session == 10'(gtpu_tb.refresh_anchor) &&
+                kind_name(issue_kind) == "H" && !command_waiting)
+              gtpu_tb.refresh_held_issues++;
             if (refresh_read) begin
+              probe = gtpu_tb.refresh_reads == 0 || try_ended(gtpu_tb.refresh_probe_at);
               if (gtpu_tb.refresh_reads == 0) gtpu_tb.refresh_read_at = at;
               gtpu_tb.refresh_reads++;
+              if (probe) begin
+                gtpu_tb.refresh_tries++;
+                gtpu_tb.refresh_probe_at = at;
+              end
               if (pipe_reads || pipe_writes) gtpu_tb.refresh_read_busy = 1;
-              gtpu_tb.refresh_steps = joined(gtpu_tb.refresh_steps, gtpu_tb.refresh_reads == 1 ? "probe" : "read", at);
+              gtpu_tb.refresh_steps = joined(gtpu_tb.refresh_steps, probe ? "probe" : "read", at);
             end
             if (refresh_write) begin
               if (gtpu_tb.refresh_writes == 0) gtpu_tb.refresh_write_at = at;

@@ -43,8 +43,10 @@ their bank pair idle, so the meter's 32-bit elapsed time does not wrap and a
 pipe keeps one header every two cycles while its headers leave a pair two
 adjacent idle cycles. A review of this refresh (design review, rows R-25 to
 R-28) found orders of headers that leave none, where a forced refresh costs
-slots and up to 8 cycles of latency, and window traffic that can cancel a
-session's refresh every time; these stay open. The
+slots and up to 8 cycles of latency. These stay open, because such a pipe
+reads or writes the pair's banks in every cycle, so no refresh can reach
+them without state outside the banks that the slice's die goal has no room
+for. Window commands delay a refresh but no longer skip it. The
 header's two slice crossings need a repeater inside every slice, which is
 an architecture change that is not made (run record of the header crossings
 and wide wires). Each miss is listed with its figure in the pending list.
@@ -223,11 +225,7 @@ Weaknesses known from the work:
   mean at SS (sign-off's clock check allows 34 ps), and sign-off reads the
   slice's two longest nets into u_ul_way0 21 ps slower than the flow, which
   was not traced.
-- A window command of a session between its refresh's probe and write
-  cancels the refresh, so the session waits for the next pass. The bound on
-  the last update time's lag assumes this does not happen twice in a row,
-  and periodic window reads can break it (design review, R-27). A forced
-  refresh holds no header while a window command waits.
+- A forced refresh holds no header while a window command waits.
 - A refresh that writes needs two adjacent idle cycles of its bank pair,
   which some orders of headers never leave (R-25); the forced refresh then
   costs up to four slots and 8 cycles of a header's latency (R-26). A
