@@ -47,7 +47,7 @@ set_clock_latency 0 [get_clocks clk]
 # only with the lighter netlists, so the slice takes a draw with few cells.
 # The stages beside the netlist guide the equivalence check and leave the
 # netlist as it is.
-set draw [expr {$::env(DESIGN_NAME) eq "gtpu_slice" ? 7 : 0}]
+set draw [expr {$::env(DESIGN_NAME) eq "gtpu_slice" ? 15 : 0}]
 synthesize -effort medium -seed $draw -stages [file dirname $::env(NETLIST)]/stages
 
 # reports and netlist
