@@ -571,7 +571,9 @@ due and the pair is idle, with the same deadline, and it never writes while
 such a command is in flight, so the command's write-back is never undone.
 Window reads and end markers write nothing back and never affect a
 refresh, so window commands can delay a session's refresh but never make it
-wait for another turn. A window write of word 0 sets last as written, and a
+wait for another turn. A probe that finds last up to date, or a header of
+the session in flight, still ends the refresh at its decision even while a
+window write of the session is in flight. A window write of word 0 sets last as written, and a
 last written more than 2^31 units behind now is not mended.
 
 The sessions of a bank pair are those of the pipe whose index agrees in bit 1
@@ -584,8 +586,8 @@ refresh holds nothing, and headers and the command issue as usual until the
 command has gone, so with a command the hold can cost seven. A refresh that
 writes also needs two adjacent idle cycles of its pair, which some orders of
 headers in both pairs never leave, and it is then forced as well. A forced
-refresh that a window write of its session restarts probes again once the
-command has written back, and it ends before the slice can take its next
+refresh that a window write of its session restarts writes only after the
+command's write-back, and it ends before the slice can take its next
 context command, which waits for the response to this one. A pass over a pipe's sessions
 thus takes less than 2^28 + 2^12 time units with two pipes and 2^29 + 2^13
 with one, and last is never more than 2^31 + 2^30 + 2^25 units behind now

@@ -83,29 +83,35 @@ The pipe refreshes one session at a time beside the issue, and it uses the
 pair only in cycles with neither an issue nor a write-back. In the model a
 refresh of either session can fall due between any two cycles. A probe reads
 word 0 in the first such cycle. In the next cycle the last-update time read
-is registered and the session is compared with stages 1 to 7. In the cycle
-after that the refresh ends if it found an operation of its session there, if
-the operation in stage 1 is of its session, or if the word is not stale.
-Otherwise it reads word 0 again in the next idle cycle and writes it back
-aged in the cycle after that if the pair is still idle, or else reads it once
-more later. An operation of its session in stage 1 ends it with no write in
-every cycle up to the write. The refresh never touches word 1, takes no issue
-slot and is never a match. A waiting refresh can become forced at any time,
-and it then holds headers back until it ends, while configuration commands
-still issue.
+is registered and the session is compared with stages 1 to 7, once for
+headers and once for configuration writes. In the cycle after that, the
+decision, the refresh ends with no write if the compare found a header of its
+session, if stage 1 holds one, or if the word is not stale. Otherwise a
+configuration write of its session found by the compare or standing in stages
+1 to 7 restarts it. With no such write it reads word 0 again in the next idle
+cycle and writes it back aged in the cycle after that if the pair is still
+idle, or else reads it once more later. Up to the write, a header of its
+session in stage 1 ends it with no write, and a configuration write of its
+session in stages 1 to 7 restarts it. A restart keeps the session and the
+deadline, and the refresh probes again in the next idle cycle, so while the
+write is in flight every try is restarted in turn. Configuration reads never
+affect a refresh. The refresh never touches word 1, takes no issue slot and
+is never a match. A waiting refresh can become forced at any time, and it
+then holds headers back until it ends, while configuration commands still
+issue.
 
-Half the model's time range, four cycles, stands for 2^31 time units. A word
-is stale when its last-update time lies four cycles or more back, and aging
-adds four cycles to the last-update time and their refill of two tokens to the
+Half the model's time range, four cycles, stands for 2^31 time units. A word is
+stale when its last-update time lies four cycles or more back, and aging adds
+four cycles to the last-update time and their refill of two tokens to the
 bucket. The refill splits exactly, as in the pipe, so a header after the
-refresh finds the tokens it would have found without it. The reference ages
-its own copy in the cycle of the write, as one step. The refresh decides on
-the probe's word but ages the word it read again, so at the write the model
-also asserts that no operation of the session is in flight and that the word
-read again is the probe's. Without these checks a header's fresh update,
-aged by 2^31 units, would match a reference aged in the same way. A refresh
-that wrote back the word it read unchanged would be caught only where it
-undoes an update.
+refresh finds the tokens it would have found without it. The reference ages its
+own copy in the cycle of the write, as one step. The refresh decides on the
+probe's word but ages the word it read again, so at the write the model also
+asserts that no header or configuration write of the session is in flight and
+that the word read again is the probe's. Without these checks a header's fresh
+update, aged by 2^31 units, would match a reference aged in the same way. A
+refresh that wrote back the word it read unchanged would be caught only where
+it undoes an update.
 
 The context is kept small. Word 0 holds a token count (0 to 3) and the
 last-update time (modulo 8). Word 1 holds a packet counter and the sequence
@@ -118,9 +124,9 @@ counter and the sequence number.
 
 Sizes: two sessions in one bank pair, seven cycles from read to write-back with
 up to four operations in flight, a one-entry queue in front of the pipe, eight
-command kinds, a refresh of either session that may become forced, and runs
-of up to five operations from the reset contents, a refresh counting as one.
-The two sessions are a scalarset, so the checker keeps one of every two
+command kinds, a refresh of either session that may restart and become forced,
+and runs of up to five operations from the reset contents, a refresh counting
+as one. The two sessions are a scalarset, so the checker keeps one of every two
 states that differ only by swapping them.
 
 Checks:
@@ -129,10 +135,17 @@ Checks:
   each write-back equal the reference. The memory of a session with no
   write-back in flight equals the reference (an invariant), so a write that
   undoes an update is caught even where nothing reads the session again. At
-  a refresh's write no operation of the session is in flight, and the word
-  read again equals the probe's. A header four to seven cycles after the
-  last update gets the same refill from the aged word as from the word it
-  replaced.
+  a refresh's write no operation of the session that writes back is in
+  flight, and the word read again equals the probe's. A header four to seven
+  cycles after the last update gets the same refill from the aged word as
+  from the word it replaced.
+* Refresh. The model records, apart from the pipe's own compare, the headers
+  and configuration writes of the session in flight at the probe or issued
+  after it. A refresh that ends with no write must have such a header, or
+  have found the word fresh at its decision. Otherwise the session stays the
+  refresh's session, so a restarted refresh is never lost and a
+  configuration read never ends one. A restart must have such a
+  configuration write, so a configuration read never restarts one either.
 * Order. Write-backs come in issue order.
 * Ownership. Each bank of the pair has at most one access in a cycle, the
   refresh's probe, read and write of word 0 included.
@@ -142,13 +155,15 @@ Checks:
 
 The figures are from the runs of ``make model`` and ``make model-faults`` made
 with this version of the model on the development machine (15 cores, the
-checker at four threads). The passing run explored 36,425,634 states in 202 s,
-114 s of them for the search and the rest for the liveness proof, and the whole
-target took 209 s, which leaves about 90 s of the limit. Each of the thirteen
-faults was caught within 889,541 states and 3 s, and the whole fault target
-took 81 s. The number of states before a fault is caught varies between runs,
-and in a second run fault 5 took 5,451 states, where the first had taken
-889,541.
+checker at four threads). The passing run explored 38,003,708 states in 235 s,
+126 s of them for the search and the rest for the liveness proof, which leaves
+65 s of the limit, and the whole target took 245 s. The machine was shared
+with other work, and under a heavier load two more runs took 245 s and 248 s,
+where the model of the previous refresh rule took 216 s. Each of the eighteen
+faults was caught within 921,687 states and 3 s in three runs, and the whole
+fault target took 105 s to 128 s. The number of states before a fault is
+caught varies between runs, and fault 5 took 20,932 states in one run and
+921,687 in another.
 
 A run is bounded to five operations, and a refresh counts as one, so the runs
 without a refresh are the five-command runs of the model before the refresh.
@@ -215,13 +230,27 @@ Context pipe:
    takes no issue slot and no forwarded words, and it is not a match for
    later operations.
 #. The compare in the cycle after the probe covers stages 1 to 7, stage 7
-   included because its write-back comes after the probe. Every operation of
-   the session counts, a configuration read included.
-#. From the cycle after that compare up to the write, the refresh ends with
-   no write whenever stage 1 holds an operation of its session, whether or
-   not the pair is idle. This catches every operation issued after the
-   probe, because in its own issue cycle the pair is busy and the refresh
-   can neither read nor write.
+   included because its write-back comes after the probe. Headers and
+   configuration writes of the session are told apart. Configuration reads
+   and end markers do not count.
+#. From the decision up to the write, the refresh ends with no write
+   whenever stage 1 holds a header of its session, and it restarts whenever
+   stages 1 to 7 hold a configuration write of its session, whether or not
+   the pair is idle. This catches every operation issued after the probe,
+   because in its own issue cycle the pair is busy and the refresh can
+   neither read nor write. The pipe registers the test of stages 1 to 7 a
+   cycle ahead, from the issue and stages 1 to 6.
+#. A configuration write that stands in stage 7 at the compare has written
+   back by the decision, so only the compare's result can restart the
+   refresh for it.
+#. A restart keeps the session and the deadline, and the refresh probes
+   again in the next idle cycle, also while the write is still in flight.
+   That try is restarted in turn, and only a probe after the write-back can
+   lead to a write.
+#. A header found by the compare, or a word that is not stale, ends the
+   refresh at its decision even when a configuration write of the session
+   was in flight at the probe. With a word 0 write in flight the refresh
+   then ends on the word that the write replaces.
 #. The word written is the one read in the cycle before. A refresh that
    finds the pair busy in the cycle of its write reads the word again,
    because the memory output then no longer holds it.
@@ -257,17 +286,23 @@ pipe as built.
   write in flight from the window's write data. That these stay put until the
   response is not checked, and the model lets configuration commands overlap,
   which the window never does.
-* End markers. They take an issue slot and neither read nor write the
-  context, so idle cycles stand for them. An end marker of the session in
-  flight also ends a refresh at the compare after its probe, which costs only
-  the write.
+* End markers. They take an issue slot, neither read nor write the context
+  and never affect a refresh, so idle cycles stand for them.
 * The refresh timer, the turn order and the forced bound. A refresh of
   either session may fall due between any two cycles, which covers the turn
   order and the 64 cycles between refreshes, and a waiting one may become
   forced at any time. Five operations cannot keep the pair busy for long, so
   the model checks only that headers held back by a forced refresh still
   issue. The wait of 2^22 to 2^23 cycles and the cost of at most four header
-  slots are not checked.
+  slots are not checked. A forced refresh stays forced through a restart,
+  but since forcing is left open, a restart that dropped the deadline would
+  not be caught.
+* Long restart chains. With time modulo 8 a word is stale in only four
+  cycles of every eight, so in the model a chain of restarts ends wherever a
+  decision falls on a cycle in which the word looks fresh. A chain that ends
+  in a write is covered only where every decision falls on a stale cycle.
+  Every try decides as the first one does, and the directed cases below run
+  longer chains with a larger time range.
 * The stale test and the aged word at full width. The pipe compares only the
   top eight bits of now and the last-update time, and the model the whole
   time. The pipe refills 2^27 tokens at a rate of 1 and fills the bucket at
@@ -382,12 +417,15 @@ The refresh cases belong to the run ``+test=refresh`` of ``make bench-idle``,
 whose responder may reach inside the design. It holds off every other refresh
 of the pipe, makes the refresh of the session named fall due in the cycle
 named, and reports the issues of A and B and the cycles in which the refresh
-probed, read again, wrote and ended. Cycles count from the first event of the
-case. A session is stale when a word 0 write has set its last-update time
-more than 2^31 units behind the time of the case, and fresh otherwise. Both
-sessions' words are read once the pipe is idle and must equal the reference,
-which ages a stale session's word 0 only where the case says the refresh
-writes.
+probed, read again, wrote, restarted and ended. Cycles count from the first
+event of the case. A session is stale when a word 0 write has set its
+last-update time more than 2^31 units behind the time of the case, and fresh
+otherwise. Both sessions' words are read once the pipe is idle and must equal
+the reference, which ages a stale session's word 0 only where the case says the
+refresh writes. The model's copies for these cases have a time range of 32
+cycles, so that a stale session stays stale through a chain of restarts. The
+steps of CP-9, CP-10 and CP-15 to CP-18 were also checked once in a simulation
+of the session pipe alone.
 
 CP-8, refresh compare blind to stage 7 (``FAULT`` 8, and ``FAULT`` 7). A
 stale, H A at cycle 0 and the refresh of A due at 6. The probe reads at 6,
@@ -397,13 +435,13 @@ by then the header's update, and wrote it at 10 with the last-update time
 moved on by 2^31 units. The next header of A would have been refilled for
 about 2^31 units.
 
-CP-9, refresh blind to operations in flight (``FAULT`` 7). A stale, H A at
+CP-9, refresh blind to headers in flight (``FAULT`` 7). A stale, H A at
 cycle 0 and the refresh of A due at 1. The probe reads at 1, and the refresh
 must end at 3 because the header is in flight. With the fault it read again
 at 4 and wrote at 5 while the header was in flight. The header's write-back
 at 7 then replaced the word, so only the responder's report shows the write.
 
-CP-10, no cancel on a stage 1 clash (``FAULT`` 9). A stale and the pipe
+CP-10, no end on a header in stage 1 (``FAULT`` 9). A stale and the pipe
 empty. The refresh of A falls due at cycle 0 and probes at 0, and H A issues
 at 2, in the cycle in which the refresh decides, which it passes because
 stage 1 is empty. The refresh must end at 3 with no write. With the fault it
@@ -438,3 +476,37 @@ of A falls due at cycle 0, probes at 0, reads again at 3 and writes at 4.
 Word 0 must read back with the last-update time moved on by 2^31 units and
 the buckets refilled for them, and word 1 unchanged. With the fault word 1
 took bits of the aged word 0.
+
+CP-15, restart taken for an end (``FAULT`` 14). A stale and the pipe empty.
+The refresh of A falls due at cycle 0 and probes at 0, and W1 A issues at 1.
+The refresh must restart at 2, probe again at 3 and 6 and restart at 5 and 8
+while the write is in flight, probe at 9 after the write-back at 8, read
+again at 12 and write at 13. Word 0 must read back aged and word 1 as
+written. With the fault the refresh ended at 2 with no write, and A stayed
+stale until its next turn.
+
+CP-16, no restart after the decision (``FAULT`` 15). A stale and the pipe
+empty. The refresh of A falls due at cycle 0, probes at 0 and passes its
+decision at 2, the cycle in which W1 A issues. The refresh must restart at 3,
+probe again at 4 and 7 and restart at 6 and 9, probe at 10, read again at 13
+and write at 14. Word 0 must read back aged. With the fault it read again at
+3 and wrote at 4 while the write was in flight, and the write-back at 9 put
+back the word 0 that the write had read at 2, so word 0 read back unaged.
+
+CP-17, configuration read taken for a header (``FAULT`` 16, and ``FAULT``
+18). A stale and the pipe empty. The refresh of A falls due at cycle 0 and
+probes at 0, and R A issues at 1. The read must not affect the refresh, which
+reads again at 3 and writes at 4 while the read is still in flight. The read
+returns the context as it was before the write, and word 0 must read back
+aged afterwards. With ``FAULT`` 16 the refresh ended at 2 with no write. With
+``FAULT`` 18 the read restarted it at 2, 5 and 8, and it wrote only at 13.
+
+CP-18, restart blind to a write-back after the probe (``FAULT`` 17, and
+``FAULT`` 8). A stale. W0 A issues at cycle 0 and writes a fresh word, and
+the refresh of A falls due at 6 and probes at 6, a cycle before the
+write-back at 7. The compare at 7 finds the write in stage 7, so the refresh
+must restart at 8, probe again at 9 and end at 11 with no write, because the
+written word is fresh. Word 0 must read back as written. With the fault the
+decision at 8 found nothing in stages 1 to 7 and went on with the probe's
+stale word. The refresh read again at 9 and wrote at 10 the written word with
+its last-update time moved on by 2^31 units.

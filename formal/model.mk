@@ -3,7 +3,7 @@
 MURPHI_MODELS := path_switch context_pipe
 MURPHI_BUILD ?= build/murphi
 PATH_SWITCH_FAULTS := 1 2 3 4 5 6
-CONTEXT_PIPE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13
+CONTEXT_PIPE_FAULTS := 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18
 
 .PHONY: model model-faults
 

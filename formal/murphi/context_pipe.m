@@ -4,11 +4,15 @@ const
   -- 0 correct, 1 forward the oldest match, 2 take the last-update time from
   -- the memory read, 3 dependent stage of three cycles, 4 no stall for a
   -- write-back slot, 5 configuration commands skip the compare, 6 word 1
-  -- taken from the word 0 match, 7 refresh ignores operations in flight at
-  -- the probe, 8 refresh compare at the probe misses stage 7, 9 no cancel on
-  -- a stage 1 clash, 10 refresh idle test misses the write-back, 11 refresh
-  -- idle test misses the issue, 12 refresh writes word 1 too, 13 refresh
-  -- writes from a stale memory output instead of reading again
+  -- taken from the word 0 match, 7 refresh ignores headers and configuration
+  -- writes in flight at the probe, 8 refresh compare at the probe misses
+  -- stage 7, 9 no end on a header in stage 1, 10 refresh idle test misses the
+  -- write-back, 11 refresh idle test misses the issue, 12 refresh writes word
+  -- 1 too, 13 refresh writes from a stale memory output instead of reading
+  -- again, 14 a configuration write ends the refresh as a header does, 15 no
+  -- restart after the decision, 16 a configuration read ends the refresh as a
+  -- header does, 17 restart misses a configuration write that writes back
+  -- after the probe, 18 a configuration read restarts the refresh
   FAULT : 0;
 
   LATENCY : 7;
@@ -90,13 +94,18 @@ var
   refresh_session : session_t;
   refresh_forced : boolean;
   refresh_word : meter_t;
-  refresh_in_flight : boolean;
+  refresh_header_in_flight : boolean;
+  refresh_command_in_flight : boolean;
   bank_output : meter_t;
 
   -- reference
   reference : array [session_t] of context_t;
   issue_serial : serial_t;
   writeback_serial : serial_t;
+
+  -- operations of the refresh's session since its probe
+  header_since_probe : boolean;
+  command_since_probe : boolean;
 
 -- meter, counters and sequence number of one header
 
@@ -159,6 +168,23 @@ begin
   return kind != CONFIG_READ;
 end;
 
+function is_config_write(kind : kind_t) : boolean;
+begin
+  return kind = CONFIG_WRITE0 | kind = CONFIG_WRITE1;
+end;
+
+-- what the refresh takes each kind for
+
+function ends_refresh(kind : kind_t) : boolean;
+begin
+  return kind = HEADER | (FAULT = 16 & kind = CONFIG_READ);
+end;
+
+function restarts_refresh(kind : kind_t) : boolean;
+begin
+  return is_config_write(kind) | (FAULT = 18 & kind = CONFIG_READ);
+end;
+
 function updates(kind : kind_t; w : word_t) : boolean;
 begin
   return kind = HEADER | (w = 0 & kind = CONFIG_WRITE0) | (w = 1 & kind = CONFIG_WRITE1);
@@ -192,13 +218,44 @@ begin
   stage[a].valid := false;
 end;
 
+procedure forget_probe();
+begin
+  undefine refresh_word;
+  undefine refresh_header_in_flight;
+  undefine refresh_command_in_flight;
+  undefine header_since_probe;
+  undefine command_since_probe;
+end;
+
 procedure end_refresh();
 begin
   refresh_phase := REFRESH_IDLE;
   refresh_forced := false;
   undefine refresh_session;
-  undefine refresh_word;
-  undefine refresh_in_flight;
+  forget_probe();
+end;
+
+-- An end with no write must come from a header of the session since the
+-- probe or from a fresh word at the decision. A restart keeps the session and
+-- its deadline and probes again.
+
+procedure skip_refresh();
+begin
+  assert header_since_probe | (refresh_phase = REFRESH_DECIDING & !stale(refresh_word))
+    "refresh ends unwritten with its session stale and no header of it since the probe";
+  end_refresh();
+end;
+
+procedure restart_refresh();
+begin
+  assert command_since_probe
+    "refresh restarts with no configuration write of its session since the probe";
+  if FAULT = 14 then
+    skip_refresh();
+  else
+    refresh_phase := REFRESH_DUE;
+    forget_probe();
+  endif;
 end;
 
 -- bank 0 output, needed only by fault 13
@@ -242,6 +299,7 @@ var
   wrote : boolean;
   busy : boolean;
   clash : boolean;
+  restart : boolean;
   done_age : age_t;
   found : array [word_t] of age_t;
   result : result_t;
@@ -386,8 +444,23 @@ begin
   -- Refresh. Both sessions share the pair, so any issue or write-back keeps
   -- the refresh off the banks.
   busy := (stage[0].valid & FAULT != 11) | (wrote & FAULT != 10);
-  clash := refresh_phase != REFRESH_IDLE & stage[1].valid & stage[1].session = refresh_session
-    & FAULT != 9;
+  clash := false;
+  restart := false;
+  if refresh_phase = REFRESH_DECIDING | refresh_phase = REFRESH_WAITING
+     | refresh_phase = REFRESH_FETCHED then
+    clash := stage[1].valid & stage[1].session = refresh_session & ends_refresh(stage[1].kind)
+      & FAULT != 9;
+    -- The pipe registers this test a cycle ahead, from the issue and stages
+    -- 1 to 6.
+    if FAULT != 15 | refresh_phase = REFRESH_DECIDING then
+      for a := 1 to LATENCY do
+        if stage[a].valid & stage[a].session = refresh_session & restarts_refresh(stage[a].kind) then
+          restart := true;
+        endif;
+      endfor;
+    endif;
+  endif;
+
   switch refresh_phase
   case REFRESH_DUE:
     if !busy then
@@ -396,30 +469,59 @@ begin
       refresh_word.tokens := memory[refresh_session].tokens;
       refresh_word.last := memory[refresh_session].last;
       refresh_phase := REFRESH_PROBED;
+
+      -- in flight at the probe
+      header_since_probe := false;
+      command_since_probe := false;
+      for a := 0 to LATENCY - 1 do
+        if stage[a].valid & stage[a].session = refresh_session then
+          if stage[a].kind = HEADER then
+            header_since_probe := true;
+          endif;
+          if is_config_write(stage[a].kind) then
+            command_since_probe := true;
+          endif;
+        endif;
+      endfor;
     endif;
 
+  -- A configuration write in stage 7 is gone by the decision, so only this
+  -- compare sees it.
   case REFRESH_PROBED:
-    refresh_in_flight := false;
+    refresh_header_in_flight := false;
+    refresh_command_in_flight := false;
     if FAULT != 7 then
       for a := 1 to LATENCY - (FAULT = 8 ? 1 : 0) do
         if stage[a].valid & stage[a].session = refresh_session then
-          refresh_in_flight := true;
+          if ends_refresh(stage[a].kind) then
+            refresh_header_in_flight := true;
+          endif;
+          if restarts_refresh(stage[a].kind) & !(FAULT = 17 & a = LATENCY) then
+            refresh_command_in_flight := true;
+          endif;
         endif;
       endfor;
     endif;
     refresh_phase := REFRESH_DECIDING;
 
+  -- A fresh word ends the refresh even with a configuration write in flight,
+  -- as in the pipe.
   case REFRESH_DECIDING:
-    if refresh_in_flight | clash | !stale(refresh_word) then
-      end_refresh();
+    if refresh_header_in_flight | clash | !stale(refresh_word) then
+      skip_refresh();
+    elsif restart | refresh_command_in_flight then
+      restart_refresh();
     else
       refresh_phase := REFRESH_WAITING;
-      undefine refresh_in_flight;
+      undefine refresh_header_in_flight;
+      undefine refresh_command_in_flight;
     endif;
 
   case REFRESH_WAITING:
     if clash then
-      end_refresh();
+      skip_refresh();
+    elsif restart then
+      restart_refresh();
     elsif !busy then
       reads[0] := reads[0] + 1;
       read_bank(refresh_session);
@@ -428,7 +530,9 @@ begin
 
   case REFRESH_FETCHED:
     if clash then
-      end_refresh();
+      skip_refresh();
+    elsif restart then
+      restart_refresh();
     elsif busy then
       refresh_phase := FAULT = 13 ? REFRESH_FETCHED : REFRESH_WAITING;
     else
@@ -440,8 +544,8 @@ begin
         aged.last := memory[refresh_session].last;
       endif;
       for a := 0 to LATENCY do
-        assert !(stage[a].valid & stage[a].session = refresh_session)
-          "refresh writes with an operation of its session in flight";
+        assert !(stage[a].valid & stage[a].session = refresh_session & writes_back(stage[a].kind))
+          "refresh writes with a write-back of its session in flight";
       endfor;
       assert aged = refresh_word "refresh writes a word other than the one it probed";
 
@@ -462,6 +566,17 @@ begin
       end_refresh();
     endif;
   endswitch;
+
+  -- an issue after the probe, seen by the refresh a cycle later
+  if refresh_phase != REFRESH_IDLE & refresh_phase != REFRESH_DUE
+     & stage[0].valid & stage[0].session = refresh_session then
+    if stage[0].kind = HEADER then
+      header_since_probe := true;
+    endif;
+    if is_config_write(stage[0].kind) then
+      command_since_probe := true;
+    endif;
+  endif;
 
   for w : word_t do
     assert reads[w] + writes[w] <= 1 "two accesses to one context bank in a cycle";

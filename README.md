@@ -216,11 +216,12 @@ Weaknesses known from the work:
   the interface gives (OKAY or SLVERR, and nothing of the commit after the
   sweep).
 - The slice's cell count and area move with the synthesizer's draw, and at
-  62% within the die goal only draw 7 of draws 0 to 15 fits and routes
-  clean; the synthesis script fixes the draw. Any change of the slice's
-  netlist or placement is a new draw of its routing: taking 100 supply
-  vias out before placement instead of after routing left global routing
-  two edges short.
+  62% within the die goal few draws route clean: of the four tried on the
+  current RTL only draw 15, the one with the fewest cells, did, and the
+  synthesis script fixes it. Any change of the slice's netlist or
+  placement is a new draw of its routing: taking 100 supply vias out
+  before placement instead of after routing left global routing two edges
+  short.
 - The slice's later clocks put its port registers up to 26.9 ps from its
   mean at SS (sign-off's clock check allows 34 ps), and sign-off reads the
   slice's two longest nets into u_ul_way0 21 ps slower than the flow, which
