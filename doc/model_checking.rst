@@ -417,7 +417,8 @@ The refresh cases belong to the run ``+test=refresh`` of ``make bench-idle``,
 whose responder may reach inside the design. It holds off every other refresh
 of the pipe, makes the refresh of the session named fall due in the cycle
 named, and reports the issues of A and B and the cycles in which the refresh
-probed, read again, wrote, restarted and ended. Cycles count from the first
+probed, read again, wrote and ended. A restart shows as the probe after it.
+Cycles count from the first
 event of the case. A session is stale when a word 0 write has set its
 last-update time more than 2^31 units behind the time of the case, and fresh
 otherwise. Both sessions' words are read once the pipe is idle and must equal

@@ -2810,6 +2810,28 @@ class scenario;
     if (refresh_writes > 0) sessions[0][c].set_meter(aged_word(stale));
   endtask
 
+  // The window command of CP-15 to CP-18, started 16 cycles on, and the H B
+  // that sets the case's cycles, sent delay cycles on. The command reaches
+  // the pipe on clk_axi, so a sweep over the delay moves it one cycle at a
+  // time against H B. The responder shows a restart as the probe after it.
+  task automatic command_beside_header(session_info_t b, int delay, int session, int target, bit write,
+                                       logic [127:0] value, output logic [127:0] read_value);
+    logic [255:0] data = '0;
+    if (write) set_wdata(0, {128'h0, value}, 4);
+    fork
+      begin
+        wait_cycles(16);
+        if (write) table_write(0, target, session, {128'h0, value}, 4);
+        else table_read(0, target, session, 4, data);
+      end
+      begin
+        wait_cycles(delay);
+        send(fixed_header(b, 0, 200, 0));
+      end
+    join
+    read_value = data[127:0];
+  endtask
+
   // Sessions A and B of slice 0 take headers and lie in the two bank pairs of
   // pipe 1. C takes none and lies in B's pair. D and E take the roles of B
   // and C in pair 0 of pipe 0. The responder holds every other refresh of
@@ -2828,6 +2850,7 @@ class scenario;
     logic [127:0] stale;
     logic [127:0] fresh;
     logic [127:0] usage;
+    logic [127:0] read_back;
     logic [31:0] base = 0;
     bit seen [2:3];
     bit hit = 0;
@@ -3061,6 +3084,93 @@ class scenario;
     check_word0("CP-14", a.session, aged_word(stale));
     sessions[0][a.session].set_meter(aged_word(stale));
     check_one_header("CP-14", a);
+    check_context(0, a.session);
+    check_context(0, b.session);
+
+    // CP-15: a restart is not an end. A stale, H B at -8 so that the pipe is
+    // empty, the refresh of A due at 0 and W1 A at 1. The tries that probe at
+    // 0, 3 and 6 must restart at 2, 5 and 8 with the write in flight, and the
+    // refresh then probes at 9, reads again at 12 and writes at 13. Word 0
+    // must read back aged and word 1 as written.
+    hit = 0;
+    for (int delay = 0; delay < 32 && !hit; delay++) begin
+      usage = {32'(delay), 96'h0000_0006_0000_0000_0004_0002};
+      arm_refresh(a.session, b.session, 0, 8);
+      make_stale(a.session, rated, base, stale);
+      command_beside_header(b, delay, a.session, TARGET_CTX1, 1, usage, read_back);
+      wait_refresh("CP-15");
+      wait_idle();
+      hit = refresh_tried("CP-15") && refresh_trace == "W1@1";
+      if (hit) expect_steps("CP-15", "probe@0 probe@3 probe@6 probe@9 read@12 write@13 end@13");
+      check_word0("CP-15", a.session, aged_word(stale));
+      if (refresh_writes > 0) sessions[0][a.session].set_meter(aged_word(stale));
+      check_word1("CP-15", a.session, usage);
+    end
+    if (!hit) fail("CP-15: not tried, W1 A never issued in the cycle after the probe");
+    check_context(0, a.session);
+
+    // CP-16: a window write after the decision restarts the refresh too. As
+    // CP-15 with W1 A at 2, as the refresh decides. It must restart at 3,
+    // probe at 4 and 7, restart at 6 and 9, probe at 10 after the write-back
+    // at 9, read again at 13 and write at 14. Word 0 must read back aged.
+    hit = 0;
+    for (int delay = 0; delay < 32 && !hit; delay++) begin
+      usage = {32'(delay), 96'h0000_0007_0000_0000_0005_0003};
+      arm_refresh(a.session, b.session, 0, 8);
+      make_stale(a.session, rated, base, stale);
+      command_beside_header(b, delay, a.session, TARGET_CTX1, 1, usage, read_back);
+      wait_refresh("CP-16");
+      wait_idle();
+      hit = refresh_tried("CP-16") && refresh_trace == "W1@2";
+      if (hit) expect_steps("CP-16", "probe@0 probe@4 probe@7 probe@10 read@13 write@14 end@14");
+      check_word0("CP-16", a.session, aged_word(stale));
+      if (refresh_writes > 0) sessions[0][a.session].set_meter(aged_word(stale));
+      check_word1("CP-16", a.session, usage);
+    end
+    if (!hit) fail("CP-16: not tried, W1 A never issued at the decision, two cycles after the probe");
+    check_context(0, a.session);
+
+    // CP-17: a window read neither ends nor restarts a refresh. A stale and
+    // the pipe empty, the refresh of A due at 0 and R A of word 0 at 1. The
+    // refresh must read again at 3 and write at 4 with the read in flight,
+    // the read must return the stale word, and word 0 must read back aged.
+    hit = 0;
+    for (int delay = 0; delay < 32 && !hit; delay++) begin
+      arm_refresh(a.session, b.session, 0, 8);
+      make_stale(a.session, rated, base, stale);
+      command_beside_header(b, delay, a.session, TARGET_CTX0, 0, '0, read_back);
+      wait_refresh("CP-17");
+      wait_idle();
+      hit = refresh_tried("CP-17") && refresh_trace == "R@1";
+      if (hit) begin
+        expect_steps("CP-17", "probe@0 read@3 write@4 end@4");
+        if (read_back !== stale)
+          fail($sformatf("CP-17: R A at 1 returned %032h, expected the stale word %032h", read_back, stale));
+      end
+      check_word0("CP-17", a.session, aged_word(stale));
+      if (refresh_writes > 0) sessions[0][a.session].set_meter(aged_word(stale));
+    end
+    if (!hit) fail("CP-17: not tried, R A never issued in the cycle after the probe");
+    check_context(0, a.session);
+
+    // CP-18: a write-back in the cycle after the probe restarts the refresh.
+    // A stale, W0 A at 0 with full buckets and the time base as last, and the
+    // refresh of A due at 6, where it probes the stale word. The compare at 7
+    // finds the write in stage 7, so the refresh must restart at 8, probe the
+    // written word at 9 and end at 11, and word 0 must read back as written.
+    hit = 0;
+    for (int delay = 0; delay < 32 && !hit; delay++) begin
+      arm_refresh(a.session, b.session, 6, 8);
+      make_stale(a.session, rated, base, stale);
+      fresh = reference::meter_word(reference::bucket_size(9), reference::bucket_size(15), base, 1, 1, 9, 15);
+      command_beside_header(b, delay, a.session, TARGET_CTX0, 1, fresh, read_back);
+      wait_refresh("CP-18");
+      wait_idle();
+      hit = refresh_tried("CP-18") && refresh_trace == "W0@0";
+      if (hit) expect_steps("CP-18", "probe@6 probe@9 end@11");
+      check_word0("CP-18", a.session, fresh);
+    end
+    if (!hit) fail("CP-18: not tried, W0 A never issued six cycles ahead of the probe");
     check_context(0, a.session);
     check_context(0, b.session);
 
