@@ -70,7 +70,8 @@ proc pin_slack {cell direction delay} {
   return $worst
 }
 
-puts "eco clock delay: before, setup [corner_slack $slow max], hold [corner_slack [lindex $timing_corners end] min]"
+set input_setup [corner_slack $slow max]
+puts "eco clock delay: before, setup $input_setup, hold [corner_slack [lindex $timing_corners end] min]"
 remove_fillers
 global_route -start_incremental
 
@@ -195,7 +196,17 @@ report_corner_timing $build/reports/eco_clock_delay_timing.txt
 report_worst_paths $build/reports/eco_clock_delay
 set stages 0
 dict for {name count} $delayed { incr stages $count }
-puts "eco clock delay: [dict size $delayed] ends delayed by $stages stages in all, setup [corner_slack $slow max],\
+set routed_setup [corner_slack $slow max]
+puts "eco clock delay: [dict size $delayed] ends delayed by $stages stages in all, setup $routed_setup,\
   hold [corner_slack [lindex $timing_corners end] min]"
 
-write_db $build/eco_clock_delay/$design.odb
+# Making room for the new buffers can send the router round a crowded street
+# with wires that were short, so a routed result that misses setup by more
+# than the input did is dropped and the input goes on unchanged.
+if {[lindex $routed_setup 0] < [lindex $input_setup 0]} {
+  puts "eco clock delay: routed setup [lindex $routed_setup 0] ps is worse than the input's\
+    [lindex $input_setup 0] ps, so the input goes on"
+  file copy -force $build/eco_setup3/$design.odb $build/eco_clock_delay/$design.odb
+} else {
+  write_db $build/eco_clock_delay/$design.odb
+}
