@@ -35,7 +35,7 @@ define flat_session
 flat-timing-$(1)-$(2):
 	@$(call flat_timing_command,$(1),$(2)) || { tail -30 $(FLAT_DIR)/logs/$(1)_$(2).log; exit 1; }
 	@tail -1 $(FLAT_DIR)/$(1)_$(2).txt
-	@tail -1 $(FLAT_DIR)/$(1)_$(2).txt | grep -q ' MET$$'
+	@tail -1 $(FLAT_DIR)/$(1)_$(2).txt | grep -q ' MET$$$$'
 .PHONY: flat-timing-$(1)-$(2)
 endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(corner),$(mode)))))

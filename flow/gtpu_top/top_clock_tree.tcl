@@ -185,9 +185,10 @@ foreach iterm $partition_pins {
 }
 
 proc branch_target {iterm} {
-  global top_mean slow_corner branch_insertion branch_lead
+  global top_mean slow_corner branch_insertion branch_lead gate_branch_lead input_gate
   set name [[$iterm getInst] getName]
-  expr {$top_mean - [dict get $branch_insertion $name $slow_corner] - $branch_lead}
+  set lead [expr {$name eq [$input_gate getName] ? $gate_branch_lead : $branch_lead}]
+  expr {$top_mean - [dict get $branch_insertion $name $slow_corner] - $lead}
 }
 
 # The tree builder can make the register tree too short for the far
