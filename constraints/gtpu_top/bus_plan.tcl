@@ -14,7 +14,7 @@
 # with the bit's driver, so that it crosses the slice straight, and more along
 # the channel. With "level sink" the last of them stands level with the bit's
 # sink, so that the bit leaves the channel straight too, and with "step
-# LAYER" they stand that layer's repeater spacing apart. With "align sink" the
+# spacing" they stand the repeater spacing apart. With "align sink" the
 # sending registers stand in the order of the partition pins that they feed.
 
 set station_reach 20.0
@@ -71,7 +71,7 @@ dict set bus_plan header {
     }
   }
   hops {
-    {from input_register to header_station turn ingress_turn level sink step M3}
+    {from input_register to header_station turn ingress_turn level sink step spacing}
     {from header_station to u_encap/hin_* to_place encap_west turn header_channel align sink}
   }
 }

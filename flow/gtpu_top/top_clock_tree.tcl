@@ -185,10 +185,9 @@ foreach iterm $partition_pins {
 }
 
 proc branch_target {iterm} {
-  global top_mean slow_corner branch_insertion branch_lead gate_branch_lead input_gate
+  global top_mean slow_corner branch_insertion branch_lead
   set name [[$iterm getInst] getName]
-  set lead [expr {$name eq [$input_gate getName] ? $gate_branch_lead : $branch_lead}]
-  expr {$top_mean - [dict get $branch_insertion $name $slow_corner] - $lead}
+  expr {$top_mean - [dict get $branch_insertion $name $slow_corner] - $branch_lead}
 }
 
 # The tree builder can make the register tree too short for the far

@@ -170,7 +170,7 @@ dict for {bus plan} $bus_plan {
       if {[[$load getInst] isBlock]} { set sink_y [expr {([[$load getBBox] yMin] + [[$load getBBox] yMax]) / 2.0 / $dbu}] }
 
       # repeaters from the sink back to the turn, each feeding the one after it
-      set step [expr {[dict exists $hop step] ? [dict get $repeater_spacing [dict get $hop step]] : $channel_step}]
+      set step [expr {[dict exists $hop step] ? $repeater_limit : $channel_step}]
       set stops [expr {int(ceil(abs($sink_y - $turn_y) / $step))}]
       set last [expr {[dict exists $hop level] ? $stops : $stops - 1}]
       set input $load
@@ -183,46 +183,6 @@ dict for {bus plan} $bus_plan {
   }
 }
 puts "bus plan: [llength $turns] repeaters where hops turn and along their channels"
-
-# Scan loads of the header's stations
-# A header station register's output also feeds the scan input of the next
-# flop in its chain, which stitching by location can put 40 um away along
-# the channel. On run F20 that wire put 10.4 fF on the output of
-# u_header_station.header_data_q[342], the worst end into u_encap's hin_
-# pins, and its clock to output took 154 ps at SS in sign-off against 89 ps
-# for a header input register with 1 fF. A scan load farther off than this
-# gets a buffer of its own beside the register, which carries the wire.
-set scan_load_reach 5.0
-set scan_buffer_cell BUFx2_ASAP7_75t_R
-set station_patterns {}
-dict for {station spec} [dict get $bus_plan header stations] { lappend station_patterns {*}[dict get $spec cells] }
-set scan_buffers {}
-foreach inst [$block getInsts] {
-  if {![regexp {^SDF} [[$inst getMaster] getName]] || ![sent_by $inst $station_patterns]} continue
-  lassign [centre $inst] x y
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-    set net [$output getNet]
-    foreach load [$net getITerms] {
-      if {[$load isOutputSignal] || [[$load getMTerm] getName] ne "SI"} continue
-      lassign [centre [$load getInst]] load_x load_y
-      if {abs($load_x - $x) + abs($load_y - $y) <= $scan_load_reach} continue
-      set name station_scan_[llength $scan_buffers]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer_cell] $name]
-      set branch [odb::dbNet_create $block ${name}_net]
-      $load disconnect
-      $load connect $branch
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $branch
-      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $buffer setPlacementStatus LOCKED
-      lappend scan_buffers $buffer
-    }
-  }
-}
-lappend aligned {*}$scan_buffers
-puts "bus plan: [llength $scan_buffers] header station registers' scan loads buffered"
-
 if {[llength $turns]} {
   set_dont_touch [get_cells $turns]
   set_dont_touch [get_nets $turn_nets]
