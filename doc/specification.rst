@@ -504,8 +504,8 @@ west to the first in the east. Its 1,090 pins take two M5 tracks each,
 the built outline gives the row 128 um or more.
 
 The outline follows the partitions' real sizes. The routed slice is
-239.9 um by 219.2 um, in a 244.2 um by 223.6 um die (54,603 um2 against the
-54,700 um2 goal, runs F17 and F19), with the netlist placed at 60.25% of the core. A
+240.0 um by 219.2 um, in a 244.4 um by 223.6 um die (54,627 um2 against the
+54,700 um2 goal, run F21), with the netlist placed at 60.25% of the core. A
 narrower core at 62%
 crowds the streets between stacked memories, and global routing then leads
 the wires that cross the memory columns round, so setup missed by 132 ps (run record Slice at 62%
@@ -547,10 +547,20 @@ late path their SLVT twin, and then clocks each late end whose paths out
 keep 15 ps later by a buffer in front of its clock pin, in rounds, while its
 paths in keep the hold margin at FF. Port registers move only while they stay
 within 20 ps of the registers' mean arrival, from which the port budgets
-count. The slice of run F19 then ends at -8.27 ps of setup at SS in the flow
-and -25.1 ps in sign-off (run record The routed slice's later clocks). The
-same stage list takes out the supply vias at the memories' pin edges, whose
-M4 enclosure came within 27 nm of the signal pins' wires there.
+count. A routed result of this stage that misses setup by more than its
+input did is dropped, because making room for the buffers can send the
+router round the crowded street with data wires that were short. The same
+stage list takes out the supply vias at the memories' pin edges, whose M4
+enclosure came within 27 nm of the signal pins' wires there.
+
+Only a few synthesis draws of the slice route at 62% within the die goal,
+and the layout's timing depends on the draw's placement. F17's placement,
+with these stages, ended at -8.27 ps of setup at SS in the flow and -25.1 ps
+in sign-off (run F19). The current netlist routes only as draw 15, placed at
+a target density of 0.70, and ends at -80.07 ps in the flow and -77.2 ps in
+sign-off (run F21, run record The refresh's window command rule and the
+slice laid out again). Every layout that routed crowds the street where the
+downlink and uplink columns meet.
 
 The partition's park is placed in two rows of four columns, two register files
 high, with a 21 um band of logic between the rows. Columns pair back to back

@@ -45,18 +45,18 @@ gtpu_slice,bench_peak_throughput_gpps,1.4706
 gtpu_slice,bench_switch_end_markers,14
 gtpu_slice,bench_switch_headers_across_commits,107
 gtpu_slice,bench_throughput_gpps,1.4706
-gtpu_slice,cell_area_um2,9904.37
-gtpu_slice,core_area_um2,52600.5
-gtpu_slice,die_area_um2,54602.7
+gtpu_slice,cell_area_um2,9846.01
+gtpu_slice,core_area_um2,52624.2
+gtpu_slice,die_area_um2,54626.9
 gtpu_slice,excepted_endpoints,0
 gtpu_slice,exceptions,4
-gtpu_slice,hold_slack_ns,0.003583
+gtpu_slice,hold_slack_ns,0.00418
 gtpu_slice,period_ns,0.68
-gtpu_slice,power_mw,174.269
-gtpu_slice,setup_slack_ns,-0.025091
-gtpu_slice,synth_cells,47752
-gtpu_slice,timed_endpoints,60138
-gtpu_slice,wire_length_um,878780
+gtpu_slice,power_mw,174.161
+gtpu_slice,setup_slack_ns,-0.077236
+gtpu_slice,synth_cells,47113
+gtpu_slice,timed_endpoints,60162
+gtpu_slice,wire_length_um,850504
 gtpu_top,bench_half_switch_faults,0
 gtpu_top,bench_hot_slice_share,0.75
 gtpu_top,bench_latency_cycles,24
