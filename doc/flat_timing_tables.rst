@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F20; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F22; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F20 (ps)
+.. list-table:: gtpu_slice, flat timing of run F22 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,50 +11,50 @@
    * - key_valid, key_data
      - in
      - 460
-     - 118.4, 154.1, 91.8, 155.5
-     - 74.8
+     - 119.5, 144.5, 96.2, 148.7
+     - 93.3
    * - key_credit
      - out
      - 430
-     - 293.6, 272.0, 345.2, 217.0
-     - 43.1
+     - 137.8, 279.8, 244.7, 292.3
+     - 57.8
    * - res_valid, res_data
      - out
      - 430
-     - 147.9, 123.3, 206.0, 116.3
-     - 52.2
+     - 102.8, 105.9, 108.5, 132.0
+     - 50.4
    * - res_credit
      - in
      - 460
-     - 189.4, 182.2, 165.9, 115.9
-     - 117.0
+     - 127.5, 144.7, 148.6, 138.9
+     - 143.9
    * - cfg_req\_
      - in
      - 460
-     - 138.8, 121.1, 136.9, 122.7
-     - 111.8
+     - 98.7, 108.2, 96.6, 113.1
+     - 131.0
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 23.8, 40.8, 81.5, 41.9
-     - 58.9
+     - 25.6, 130.2, 34.9, 104.6
+     - 50.7
    * - rst_n
      - in
      - 460
-     - 188.2, 132.3, 189.6, 133.8
-     - 144.9
+     - 194.6, 113.9, 190.2, 184.3
+     - 167.5
    * - scan_in
      - in
      - 460
-     - 122.0, 76.5, 61.7, 94.6
-     - 21.3
+     - 42.1, 33.6, 32.5, 54.5
+     - 38.4
    * - scan_out
      - out
      - 430
-     - 76.5, 61.7, 94.6, 49.2
-     - 168.7
+     - 33.6, 32.5, 54.5, 12.7
+     - 169.7
 
-.. list-table:: gtpu_encap, flat timing of run F20 (ps)
+.. list-table:: gtpu_encap, flat timing of run F22 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,57 +65,57 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 53.5
-     - 144.6
+     - 74.3
+     - 139.6
    * - res0\_ to res3\_ valid and data
      - in
      - 460
-     - 98.4, 123.3, 112.5, 116.3
-     - 61.4
+     - 35.1, 105.9, 30.8, 132.0
+     - 68.9
    * - res0_credit to res3_credit
      - out
      - 430
-     - 68.7, 182.2, 57.4, 115.9
-     - 133.2
+     - 69.3, 144.7, 135.5, 138.9
+     - 149.7
    * - hout_valid, hout_data
      - out
      - 430
-     - 69.3
-     - 41.3
+     - 105.3
+     - 43.5
    * - hout_credit
      - in
      - 460
-     - 346.9
-     - 50.2
+     - 364.3
+     - 38.4
    * - tag_valid, tag_id
      - out
      - 430
-     - 68.5
-     - 166.3
+     - 88.4
+     - 128.6
    * - cfg_req\_
      - in
      - 460
-     - 160.0
-     - 100.0
+     - 157.7
+     - 86.9
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 85.0
-     - 78.8
+     - 95.8
+     - 71.7
    * - rst_n
      - in
      - 460
-     - 174.4
-     - 154.9
+     - 248.8
+     - 120.4
    * - scan_in
      - in
      - 460
-     - 49.2
-     - 181.2
+     - 12.7
+     - 188.8
    * - scan_out
      - out
      - 430
-     - 257.6
-     - 82.3
+     - 197.8
+     - 71.0
 
-In shift mode every path through these pins meets setup by at least 7577.9 ps and hold by at least 61.6 ps at SS and 21.3 ps at FF.
+In shift mode every path through these pins meets setup by at least 7498.6 ps and hold by at least 82.8 ps at SS and 38.4 ps at FF.

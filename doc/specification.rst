@@ -1303,8 +1303,8 @@ they gain, and at the end of the routed ECO a recovery pass swaps every
 SLVT logic cell whose paths keep the ECO's margins to the RVT or LVT cell of
 the same footprint. Repair never resizes a scan flop, so the slice's flops at
 the ends of late paths take SLVT in a step of their own (section Floorplan).
-The routed slice has 19.2% SLVT cells (run F19), the partition 2.2% (run
-F15) and the top 21.4% (run F20), and the engine, with four slices, 17.5%
+The routed slice has 20.0% SLVT cells (run F21), the partition 2.2% (run
+F15) and the top 19.8% (run F22), and the engine, with four slices, 17.6%
 (``make layout-targets`` on those runs).
 
 RTL freeze

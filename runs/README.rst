@@ -921,3 +921,91 @@ runs are the other files in this folder, and excerpts of reports stand in
      - 0
      - 442,080 um2 die, SLVT 21.4%, engine 17.5%, power 961.7 mW with the
        partitions
+   * - n0, n9, d1, d3, d4, d13
+     - gtpu_slice
+     - c734103's RTL (draws 0, 9, 1, 3, 4, 13)
+     - the refresh's window command rule, F17's floorplan at 60.25%, density
+       0.65; global routing short of tracks
+     - \-
+     - \-
+     - \-
+     - 1 to 406 edges short (226% near the street corner in n0)
+     - \-
+     - die under the goal for draws 0, 3, 4, 9, 13
+   * - n6, d6, d12
+     - gtpu_slice
+     - c734103's RTL (draws 6, 12)
+     - as above; detailed routing ended with markers, extraction stopped
+     - \-
+     - \-
+     - \-
+     - 1 (n6), 7 (d12) edges short of free tracks
+     - 73 (draw 6), 52 (draw 12)
+     - \-
+   * - n15
+     - gtpu_slice
+     - 553e733 (draw 15, density 0.65)
+     - routed, ECO, further passes; the later-clock stage's routed result
+       (-227.57 ps) dropped for its input
+     - -87.90 (flow, 249 ends); -220.90 before the stage dropped its result
+     - -10,385 (flow)
+     - +0.30 (FF, flow), FF setup -21.23
+     - 5 edges short of free tracks
+     - 0
+     - die 54,627 um2
+   * - density 0.60, 0.62, 0.68, 0.72, 0.75
+     - gtpu_slice
+     - 553e733 (draw 15)
+     - placement densities tried on draw 15; 0.75 routed and was stopped
+       after the routed ECO (-189.84 ps)
+     - \-
+     - \-
+     - \-
+     - 3 to 515 edges short (0.75: 0)
+     - 0 (0.75)
+     - \-
+   * - F21
+     - gtpu_slice
+     - 3231ce2 (draw 15, density 0.70)
+     - routed, ECO, further passes, views; whole sign-off SIGNOFF FAIL (26
+       passed; failed: mutants, 24 of 30; open: setup at SS)
+     - -77.2 (sign-off, 226 ends), +31.6 (TT), -80.07 (flow, 204 ends)
+     - -8,718 (sign-off)
+     - +4.2 (FF, sign-off), +1.93 (flow)
+     - all edges with free tracks
+     - 0
+     - 62.4%, 60,666 cells, SLVT 20.0%, die 54,627 um2, drop 0.82%
+   * - F15 again (3)
+     - gtpu_encap
+     - c734103
+     - F15's unchanged database signed off again on this pass's RTL;
+       SIGNOFF PASS (28 passed)
+     - as F15
+     - as F15
+     - as F15
+     - \-
+     - 0
+     - as F15
+   * - t1 to t4
+     - gtpu_top
+     - c601e94 with 013c5f5's scripts
+     - on F19's and F15's views: the header fall stepped at the M3 spacing,
+       station scan loads buffered, clock aims by corner; sign-off timing
+       on t2 and t4 only
+     - t4: -40.9 (sign-off, 51 ends), +14.35 (flow)
+     - -481 (t4, sign-off)
+     - +7.8 (t4, FF, sign-off), +5.31 (flow)
+     - all edges with free tracks
+     - 0
+     - 1,389 slew pins (t2, t4)
+   * - F22a
+     - gtpu_top
+     - 013c5f5
+     - t4's scripts on F21's views; not signed off
+     - -4.77 (flow, 294 ends, the output ports)
+     - -476 (flow)
+     - +2.89 (FF, flow)
+     - all edges with free tracks
+     - \-
+     - port registers -10.2 to +29.1 ps at FF, +73 to +82 ps at SS on the
+       outputs
