@@ -1207,6 +1207,116 @@ class scenario;
     wait_idle();
     ready_mode = 0;
     for (int i = 0; i < 8; i++) check_context(infos[i].slice, infos[i].session);
+    aged_by_refresh();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Idle sessions aged by the refresh, seen at the ports
+  //--------------------------------------------------------------------------
+
+  // now in time units, counted by the bench from the release of rst_n
+  function automatic logic [31:0] bench_now();
+    return 32'((cycle - core_release_cycle) / 16);
+  endfunction
+
+  // a context word read back whole, then shown to the model
+  task automatic expect_word(string name, int slice, int word, int session, logic [127:0] expected);
+    logic [255:0] value;
+    table_read(slice, word == 0 ? TARGET_CTX0 : TARGET_CTX1, session, 4, value);
+    if (value[127:0] !== expected)
+      fail($sformatf("%s: slice %0d session %0d word %0d read back as %032h, expected %032h", name, slice, session, word,
+                     value[127:0], expected));
+    keep_explained(slice, session, word, value[127:0]);
+  endtask
+
+  // word 0 of an idle session while its refresh is awaited, either as written or as aged
+  task automatic poll_word0(string name, int slice, int session, logic [127:0] stale, inout bit aged);
+    logic [255:0] value;
+    if (aged) return;
+    table_read(slice, TARGET_CTX0, session, 4, value);
+    if (value[127:0] === aged_word(stale)) aged = 1;
+    else if (value[127:0] !== stale) begin
+      fail($sformatf("%s: slice %0d session %0d word 0 read back as %032h, neither as written nor as aged", name, slice,
+                     session, value[127:0]));
+      aged = 1;
+    end
+  endtask
+
+  // Four sessions are written 2^31 + 2^25 units behind now and must each be
+  // aged once by the next refresh pass. In slice 0, A of pipe 0 last saw an
+  // uplink header and B of pipe 1 a downlink header, and the slice carries
+  // nothing but window reads until both are aged, as the idle slice of the
+  // refresh bound does. In slice 1, C of pipe 0 and D of pipe 1 are aged while
+  // headers of other sessions of both pipes go on. Word 1 of B and D is read
+  // while the refresh is awaited.
+  task automatic aged_by_refresh();
+    session_info_t stale_info [4];
+    session_info_t info;
+    session_info_t others [$];
+    logic [127:0] stale [4];
+    logic [127:0] usage [4];
+    bit aged [4] = '{0, 0, 0, 0};
+    longint start;
+    longint deadline;
+
+    for (int i = 0; i < 4; i++) install_session(i / 2, i % 2, 1, 0, stale_info[i]);
+    for (int i = 0; i < 4; i++) install_session(1, i % 2, 1, 0, info);
+    foreach (infos[i])
+      if (infos[i].slice == 1 && infos[i].session != stale_info[2].session && infos[i].session != stale_info[3].session)
+        others.push_back(infos[i]);
+
+    // downlink headers of B and D, then uplink headers of A and C, last in each slice
+    for (int i = 0; i < 8; i++) begin
+      send(fixed_header(stale_info[1], 0, 64, 0));
+      send(fixed_header(stale_info[3], 0, 64, 0));
+    end
+    for (int i = 0; i < 8; i++) begin
+      send(fixed_header(stale_info[0], 1, 64, 0));
+      send(fixed_header(stale_info[2], 1, 64, 0));
+    end
+    wait_idle();
+    for (int i = 0; i < 4; i++) begin
+      check_context(stale_info[i].slice, stale_info[i].session);
+      usage[i] = sessions[stale_info[i].slice][stale_info[i].session].usage;
+    end
+
+    // The refresh always writes once last lies 2^31 + 2^24 units behind, and
+    // the 2^24 units more cover any offset between the bench's now and the
+    // slice's. A and C clamp the committed refill, B and D the peak refill.
+    for (int i = 3; i >= 0; i--) begin
+      if (i % 2 == 0) stale[i] = reference::meter_word(1000 + i, 5000, bench_now() - 32'h8200_0000, 1, 1, 0, 15);
+      else stale[i] = reference::meter_word(3000 + i, (longint'(1) << 27) + 7, bench_now() - 32'h8200_0000, 0, 1, 3, 15);
+      table_write(stale_info[i].slice, TARGET_CTX0, stale_info[i].session, {128'h0, stale[i]}, 4);
+    end
+
+    // traffic in slice 1 and reads in both slices until the pass is over
+    start = cycle;
+    deadline = start + (session_pipes == 1 ? 70700 : 35400) + 1500;
+    while (!(aged[0] && aged[1] && aged[2] && aged[3]) && cycle < deadline) begin
+      for (int i = 0; i < 80; i++)
+        send(session_header(others[$urandom_range(others.size() - 1, 0)], $urandom_range(1, 0), $urandom_range(40, 0)));
+      wait_cycles(1500);
+      expect_word("aging", 0, 1, stale_info[1].session, usage[1]);
+      expect_word("aging", 1, 1, stale_info[3].session, usage[3]);
+      for (int i = 0; i < 4; i++) poll_word0("aging", stale_info[i].slice, stale_info[i].session, stale[i], aged[i]);
+    end
+    wait_idle();
+    $display("bench: aging %s %0d cycles after the stale writes",
+             aged[0] && aged[1] && aged[2] && aged[3] ? "every session aged within" : "not every session aged in",
+             cycle - start);
+
+    // exact words, then the model
+    for (int i = 0; i < 4; i++) begin
+      int slice = stale_info[i].slice;
+      int session = stale_info[i].session;
+      if (!aged[i])
+        fail($sformatf("aging: slice %0d session %0d of pipe %0d was not aged by the refresh", slice, session, i % 2));
+      expect_word("aging", slice, 0, session, aged_word(stale[i]));
+      sessions[slice][session].set_meter(aged_word(stale[i]));
+      expect_word("aging", slice, 1, session, usage[i]);
+      check_context(slice, session);
+    end
+    foreach (others[i]) check_context(1, others[i].session);
   endtask
 
   //--------------------------------------------------------------------------
