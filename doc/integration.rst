@@ -7,8 +7,8 @@ macro, built from four copies of the hardened slice, one hardened
 encapsulation partition and the top's own logic. The ports and registers are
 in the interface document (Conesus-GTPU interface), and the floorplan,
 clocking and budgets in the specification (Conesus-GTPU specification).
-Figures below come from the routed top of run F20 and the routed partitions
-of runs F19 and F15 in the runs table, unless another run is named.
+Figures below come from the routed top of run F22 and the routed partitions
+of runs F21 and F15 in the runs table, unless another run is named.
 
 Placement and pins
 ------------------
@@ -199,7 +199,7 @@ minimum-width M6 and 1.07 ps for M2 at SS with derates, the longest,
 about 100 ps of their 230 ps, so the wire fits every budget in all four
 placements.
 
-Flat timing of runs F19, F15 and F20 (``make flat-timing`` with extracted
+Flat timing of runs F21, F15 and F22 (``make flat-timing`` with extracted
 wires at every level) confirms both sides of every partition interface. The
 figures below are the worst path through each interface's partition pins, in
 ps, as ``make flat-timing`` writes them for each session (file
@@ -209,14 +209,16 @@ written from those files by ``flow/interface_tables.py``.
 .. include:: flat_timing_tables.rst
 
 Every interface meets setup at SS and hold at FF in both modes. The whole
-flat run meets hold at both corners in both modes (+5.62 ps at FF in shift
-mode) and setup at SS in shift mode, but misses functional setup at SS by
-5.65 ps on 372 ends. 344 of them are the top's header input registers,
-which the top's own flow meets by 4.9 ps: flat timing counts the port
-budgets from the mean clock arrival of every register of the engine, and
-the slices' registers sit 1.9 to 7.4 ps after the top's mean at SS. The
-other 28 are the slice's own miss, seven in each copy. The slice's flow ends
-8.27 ps short at SS, and its sign-off reads -25.1 ps on 10 ends (run F19).
+flat run meets hold at both corners in both modes (+4.88 ps at FF) and
+setup at SS in shift mode, but misses functional setup at SS by 80.07 ps on
+712 ends. 704 of them are the slice's own miss, 176 in each copy: the
+slice's flow ends 80.07 ps short at SS, and its sign-off reads -77.2 ps on
+226 ends (run F21). The other 8 are at the top's ports, hdr_out_ready into
+the output gate's enable (-12.05 ps) and three head_q entries, and
+hdr_in_data into four input registers (-4.1 ps), which the top's own flow
+meets: flat timing counts the port budgets from the mean clock arrival of
+every register of the engine, which the slices' registers move later than
+the top's mean.
 
 Scan
 ----
@@ -231,7 +233,7 @@ the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
 and shifts at 10 ns, and the functional mode holds both low. The scan shift
 simulation of the routed netlists (``make scan-sim``, on the netlists of runs
-F19, F15 and F20) passes every chain:
+F21, F15 and F22) passes every chain:
 
 .. list-table::
    :header-rows: 1
@@ -242,11 +244,11 @@ F19, F15 and F20) passes every chain:
      - u_encap
      - Whole chain
      - At the top's pins
-   * - 0, 2
-     - 1,978, 1,980
-     - 1,717
+   * - 0
+     - 1,978
+     - 1,718
      - 1,412
-     - 10,258, 10,260
+     - 10,262
      - non-inverting
    * - 1
      - 1,979
@@ -254,6 +256,12 @@ F19, F15 and F20) passes every chain:
      - 1,412
      - 10,263
      - inverting
+   * - 2
+     - 1,980
+     - 1,719
+     - 1,412
+     - 10,268
+     - non-inverting
    * - 3, 4, 6
      - 2,269
      - 1,718
@@ -262,18 +270,18 @@ F19, F15 and F20) passes every chain:
      - inverting
    * - 5
      - 2,269
-     - 1,717
+     - 1,719
      - 1,412
-     - 10,549
+     - 10,557
      - inverting
    * - 7
      - 2,270
-     - 1,718
+     - 1,719
      - 1,412
-     - 10,554
+     - 10,558
      - non-inverting
 
-Loading the longest chain takes 10,554 shift cycles. No chain has a lockup
+Loading the longest chain takes 10,558 shift cycles. No chain has a lockup
 element. Chains 3 and 4 step between clk_axi and clk flops, which share
 clk's tree in shift mode through the clock mux, and flat timing holds those
 steps at FF in shift mode.
@@ -289,7 +297,7 @@ between the slices. The slices bring their supply up to M5 straps and the
 partition to M6, and the top drops via stacks onto them. The chip must
 feed VDD and VSS from bumps on the 50 um grid of each rail, over the M9
 straps. The static drop limit of 3% at SS is shared as 2.0% for the top and
-1.0% for each partition. The sign-off runs read 0.73% in the slice (F19) and
+1.0% for each partition. The sign-off runs read 0.82% in the slice (F21) and
 0.83% in the partition (F15). The top's sign-off gives each partition its
 GDS and the power of its own run, but draws each copy's whole current from
 one node at the copy's centre, where the top has no metal, so its reading
@@ -299,7 +307,7 @@ known. With the partitions at no power, run F13 read 1.52% of VDD and
 0.83% of VSS.
 
 Power at SS, as each sign-off run's power check reads it with the bench's
-activity, is 174.3 mW for a slice, 227.4 mW for the partition (runs F19 and
+activity, is 174.2 mW for a slice, 227.4 mW for the partition (runs F21 and
 F15) and 961.7 mW for the whole engine with each copy at its own run's power
 (run F20). Every figure that includes a memory is an
 estimate, because the memories' power is only what their Liberty views
@@ -428,7 +436,7 @@ the hand-off with one filler removed from the slice's database):
    ...
    handoff-check: 27 views, 3 databases, 18 files read by sign-off and flat timing, 11 failures: FAIL
 
-On the databases of runs F19, F15 and F20 every view and database matches, and
+On the databases of runs F21, F15 and F22 every view and database matches, and
 the check passes: 27 views from 3 databases, and the 18 files that the
 top's sign-off and flat timing read are the hand-off's own. The views of
 run T2 had been written without the partitions' wires and failed it.

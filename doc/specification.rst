@@ -1049,7 +1049,7 @@ against that spacing.
      - M2 to M5 in the channels
      - 145 um
 
-On run F16 both header hops break the spacing (273 and 287 um, section
+On run F22 both header hops break the spacing (274 and 287 um, section
 Bus plan). The pins over the slew limit in the top's sign-off of run F16 are
 on the header (1,767 pins at SS, worst 611.6 ps). The scan enable's tree in
 the east arm, with 59 pins over the limit on run F7, is repaired at the end
@@ -1060,7 +1060,12 @@ placement is done, because the tree builder followed the placement's small
 changes with a different tree (run record of the ingress gate's branch). A
 fall stepped at the M3 spacing (150 um) was tried in the same record and
 not kept, since each time it moved the top's clock out of a port window
-while the crossing behind it still broke the limit. The configuration
+while the crossing behind it still broke the limit. With the top's clocks
+also aimed by corner it took the crossings to -40.9 ps on 51 ends in the
+sign-off's timing on F19's slices, but on F21's slices the same scripts
+put the output port registers 73 to 82 ps after the mean at SS, so they
+were taken back (commit 013c5f5, run record of the refresh's window
+command rule). The configuration
 stations' hop breaks the M2 figure by 2 um on run F16 with a repeater
 halfway along it, and the result station's hop into res0\_ keeps it
 (117 um).
