@@ -301,15 +301,15 @@ straps. The static drop limit of 3% at SS is shared as 2.0% for the top and
 0.83% in the partition (F15). The top's sign-off gives each partition its
 GDS and the power of its own run, but draws each copy's whole current from
 one node at the copy's centre, where the top has no metal, so its reading
-on run F20 (28.9% of VDD, 33.1% of VSS, at those nodes) is not the drop of
+on run F22 (28.9% of VDD, 33.2% of VSS, at those nodes) is not the drop of
 the grid. The top's drop with the partitions' current is therefore not
 known. With the partitions at no power, run F13 read 1.52% of VDD and
 0.83% of VSS.
 
 Power at SS, as each sign-off run's power check reads it with the bench's
 activity, is 174.2 mW for a slice, 227.4 mW for the partition (runs F21 and
-F15) and 961.7 mW for the whole engine with each copy at its own run's power
-(run F20). Every figure that includes a memory is an
+F15) and 960.6 mW for the whole engine with each copy at its own run's power
+(run F22). Every figure that includes a memory is an
 estimate, because the memories' power is only what their Liberty views
 state.
 

@@ -1050,8 +1050,8 @@ against that spacing.
      - 145 um
 
 On run F22 both header hops break the spacing (274 and 287 um, section
-Bus plan). The pins over the slew limit in the top's sign-off of run F16 are
-on the header (1,767 pins at SS, worst 611.6 ps). The scan enable's tree in
+Bus plan). The pins over the slew limit in the top's sign-off of run F22 are
+on the header (1,775 pins at SS, worst 633.6 ps). The scan enable's tree in
 the east arm, with 59 pins over the limit on run F7, is repaired at the end
 of the ECO with the enable freed, since mission mode's constant gives it no
 slew in the flow's timer (run record Slice at 62%: further ECO passes).
@@ -1333,7 +1333,13 @@ Commit 211f1ee then mended four faults that bench tests showed: the header
 input and the AXI4-Lite readies now close as rst_n asserts, the partition's
 window ignores address bits 1:0, a waiting read goes before the next write
 once a write has been answered, and the session pipes refresh idle sessions
-so that the meter's elapsed time never wraps.
+so that the meter's elapsed time never wraps. The refresh was then made
+lighter so that the slice routed (9dd9cbd), moved beside the issue so that a
+pipe keeps its peak (83156b4, for the slots that the first refresh took), and made to
+restart on a window write of its session instead of skipping it (d3753bf,
+design review R-27). The ingress's accept term was rebuilt twice for the
+top's sign-off, once in the tag pool (d271bda) and once in the ingress's
+ready and reservation registers (9aba3d6).
 
 .. list-table:: Area at the freeze, from the routed partitions and the placed top
    :header-rows: 1

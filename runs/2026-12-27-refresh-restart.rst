@@ -122,7 +122,29 @@ Sign-off of run F21
    OPEN  slack        35 of 36 items passed, 295 s
          fail setup/func/SS: -0.077236 ns (at least 0), g_two_pipes.g_pipe[1].u_pipe.u_queue.read_ptr[1]$_DFFE_PP_/QN to u_ctx_bank6.g_256x128.u_mem/addr_in[0]; 226 of 29950 endpoints miss, by 8.718 ns in all [open]
 
-SIGNOFF_SLICE_VERDICT
+   FAIL  mutants      1 of 2 items passed, 1551 s
+         fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL gtpu_slice (not signed off): 26 passed; failed: mutants; open: slack
+
+The six survivors of the mutant check's main group all lie in the session
+refresh: the header compare at the probe (1, 21, 25, 28), the probe
+condition (14) and the forced wait (12). The sign-off's bench has no case
+that makes a session stale, because the refresh cases of the idle run
+reach into the design and do not compile on netlists. The credit test now
+writes four idle sessions' word 0 far enough behind the bench's count of
+now and expects each aged once by the next pass (commit 45f4124); on copies
+of the RTL it fails with mutants 14, 21 and 28 and passes with 1, 12 and 25.
+The mutant check alone, run again on the same database after that commit
+(``--only bench,mutants``), passes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 428 s
+         note: survivor 1 (all): ... 'kind == OP_UPLINK', in the logic of ... refresh_header_in_flight
+         note: survivor 12 (all): ... 'refresh_due && (now[18] != refresh_epoch)' stuck at 0 ...
+         note: survivor 25 (all): ... bit 1 of a constant inverted in 'stage[age]', in the logic of ... refresh_match
+
+That is 27 of 30 in the main group and 16 of 20 in the control group.
 
 .. list-table:: The slice before and after this pass (sign-off)
    :header-rows: 1
@@ -133,7 +155,143 @@ SIGNOFF_SLICE_VERDICT
    * - setup at SS
      - -25.1 ps, 10 ends, -48 ps in all
      - -77.2 ps, 226 ends, -8,718 ps in all
-SIGNOFF_SLICE_TABLE
+   * - setup at TT, FF
+     - +30.0, +41.4 ps
+     - +31.6, +54.3 ps
+   * - hold at SS, FF
+     - +3.6, +4.4 ps
+     - +15.8, +4.2 ps
+   * - port registers from the mean
+     - 25.8 ps
+     - 28.2 ps (at most 34)
+   * - cells, die, utilization
+     - 62,988, 54,603 um2, 62.5%
+     - 60,666, 54,627 um2, 62.4%
+   * - SLVT share, drop, power
+     - 19.2%, 0.73%, 174.3 mW
+     - 20.0%, 0.82%, 174.2 mW
+   * - DRC, mutants
+     - 0, 28/30 and 16/20
+     - 0 (37,467 stock-block markers), 24/30 and 16/20
+
+The top on F21's slices
+-----------------------
+
+Run F20's top had lost flat timing, the port clock window and part of its
+header crossings against run F16. On F20's database and sign-off files the
+causes were traced as follows. Flat timing counts the port budgets from the
+mean of every register of the engine, and the partitions' registers arrive
+3.4 to 4.1 ps later there than the pin's arrival plus the view's insertion
+says. The ingress gate's branch came out 24 ps late after routing with two
+delay buffers at its pin, which the ECO could take out only one of. The
+fall had no repeater between its turn and the slice, because its hop stepped
+at about 320 um. And the sign-off's extraction lumps a straight run into one
+resistor with the run's capacitance on its far node, where the flow's cuts
+it into 50 ohm pieces, so the same totals give 183 ps against 100 ps on the
+last stage of bit 629.
+
+Scripts for all four (commit 013c5f5) were tried on F19's and F15's views.
+
+.. list-table:: The top's trials (flow at SS and FF, flat timing and the sign-off's timing)
+   :header-rows: 1
+
+   * - Trial
+     - Flow setup SS, hold FF
+     - Flat SS setup
+     - Port window FF
+     - Sign-off setup SS, slew pins
+   * - F20
+     - +4.85, +8.91 ps
+     - -5.65 ps, 372 ends
+     - -10.8 to +18.4 ps (fail)
+     - -69.2 ps, 296 ends; 2,103
+   * - t2
+     - +9.06, +4.87 ps
+     - -5.31 ps, 33 ends
+     - -7.5 to +10.6 ps
+     - -44.7 ps, 113 ends; 1,389
+   * - t4
+     - +14.35, +5.31 ps
+     - -5.31 ps, 28 ends (slices only)
+     - within the window
+     - -40.9 ps, 51 ends; 1,389
+   * - F22a (t4's scripts on F21's views)
+     - -4.77 ps (294 ends, output ports), +2.89 ps
+     - not run
+     - -10.2 to +29.1 ps (fail)
+     - not run
+   * - F22 (F20's scripts on F21's views)
+     - +2.96, +8.49 ps
+     - -80.07 ps, 712 ends (8 at the top's ports)
+     - -10.7 to +11.8 ps
+     - -35.5 ps, 67 ends; 1,775
+
+On F21's views, whose insertion is 7.8 ps longer at SS than F19's, the ECO
+of 013c5f5 aimed the partitions early and the output gate's registers late,
+and the routed result put the output port registers 73 to 82 ps after the
+registers' mean at SS, beyond the sign-off's 34 ps, so F22 was laid out with
+F20's scripts (commit e39fd84).
+
+Sign-off of run F22
+-------------------
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 2457 s
+         fail slew/func/SS: 1775 pins over; worst u_encap/hin_data[211] 0.6336 ns (at most 0.3198) [open]
+   OPEN  slack        40 of 42 items passed, 2461 s
+         fail setup/func/SS: -0.035487 ns (at least 0), u_ingress.in_data_q[713]$_DFF_P_/QN to u_header_station.header_data_q[713]$_DFF_P_/D; 67 of 36940 endpoints miss, by 0.6592 ns in all [open]
+         fail min_period/func/SS: -0.080073 ns (at least 0), u_slice0/clk; 4 of 4 endpoints miss, by 0.3203 ns in all [open]
+   PASS  clocks       13 of 13 items passed, 5109 s
+   OPEN  ir           0 of 2 items passed, 6674 s
+   PASS  drc          3 of 3 items passed, 6316 s
+   OPEN  levels       1 of 2 items passed, 0 s
+   SIGNOFF OPEN gtpu_top (not signed off): 25 passed; open: ir, slack, electrical, levels
+
+The run took 2 h 6 min. Of the 67 late ends, 27 end in the header station
+(worst -35.5 ps) and 37 at u_encap's hin_ pins (worst -26.3 ps), and 3 are
+at the header ports: hdr_out_ready into the output gate's enable (-7.9 ps),
+which is checked at the gate's own clock pin, and two ends under 1 ps. Hold
+is +8.9 ps at FF in both modes, and the mutants reach 27 of 30 and 18 of 20.
+
+.. list-table:: The top before and after this pass (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - F16
+     - F20
+     - F22
+   * - setup at SS
+     - -59.1 ps, 108 ends
+     - -69.2 ps, 296 ends
+     - -35.5 ps, 67 ends
+   * - slew pins at SS, worst
+     - 1,767, 611.6 ps
+     - 2,103, 638.1 ps
+     - 1,775, 633.6 ps
+   * - minimum period at the slices' pins
+     - -31.8 ps (F14's slices)
+     - -5.3 ps
+     - -80.1 ps
+   * - hold at FF
+     - +7.2 ps
+     - +4.4 ps
+     - +8.9 ps
+   * - port window at FF (layout targets)
+     - pass
+     - -10.8 to +18.4 ps (fail)
+     - -10.7 to +11.8 ps
+   * - flat timing at SS, ends at the top's ports
+     - 0
+     - 344, worst -5.65 ps
+     - 8, worst -12.05 ps
+   * - bus plan hops over their spacing
+     - 3
+     - 3
+     - 5
+
+The crossings read better than on F20 with the same scripts and the same
+placement rules; why was not traced.
 
 What went unchecked
 -------------------

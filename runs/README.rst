@@ -1009,3 +1009,18 @@ runs are the other files in this folder, and excerpts of reports stand in
      - \-
      - port registers -10.2 to +29.1 ps at FF, +73 to +82 ps at SS on the
        outputs
+   * - F22
+     - gtpu_top
+     - 76d3093 (F20's scripts, e39fd84)
+     - routed by make on F21's and F15's views, GDS, hand-off; whole
+       sign-off SIGNOFF OPEN (25 passed; open: ir, slack, electrical,
+       levels)
+     - -35.5 (sign-off, 67 ends: 64 on the header crossings, 3 at the
+       header ports; +2.96 in the flow), minimum period -80.07 at the
+       slices' pins
+     - -659 (sign-off)
+     - +8.9 (FF, sign-off), +8.49 (FF, flow)
+     - all edges with free tracks
+     - 0
+     - 442,229 um2 die, SLVT 19.8%, engine 17.6%, power 960.6 mW with the
+       partitions; 1,775 slew pins

@@ -8,35 +8,39 @@ One engine holds 3,072 sessions and takes one header per cycle at 1.47 GHz.
 It is built on ASAP7 as four hardened slices, one hardened encapsulation
 partition and the top, with 93 SRAM macros.
 
-![Routed top, run F20](runs/pictures/gtpu_top_routed.png)
+![Routed top, run F22](runs/pictures/gtpu_top_routed.png)
 
 The design is **not signed off**. The figures below come from the
-databases that `make` builds from the main branch: the slice of run F19,
-the encapsulation partition of run F15 and the top of run F20, built on
+databases that `make` builds from the main branch: the slice of run F21,
+the encapsulation partition of run F15 and the top of run F22, built on
 them. Every level is routed to GDS with no router marker.
 
-- gtpu_slice: **SIGNOFF OPEN** in its whole sign-off run (F19): 27 checks
-  pass, and setup at SS misses by 25.1 ps on 10 ends (listed); TT and FF
-  meet. F19 is F17's placement and routing with three stages after the
-  routed ECO: the supply vias at the memories' pin edges come out, the flops
-  at the ends of late paths take SLVT, and late ends whose own paths have
-  slack take a later clock (run record of the routed slice's later clocks).
-  The die is 54,603 um2 against the 54,700 um2 goal at 62.5% utilization.
-  The slice passed on run F11, before the session pipes refreshed idle
-  sessions.
+- gtpu_slice: **SIGNOFF FAIL** in its whole sign-off run (F21): 26 checks
+  pass. Setup at SS misses by 77.2 ps on 226 ends (listed), and the mutant
+  check caught 24 of 30 against the 85% it asks, all six survivors in the
+  session refresh, which the sign-off's bench did not drive; TT and FF
+  meet, and hold meets. The refresh's window command rule changed the
+  netlist, so F17's placement, which had ended at -25.1 ps (run F19), could
+  not be kept, and of the eight synthesis draws that fit the die goal only
+  draw 15 routes (run record of the refresh's window command rule). The die
+  is 54,627 um2 against the 54,700 um2 goal at 62.4% utilization. A bench
+  case added after the run (in the credit test) catches three of the
+  survivors, and the mutant check run alone again on F21 then passes with
+  27 of 30.
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run (F15), at 62.5%
   utilization and a 29,002 um2 die against 29,400 um2. Its layout is
   unchanged, and its whole sign-off run again on this pass's RTL, whose
   engine bench it runs, gives SIGNOFF PASS (28 passed).
-- gtpu_top: **SIGNOFF OPEN** in its whole sign-off run (F20): 25 checks
-  pass, DRC, LVS, routing and hold among them; DRC now covers the slices'
-  uplink pin edges with no marker. Open: setup at SS (-69.2 ps on 296 ends,
-  all on the header's two slice crossings, +4.85 ps in the flow), slew on
-  the same crossings (2,103 pins), the slices' minimum period at SS (their
-  own register miss, 5.3 ps), the static drop at the partitions' centre
-  nodes and the levels check, since the slice's report is OPEN.
-  hdr_in_valid into the ingress's accept registers now meets. The die
-  (442,080 um2) is under the 445,000 um2 goal.
+- gtpu_top: **SIGNOFF OPEN** in its whole sign-off run (F22), on F21's
+  slices with F20's scripts: 25 checks pass, DRC, LVS, clocks, hold and
+  mutants among them, and the port registers' clock window at FF passes
+  again.
+  Open: setup at SS (-35.5 ps on 67 ends, 64 on the header's two slice
+  crossings and 3 at the header ports, +2.96 ps in the flow), slew on the
+  crossings (1,775 pins, worst 633.6 ps), the slices' minimum period at SS
+  (their own register miss, 80.07 ps), the static drop at the partitions'
+  centre nodes and the levels check, since the slice's report is not a
+  pass. The die (442,229 um2) is under the 445,000 um2 goal.
 
 Each session pipe refreshes its idle sessions in cycles in which it leaves
 their bank pair idle, so the meter's 32-bit elapsed time does not wrap and a
@@ -62,28 +66,28 @@ run F7 (FAIL on the open items). No release run was made since.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Latency, input to output | at most 27 cycles | 24 cycles on every slice and direction, also on the final netlists; a refresh adds none unless it is forced, and a forced one can add 8 (design review, R-26) | bench test=latency, sign-off bench and gatesim of F19 |
+| Latency, input to output | at most 27 cycles | 24 cycles on every slice and direction, also on the final netlists; a refresh adds none unless it is forced, and a forced one can add 8 (design review, R-26) | bench test=latency, sign-off bench and gatesim of F21 |
 | Throughput, one slice at its rated share | 1.47 headers per ns | 1.4706 (share 0.75) | bench test=workload |
 | One slice at its pipes' peak | 1.47 headers per ns | 1.4706, each slice in turn; 200,000 headers in 200,000 cycles on one slice with no stalled cycle | bench test=peak, `make bench-idle` test=sustain |
 | Path switch order | end marker first, no half switch | 0 order faults, 0 half-switch faults | bench test=switch, test=counterexamples |
-| Setup at SS, sign-off | 0 ps | slice -25.1 (10 ends; -8.27 in the flow), +30.0 at TT; partition +14.3; top -69.2 (296 ends, all on the header's two slice crossings; +4.85 in the flow); hdr_in_valid into the ingress's accept registers meets | runs F19, F15, F20 |
-| Hold at FF, sign-off | 0 ps | slice +4.4, partition +7.9, top +4.4 (functional and shift) | runs F19, F15, F20 |
-| Slice size | about 60,000 cells | 62,988 routed, SESSION_PIPES 2 | run F19 |
+| Setup at SS, sign-off | 0 ps | slice -77.2 (226 ends; -80.07 in the flow), +31.6 at TT; partition +14.3; top -35.5 (67 ends: 64 on the header's two slice crossings, 3 at the header ports; +2.96 in the flow) | runs F21, F15, F22 |
+| Hold at FF, sign-off | 0 ps | slice +4.2, partition +7.9, top +8.9 (functional and shift) | runs F21, F15, F22 |
+| Slice size | about 60,000 cells | 60,666 routed, SESSION_PIPES 2 | run F21 |
 | Partition size | about 45,000 cells | 48,754 routed | run F15 |
-| Partition utilization | 62% | slice 62.5%, partition 62.5% | runs F19, F15, `make layout-targets` |
-| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,603, partition 29,002, top 442,080 | runs F19, F15, F20 |
-| SLVT share | at most 25% of cells | slice 19.2%, partition 2.2%, top 21.4%, engine 17.5% | `make layout-targets` on F19, F15, F20 |
-| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.73%, partition 0.83%; top not measured with the partitions' current: the sign-off reads 28.9% of VDD and 33.1% of VSS at the partitions' centres, where it draws each copy's current from one node (listed with a reason that starts with tool:); 1.52% and 0.83% on run F13 with the partitions at no power | runs F19, F15, F20 |
-| Power at SS | | slice 174.3 mW, partition 227.4 mW, top 961.7 mW for the engine in its sign-off, each copy at its own run's power (memories at their Liberty powers, an estimate) | runs F19, F15, F20 |
-| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; DRC passes on the top (912 of 4,559 windows; 398,716 markers in 15 stock-block rules not judged), and LVS passes | runs F19, F15, F20 |
-| Mutants | 26 of 30 and 14 of 20 | slice 28/30 and 16/20, partition 26/30 (25/30 by the engine's bench alone) and 18/20, top 27/30 and 17/20 | sign-off mutants groups |
-| Equivalence of the last netlists | proved | `make equiv` proves all three levels on F19, F15 and F20; rtl and equiv of the sign-off pass at every level | runs F19, F15, F20 |
-| Flat timing, extracted, SS and FF | met | misses SS functional setup by 5.65 ps on 372 ends: 344 at the top's header input registers, which the top's own flow meets by 4.9 ps but flat timing counts from the engine's mean clock, which the slices' registers move 2 to 7 ps later, and 28 inside the slices (the slice's own miss); hold met at both corners in both modes (+5.62 ps at FF); SS shift met; every partition interface met | run F20, `make flat-timing` |
-| Port registers' clock window | -12 to +13 ps of the mean at FF | -10.8 to +18.4 ps, the late ends being the header's input registers behind the ingress clock gate (listed) | run F20, `make layout-targets` |
-| Scan shift through every chain | every chain | passes, chains of 10,258 to 10,554 flops | run F20, `make scan-sim` |
-| Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of every level | `make reset-sim` on F19, F15, F20 |
-| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 3 of 22 hops: both header hops (273 and 289 um against 180 um on M6) and configuration station to station (150 um against 145 um on M2); lengths, stations, exact partition origins and pins on tracks pass | run F20, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases (F19, F15, F20), `make handoff-check` passes (manifest of commit ab0c4fa on a clean tree) | run F20 |
+| Partition utilization | 62% | slice 62.4%, partition 62.5% | runs F21, F15, `make layout-targets` |
+| Die area goal | slice 54,700, partition 29,400, top 445,000 um2 | slice 54,627, partition 29,002, top 442,229 | runs F21, F15, F22 |
+| SLVT share | at most 25% of cells | slice 20.0%, partition 2.2%, top 19.8%, engine 17.6% | `make layout-targets` on F21, F15, F22 |
+| Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.82%, partition 0.83%; top not measured with the partitions' current: the sign-off reads 28.9% of VDD and 33.2% of VSS at the partitions' centres, where it draws each copy's current from one node (listed with a reason that starts with tool:); 1.52% and 0.83% on run F13 with the partitions at no power | runs F21, F15, F22 |
+| Power at SS | | slice 174.2 mW, partition 227.4 mW, top 960.6 mW for the engine in its sign-off, each copy at its own run's power (memories at their Liberty powers, an estimate) | runs F21, F15, F22 |
+| DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; DRC passes on the top (912 of 4,559 windows; 393,069 markers in 15 stock-block rules not judged), and LVS passes | runs F21, F15, F22 |
+| Mutants | 26 of 30 and 14 of 20 | slice 24/30 and 16/20 in its whole sign-off (F21), 27/30 and 16/20 in the mutant check run alone after the credit test's aging case; partition 26/30 (25/30 by the engine's bench alone) and 18/20; top 27/30 and 18/20 | sign-off mutants groups |
+| Equivalence of the last netlists | proved | `make equiv` proves the slice and the top on F21 and F22 (the partition's netlist of F15 is unchanged and was proved before); rtl and equiv of the sign-off pass at every level | runs F21, F15, F22 |
+| Flat timing, extracted, SS and FF | met | misses SS functional setup by 80.07 ps on 712 ends: 704 inside the slices (the slice's own miss), and 8 at the top's ports, hdr_out_ready into the output gate's enable (-12.05 ps) and head_q, and hdr_in_data into four input registers (-4.1 ps), which the top's own flow meets but flat timing counts from the engine's mean clock; hold met at both corners in both modes (+4.88 ps at FF); SS shift met; every partition interface met | run F22, `make flat-timing` |
+| Port registers' clock window | -12 to +13 ps of the mean at FF | -10.7 to +11.8 ps | run F22, `make layout-targets` |
+| Scan shift through every chain | every chain | passes, chains of 10,262 to 10,558 flops | run F22, `make scan-sim` |
+| Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of the slice and the top (the partition's netlist is unchanged) | `make reset-sim` on F21, F22 |
+| Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 5 of 22 hops: both header hops (274 and 287 um against 180 um on M6) and three M2 hops by 1 to 5 um (result station into res0_, configuration bridge to the east station, east to centre station, 146 to 150 um against 145 um); lengths, stations, exact partition origins and pins on tracks pass | run F22, `make top-check-bus-plan TOP_STAGE=final` |
+| Hand-off views from one database | every view | 27 views from the three final databases (F21, F15, F22), `make handoff-check` passes (manifest of commit 396f054 on a clean tree) | run F22 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
@@ -145,63 +149,56 @@ the sign-off command are listed under `LEVEL:CHECK`, and those of the
 project's own checks (flat timing, layout targets, bus plan) under keys
 without a colon. The main open items are:
 
-- The slice's setup: -25.1 ps at SS on 10 ends in its sign-off (F19),
-  -8.27 ps in its flow. The worst, the sweep's row address into u_ul_way0,
-  reads 21 ps worse in sign-off than in the flow, on two long nets; the
-  rest are the window's request registers at their input budget and the
-  downlink ways' ports from the lookup's issue logic. At 62% within the die
-  goal the memory columns make the lookup's and the window's wires run
-  round them, and this is what is left after the routed ECO's later clocks
-  and SLVT flops. A change of the lookup's RTL
-  that took the pipes' room flags off the memory ports grew the netlist
-  past the die goal and was not kept (run record of the routed slice's
-  later clocks). The top's sign-off reads the slice's own register miss as
-  a minimum period at the slices' clock pins, 5.3 ps over the clock.
-- The header's two slice crossings (273 and 289 um between repeaters on
-  run F20), which no minimum-width stage can span at the slew limit. They
-  give all 296 of the top's setup ends (-69.2 ps, against -23.2 ps on run
-  F18's layout) and all of its 2,103 slew pins in the sign-off, and the bus
-  plan check's header misses. A wider wire is not credited by the
-  sign-off's extraction (specification, section Repeater spacing). The fix
-  is a repeater inside every slice, an architecture change that is not
-  made.
-- The configuration stations' hop (150 um), over the 145 um M2 repeater
-  spacing, because the stations' regions reach 20 um past the crossings
-  (run F20).
-- The top's port registers' clock window at FF, -10.8 to +18.4 ps against
-  -12/+13 ps on run F20: the header's input registers behind the ingress
-  clock gate come out late at FF.
-- Flat timing: -5.65 ps at the top's header input registers, which flat
-  timing times from the engine's mean clock, and the slice's own miss
-  inside the slices (run F20).
+- The slice's setup: -77.2 ps at SS on 226 ends in its sign-off (F21),
+  -80.07 ps in its flow, on the pipes' issue logic into the context banks'
+  addresses, the lookup's read data and its issue into the downlink ways.
+  The refresh's window command rule changed the netlist, and at 62% within
+  the die goal only synthesis draw 15 of the eight that fit routes, with
+  every layout crowding the street where the downlink and uplink columns
+  meet (run record of the refresh's window command rule). F17's placement
+  had ended at -25.1 ps (run F19). The top's sign-off reads the slice's own
+  register miss as a minimum period at the slices' clock pins.
+- The header's two slice crossings (274 and 287 um between repeaters on
+  run F22), which no minimum-width stage can span at the slew limit.
+  They give 64 of the top's 67 setup ends (-35.5 ps, against -69.2 ps on
+  run F20 and -59.1 ps on F16) and all of its 1,775 slew pins in the
+  sign-off (worst 633.6 ps), and the bus plan check's header misses. A wider wire is not credited by the sign-off's extraction,
+  which lumps a straight run into one resistor with its capacitance at the
+  far end (specification, section Repeater spacing). The fix is a repeater
+  inside every slice, an architecture change that is not made. Scripts that
+  stepped the fall at the M3 spacing and aimed the top's clocks by corner
+  took the crossings to -40.9 ps on 51 ends on F19's views (trial t4), but
+  on F21's views they put the output port registers 73 to 82 ps after the
+  mean and were taken back (commit 013c5f5).
+- Three M2 hops of the bus plan, 1 to 5 um over the 145 um repeater spacing,
+  because the stations' regions reach 20 um past the crossings (run F22).
+- Flat timing: the slice's own miss inside the slices, and 8 ends at the
+  top's ports (hdr_out_ready into the output gate's enable, -12.05 ps),
+  which flat timing times from the engine's mean clock (run F22).
 - The top's static drop with the partitions' current. The sign-off gives
   each copy its own run's power but draws it from one node at the copy's
   centre, where the top has no metal, and the router's analyzer does the
-  same, so neither reads the grid as it is (28.9% of VDD and 32.7% of VSS
+  same, so neither reads the grid as it is (28.9% of VDD and 33.2% of VSS
   at those nodes in the sign-off). The pending row starts with "tool:", and
   no check of the project's own that spreads a copy's current over its
   supply pins stands in for it yet.
 
 Weaknesses known from the work:
 
-- Mutants that still survive the sign-off's bench are slice 11, 13, 90,
-  93, 96 and 100 (run F19), partition 3, 12, 15, 21, 90 and 98 (F15), and
-  top 4, 24, 26, 90, 100 and 104 (F20). Top 90, 100 and 104 are terms of
-  the slices' refresh, which the sign-off's bench does not steer, and the
-  refresh cases of `make bench-idle` drive slice 0 only. The five slice survivors in the refresh are
-  caught by `make bench-idle` when the change is in both pipes, and 11 in
-  pipe 0 alone by its case RF-7, which runs the forced refresh in pipe 0 as
-  RF-5 does in pipe 1.
-  Slice 100 needs a commit's second dispatch beat without its first, which
-  the dispatch rules never send (run record of the refresh in idle
-  cycles). The
-  partition reaches 26 of 30 only with its own bench of the partition
-  alone, which catches 28; by the engine's bench alone, which is what a
-  release counts, it is 25 of 30. The run record on the bench names what
-  each older survivor changes. For top 4 and 26 the specification gives no outcome at the
-  ports that differs. The slice zeroes the ports of a packet that is
-  neither TCP nor UDP again, and an inverted quiet indication only moves a
-  status bit by one AXI cycle in simulation.
+- Mutants that still survive the sign-off's bench are slice 1, 12 and 25
+  (the mutant check run alone on F21 after the credit test's aging case),
+  partition 3, 12, 15, 21, 90 and 98 (F15), and top 4, 24 and 26 (F22).
+  Slice 1 and 25 change the refresh only for a header of the session in a
+  given stage at the probe, and 12 only after 2^22 cycles of waiting, which
+  the sign-off's bench cannot steer; the steered refresh cases of `make
+  bench-idle` were not run on these mutants. The partition reaches 26 of 30
+  only with its own bench of the partition alone, which catches 28; by the
+  engine's bench alone, which is what a release counts, it is 25 of 30. The
+  run record on the bench names what each older survivor changes. For top
+  4 and 26 the specification gives no outcome at the ports that differs.
+  The slice zeroes the ports of a packet that is neither TCP nor UDP again,
+  and an inverted quiet indication only moves a status bit by one AXI cycle
+  in simulation.
 - The port budgets count from a register at the mean clock arrival, which
   the flow and the sign-off pick with their own timers. On the slice the
   sign-off's reference launched about 8 ps later than the flow's, so the
