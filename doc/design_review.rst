@@ -322,8 +322,9 @@ its sign-off or bus plan miss, if any, in the pending list.
        probes the same session again with the same deadline once the command
        has written back; window reads and end markers never affect a
        refresh, and the interface's bound has no exception for commands
-     - RF-3, RF-8 and RF-9, and the context pipe model's faults for the
-       restart
+     - RF-3, RF-8, RF-9 and CP-15 to CP-18, the context pipe model's
+       faults 14 to 18, and the credit test's aging case in the sign-off's
+       bench
    * - R-28
      - a window write of word 0 sets last to any value, and no register
        gives now, so software can write a lag that the refresh never
