@@ -249,7 +249,7 @@ Sign-off of run F22
    SIGNOFF OPEN gtpu_top (not signed off): 25 passed; open: ir, slack, electrical, levels
 
 The run took 2 h 6 min. Of the 67 late ends, 27 end in the header station
-(worst -35.5 ps) and 37 at u_encap's hin_ pins (worst -26.3 ps), and 3 are
+(worst -35.5 ps) and 37 at u_encap's hin\_ pins (worst -26.3 ps), and 3 are
 at the header ports: hdr_out_ready into the output gate's enable (-7.9 ps),
 which is checked at the gate's own clock pin, and two ends under 1 ps. Hold
 is +8.9 ps at FF in both modes, and the mutants reach 27 of 30 and 18 of 20.
