@@ -144,7 +144,9 @@ The mutant check alone, run again on the same database after that commit
          note: survivor 12 (all): ... 'refresh_due && (now[18] != refresh_epoch)' stuck at 0 ...
          note: survivor 25 (all): ... bit 1 of a constant inverted in 'stage[age]', in the logic of ... refresh_match
 
-That is 27 of 30 in the main group and 16 of 20 in the control group.
+That is 27 of 30 in the main group and 16 of 20 in the control group. The
+slice's whole sign-off, run again after the top's, then reads the same
+slack and gives SIGNOFF OPEN with 27 passed (open: slack).
 
 .. list-table:: The slice before and after this pass (sign-off)
    :header-rows: 1

@@ -968,7 +968,9 @@ runs are the other files in this folder, and excerpts of reports stand in
      - gtpu_slice
      - 3231ce2 (draw 15, density 0.70)
      - routed, ECO, further passes, views; whole sign-off SIGNOFF FAIL (26
-       passed; failed: mutants, 24 of 30; open: setup at SS)
+       passed; failed: mutants, 24 of 30; open: setup at SS), and run again
+       after the credit test's aging case SIGNOFF OPEN (27 passed, mutants
+       27 of 30; open: setup at SS)
      - -77.2 (sign-off, 226 ends), +31.6 (TT), -80.07 (flow, 204 ends)
      - -8,718 (sign-off)
      - +4.2 (FF, sign-off), +1.93 (flow)

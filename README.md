@@ -15,18 +15,16 @@ databases that `make` builds from the main branch: the slice of run F21,
 the encapsulation partition of run F15 and the top of run F22, built on
 them. Every level is routed to GDS with no router marker.
 
-- gtpu_slice: **SIGNOFF FAIL** in its whole sign-off run (F21): 26 checks
-  pass. Setup at SS misses by 77.2 ps on 226 ends (listed), and the mutant
-  check caught 24 of 30 against the 85% it asks, all six survivors in the
-  session refresh, which the sign-off's bench did not drive; TT and FF
-  meet, and hold meets. The refresh's window command rule changed the
-  netlist, so F17's placement, which had ended at -25.1 ps (run F19), could
-  not be kept, and of the eight synthesis draws that fit the die goal only
-  draw 15 routes (run record of the refresh's window command rule). The die
-  is 54,627 um2 against the 54,700 um2 goal at 62.4% utilization. A bench
-  case added after the run (in the credit test) catches three of the
-  survivors, and the mutant check run alone again on F21 then passes with
-  27 of 30.
+- gtpu_slice: **SIGNOFF OPEN** in its whole sign-off run (F21, run again
+  after the credit test's aging case): 27 checks pass, and setup at SS
+  misses by 77.2 ps on 226 ends (listed); TT and FF meet, and hold meets.
+  The first sign-off of F21 had caught 24 of 30 mutants, all six survivors
+  in the session refresh, which the sign-off's bench did not drive; with
+  the aging case it catches 27. The refresh's window command rule changed
+  the netlist, so F17's placement, which had ended at -25.1 ps (run F19),
+  could not be kept, and of the eight synthesis draws that fit the die goal
+  only draw 15 routes (run record of the refresh's window command rule).
+  The die is 54,627 um2 against the 54,700 um2 goal at 62.4% utilization.
 - gtpu_encap: **SIGNOFF PASS** in its whole sign-off run (F15), at 62.5%
   utilization and a 29,002 um2 die against 29,400 um2. Its layout is
   unchanged, and its whole sign-off run again on this pass's RTL, whose
@@ -80,7 +78,7 @@ run F7 (FAIL on the open items). No release run was made since.
 | Static drop at SS | partition 1.0%, top 2.0%, 3% in all | slice 0.82%, partition 0.83%; top not measured with the partitions' current: the sign-off reads 28.9% of VDD and 33.2% of VSS at the partitions' centres, where it draws each copy's current from one node (listed with a reason that starts with tool:); 1.52% and 0.83% on run F13 with the partitions at no power | runs F21, F15, F22 |
 | Power at SS | | slice 174.2 mW, partition 227.4 mW, top 960.6 mW for the engine in its sign-off, each copy at its own run's power (memories at their Liberty powers, an estimate) | runs F21, F15, F22 |
 | DRC, LVS, router markers | clean | 0 router markers at every level; DRC and LVS pass on the slice and the partition; DRC passes on the top (912 of 4,559 windows; 393,069 markers in 15 stock-block rules not judged), and LVS passes | runs F21, F15, F22 |
-| Mutants | 26 of 30 and 14 of 20 | slice 24/30 and 16/20 in its whole sign-off (F21), 27/30 and 16/20 in the mutant check run alone after the credit test's aging case; partition 26/30 (25/30 by the engine's bench alone) and 18/20; top 27/30 and 18/20 | sign-off mutants groups |
+| Mutants | 26 of 30 and 14 of 20 | slice 27/30 and 16/20 (F21, run again with the credit test's aging case; 24/30 before it); partition 26/30 (25/30 by the engine's bench alone) and 18/20; top 27/30 and 18/20 | sign-off mutants groups |
 | Equivalence of the last netlists | proved | `make equiv` proves the slice and the top on F21 and F22 (the partition's netlist of F15 is unchanged and was proved before); rtl and equiv of the sign-off pass at every level | runs F21, F15, F22 |
 | Flat timing, extracted, SS and FF | met | misses SS functional setup by 80.07 ps on 712 ends: 704 inside the slices (the slice's own miss), and 8 at the top's ports, hdr_out_ready into the output gate's enable (-12.05 ps) and head_q, and hdr_in_data into four input registers (-4.1 ps), which the top's own flow meets but flat timing counts from the engine's mean clock; hold met at both corners in both modes (+4.88 ps at FF); SS shift met; every partition interface met | run F22, `make flat-timing` |
 | Port registers' clock window | -12 to +13 ps of the mean at FF | -10.7 to +11.8 ps | run F22, `make layout-targets` |
@@ -186,7 +184,7 @@ without a colon. The main open items are:
 Weaknesses known from the work:
 
 - Mutants that still survive the sign-off's bench are slice 1, 12 and 25
-  (the mutant check run alone on F21 after the credit test's aging case),
+  (F21's sign-off run again with the credit test's aging case),
   partition 3, 12, 15, 21, 90 and 98 (F15), and top 4, 24 and 26 (F22).
   Slice 1 and 25 change the refresh only for a header of the session in a
   given stage at the probe, and 12 only after 2^22 cycles of waiting, which
