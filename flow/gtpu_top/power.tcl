@@ -61,11 +61,7 @@ add_pdn_connect -grid top -layers {M6 M7} {*}$stack_options
 add_pdn_connect -grid top -layers {M7 M8} {*}$stack_options
 
 # Slices bring their supply up to M5 straps, which cross the M8 straps.
-# The top's own straps keep 0.2 um from a slice's edges, because the slice's
-# abstract closes M1 to M5 up to its outline. On run F22 an M5 strap in the
-# east channel ran 50 nm beside u_slice3's corner, which the router marks as
-# a spacing fault against that closed area.
-define_pdn_grid -name slice -voltage_domains CORE -macro -cells gtpu_slice -halo 0.2
+define_pdn_grid -name slice -voltage_domains CORE -macro -cells gtpu_slice
 add_pdn_connect -grid slice -layers {M5 M8} {*}$stack_options -max_rows 7
 
 # The partition brings its supply up to M6 straps, which cross the M9 straps.
