@@ -105,6 +105,68 @@ foreach iterm $branch_pins {
     [join [lmap corner $timing_corners { format "%+.1f ps at %s" $offset($corner) $corner }] ", "] $best]
 }
 
+# Straps beside a partition
+# A partition's abstract closes its routing layers up to its outline, and a
+# strap of the top's grid that ends beside it there stands within the
+# layer's spacing of that closed area, which the router marks as a fault. On
+# run F22 the east channel's M5 VDD strap ran 50 nm beside u_slice3's
+# northeast corner for 0.36 um. Each such strap is cut back along its length
+# until its end clears the partition by the spacing. A via on the cut part
+# would be left without its strap, so that stops the stage.
+foreach partition [$block getInsts] {
+  set master [$partition getMaster]
+  if {[$master getName] ni $partition_names} continue
+  set outline [$partition getBBox]
+  set closed_layers [lsort -unique [lmap shape [$master getObstructions] { [$shape getTechLayer] getName }]]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $closed_layers} continue
+        set layer [$box getTechLayer]
+        set spacing [$layer getSpacing [expr {min([$outline getDX], [$outline getDY])}] 0]
+        set vertical [expr {[$box getDY] > [$box getDX]}]
+        if {$vertical} {
+          set across [expr {max([$outline xMin] - [$box xMax], [$box xMin] - [$outline xMax])}]
+          lassign [list [$box yMin] [$box yMax] [$outline yMin] [$outline yMax]] low high edge_low edge_high
+        } else {
+          set across [expr {max([$outline yMin] - [$box yMax], [$box yMin] - [$outline yMax])}]
+          lassign [list [$box xMin] [$box xMax] [$outline xMin] [$outline xMax]] low high edge_low edge_high
+        }
+        if {$across < 0 || $across >= $spacing} continue
+        set clear [expr {int(ceil(sqrt($spacing * $spacing - $across * $across)))}]
+        set cut_low [expr {$edge_low - $clear}]
+        set cut_high [expr {$edge_high + $clear}]
+        if {$high <= $cut_low || $low >= $cut_high} continue
+        set pieces {}
+        if {$low < $cut_low} { lappend pieces [list $low $cut_low] }
+        if {$high > $cut_high} { lappend pieces [list $cut_high $high] }
+        foreach via [$swire getWires] {
+          if {![$via isVia]} continue
+          set centre [expr {$vertical ? [$via yCenter] : [$via xCenter]}]
+          set beside [expr {$vertical ? abs([$via xCenter] - [$box xCenter]) : abs([$via yCenter] - [$box yCenter])}]
+          if {$beside < [$box getWidth] && $centre > max($low, $cut_low) && $centre < min($high, $cut_high)} {
+            error "eco: a via of [$net getName] at ([$via xCenter], [$via yCenter]) stands on a strap cut beside [$partition getName]"
+          }
+        }
+        foreach piece $pieces {
+          lassign $piece from to
+          if {$vertical} {
+            odb::dbSBox_create $swire $layer [$box xMin] $from [$box xMax] $to [$box getWireShapeType]
+          } else {
+            odb::dbSBox_create $swire $layer $from [$box yMin] $to [$box yMax] [$box getWireShapeType]
+          }
+        }
+        puts [format "eco: %s strap on %s at %.3f to %.3f um cut to %s beside %s" [$net getName] [$layer getName] \
+          [expr {double($vertical ? [$box xMin] : [$box yMin]) / $dbu}] [expr {double($vertical ? [$box xMax] : [$box yMax]) / $dbu}] \
+          [join [lmap piece $pieces { format "%.3f-%.3f um" [expr {[lindex $piece 0] / double($dbu)}] [expr {[lindex $piece 1] / double($dbu)}] }] ", "] \
+          [$partition getName]]
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+}
+
 set touched {}
 foreach name $removed {
   foreach iterm [[$block findInst $name] getITerms] {
