@@ -19,7 +19,7 @@ include flow/handoff.mk
 help:
 	@echo "make test      reference model tests, RTL lint and the bench at every level"
 	@echo "make place     every level to a placed database, with the floorplan checks"
-	@echo "make route     the partitions through routing and their ECO, with the route checks, and the top to its clock tree"
+	@echo "make route     every level through routing and its ECO, with the route checks"
 	@echo "make bus-plan  the bus plan check on the placed top"
 	@echo "make early     early sign-off of every placed level"
 	@echo "make signoff   every level to GDS and the whole sign-off run"
