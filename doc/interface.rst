@@ -553,8 +553,9 @@ every session does.
 
 The refresh compares the top eight bits of now and last. When now's are
 ahead by more than 128 (mod 256), which happens only while last lies more
-than 2^31 units behind and always once it lies 2^31 + 2^24 units behind, the
-refresh writes word 0 back, again in a cycle in which the pair is idle. last
+than 2^31 units behind, and always while it lies 2^31 + 2^24 to
+2^32 - 2^24 units behind, the refresh writes word 0 back, again in a cycle
+in which the pair is idle. last
 is advanced by 2^31 units, and the tokens get what those units refill:
 Tc = min(Tc + CIR * 2^27, CBS) and Tp = min(Tp + PIR * 2^27, PBS). With the
 meter off only last moves. Word 1 is never written, and a refresh produces no
@@ -573,8 +574,8 @@ Window reads and end markers write nothing back and never affect a
 refresh, so window commands can delay a session's refresh but never make it
 wait for another turn. A probe that finds last up to date, or a header of
 the session in flight, still ends the refresh at its decision even while a
-window write of the session is in flight. A window write of word 0 sets last as written, and a
-last written more than 2^31 units behind now is not mended.
+window write of the session is in flight. A window write of word 0 sets
+last as written, and the refresh tests it in the same way.
 
 The sessions of a bank pair are those of the pipe whose index agrees in bit 1
 with two pipes, and in bits 1 and 0 with one. A pipe whose operations all go

@@ -1280,9 +1280,9 @@ class scenario;
       usage[i] = sessions[stale_info[i].slice][stale_info[i].session].usage;
     end
 
-    // The refresh always writes once last lies 2^31 + 2^24 units behind, and
-    // the 2^24 units more cover any offset between the bench's now and the
-    // slice's. A and C clamp the committed refill, B and D the peak refill.
+    // The refresh always writes while last lies 2^31 + 2^24 to 2^32 - 2^24
+    // units behind, and the 2^24 units more cover any offset between the
+    // bench's now and the slice's. A and C clamp the committed refill, B and D the peak refill.
     for (int i = 3; i >= 0; i--) begin
       if (i % 2 == 0) stale[i] = reference::meter_word(1000 + i, 5000, bench_now() - 32'h8200_0000, 1, 1, 0, 15);
       else stale[i] = reference::meter_word(3000 + i, (longint'(1) << 27) + 7, bench_now() - 32'h8200_0000, 0, 1, 3, 15);

@@ -11,9 +11,9 @@
 // that follow, so a match two cycles ahead delivers its words as the new
 // operation's dependent stage starts. Beside the issue the pipe refreshes its
 // sessions in turn, reading word 0 in a cycle in which the session's bank pair
-// is idle: a session whose last update lies 2^31 time units or more back gets
-// last moved on by 2^31 units with those units' refill, so the 32-bit elapsed
-// time never wraps however long a session stays idle.
+// is idle: a session whose last update lies 2^31 + 2^24 to 2^32 - 2^24 units
+// back gets last moved on by 2^31 units with those units' refill, so the 32-bit
+// elapsed time never wraps however long a session stays idle.
 module gtpu_slice_pipe
   import gtpu_pkg::*;
 #(
@@ -518,7 +518,7 @@ module gtpu_slice_pipe
   // leaves no idle cycle, so a refresh that has been due while bit 18 of now
   // changed twice, 2^22 to 2^23 cycles, holds the headers back until it ends.
   // Only the top eight bits of last are tested, which finds every session
-  // more than 2^31 + 2^24 units behind and none less than 2^31.
+  // 2^31 + 2^24 to 2^32 - 2^24 units behind and none less than 2^31.
   if (PAIRS > 2) begin : g_refresh_all
     assign refresh_session = refresh_index;
   end else begin : g_refresh_half
