@@ -1,6 +1,6 @@
-.. Written by flow/interface_tables.py from make flat-timing on run F22; do not edit.
+.. Written by flow/interface_tables.py from make flat-timing on run F24; do not edit.
 
-.. list-table:: gtpu_slice, flat timing of run F22 (ps)
+.. list-table:: gtpu_slice, flat timing of run F24 (ps)
    :header-rows: 1
 
    * - Interface
@@ -11,8 +11,8 @@
    * - key_valid, key_data
      - in
      - 460
-     - 119.5, 144.5, 96.2, 148.7
-     - 93.3
+     - 119.5, 144.5, 96.2, 148.8
+     - 93.2
    * - key_credit
      - out
      - 430
@@ -31,30 +31,30 @@
    * - cfg_req\_
      - in
      - 460
-     - 98.7, 108.2, 96.6, 113.1
+     - 99.1, 108.2, 96.6, 113.2
      - 131.0
    * - cfg_rsp\_, ready
      - out
      - 430
-     - 25.6, 130.2, 34.9, 104.6
+     - 25.6, 130.2, 34.9, 104.5
      - 50.7
    * - rst_n
      - in
      - 460
-     - 194.6, 113.9, 190.2, 184.3
+     - 194.6, 113.9, 190.3, 184.3
      - 167.5
    * - scan_in
      - in
      - 460
-     - 42.1, 33.6, 32.5, 54.5
-     - 38.4
+     - 41.0, 33.6, 33.4, 54.5
+     - 38.8
    * - scan_out
      - out
      - 430
-     - 33.6, 32.5, 54.5, 12.7
+     - 33.6, 33.4, 54.5, 12.7
      - 169.7
 
-.. list-table:: gtpu_encap, flat timing of run F22 (ps)
+.. list-table:: gtpu_encap, flat timing of run F24 (ps)
    :header-rows: 1
 
    * - Interface
@@ -65,7 +65,7 @@
    * - hin_valid, hin_tag, hin_data
      - in
      - 460
-     - 74.3
+     - 74.4
      - 139.6
    * - res0\_ to res3\_ valid and data
      - in
@@ -111,11 +111,11 @@
      - in
      - 460
      - 12.7
-     - 188.8
+     - 188.9
    * - scan_out
      - out
      - 430
      - 197.8
      - 71.0
 
-In shift mode every path through these pins meets setup by at least 7498.6 ps and hold by at least 82.8 ps at SS and 38.4 ps at FF.
+In shift mode every path through these pins meets setup by at least 7497.2 ps and hold by at least 81.5 ps at SS and 37.9 ps at FF.

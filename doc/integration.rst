@@ -7,7 +7,7 @@ macro, built from four copies of the hardened slice, one hardened
 encapsulation partition and the top's own logic. The ports and registers are
 in the interface document (Conesus-GTPU interface), and the floorplan,
 clocking and budgets in the specification (Conesus-GTPU specification).
-Figures below come from the routed top of run F22 and the routed partitions
+Figures below come from the routed top of run F24 and the routed partitions
 of runs F21 and F15 in the runs table, unless another run is named.
 
 Placement and pins
@@ -199,7 +199,7 @@ minimum-width M6 and 1.07 ps for M2 at SS with derates, the longest,
 about 100 ps of their 230 ps, so the wire fits every budget in all four
 placements.
 
-Flat timing of runs F21, F15 and F22 (``make flat-timing`` with extracted
+Flat timing of runs F21, F15 and F24 (``make flat-timing`` with extracted
 wires at every level) confirms both sides of every partition interface. The
 figures below are the worst path through each interface's partition pins, in
 ps, as ``make flat-timing`` writes them for each session (file
@@ -211,14 +211,13 @@ written from those files by ``flow/interface_tables.py``.
 Every interface meets setup at SS and hold at FF in both modes. The whole
 flat run meets hold at both corners in both modes (+4.88 ps at FF) and
 setup at SS in shift mode, but misses functional setup at SS by 80.07 ps on
-712 ends. 704 of them are the slice's own miss, 176 in each copy: the
+710 ends. 704 of them are the slice's own miss, 176 in each copy: the
 slice's flow ends 80.07 ps short at SS, and its sign-off reads -77.2 ps on
-226 ends (run F21). The other 8 are at the top's ports, hdr_out_ready into
-the output gate's enable (-12.05 ps) and three head_q entries, and
-hdr_in_data into four input registers (-4.1 ps), which the top's own flow
-meets: flat timing counts the port budgets from the mean clock arrival of
-every register of the engine, which the slices' registers move later than
-the top's mean.
+226 ends (run F21). The other 6 are at the top's ports, hdr_out_ready into
+the output gate's enable (-13.17 ps) and hdr_in_data into five input
+registers (-4.0 to -0.6 ps), which the top's own flow meets: flat timing
+counts the port budgets from the mean clock arrival of every register of
+the engine, which the slices' registers move later than the top's mean.
 
 Scan
 ----
@@ -233,7 +232,7 @@ the scan inputs, and chains 3 to 7 take the east arm and leave on the south
 edge beside the AXI4-Lite pins. The tester drives test_mode and scan_en high
 and shifts at 10 ns, and the functional mode holds both low. The scan shift
 simulation of the routed netlists (``make scan-sim``, on the netlists of runs
-F21, F15 and F22) passes every chain:
+F21, F15 and F24) passes every chain:
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +300,7 @@ straps. The static drop limit of 3% at SS is shared as 2.0% for the top and
 0.83% in the partition (F15). The top's sign-off gives each partition its
 GDS and the power of its own run, but draws each copy's whole current from
 one node at the copy's centre, where the top has no metal, so its reading
-on run F22 (28.9% of VDD, 33.2% of VSS, at those nodes) is not the drop of
+on run F24 (28.9% of VDD, 33.2% of VSS, at those nodes) is not the drop of
 the grid. The top's drop with the partitions' current is therefore not
 known. With the partitions at no power, run F13 read 1.52% of VDD and
 0.83% of VSS.
@@ -309,7 +308,7 @@ known. With the partitions at no power, run F13 read 1.52% of VDD and
 Power at SS, as each sign-off run's power check reads it with the bench's
 activity, is 174.2 mW for a slice, 227.4 mW for the partition (runs F21 and
 F15) and 960.6 mW for the whole engine with each copy at its own run's power
-(run F22). Every figure that includes a memory is an
+(run F24). Every figure that includes a memory is an
 estimate, because the memories' power is only what their Liberty views
 state.
 

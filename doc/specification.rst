@@ -1049,8 +1049,8 @@ against that spacing.
      - M2 to M5 in the channels
      - 145 um
 
-On run F22 both header hops break the spacing (274 and 287 um, section
-Bus plan). The pins over the slew limit in the top's sign-off of run F22 are
+On run F24 both header hops break the spacing (274 and 287 um, section
+Bus plan). The pins over the slew limit in the top's sign-off of run F24 are
 on the header (1,775 pins at SS, worst 633.6 ps). The scan enable's tree in
 the east arm, with 59 pins over the limit on run F7, is repaired at the end
 of the ECO with the enable freed, since mission mode's constant gives it no
@@ -1250,7 +1250,13 @@ that of run F7 1.75% and 1.72%. The M6 straps stop 1 um short of u_encap's
 west edge, a halo of the partition's macro grid. Straps that ran up to the
 edge ended in front of the partition's header pins, and the first build of
 the top for run F16 left 116 router markers there (run record One layout
-pass for four port and meter faults).
+pass for four port and meter faults). A partition's abstract closes its
+routing layers up to its outline, so a strap of the top that ends beside a
+partition must clear the outline by the layer's spacing (72 nm on M5 for
+any strap wider than 25 nm). The top's ECO cuts back every strap that does
+not. On run F24 that is the east channel's M5 VDD strap beside u_slice3's
+northeast corner, which had run 50 nm from the slice for 0.36 um (run record
+of the top's strap beside a slice).
 
 The channels between the slices need more. A 12 um channel holds at most one
 M9 strap, and its M6 straps end at its edges, so the other rail reaches it
@@ -1309,7 +1315,7 @@ SLVT logic cell whose paths keep the ECO's margins to the RVT or LVT cell of
 the same footprint. Repair never resizes a scan flop, so the slice's flops at
 the ends of late paths take SLVT in a step of their own (section Floorplan).
 The routed slice has 20.0% SLVT cells (run F21), the partition 2.2% (run
-F15) and the top 19.8% (run F22), and the engine, with four slices, 17.6%
+F15) and the top 19.8% (run F24), and the engine, with four slices, 17.6%
 (``make layout-targets`` on those runs).
 
 RTL freeze

@@ -1023,6 +1023,45 @@ runs are the other files in this folder, and excerpts of reports stand in
      - -659 (sign-off)
      - +8.9 (FF, sign-off), +8.49 (FF, flow)
      - all edges with free tracks
+     - 1 router marker after the ECO (M5 strap beside u_slice3's corner,
+       found by the continuous integration's routed check); sign-off DRC 0
+     - 442,229 um2 die, SLVT 19.8%, engine 17.6%, power 960.6 mW with the
+       partitions; 1,775 slew pins
+   * - k1 to k15
+     - gtpu_slice
+     - 0735464 with the queue's key register and the fill select
+       registered (branch, not kept)
+     - nine draws and three street plans; k9 routed after its marker nets
+       were routed again, the others failed global or detailed routing
+     - placement +4.9 to +19.1 (F21: -17.7); k9 routed ECO -219.77
+     - \-
+     - \-
+     - 4 to 9,489 edges short
+     - k9 0 after the second routing, k3 133
+     - die 54,651 to 54,771 um2
+   * - F23
+     - gtpu_top
+     - 24f57f9 (halo of 0.2 um on the slices' macro grid)
+     - routed on F21's and F15's views, GDS; sign-off stopped after slack
+       and electrical
+     - -76.25 (sign-off, 314 ends on the header crossings), +5.46 (flow)
+     - -5,250 (sign-off)
+     - +10.50 (FF, flow)
+     - all edges with free tracks
+     - 0
+     - 1,654 slew pins, flat timing met at the top's ports
+   * - F24
+     - gtpu_top
+     - 12916c9 (F22's stages, the strap cut in the ECO)
+     - routed by make on F21's and F15's views, GDS, hand-off; whole
+       sign-off SIGNOFF OPEN (25 passed; open: ir, slack, electrical,
+       levels)
+     - -35.4 (sign-off, 65 ends: 63 on the header crossings, 2 at the
+       header ports; +3.03 in the flow), minimum period -80.07 at the
+       slices' pins
+     - -657 (sign-off)
+     - +8.9 (FF, sign-off), +8.47 (FF, flow)
+     - all edges with free tracks
      - 0
      - 442,229 um2 die, SLVT 19.8%, engine 17.6%, power 960.6 mW with the
        partitions; 1,775 slew pins

@@ -74,16 +74,16 @@ gtpu_top,bench_peak_throughput_gpps,1.4706
 gtpu_top,bench_switch_end_markers,14
 gtpu_top,bench_switch_headers_across_commits,107
 gtpu_top,bench_throughput_gpps,1.4706
-gtpu_top,cell_area_um2,11828.3
+gtpu_top,cell_area_um2,11827.7
 gtpu_top,core_area_um2,440695
 gtpu_top,die_area_um2,442229
 gtpu_top,excepted_endpoints,40
 gtpu_top,exceptions,8
-gtpu_top,hold_slack_ns,0.00891
+gtpu_top,hold_slack_ns,0.008913
 gtpu_top,max_delays_ns,10.68
 gtpu_top,period_ns,0.68
-gtpu_top,power_mw,960.609
-gtpu_top,setup_slack_ns,-0.035487
+gtpu_top,power_mw,960.608
+gtpu_top,setup_slack_ns,-0.035367
 gtpu_top,synth_cells,42419
 gtpu_top,timed_endpoints,76178
-gtpu_top,wire_length_um,1.97229e+06
+gtpu_top,wire_length_um,1.97224e+06
