@@ -77,7 +77,7 @@ run F7 (FAIL on the open items). No release run was made since.
 | Scan shift through every chain | every chain | passes, chains of 10,262 to 10,558 flops | run F24, `make scan-sim` |
 | Four-state reset simulation | no unknown control output | passes on RTL, synthesized and routed netlists of the slice and the top (the partition's netlist is unchanged) | `make reset-sim` on F21, F24 |
 | Bus plan against the routed top | lengths, stations and the derived repeater spacing | fails on 5 of 22 hops: both header hops (274 and 287 um against 180 um on M6) and three M2 hops by 1 to 5 um (result station into res0_, configuration bridge to the east station, east to centre station, 146 to 150 um against 145 um); lengths, stations, exact partition origins and pins on tracks pass | run F24, `make top-check-bus-plan TOP_STAGE=final` |
-| Hand-off views from one database | every view | 27 views from the three final databases (F21, F15, F22), `make handoff-check` passes (manifest of commit 396f054 on a clean tree) | run F22 |
+| Hand-off views from one database | every view | 27 views from the three final databases (F21, F15, F24), `make handoff-check` passes (manifest of commit 03d336d on a clean tree) | run F24 |
 
 Run names refer to the runs table in `runs/`, and commits to this
 repository's history. The bench figures come from the sign-off command's
